@@ -1,0 +1,741 @@
+==============================
+frogmouth-chest specification
+==============================
+
+frogmouth-chest is the 4x4 MIMO channel estimator of a radio test receiver.
+It takes the pilot bins of each training block from the FFT, keeps an
+exponentially averaged least-squares estimate of the channel for each of 128
+pilot bins, inverts each bin's channel into MMSE weights and serves those
+weights to the detector. It is one flat IHP SG13G2 block, ``chest``, with a
+140 MHz core clock (four times the 35 MS/s sample rate) and a 25 MHz control
+ring on a clock of its own. It contains eight RM_IHPSG13_1P_256x64_c2_bm_bist
+single-port SRAMs and about 31,000 standard cells.
+
+   Cell count: figure from the first synthesis run; see the runs record.
+
+The behaviour at the ports and in the ring registers, including the outcome
+of requests that meet, is given in *frogmouth-chest interface*. The
+arithmetic below is bit-exact and is also written as the reference model
+(``model/chest_model.py``). Where this text and the model disagree, the
+model is taken as correct and this text is fixed.
+
+
+Names and targets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Level
+     - ``chest``, one flat level, top module ``chest``
+   * - Sizing parameter
+     - ``LANES``, 2 to 4, default 3, set in the RTL and never overridden from outside
+   * - Clocks
+     - ``core_clk`` at 7.14 ns (140 MHz) and ``ring_clk`` at 40 ns (25 MHz), asynchronous
+   * - Modes
+     - ``func``, and ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns)
+   * - Corners
+     - slow 1.08 V 125 C (timing target), typical 1.20 V 25 C (power), fast 1.32 V -40 C (hold)
+   * - Uncertainty and derate
+     - 0.21 ns setup, 0.05 ns hold, 5% on-chip variation early and late
+   * - Outline
+     - rectangle, width four times the height, 52% starting utilization, fixed at RTL freeze
+   * - Layers
+     - signals on Metal1 to Metal5, power grid on Metal5 and TopMetal1, TopMetal2 left to the top level
+   * - Static IR drop
+     - at most 3% per rail
+   * - Idle power
+     - standard-cell power in the idle window at most 15% of full load (typical corner)
+   * - Training-only power
+     - standard-cell power in the training-only window at most 40% of full load (typical corner)
+   * - Throughput
+     - ``inversion_cycles`` x ``lanes`` at most 36,864 (128 bins at 288 lane-cycles)
+   * - Bench figures
+     - ``FIGURE lanes N`` and ``FIGURE inversion_cycles N`` from the workload run
+
+The port budgets are listed with the ports in *frogmouth-chest interface*,
+section Port timing.
+
+
+Data flow
+=========
+
+FFT beats enter at the south edge below the correlation banks. Ingest updates
+the estimates in place in the four correlation banks. Between training
+blocks the inversion array in the centre of the die reads every bin, computes
+its weights and writes them into the four weight banks at the east end, from
+which the detector port on the north edge serves bursts. One sequencer runs
+the inversion pass, and the ring on the west edge carries the configuration
+in and the status out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Contents
+   * - Ingest
+     - FFT port registers, sequence checking and drop count, four slices (one per receive antenna) with the read-modify-write arithmetic
+   * - Correlation banks
+     - four SRAMs, bank r holding row r of every bin's estimate, with pin registers and the port multiplexer between ingest, the sequencer and clearing
+   * - Sequencer
+     - pass control, pass schedule, register file selects, clock-gate enables, clearing after core reset
+   * - Inversion array
+     - ``LANES`` multiply-accumulate lanes, reciprocal unit, working register file, normalize-and-write stage
+   * - Weight banks and exponent store
+     - four SRAMs with the weight pairs of every bin, and 128 x 4 exponent flops
+   * - Detector port
+     - request registers, burst control, beat multiplexer and output registers
+   * - Ring
+     - 48-bit shift register and configuration on ``ring_clk``, with the crossings to the core
+
+
+Ingest and correlation banks
+----------------------------
+
+Even bins carry pilots, so the pilot index is p = ``fft_bin`` [7:1]. A
+training block is four Hadamard-coded symbols, so the least-squares estimate
+needs only adds and subtracts. For symbol s, transmit antenna t has the sign
+h(t, s) = (-1)^popcount(t & s), and the slice of receive antenna r forms
+c = h(t, s) y_r for all four t at once. The estimate E[r][t] is 16-bit I/Q
+with four fractional bits more than the sample. The forgetting factor 2^-a
+(a = 0 to 4) is latched at the first accepted beat of each block, so a ring
+write never changes it inside a block.
+
+Bank r holds row r of every pilot bin in two words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Address
+     - Bits 31..0
+     - Bits 63..32
+   * - 2p
+     - E[r][0]
+     - E[r][1]
+   * - 2p+1
+     - E[r][2]
+     - E[r][3]
+
+Every complex 32-bit field holds I in bits 15..0 and Q in bits 31..16, in
+two's complement. A pilot beat costs each bank two reads and two writes.
+Pilot beats are at least 8 cycles apart, and the read-modify-write of both
+words is complete within 6 cycles of the beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 0
+     - beat in the FFT port registers
+   * - 1, 2
+     - read of words 2p and 2p+1
+   * - 3
+     - read data registered at the macro pins, update arithmetic at the column's east end
+   * - 4, 5
+     - write of words 2p and 2p+1
+   * - 6, 7
+     - bank idle, free for the next beat at cycle 8
+
+The SRAM's clock-to-output is about 5.2 ns at the slow corner, so only a
+register may follow its outputs. The update arithmetic is placed at the
+column's east end rather than in the pin channels. The path from the pin
+register through about 0.8 mm of wire, the update and another 0.8 mm to the
+write register is about 4.5 ns at the slow corner.
+
+   Placed read-modify-write slack: figure from the first placed run; see the runs record.
+
+
+Block hold-off and pass start
+-----------------------------
+
+The estimate is a least-squares estimate only once all four symbols of a
+block are in, so an inversion pass reads the banks only between blocks. The
+sequencer starts a pass when a pass is pending, the banks hold a whole set
+(``banks_whole``), no block is open and clearing has ended. A pass becomes
+pending on a pass request from the ring, or when a block completes while
+``auto_pass`` is 1. A request made while a pass runs stays pending (one deep)
+and starts a new pass after the running one, so several requests during one
+pass give one more pass. The noise term sigma2 is latched at the start of
+each pass.
+
+A training block that starts while a pass is active is not accumulated. All
+its pilot beats are dropped and counted, 512 per block. When a correctly
+spaced block-start beat arrives while a block is open, the open block is
+abandoned and the new block is processed with a = 0. With a = 0 symbol 0
+replaces every old estimate, so the new block leaves a clean least-squares
+estimate and no beats of the abandoned block remain. No pass may start until
+that block completes (``banks_whole`` stays low). A beat that is missing or
+out of sequence leaves its block open, and the block then stays open until
+the next block start. The accept and drop rules are given in full in
+*frogmouth-chest interface*, section FFT input.
+
+At power-up and after every core reset the sequencer writes zero to every
+word of all eight banks and clears the exponents, which takes 256 cycles.
+While clearing is under way, FFT beats are dropped, the detector port accepts
+no request and no pass may start. During clearing the core copies the
+synchronized pass toggle into its reference without starting a pass, and a
+pass request that arrives before clearing ends is ignored.
+
+
+Inversion array
+---------------
+
+The array has ``LANES`` complex multiply-accumulate lanes, one reciprocal
+unit and a working register file of two 4x4 complex matrices. Each lane has
+four 16x16 multipliers pipelined over two stages and two 32-bit accumulators
+(I and Q). An accumulator closes in one cycle with an add and a saturation.
+Any rounding of an incoming term is done before the accumulator, and operand
+isolation holds the multiplier input registers of an idle lane, never the
+accumulator loop. The reciprocal unit takes a seed from a 32-entry table and
+applies one Newton step.
+
+Per bin the array forms the Gram matrix with the noise term, normalizes it,
+factors it as L D L^H and solves for the weights column by column. That is
+about 130 complex multiply-accumulates and four reciprocals per bin. Bins
+flow through three stages:
+
+1. The Gram matrix of bin p+1 builds in one register file matrix.
+2. Bin p is factored and solved in the other matrix.
+3. The 16 results of bin p-1 wait at accumulator width (32-bit I and Q) in
+   the 16-entry weight buffer of the normalize-and-write stage, which finds
+   their common exponent and writes the bin to the weight banks.
+
+The buffer is needed because the 16 results must all be known before their
+exponent is, and the register file has no room for them beside the Gram of
+the next bin and the factors of the current one. H is read from the
+correlation banks twice per bin, once for the Gram matrix and once for the
+solve, which the block hold-off makes safe. Bank read data is registered at
+the macro pins and again on arrival in the centre (the second register stage).
+
+
+Weight banks and exponent store
+-------------------------------
+
+Weight bank k holds burst beat k of a bin at address 2p and beat k+4 at
+address 2p+1, so beat k of a burst reads bank k mod 4. Beat k carries W[t][2j]
+in bits 31..0 and W[t][2j+1] in bits 63..32, with t = k >> 1 and j = k & 1.
+The exponents (128 x 4 bits) are flops in the centre at the weight column's
+west end, beside the normalizer that writes them.
+
+A weight write puts the 8 words of one bin and its exponent in place within
+24 cycles. The exponent changes together with the last word. A burst uses
+each weight bank in two of its eight cycles, and the write uses the free
+cycles. A write to the bin being read waits for that burst to end, and a
+burst request for a bin whose write is pending or under way waits for the
+write. The detector port therefore always returns one consistent set. The
+port's rules are in *frogmouth-chest interface*, section Detector port.
+
+
+Sequencer and ring
+------------------
+
+The sequencer runs the pass schedule for the chosen ``LANES`` and issues bank
+addresses, register file selects and clock-gate enables. The gate enables
+fan out over most of the block, so they are computed a cycle early and
+registered near the gates.
+
+The ring is a 48-bit shift register on ``ring_clk``. An update moves the
+shifted frame into the configuration registers and loads the readback for
+the next shift. The configuration (forgetting factor, sigma2 and the
+automatic pass enable) crosses to ``core_clk`` as held data qualified by a
+synchronized toggle. A pass request is a toggle of its own. The status
+(``drop_count`` and ``pass_count``) crosses back as held data with a toggle
+and an acknowledge toggle. The ring-side held-data and toggle registers are
+not on the ring reset, so a ring reset never changes data while the core
+captures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Configuration (a, ``auto_pass``, sigma2)
+     - ring to core
+     - 20 bits held, toggle through a two-flop synchronizer
+   * - Pass request
+     - ring to core
+     - toggle through a two-flop synchronizer
+   * - Status (``drop_count``, ``pass_count``)
+     - core to ring
+     - 24 bits held, toggle through a two-flop synchronizer, acknowledge toggle back
+   * - ``core_rst_n``, ``ring_rst_n``
+     - pin to domain
+     - reset synchronizer, asynchronous assert, release on the second edge, bypassed in ``scan_mode``
+
+Every path that crosses between the clocks is bounded to 7.14 ns (one core
+period) with the clock latency ignored, and its hold check is removed. This
+keeps the held data settled before the synchronized toggle that qualifies it.
+
+
+Arithmetic
+==========
+
+Every result is bit-exact against the reference model. Two's complement with
+saturation is used throughout. rnd(x, k) is x / 2^k rounded half to even for
+k > 0, x itself for k = 0, and x shifted left by -k (exact) for k < 0.
+sat(x, n) clamps x to [-2^(n-1), 2^(n-1) - 1]. Complex operations apply to I
+and Q separately unless a product is stated. bits(v) is the two's-complement
+width of v including the sign (bits(0) = bits(-1) = 1, bits(32767) = 16,
+bits(32768) = 17).
+
+
+Ingest update
+-------------
+
+For each receive antenna r, pilot p, symbol s and transmit antenna t, with
+c = h(t, s) y_r (13-bit range) and a the block's latched forgetting factor:
+
+.. math::
+
+   s = 0:\quad E' = \mathrm{sat}(E - \mathrm{rnd}(E, a) + \mathrm{rnd}(c, a - 2), 16)
+
+   s = 1..3:\quad E' = \mathrm{sat}(E + \mathrm{rnd}(c, a - 2), 16)
+
+The sum is formed exactly and saturated once. A restarted block uses a = 0.
+With a = 0 the block's least-squares estimate replaces the old one.
+
+
+Gram matrix
+-----------
+
+With H[r][t] = E[r][t], the lower triangle (i >= j) of G = H^H H / 8 + sigma2
+x 256 I is formed as
+
+.. math::
+
+   G_{ij}.re = \sum_{r=0}^{3} \mathrm{rnd}(H_{ri}.re\,H_{rj}.re + H_{ri}.im\,H_{rj}.im,\ 3)
+
+   G_{ij}.im = \sum_{r=0}^{3} \mathrm{rnd}(H_{ri}.re\,H_{rj}.im - H_{ri}.im\,H_{rj}.re,\ 3)
+
+Each product pair is summed exactly (33 bits) and shifted right by three bits
+with rounding before it is accumulated. The accumulation runs in 32 bits with
+r ascending and a saturation after each add. The diagonal starts from sigma2 x
+256 on I, and its Q part is exactly 0. The upper triangle is never stored.
+The shift by three is part of the meaning of the weight exponent, and sigma2
+is on the same scale, so the noise power in squared estimate units is
+2048 x sigma2.
+
+
+Gram normalization
+------------------
+
+With m the largest G[i][i].re (non-negative) and e the number of leading
+zeros of m as a 32-bit word (e = 32 for m = 0), each entry becomes
+Gn[i][j] = sat(rnd(G[i][j], 17 - e), 16). The largest diagonal entry then
+lies in [2^14, 2^15). A faded bin keeps its precision this way, and sigma2
+is shifted with the rest of the matrix.
+
+
+Reciprocal
+----------
+
+For a positive 16-bit D the unit returns (mant, lz):
+
+1. Dc = min(max(D, 1), 32767), lz = (leading zeros of Dc as a 16-bit word) - 1,
+   in 0 to 14, and d = Dc << lz, which lies in [2^14, 2^15).
+2. The seed is seed[i] with i = d[13:9], from the table
+   seed[i] = min(32767, round_half_even(2^29 / (2^14 + 512 i + 256))).
+3. One Newton step gives t = rnd(d x seed, 14), u = 2^16 - t,
+   x1 = rnd(seed x u, 15) and mant = min(max(x1, 1), 32767).
+
+1 / (D / 2^15) is then about (mant / 2^14) x 2^lz.
+
+
+Factorization
+-------------
+
+For j = 0 to 3, and k ascending in every sum:
+
+1. For i >= j, acc = Gn[i][j] << 12, then for each k < j
+   acc = sat(acc - V[i][k] conj(L[j][k]), 32), with each component of the
+   product formed exactly before it is subtracted. V[i][j] = sat(rnd(acc, 12), 16).
+2. D[j] = V[j][j].re and (mant_j, lz_j) = recip(D[j]).
+3. For i > j, L[i][j] = sat(rnd(V[i][j] x mant_j, 17 - lz_j), 16), a real
+   times a complex value. L is in Q12.
+
+
+Solve
+-----
+
+Let c = max(0, (e - 5) >> 1) be the channel shift. It shifts H^H left in the
+solve so that a weak bin keeps its precision, and it is taken out again in
+the exponent. For each receive antenna (column) r, with h_i = conj(H[r][i]):
+
+1. Forward, i = 0 to 3: acc = h_i << (10 + c), then for k < i
+   acc = sat(acc - L[i][k] y_k, 32) with the full complex product, and
+   y_i = sat(rnd(acc, 12), 16).
+2. Scale: with lzmax = max lz_j and R_j = rnd(mant_j, lzmax - lz_j),
+   z_i = sat(rnd(y_i x R_i, 16), 16).
+3. Back, i = 3 down to 0: acc = z_i << 12, then for k = i+1 to 3 ascending
+   acc = sat(acc - conj(L[k][i]) x_k, 32). The accumulator value is kept as
+   xacc[i][r] (32-bit I and Q, in the weight buffer), and
+   x_i = sat(rnd(acc, 12), 16) is the operand for lower i.
+
+
+Weight normalization
+--------------------
+
+With B the largest bits(v) over the 32 components v of xacc and
+s_min = max(0, B - 16), the offset is o = lzmax + e - c - 12, the exponent is
+ex = min(max(s_min + o, 0), 15) and the shift is s = ex - o (equal to s_min
+unless the exponent was clamped). Each weight is
+W[t][r] = sat(rnd(xacc[t][r], s), 16), a left shift with saturation for
+s < 0. The true weight is W x 2^(ex - 31), against estimates in E units, and
+it approximates (H^H H + 2048 sigma2 I)^-1 H^H. The detector computes
+x_t = sum over r of W[t][r] y_r.
+
+
+Pass schedule
+=============
+
+A pass must take at most 128 x 288 / ``LANES`` cycles from its start to
+``det_pass_done``. Bins move through the three stages in steps of one slot,
+and the steady-state slot is one cycle shorter than 288 / ``LANES``. A pass
+takes a fill (the Gram matrix of bin 0, before the first slot), 128 slots and
+a drain (the normalize-and-write of bin 127, after the last slot), so
+
+   fill + 128 x slot + drain <= 128 x 288 / ``LANES``, which gives
+   fill + drain <= 128 cycles.
+
+The 128 cycles also pay for the write waits and for the cycles that the
+workload run counts between the last beat and the pass start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 17 17
+
+   * - ``LANES``
+     - Pass bound
+     - Slot
+     - 128 slots
+     - Spare
+     - Lane-cycles per slot
+   * - 2
+     - 18,432
+     - 143
+     - 18,304
+     - 128
+     - 286
+   * - 3
+     - 12,288
+     - 95
+     - 12,160
+     - 128
+     - 285
+   * - 4
+     - 9,216
+     - 71
+     - 9,088
+     - 128
+     - 284
+
+The lanes have ample throughput (about 130 multiply-accumulates against
+about 285 lane-cycles a slot). The slot is limited by the factor-and-solve
+chain of one bin, which runs four dependent reciprocals and the two
+triangular solves. With four-cycle multiply links that chain is about 73
+cycles, so it is scheduled cycle by cycle before trial synthesis.
+``LANES`` = 4 is allowed only with a schedule that fits 71 cycles.
+
+   Schedule per ``LANES``: table to be generated by the schedule generator of
+   the inversion array (chest_schedule); its printed schedule length and lane
+   occupancy for ``LANES`` 2, 3 and 4 go here.
+
+   Measured pass length (``inversion_cycles``): figure from the workload run;
+   see the runs record.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Item
+     - Derivation
+     - Result
+   * - Pilot beat spacing
+     - one bin per 4 cycles (140 MHz / 35 MS/s), every other bin a pilot
+     - 8 cycles
+   * - Bank read-modify-write
+     - 2 reads and 2 writes of a pilot beat end at cycle 5
+     - 6 of 8 cycles, 2 spare
+   * - Largest estimate
+     - 4 x (2 x 2047 + 2 x 2048) for a code with mixed signs
+     - 32,760 against 32,767, no saturation for a = 0 to 4
+   * - Gram product pair
+     - 2 x 32,760^2 < 2^31, shifted by 3 bits, summed over 4 antennas
+     - below 2^30
+   * - Gram diagonal
+     - 2^30 plus the noise term 65,535 x 256 < 2^24
+     - below 2^31 - 1, no saturation
+   * - Register file
+     - Gram of bin p+1 (10 entries) and L and D of bin p (10 entries) in two 4x4 matrices
+     - 16 results of bin p-1 go to the separate weight buffer
+   * - Weight buffer
+     - 16 entries x (32 + 32) bits
+     - 1,024 flops
+   * - Exponent store
+     - 128 bins x 4 bits, with the read multiplexer
+     - 512 flops, about 50,000 um^2
+   * - Detector sweep
+     - 128 bins x 8 beats
+     - 1,024 cycles, one symbol (256 bins x 4 cycles)
+   * - Weight bank use per burst
+     - beats k and k+4 read bank k mod 4
+     - 2 of 8 cycles, 6 free for writes
+   * - Write wait
+     - ``det_req_ready`` low while a write is pending
+     - at most one burst, 8 cycles
+   * - Block length
+     - 4 symbols x 256 bins x 4 cycles
+     - 4,096 cycles, 512 pilot beats
+   * - Ring frame
+     - 48 bits at 40 ns
+     - 1.92 us a frame
+   * - SRAM read
+     - clock-to-output about 5.2 ns of a 7.14 ns period
+     - pin register only
+   * - Core sizing
+     - 31,000 cells at 0.45 to 0.65 mm^2 plus 0.745 mm^2 of macros, at 52%
+     - 2.30 to 2.68 mm^2 (see Floorplan)
+
+
+Clocking
+========
+
+``core_clk`` enters at the middle of the west edge and is carried unloaded to
+the centre of the die, where a balanced tree starts. A buffer in the
+feedthrough row of an SRAM column cannot reach north or south, because the
+SRAMs block Metal1 to Metal4 and Metal5 runs east-west. The branches
+therefore enter the channels and the strips at the column ends. Every branch
+is padded to one latency, because every port register must lie within 0.5 ns
+of the mean clock arrival. The port-register offsets are measured after clock
+tree synthesis. The SRAM clock pins hang on the register tree after clock
+tree synthesis. ``ring_clk`` has a small local tree at the west end.
+
+   Port-register offsets and clock latency: figures from the first clock tree
+   run; see the runs record.
+
+Clock gates (sg13g2_slgcp_1 behind the clock gate wrapper, test enable on
+``scan_en``) are placed on:
+
+- each ingest slice and the FFT data registers (enabled by ``fft_valid``),
+- each lane, each register file matrix, the reciprocal unit, the normalizer,
+  the sequencer's pass logic and the second register stage,
+- the exponent store, the weight write path and the detector output path.
+
+A first estimate puts the ungated clock trunk and about 1,200 ungated flops
+at 18 to 30% of full load. This gating is what brings idle power under 15% and
+training-only power under 40%.
+
+
+Floorplan
+=========
+
+Utilization counts standard cells and macros over the core area. The eight
+SRAMs (784.48 x 118.78 um each) take 8 x 93,180 = 745,444 um^2. At 0.45 to
+0.65 mm^2 of standard cells and 52% utilization, the core is 2.30 to 2.68
+mm^2. With a width of four times the height this gives the following range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Standard-cell area
+     - 0.45 mm^2
+     - 0.55 mm^2
+     - 0.65 mm^2
+   * - Core area at 52%
+     - 2.30 mm^2
+     - 2.49 mm^2
+     - 2.68 mm^2
+   * - Core height
+     - 758 um
+     - 789 um
+     - 819 um
+   * - Core width
+     - 3,032 um
+     - 3,157 um
+     - 3,276 um
+   * - Centre width (core width - 200 - 2 x 784.48)
+     - 1,263 um
+     - 1,388 um
+     - 1,507 um
+   * - North and south strip height ((height - 705.12) / 2)
+     - 26 um
+     - 42 um
+     - 57 um
+
+..
+
+   Core and die size: figure from the first synthesis run (standard-cell
+   area); see the runs record.
+
+A row of four banks along one long edge would need 4 x 784.48 = 3,138 um,
+which leaves almost no room, and no signal could cross it. The banks
+therefore stand as two columns, each 784.48 um wide and made of two facing
+pairs. The lower SRAM of a pair is mirrored (MX, pins up) and the upper one is
+not (R0, pins down), so both sets of pins face a shared channel of about
+100 um. A 30 um feedthrough row separates the pairs and gives buffer sites to
+the east-west nets from the west strip, the clock feed among them. A column
+is 2 x (2 x 118.78 + 100) + 30 = 705.12 um high and is centred on the die's
+height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region (west to east)
+     - Contents
+   * - West strip, about 200 um
+     - clock entry, ring registers and crossings, reset synchronizers, scan ports
+   * - Correlation column
+     - banks 0 to 3 with their pin registers in the two channels, and the FFT input registers in the south strip below the column's east half
+   * - Centre
+     - ingest update arithmetic at the correlation column's east end, sequencer, register file with the lanes on both sides, reciprocal unit, normalizer and exponent store at the weight column's west end
+   * - Weight column, flush with the east edge
+     - banks 0 to 3 with their pin registers in the channels, and the detector port registers and beat multiplexer in the north strip above the column's west half
+
+The channels hold only pin registers, hold-fix delay cells and ties,
+because the SRAM's data and address hold times are up to 0.96 ns and an
+update lane with its shifters would fill most of a channel. The north strip
+(26 to 57 um high) is too small for the exponent store, which is why the
+store sits in the centre and the strip keeps only the port registers and the
+beat multiplexer. Bank read data is registered at the macro pins and a
+second register stage carries it between a channel and the centre, up to
+about 1.7 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pins
+     - Place
+   * - FFT inputs
+     - south edge, below the correlation column's east half
+   * - Detector port
+     - north edge, above the weight column's west half
+   * - Clocks, resets, ring, scan
+     - west edge, ``core_clk`` at its middle
+
+The power grid uses Metal1 followpins, Metal5 straps and TopMetal1 straps.
+The Metal5 straps cross the SRAMs' Metal4 supply pins, and the TopMetal1
+straps are the block's supply pins. TopMetal2 is not used.
+
+
+Power
+=====
+
+Power is measured at the typical corner with the activity of the testbench's
+workload run, in three windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Window
+     - Activity
+     - Limit
+   * - Idle
+     - no beats, no pass, no requests
+     - 15% of full load
+   * - Training only
+     - training blocks with passes disabled over the ring, detector idle
+     - 40% of full load
+   * - Full load
+     - training blocks, passes and back-to-back detector bursts
+     - reference
+
+..
+
+   Power figures: from the power run on the final netlist; see the runs record.
+
+
+Test
+====
+
+Every flop is a scan flop. Eight ``core_clk`` chains (``scan_in`` [7:0] to
+``scan_out`` [7:0]) and one ``ring_clk`` chain (``scan_in`` [8] to
+``scan_out`` [8]) are stitched by location after global placement. Gated
+branches of ``core_clk`` count as ``core_clk``. A chain never mixes clocks
+and never ends on the first stage of a synchronizer. In ``scan_mode`` the
+reset synchronizers are bypassed, so the reset pins act directly, and
+``scan_en`` opens every clock gate through its test enable. In the RTL the
+scan outputs are tied low and the scan inputs are unused.
+
+   Chain lengths: figures from the first stitched layout; see the runs record.
+
+
+Verification
+============
+
+The reference model writes the vectors that the self-checking testbench
+reads. The testbench is written from this specification and *frogmouth-chest
+interface*, and it drives only the ports. Its runs, and the review findings
+that each covers, are listed in *frogmouth-chest design review*. The workload
+run prints ``FIGURE lanes`` and ``FIGURE inversion_cycles``, checks every
+weight set read after ``det_pass_done`` against the model and marks the three
+power windows.
+
+The model's weight error against floating point was measured with its
+accuracy report (200 random bins a case, seed 1). The error is the relative
+Frobenius norm of the weight matrix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Case
+     - Median
+     - 95th percentile
+     - Largest
+     - Exponents
+   * - Typical, \|H\| about 8000, sigma2 = 64
+     - 2.3e-3
+     - 1.6e-2
+     - 9.1e-2
+     - 2 to 6
+   * - Faded 24 dB, sigma2 = 64
+     - 1.9e-3
+     - 5.4e-3
+     - 1.0e-2
+     - 5 to 7
+   * - Faded 38 dB, sigma2 = 0
+     - 2.7e-3
+     - 1.8e-2
+     - 3.0e-1
+     - 8 to 13
+   * - Low sigma2 (1), \|H\| about 8000
+     - 2.3e-3
+     - 1.0e-2
+     - 6.2e-2
+     - 2 to 6
+   * - One transmit antenna near full scale
+     - 1.6e-2
+     - 1.4e-1
+     - 3.2e-1
+     - 3 to 7
+   * - One transmit antenna 20 dB down
+     - 3.7e-2
+     - 7.2e-1
+     - 2.1e2
+     - 4 to 14
+
+Note that L is held in Q12, so it cannot exceed 8 in magnitude. When one
+transmit antenna is about 20 dB below the others, L[i][j] for that column
+saturates and the weights of the bin are far from the floating-point result,
+as the last row shows. The bit-exact checks still pass in that case, because
+the model saturates in the same way.
+
+   Bench results on the RTL and on the netlists: from the first bench run; see
+   the runs record.
