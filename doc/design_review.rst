@@ -94,7 +94,7 @@ current design. It reads "open" until that run is recorded.
      - Layout: power script on the final netlist at the typical corner, in the idle, training-only and full-load windows.
      - open
    * - S1
-     - A training block is interrupted part way, and the beats of the next block carry on from where it stopped. The banks then hold a mixture of two blocks that counts as one complete block, and a pass runs on it.
+     - A training block stops part way. The beats of the next block are dropped as out of sequence until one matches the beat that the open block expects, and from there on they complete the old block. The banks then hold a mixture of two blocks that counts as one complete block, and a pass runs on it.
      - high
      - A correctly spaced block-start beat always abandons the open block and begins a new one, which is processed with a = 0. No pass starts until that block completes.
      - Bench: an interrupted block followed by a new block start, checked against the model (restart with a = 0, no pass on mixed data).

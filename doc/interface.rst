@@ -286,14 +286,17 @@ estimates of its pilot bin as the specification's section Ingest update
 gives, with the forgetting factor a latched at the block's first accepted
 beat.
 
-A correctly spaced block start is always accepted unless a pass is active.
-If a block was open, that block is abandoned and the new block is processed
-with a = 0, whatever the configured value. No pass starts until the new
-block completes. A block whose start beat comes while a pass is active is
-dropped whole, because every later beat of it is out of sequence. A beat
-that is missing, too close or out of order ends the acceptance of its block
-as well, so the rest of that block is dropped, the block stays open and the
-next block start restarts it with a = 0.
+A pass is active from its start until after its last bank read, which comes
+before its ``det_pass_done``. A correctly spaced block start is always
+accepted unless a pass is active. If a block was open, that block is
+abandoned and the new block is processed with a = 0, whatever the configured
+value. No pass starts until the new block completes. A block whose start beat
+comes while a pass is active is dropped whole, because every later beat of it
+is out of sequence.
+
+After a beat is missing, too close or out of order, the later beats of its
+block no longer match the expected sequence. They are dropped, the block
+stays open and the next block start restarts it with a = 0.
 
 A block completes with its last pilot beat (bin 254 of symbol 3). When a pass
 is pending at that point, including the pass that the completion makes
@@ -408,14 +411,14 @@ exponent. A burst accepted after ``det_pass_done`` returns the set of that
 pass, until the next pass writes the bin again.
 
 The exponent is read when the burst issues, after any wait, and is held for
-all eight beats. The weights of a bin and its exponent change together in
-one protected write. A request for a bin whose write is pending or under way
-waits until the write is complete and then returns the new weights with the
-new exponent. Its first beat then comes later than A + 6, at most 30 cycles
-after the accepting edge, because a write is complete within 24 cycles. A
-burst whose first beat comes later than A + 6 always carries the new set. A
-write to the bin being read waits until that burst has ended, so the burst
-returns the old set.
+all eight beats. The weights of a bin and its exponent change together in one
+protected write. A request for a bin whose write is pending or under way waits
+until the write is complete and then returns the new weights with the new
+exponent. Its first beat then comes later than A + 6, at most 30 cycles after
+the accepting edge. A write is complete within 24 cycles of becoming pending,
+and the burst then needs the usual 6 cycles. A burst whose first beat comes
+later than A + 6 always carries the new set. A write to the bin being read
+waits until that burst has ended, so the burst returns the old set.
 
 
 Ring
@@ -499,17 +502,21 @@ After a ring reset the configuration is ``alpha`` = 2, ``auto_pass`` = 1 and
 ``sigma2`` = 0x0040. ``drop_count`` and ``pass_count`` are 0 after a core
 reset.
 
-Two updates must be at least 8 ``ring_clk`` cycles apart, so that the core
-has taken one configuration before the next arrives. A configuration is in
-force in the core no later than 200 ns after the ``ring_clk`` edge that takes
-``ring_update``. The forgetting factor is latched at each block's first
-accepted beat and sigma2 at each pass start, so a ring write never changes a
-block or a pass already under way.
+Two updates must be at least 8 ``ring_clk`` cycles apart, so that the core has
+taken one configuration before the next arrives. A configuration is in force
+in the core no later than 200 ns after the ``ring_clk`` edge that takes
+``ring_update``. Two ``ring_clk`` cycles for the update and the toggle and
+about six ``core_clk`` cycles for the synchronizer and the capture make about
+125 ns, so the bound leaves margin for the asynchronous phase. The forgetting
+factor is latched at each block's first accepted beat and sigma2 at each pass
+start, so a ring write never changes a block or a pass already under way.
 
 The counts in the readback come from the core's last status transfer, so
 they can lag the core by a few microseconds. A readback never shows a count
 that the core has not reached, and a readback loaded at least 10 us after a
-count last changed shows it exactly.
+count last changed shows it exactly. One status transfer with its
+acknowledge takes well under 1 us, so the 10 us bound holds even when a
+transfer has just started as the count changes.
 
 
 Requests that meet
@@ -532,7 +539,7 @@ testbench must accept either, but exactly one of them happens.
    * - Pass request from the ring near a block start, no block open
      - Order free. Either the pass starts and the block is dropped whole, or the block is accepted and the pass starts when it completes. No pass ever reads the banks while a block is open.
    * - Block start near the end of a pass
-     - A block start after ``det_pass_done`` is accepted. One in the last slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped.
+     - A block start after ``det_pass_done`` is accepted. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped.
    * - Pass request while a block is open
      - The pass is pending and starts after the block completes.
    * - Pass request while a restarted block runs
@@ -561,8 +568,8 @@ testbench must accept either, but exactly one of them happens.
      - The burst comes at A + 6. The write uses the bank cycles that the burst leaves free.
    * - Requests back to back for the bin being written
      - ``det_req_ready`` stays 0 while the write is pending, so the write waits for at most one burst and the pass goes on to ``det_pass_done``.
-   * - Two beats on one bank less than 8 cycles apart
-     - The later beat is dropped and counted, and the rest of its block is dropped.
+   * - Two pilot beats less than 8 cycles apart
+     - The later beat is dropped and counted. The rest of its block is then out of sequence and dropped.
    * - Status change near a readback
      - The readback shows the earlier or the later count (order free). It is exact 10 us after the last change.
 
@@ -589,13 +596,14 @@ and released on the second edge of the domain's clock after the pin rises. In
      - both clocks running
 
 Every register with a reset is cleared at once by the assertion. The four
-edges inside the reset flush the registers without a reset that feed the
-reset logic. The deepest such pipeline (bank address register, SRAM,
-read-data register) is three stages, so the design must not rely on a deeper
-pipeline without a reset. For the ring, four ``ring_clk`` cycles also let a
-configuration or pass toggle that changed just before the reset pass the
-core's synchronizer (3 ``core_clk`` cycles) before the default transfer
-toggles it again, so the core never misses a toggle edge.
+edges inside the reset also flush the registers that have no reset, such as
+the port registers and the bank pin registers, so nothing from before the
+reset reaches the logic after the release. The deepest such pipeline (bank
+address register, SRAM, read-data register) is three stages, and no deeper
+pipeline without a reset is allowed. For the ring, four ``ring_clk`` cycles
+also let a configuration or pass toggle that changed just before the reset
+pass the core's synchronizer (3 ``core_clk`` cycles) before the default
+transfer toggles it again, so the core never misses a toggle edge.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``core_rst_n`` is low, ``det_req_ready``, ``det_rsp_valid``,
@@ -611,9 +619,11 @@ After ``core_rst_n`` rises, the core clears all eight banks and the exponents
 (256 cycles), reloads the configuration held in the ring and copies the pass
 toggle into its reference without starting a pass. Clearing ends, and
 ``det_req_ready`` rises, at least 256 and at most 300 ``core_clk`` cycles
-after ``core_rst_n`` rises. Then every bin reads zero with exponent 0, no
-block is open, ``drop_count`` and ``pass_count`` are 0 and the block waits
-for a block start.
+after ``core_rst_n`` rises. The 300 cycles cover the release on the second
+edge, the 256 clearing cycles and the few cycles that the held configuration
+needs to settle through its synchronizer. Then every bin reads zero with
+exponent 0, no block is open, ``drop_count`` and ``pass_count`` are 0 and the
+block waits for a block start.
 
 A pilot beat taken at the first edge after ``core_rst_n`` rises is dropped
 and not counted. One taken at the second or third edge may or may not be
@@ -631,8 +641,9 @@ Ring reset
 
 A ring reset alone restores the configuration defaults in the ring. The
 defaults reach the core as an ordinary transfer after the release, no later
-than 1 us after ``ring_rst_n`` rises. The core keeps running. A block under
-way keeps its a and a pass under way keeps its sigma2.
+than 1 us after ``ring_rst_n`` rises (three ``ring_clk`` cycles of release and
+the 200 ns of a transfer). The core keeps running. A block under way keeps its
+a and a pass under way keeps its sigma2.
 
 A shift or update taken at the first ``ring_clk`` edge after ``ring_rst_n``
 rises is ignored. One taken at the second or third edge may be ignored or
