@@ -4,7 +4,7 @@ frogmouth-chest design review
 
 Before any design work the plan was reviewed by readers who had only the
 requirements and the plan. Each fault below was shown with a concrete
-failing case, and the plan was corrected for every one. Duplicates are merged
+failing case, and the plan was corrected for each. Duplicates are merged
 into rows R1 to R12. A second review found four more
 cases (S1 to S4), and each of them is now a rule of the specification.
 
@@ -25,7 +25,7 @@ current design. It reads "open" until that run is recorded.
      - The ring is written an even number of times while ``core_rst_n`` is low. At release the core sees no toggle edge and runs on the defaults, while the ring reads back a = 3. Separately, a ring reset 10 to 25 ns after ``ring_update`` changes the held word while the core is capturing it.
      - high
      - The held data and toggle registers are off the ring reset. After a ring reset the defaults go across as an ordinary transfer. After a core reset the core loads the held word whatever the toggle parity. A pass request has its own toggle.
-     - Bench run resets: each reset alone in every cycle of a configuration transfer, power-up after odd and even update counts, an access in the first cycle after each reset.
+     - Bench run resets: each reset alone in each cycle of a configuration transfer, power-up after odd and even update counts, an access in the first cycle after each reset.
      - open
    * - R2
      - With 96-cycle slots the fill of bin 0's Gram matrix (10 to 20 cycles) and the drain of bin 127 make a pass at least 12,301 cycles long, so ``inversion_cycles`` x ``lanes`` is at least 36,903 against 36,864.
@@ -34,7 +34,7 @@ current design. It reads "open" until that run is recorded.
      - Bench run workload: ``FIGURE inversion_cycles`` against the throughput goal.
      - open
    * - R3
-     - The detector asks for bin 5 back to back. Every write wait ends at a burst end, where the next burst for bin 5 already starts, so the pass stalls, ``det_pass_done`` never comes and every later block is dropped.
+     - The detector asks for bin 5 back to back. Every write wait ends at a burst end, where the next burst for bin 5 already starts, so the pass stalls, ``det_pass_done`` does not come and all later blocks are dropped.
      - high
      - ``det_req_ready`` (a register output) is low while a weight write is pending, so a write waits for one burst at most. The slot's slack covers that wait.
      - Bench: back-to-back requests for the bin being written, with a watchdog on ``det_pass_done``.
@@ -119,5 +119,5 @@ current design. It reads "open" until that run is recorded.
      - open
 
 Two minor corrections were made at the same time. The largest estimate is
-32,760, not 32,752, which still never saturates, and the paths from a bank
+32,760, not 32,752, which still does not saturate, and the paths from a bank
 channel to the centre are up to about 1.7 mm long.

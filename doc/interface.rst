@@ -182,8 +182,8 @@ Port timing
 ===========
 
 Port delays are given against the mean clock arrival at the port registers,
-and every port register lies within 0.5 ns of that mean. The minimum input
-and output delay is 0 ns on every port.
+and each port register lies within 0.5 ns of that mean. The minimum input
+and output delay is 0 ns on all ports.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +224,13 @@ and output delay is 0 ns on every port.
      - chain clock
      - 50% of the period
      - 50% of the period
-   * - every other port
+   * - all other ports
      - shift
      - 40 ns clock
      - 20 ns
      - 20 ns
 
-Every port is driven by an sg13g2_buf_2 and loaded with 20 fF, except the
+Each port is driven by an sg13g2_buf_2 and loaded with 20 fF, except the
 clock ports, which are driven by an sg13g2_buf_8. ``core_rst_n`` and
 ``ring_rst_n`` are asynchronous inputs into the reset synchronizers. In
 functional use ``scan_mode`` and ``scan_en`` must be held at 0.
@@ -261,7 +261,7 @@ ignored when it is 0.
    * - ``fft_block_start``
      - 1 on bin 0 of symbol 0 only
 
-Beats of odd bins are data bins. They are ignored and never counted. A beat
+Beats of odd bins are data bins. They are ignored and not counted. A beat
 with ``fft_valid`` = 1 and ``fft_bin`` [0] = 0 is a pilot beat. A training
 block is symbol 0 with bins 0, 2, 4 to 254, followed by symbols 1, 2 and 3
 in the same order, which makes 512 pilot beats. ``fft_block_start`` is 1 on
@@ -280,7 +280,7 @@ A pilot beat is accepted when all of the following hold:
    while no pass is active, or the next beat in sequence (bin, symbol and
    ``fft_block_start`` = 0 as expected) of an open block.
 
-Every pilot beat that is not accepted is dropped and increments
+A pilot beat that is not accepted is dropped and increments
 ``drop_count`` (16 bits, saturating at 65,535). An accepted beat updates the
 estimates of its pilot bin as the specification's section Ingest update
 gives, with the forgetting factor a latched at the block's first accepted
@@ -291,7 +291,7 @@ before its ``det_pass_done``. A correctly spaced block start is always
 accepted unless a pass is active. If a block was open, that block is
 abandoned and the new block is processed with a = 0, whatever the configured
 value. No pass starts until the new block completes. A block whose start beat
-comes while a pass is active is dropped whole, because every later beat of it
+comes while a pass is active is dropped whole, because all its later beats
 is out of sequence.
 
 After a beat is missing, too close or out of order, the later beats of its
@@ -354,7 +354,7 @@ first driven at edge F = A + 6, so it is in the cycle after edge A + 6.
 ``det_req_ready`` is a register output. It is 0 from the cycle after the
 accepting edge up to and including the cycle of the burst's first beat, so a
 request can be accepted again at edge F + 2 at the earliest. With requests
-every 8 cycles the bursts form a continuous stream. Bursts never overlap.
+every 8 cycles the bursts form a continuous stream. Bursts do not overlap.
 ``det_req_ready`` is also 0 while the block is in reset or clearing and while
 a weight write is pending.
 
@@ -397,7 +397,7 @@ beat 7 only. ``det_rsp_data`` and ``det_rsp_exponent`` have no meaning while
 W is 4x4, with row t for the transmit antenna and column r for the receive
 antenna. Each 32-bit field holds I in its bits 15..0 and Q in bits 31..16.
 The true weight is W x 2^(ex - 31) with ex = ``det_rsp_exponent``, and the
-detector computes x_t = sum over r of W[t][r] y_r. After clearing, every bin
+detector computes x_t = sum over r of W[t][r] y_r. After clearing, each bin
 reads zero with exponent 0.
 
 
@@ -406,7 +406,7 @@ Weight sets and passes
 
 A pass writes the weights of all 128 bins, one bin at a time, and then pulses
 ``det_pass_done`` for one cycle. While a pass runs, a burst returns either the
-old or the new set of its bin, and always one whole set with its own
+old or the new set of its bin, and always one whole set with its
 exponent. A burst accepted after ``det_pass_done`` returns the set of that
 pass, until the next pass writes the bin again.
 
@@ -425,7 +425,7 @@ Ring
 ====
 
 The ring is a daisy chain of shift registers on ``ring_clk``. This block
-holds a 48-bit frame, shifted LSB first. At every ``ring_clk`` edge the port
+holds a 48-bit frame, shifted LSB first. At each ``ring_clk`` edge the port
 registers take ``ring_in``, ``ring_shift`` and ``ring_update``. At the next
 edge the frame acts on them:
 
@@ -509,7 +509,7 @@ in the core no later than 200 ns after the ``ring_clk`` edge that takes
 about six ``core_clk`` cycles for the synchronizer and the capture make about
 125 ns, so the bound leaves margin for the asynchronous phase. The forgetting
 factor is latched at each block's first accepted beat and sigma2 at each pass
-start, so a ring write never changes a block or a pass already under way.
+start, so a ring write does not change a block or a pass already under way.
 
 The counts in the readback come from the core's last status transfer, so
 they can lag the core by a few microseconds. A readback never shows a count
@@ -524,7 +524,7 @@ Requests that meet
 
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where the order is free, both outcomes are correct and the
-testbench must accept either, but exactly one of them happens.
+testbench must accept either, but only one of them happens.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +537,7 @@ testbench must accept either, but exactly one of them happens.
    * - Block start after a completed block with a pass pending
      - The pass starts first and the block is dropped whole, even 8 cycles after the last beat.
    * - Pass request from the ring near a block start, no block open
-     - Order free. Either the pass starts and the block is dropped whole, or the block is accepted and the pass starts when it completes. No pass ever reads the banks while a block is open.
+     - Order free. Either the pass starts and the block is dropped whole, or the block is accepted and the pass starts when it completes. No pass reads the banks while a block is open.
    * - Block start near the end of a pass
      - A block start after ``det_pass_done`` is accepted. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped.
    * - Pass request while a block is open
@@ -603,7 +603,7 @@ address register, SRAM, read-data register) is three stages, and no deeper
 pipeline without a reset is allowed. For the ring, four ``ring_clk`` cycles
 also let a configuration or pass toggle that changed just before the reset
 pass the core's synchronizer (3 ``core_clk`` cycles) before the default
-transfer toggles it again, so the core never misses a toggle edge.
+transfer toggles it again, so the core cannot miss a toggle edge.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``core_rst_n`` is low, ``det_req_ready``, ``det_rsp_valid``,
@@ -621,7 +621,7 @@ toggle into its reference without starting a pass. Clearing ends, and
 ``det_req_ready`` rises, at least 256 and at most 300 ``core_clk`` cycles
 after ``core_rst_n`` rises. The 300 cycles cover the release on the second
 edge, the 256 clearing cycles and the few cycles that the held configuration
-needs to settle through its synchronizer. Then every bin reads zero with
+needs to settle through its synchronizer. Then each bin reads zero with
 exponent 0, no block is open, ``drop_count`` and ``pass_count`` are 0 and the
 block waits for a block start.
 
@@ -647,7 +647,7 @@ a and a pass under way keeps its sigma2.
 
 A shift or update taken at the first ``ring_clk`` edge after ``ring_rst_n``
 rises is ignored. One taken at the second or third edge may be ignored or
-done. From the fourth edge on, every shift and update is done. Wait four
+done. From the fourth edge on, all shifts and updates are done. Wait four
 ``ring_clk`` cycles after the release before you shift a frame.
 
 
@@ -675,7 +675,7 @@ Resets and traffic
      - A request whose update was taken before the reset still starts a pass.
    * - Configuration transfer
      - The core takes the ring's configuration during clearing.
-     - The transfer completes with its data, then the defaults follow. The core never takes a mixed word.
+     - The transfer completes with its data, then the defaults follow. The core does not take a mixed word.
    * - Status transfer
      - The counts restart from 0.
      - The readback is exact again 10 us after the release.

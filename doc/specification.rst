@@ -8,7 +8,7 @@ exponentially averaged least-squares estimate of the channel for each of 128
 pilot bins, inverts each bin's channel into MMSE weights and serves those
 weights to the detector. It is one flat IHP SG13G2 block, ``chest``, with a
 140 MHz core clock (four times the 35 MS/s sample rate) and a 25 MHz control
-ring on a clock of its own. It contains eight RM_IHPSG13_1P_256x64_c2_bm_bist
+ring on a separate clock. It contains eight RM_IHPSG13_1P_256x64_c2_bm_bist
 single-port SRAMs and about 31,000 standard cells.
 
    Cell count: figure from the first synthesis run; see the runs record.
@@ -32,7 +32,7 @@ Names and targets
    * - Level
      - ``chest``, one flat level, top module ``chest``
    * - Sizing parameter
-     - ``LANES``, 2 to 4, default 3, set in the RTL and never overridden from outside
+     - ``LANES``, 2 to 4, default 3, set in the RTL and not overridden from outside
    * - Clocks
      - ``core_clk`` at 7.14 ns (140 MHz) and ``ring_clk`` at 40 ns (25 MHz), asynchronous
    * - Modes
@@ -65,7 +65,7 @@ Data flow
 
 FFT beats enter at the south edge below the correlation banks. Ingest updates
 the estimates in place in the four correlation banks. Between training
-blocks the inversion array in the centre of the die reads every bin, computes
+blocks the inversion array in the centre of the die reads each bin, computes
 its weights and writes them into the four weight banks at the east end, from
 which the detector port on the north edge serves bursts. One sequencer runs
 the inversion pass, and the ring on the west edge carries the configuration
@@ -80,13 +80,13 @@ in and the status out.
    * - Ingest
      - FFT port registers, sequence checking and drop count, four slices (one per receive antenna) with the read-modify-write arithmetic
    * - Correlation banks
-     - four SRAMs, bank r holding row r of every bin's estimate, with pin registers and the port multiplexer between ingest, the sequencer and clearing
+     - four SRAMs, bank r holding row r of each bin's estimate, with pin registers and the port multiplexer between ingest, the sequencer and clearing
    * - Sequencer
      - pass control, pass schedule, register file selects, clock-gate enables, clearing after core reset
    * - Inversion array
      - ``LANES`` multiply-accumulate lanes, reciprocal unit, working register file, normalize-and-write stage
    * - Weight banks and exponent store
-     - four SRAMs with the weight pairs of every bin, and 128 x 4 exponent flops
+     - four SRAMs with the weight pairs of all bins, and 128 x 4 exponent flops
    * - Detector port
      - request registers, burst control, beat multiplexer and output registers
    * - Ring
@@ -103,9 +103,9 @@ h(t, s) = (-1)^popcount(t & s), and the slice of receive antenna r forms
 c = h(t, s) y_r for all four t at once. The estimate E[r][t] is 16-bit I/Q
 with four fractional bits more than the sample. The forgetting factor 2^-a
 (a = 0 to 4) is latched at the first accepted beat of each block, so a ring
-write never changes it inside a block.
+write cannot change it inside a block.
 
-Bank r holds row r of every pilot bin in two words.
+Bank r holds row r of each pilot bin in two words.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ Bank r holds row r of every pilot bin in two words.
      - E[r][2]
      - E[r][3]
 
-Every complex 32-bit field holds I in bits 15..0 and Q in bits 31..16, in
+Each complex 32-bit field holds I in bits 15..0 and Q in bits 31..16, in
 two's complement. A pilot beat costs each bank two reads and two writes.
 Pilot beats are at least 8 cycles apart, and the read-modify-write of both
 words is complete within 6 cycles of the beat.
@@ -161,7 +161,7 @@ The estimate is a least-squares estimate only once all four symbols of a
 block are in, so an inversion pass reads the banks only between blocks. The
 sequencer starts a pass when a pass is pending, the banks hold a whole set
 (``banks_whole``), no block is open and clearing has ended. A pass becomes
-pending on a pass request from the ring, or when a block completes while
+pending when you request one over the ring, or when a block completes while
 ``auto_pass`` is 1. A request made while a pass runs stays pending (one deep)
 and starts a new pass after the running one, so several requests during one
 pass give one more pass. The noise term sigma2 is latched at the start of
@@ -171,14 +171,14 @@ A training block that starts while a pass is active is not accumulated. All
 its pilot beats are dropped and counted, 512 per block. When a correctly
 spaced block-start beat arrives while a block is open, the open block is
 abandoned and the new block is processed with a = 0. With a = 0 symbol 0
-replaces every old estimate, so the new block leaves a clean least-squares
+replaces the old estimates, so the new block leaves a clean least-squares
 estimate and no beats of the abandoned block remain. No pass may start until
 that block completes (``banks_whole`` stays low). A beat that is missing or
 out of sequence leaves its block open, and the block then stays open until
 the next block start. The accept and drop rules are given in full in
 *frogmouth-chest interface*, section FFT input.
 
-After a core reset, power-up included, the sequencer writes zero to every
+After a core reset, power-up included, the sequencer writes zero to each
 word of all eight banks and clears the exponents, which takes 256 cycles.
 While clearing is under way, FFT beats are dropped, the detector port accepts
 no request and no pass may start. During clearing the core copies the
@@ -221,9 +221,9 @@ Weight banks and exponent store
 -------------------------------
 
 Weight bank k holds burst beat k of a bin at address 2p and beat k+4 at
-address 2p+1, so beat k of a burst reads bank k mod 4. Beat k carries W[t][2j]
-in bits 31..0 and W[t][2j+1] in bits 63..32, with t = k >> 1 and j = k & 1.
-The exponents (128 x 4 bits) are flops in the centre at the weight column's
+address 2p+1, so beat k of a burst reads bank k mod 4. The contents of a beat
+are given in *frogmouth-chest interface*, section Detector port. The
+exponents (128 x 4 bits) are flops in the centre at the weight column's
 west end, beside the normalizer that writes them.
 
 A weight write puts the 8 words of one bin and its exponent in place within
@@ -247,10 +247,10 @@ The ring is a 48-bit shift register on ``ring_clk``. An update moves the
 shifted frame into the configuration registers and loads the readback for
 the next shift. The configuration (forgetting factor, sigma2 and the
 automatic pass enable) crosses to ``core_clk`` as held data qualified by a
-synchronized toggle. A pass request is a toggle of its own. The status
+synchronized toggle. A pass request has a separate toggle. The status
 (``drop_count`` and ``pass_count``) crosses back as held data with a toggle
 and an acknowledge toggle. The ring-side held-data and toggle registers are
-not on the ring reset, so a ring reset never changes data while the core
+not on the ring reset, so a ring reset cannot change data while the core
 captures it.
 
 .. list-table::
@@ -273,7 +273,7 @@ captures it.
      - pin to domain
      - reset synchronizer, asynchronous assert, release on the second edge, bypassed in ``scan_mode``
 
-Every path that crosses between the clocks is bounded to 7.14 ns (one core
+A path that crosses between the clocks is bounded to 7.14 ns (one core
 period) with the clock latency ignored, and its hold check is removed. This
 keeps the held data settled before the synchronized toggle that qualifies it.
 
@@ -281,7 +281,10 @@ keeps the held data settled before the synchronized toggle that qualifies it.
 Arithmetic
 ==========
 
-Every result is bit-exact against the reference model. Two's complement with
+All results are bit-exact against the reference model. To get the expected
+weights of a bin, you call ``invert_bin(channel, sigma2)`` in the model, which
+returns W and the exponent, and ``burst_words(W)`` gives the eight beats as
+the detector port delivers them. Two's complement with
 saturation is used throughout. rnd(x, k) is x / 2^k rounded half to even for
 k > 0, x itself for k = 0, and x shifted left by -k (exact) for k < 0.
 sat(x, n) clamps x to [-2^(n-1), 2^(n-1) - 1]. Complex operations apply to I
@@ -321,7 +324,7 @@ x 256 I is formed as
 Each product pair is summed exactly (33 bits) and shifted right by three bits
 with rounding before it is accumulated. The accumulation runs in 32 bits with
 r ascending and a saturation after each add. The diagonal starts from sigma2 x
-256 on I, and its Q part is exactly 0. The upper triangle is never stored.
+256 on I, and its Q part is 0. The upper triangle is not stored.
 The shift by three is part of the meaning of the weight exponent, and sigma2
 is on the same scale, so the noise power in squared estimate units is
 2048 x sigma2.
@@ -355,7 +358,7 @@ For a positive 16-bit D the unit returns (mant, lz):
 Factorization
 -------------
 
-For j = 0 to 3, and k ascending in every sum:
+For j = 0 to 3, and k ascending in each sum:
 
 1. For i >= j, acc = Gn[i][j] << 12, then for each k < j
    acc = sat(acc - V[i][k] conj(L[j][k]), 32), with each component of the
@@ -368,11 +371,11 @@ For j = 0 to 3, and k ascending in every sum:
 Solve
 -----
 
-Let c = max(0, (e - 5) >> 1) be the channel shift. It shifts H^H left in the
+Let sh = max(0, (e - 5) >> 1) be the channel shift. It shifts H^H left in the
 solve so that a weak bin keeps its precision, and it is taken out again in
 the exponent. For each receive antenna (column) r, with h_i = conj(H[r][i]):
 
-1. Forward, i = 0 to 3: acc = h_i << (10 + c), then for k < i
+1. Forward, i = 0 to 3: acc = h_i << (10 + sh), then for k < i
    acc = sat(acc - L[i][k] y_k, 32) with the full complex product, and
    y_i = sat(rnd(acc, 12), 16).
 2. Scale: with lzmax = max lz_j and R_j = rnd(mant_j, lzmax - lz_j),
@@ -387,7 +390,7 @@ Weight normalization
 --------------------
 
 With B the largest bits(v) over the 32 components v of xacc and
-s_min = max(0, B - 16), the offset is o = lzmax + e - c - 12, the exponent is
+s_min = max(0, B - 16), the offset is o = lzmax + e - sh - 12, the exponent is
 ex = min(max(s_min + o, 0), 15) and the shift is s = ex - o (equal to s_min
 unless the exponent was clamped). Each weight is
 W[t][r] = sat(rnd(xacc[t][r], s), 16), a left shift with saturation for
@@ -444,8 +447,12 @@ The lanes have ample throughput (about 130 multiply-accumulates against
 about 285 lane-cycles a slot). The slot is limited by the factor-and-solve
 chain of one bin, which runs four dependent reciprocals and the two
 triangular solves. With four-cycle multiply links that chain is about 73
-cycles, so it is scheduled cycle by cycle before trial synthesis.
-``LANES`` = 4 is allowed only with a schedule that fits 71 cycles.
+cycles at 4 lanes against a 71-cycle slot, and about 91 to 95 cycles at 3
+lanes against 95, so it is scheduled cycle by cycle before trial synthesis.
+At 3 lanes the reciprocal and the bypasses are shortened first.
+``LANES`` = 4 is allowed only with a schedule that fits 71 cycles. If you
+change ``LANES``, the slot and the pass bound change with it as the table
+shows, and the throughput goal stays at 36,864 lane-cycles.
 
    Schedule per ``LANES``: cycle-by-cycle table from the schedule generator
    of the inversion array, with its printed chain length and lane occupancy
@@ -476,8 +483,8 @@ Sizes and margins
      - 4 x (2 x 2047 + 2 x 2048) for a code with mixed signs
      - 32,760 against 32,767, no saturation for a = 0 to 4
    * - Gram product pair
-     - 2 x 32,760^2 < 2^31, shifted by 3 bits, summed over 4 antennas
-     - below 2^30
+     - at most 2 x 32,768^2 = 2^31 (33-bit sum), shifted by 3 bits, summed over 4 antennas
+     - at most 2^30
    * - Gram diagonal
      - 2^30 plus the noise term 65,535 x 256 < 2^24
      - below 2^31 - 1, no saturation
@@ -523,8 +530,8 @@ Clocking
 the centre of the die, where a balanced tree starts. A buffer in the
 feedthrough row of an SRAM column cannot reach north or south, because the
 SRAMs block Metal1 to Metal4 and Metal5 runs east-west. The branches
-therefore enter the channels and the strips at the column ends. Every branch
-is padded to one latency, because every port register must lie within 0.5 ns
+therefore enter the channels and the strips at the column ends. Each branch
+is padded to one latency, because each port register must lie within 0.5 ns
 of the mean clock arrival. The port-register offsets are measured after clock
 tree synthesis. The SRAM clock pins hang on the register tree after clock
 tree synthesis. ``ring_clk`` has a small local tree at the west end.
@@ -673,8 +680,8 @@ Test
 Every flop is a scan flop. Eight ``core_clk`` chains (``scan_in`` [7:0] to
 ``scan_out`` [7:0]) and one ``ring_clk`` chain (``scan_in`` [8] to
 ``scan_out`` [8]) are stitched by location after global placement. Gated
-branches of ``core_clk`` count as ``core_clk``. A chain never mixes clocks
-and never ends on the first stage of a synchronizer. In ``scan_mode`` the
+branches of ``core_clk`` count as ``core_clk``. A chain does not mix clocks
+and does not end on the first stage of a synchronizer. In ``scan_mode`` the
 reset synchronizers are bypassed, so the reset pins act directly, and
 ``scan_en`` opens every clock gate through its test enable. In the RTL the
 scan outputs are tied low and the scan inputs are unused.
@@ -689,7 +696,7 @@ The reference model writes the vectors that the self-checking testbench
 reads. The testbench is written from this specification and *frogmouth-chest
 interface*, and it drives only the ports. Its runs, and the review findings
 that each covers, are listed in *frogmouth-chest design review*. The workload
-run prints ``FIGURE lanes`` and ``FIGURE inversion_cycles``, checks every
+run prints ``FIGURE lanes`` and ``FIGURE inversion_cycles``, checks each
 weight set read after ``det_pass_done`` against the model and marks the three
 power windows.
 
