@@ -1,0 +1,73 @@
+# frogmouth-chest build
+
+TOP := chest
+BUILD := build/$(TOP)
+export BUILD
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CROSSING_SDC := constraints/crossings.sdc
+CONFIG := signoff/$(TOP).toml
+
+# Content stamps: a file's hash is rewritten only when its content changes, so rules that depend on
+# the hash run again after a real edit and never after a checkout or touch that leaves the text alone
+HASHES := $(BUILD)/hashes
+content_of = $(patsubst %,$(HASHES)/%.sha,$(1))
+
+$(HASHES)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.SECONDARY:
+FORCE:
+
+all: synth
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# Stage outputs that the layout rules make
+FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
+PLACED_DB ?= $(BUILD)/3_place.odb
+PLACED_DEF ?= $(BUILD)/3_place.def
+PLACED_NETLIST ?= $(BUILD)/3_place.v
+CHECK_COMMAND ?= python3 flow/check_floorplan.py $(PLACED_DEF)
+PICTURE ?= doc/layout.png
+
+# Synthesis keeps the old netlist file when a run gives the same text
+$(BUILD)/synth.v: $(BUILD)/synth.done ;
+
+synth: $(BUILD)/synth.v
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACED_DB) $(PLACED_DEF)
+picture: $(PICTURE)
+
+# Constraints and taps of the placed design
+early: $(PLACED_DEF)
+	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# Floorplan and scan targets of the placed design
+check: $(PLACED_DEF)
+	$(CHECK_COMMAND)
+
+# Design description and bench on the RTL
+test:
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-test
+
+# Flow through global placement, held to its constraints, macros and supplies
+ci-flow: $(PLACED_DB) $(PLACED_DEF)
+	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(PLACED_NETLIST) $(PNR) -exit -no_init .ci/placed_checks.tcl
+	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST)
+
+# Whole sign-off from a clean build
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) synth place
+	signoff run -j $(THREADS) $(CONFIG) --out $(BUILD)/signoff
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: all synth floorplan place picture early check test ci-flow signoff clean FORCE
