@@ -167,6 +167,14 @@ and starts a new pass after the running one, so several requests during one
 pass give one more pass. The noise term sigma2 is latched at the start of
 each pass.
 
+A pass that is pending when a block completes must win against the next
+block start. The block's last write ends 6 cycles after its last beat, where
+``block_done`` is pulsed, and a block start can follow that beat by only 8
+cycles. The sequencer therefore raises ``pass_active`` no later than the
+second clock edge after ``block_done``, which is before that block start is
+judged. Ingest raises ``block_open`` as soon as a start beat is at the pins,
+so a pass cannot start on the edge where the start beat is taken.
+
 A training block that starts while a pass is active is not accumulated. All
 its pilot beats are dropped and counted, 512 per block. When a correctly
 spaced block-start beat arrives while a block is open, the open block is
@@ -443,21 +451,69 @@ workload run counts between the last beat and the pass start.
      - 128
      - 284
 
-The lanes have ample throughput (about 130 multiply-accumulates against
-about 285 lane-cycles a slot). The slot is limited by the factor-and-solve
-chain of one bin, which runs four dependent reciprocals and the two
-triangular solves. With four-cycle multiply links that chain is about 73
-cycles at 4 lanes against a 71-cycle slot, and about 91 to 95 cycles at 3
-lanes against 95, so it is scheduled cycle by cycle before trial synthesis.
-At 3 lanes the reciprocal and the bypasses are shortened first.
-``LANES`` = 4 is allowed only with a schedule that fits 71 cycles. If you
-change ``LANES``, the slot and the pass bound change with it as the table
-shows, and the throughput goal stays at 36,864 lane-cycles.
+The slot is limited by the factor-and-solve chain of one bin, which runs
+four dependent reciprocals and the two triangular solves. With four-cycle
+multiply links the plan put that chain at about 73 cycles at 4 lanes against
+a 71-cycle slot, and at 91 to 95 cycles at 3 lanes against 95, so it is
+scheduled cycle by cycle before trial synthesis. ``LANES`` = 4 is allowed
+only with a schedule that fits 71 cycles. If you change ``LANES``, the slot
+and the pass bound change with it as the table shows, and the throughput goal
+stays at 36,864 lane-cycles.
 
-   Schedule per ``LANES``: cycle-by-cycle table from the schedule generator
-   of the inversion array, with its printed chain length and lane occupancy
-   for ``LANES`` 2, 3 and 4. Figure from the first schedule generator run;
-   see the runs record.
+The schedule generator of the inversion array (``scripts/gen_schedule.py``)
+makes a list schedule over the lanes and the reciprocal unit with the real
+pipeline latencies and register file ports, and it writes the schedule table
+into the RTL. Its estimate of a pass is the first slot (the Gram matrix of
+bin 0 alone), 127 full slots, the factor and solve of bin 127 alone, and the
+drain of 18 cycles of normalization, 24 cycles of weight write and 2 cycles
+to ``det_pass_done``. It printed the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 13 15 14 13 13 12
+
+   * - ``LANES``
+     - Slot
+     - Gram ends
+     - Factor and solve ends
+     - Busy lane-cycles per bin
+     - Occupancy
+     - Pass estimate
+     - Result
+   * - 2
+     - 143
+     - 53
+     - 94
+     - 162
+     - 57%
+     - 18,352
+     - fits
+   * - 3
+     - 95
+     - 53
+     - 81
+     - 162
+     - 57%
+     - 12,243
+     - fits
+   * - 4
+     - 71
+     - 53
+     - 81
+     - 162
+     - 57%
+     - 9,195
+     - does not fit
+
+At ``LANES`` = 4 the factor-and-solve chain takes 81 cycles against the
+71-cycle slot, so ``LANES`` = 4 is not allowed with this schedule. At the
+planned 3 lanes the chain leaves 14 cycles of the slot, and the pass estimate
+leaves 45 cycles of the bound for the block completion before the pass start
+and for a write that waits for a burst.
+
+   Schedule per ``LANES``: cycle-by-cycle table of the factor-and-solve chain
+   for ``LANES`` 2 and 3, from the schedule generator. Figure from the
+   schedule generator run that fixes the RTL schedule; see the runs record.
 
    Measured pass length (``inversion_cycles``): figure from the workload run;
    see the runs record.
