@@ -12,8 +12,9 @@ module chest_tb;
   localparam int STREAM_MAX = 1024;
   localparam int PASS_LIMIT = BINS * 288 / LANES;
   localparam int CLEAR_MIN = 256;
-  localparam int CLEAR_MAX = 320;
-  localparam int WAIT_MAX = 48;
+  localparam int CLEAR_MAX = 300;
+  localparam int WAIT_MAX = 30;
+  localparam realtime STATUS_SETTLE_NS = 10_000.0;
 
   // Weight sets, in the order of tests/cases/weights.hex; 0 is the cleared state
   localparam int SET_ZERO = 0;
@@ -163,7 +164,7 @@ module chest_tb;
   // Core reset tracking
   typedef enum int {IN_RESET, CLEARING, RUNNING} core_state_t;
   core_state_t core_state = IN_RESET;
-  longint reset_assert_cycle = 0;
+  longint reset_check_cycle = 3;
   longint reset_release_cycle = 0;
 
   // Detector scoreboard
@@ -272,6 +273,8 @@ module chest_tb;
       fail($sformatf("bin %0d burst %0d cycles after acceptance, expected 6", bin, latency));
     else if (latency > 6 && !pass_open)
       fail($sformatf("bin %0d burst %0d cycles after acceptance with no pass running", bin, latency));
+    else if (latency > WAIT_MAX)
+      fail($sformatf("bin %0d burst %0d cycles after acceptance, at most %0d allowed", bin, latency, WAIT_MAX));
     if (latency > 6)
       bursts_waited++;
 
@@ -289,7 +292,8 @@ module chest_tb;
     end
     if (!ok) begin
       if (pass_open)
-        fail($sformatf("bin %0d burst (latency %0d) is neither the old nor the new weight set\n  seen     %s\n  old      %s\n  new      %s",
+        fail($sformatf({"bin %0d burst (latency %0d) is neither the old nor the new weight set\n",
+                        "  seen     %s\n  old      %s\n  new      %s"},
                        bin, latency, burst_text(), set_text(bin_old[bin], bin), set_text(bin_new[bin], bin)));
       else
         fail($sformatf("bin %0d burst does not match the weights\n  seen     %s\n  expected %s",
@@ -367,7 +371,7 @@ module chest_tb;
 
   always @(negedge core_clk) begin
     // Check outputs while the core is held
-    if (core_state == IN_RESET && cycle >= reset_assert_cycle + 3) begin
+    if (core_state == IN_RESET && cycle >= reset_check_cycle) begin
       if (det_req_ready !== 1'b0)
         fail($sformatf("det_req_ready is %b during core reset", det_req_ready));
       if (det_rsp_valid !== 1'b0)
@@ -592,20 +596,17 @@ module chest_tb;
     ring_transfer(config_word, readback);
   endtask
 
-  // Read the status after it has settled, keeping the configuration
-  task automatic ring_check_status(logic [23:0] config_word, int drops_low, int drops_high, int passes);
+  // Read the status once it has settled, keeping the configuration
+  task automatic ring_check_status(logic [23:0] config_word, int drops, int passes);
     logic [47:0] readback;
-    int drops;
-    #(3000.0);
+    #(STATUS_SETTLE_NS - 49.0 * ring_period);
     ring_transfer(config_word, readback);
     ring_transfer(config_word, readback);
-    drops = int'(readback[39:24]);
-    note($sformatf("ring readback %h: drop_count %0d, pass_count %0d", readback, drops, readback[47:40]));
+    note($sformatf("ring readback %h: drop_count %0d, pass_count %0d", readback, readback[39:24], readback[47:40]));
     if (readback[23:0] !== {16'(config_word[23:8]), 3'b000, 1'b0, config_word[3:0]})
       fail($sformatf("ring readback configuration %h, expected %h", readback[23:0], config_word & ~PASS_REQUEST));
-    if (drops < drops_low || drops > drops_high || ^readback[39:24] === 1'bx)
-      fail($sformatf("drop_count %0d, expected %0d%s", readback[39:24], drops_low,
-                     drops_high != drops_low ? $sformatf(" to %0d", drops_high) : ""));
+    if (readback[39:24] !== 16'(drops))
+      fail($sformatf("drop_count %0d, expected %0d", readback[39:24], drops));
     if (readback[47:40] !== 8'(passes))
       fail($sformatf("pass_count %0d, expected %0d", readback[47:40], passes));
   endtask
@@ -614,7 +615,7 @@ module chest_tb;
   task automatic core_reset_begin();
     core_rst_n = 1'b0;
     core_state = IN_RESET;
-    reset_assert_cycle = cycle;
+    reset_check_cycle = cycle + 1;
     scoreboard_reset();
   endtask
 
@@ -636,6 +637,8 @@ module chest_tb;
   task automatic ring_reset();
     ring_rst_n = 1'b0;
     #(4.0 * ring_period);
+    if (ring_out !== 1'b0)
+      fail($sformatf("ring_out is %b during ring reset", ring_out));
     ring_rst_n = 1'b1;
     ring_expect_zero = 1;
   endtask
@@ -650,6 +653,7 @@ module chest_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     core_reset_begin();
+    reset_check_cycle = cycle + 5;
     repeat (8) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge core_clk);
@@ -741,7 +745,6 @@ module chest_tb;
     send_pass_block(2, SET_WORKLOAD_1);
     fork
       begin
-        core_idle(64);
         send_block(0);
         send_block(1);
       end
@@ -752,7 +755,6 @@ module chest_tb;
     join
     wait_pass_done("the first workload pass");
     send_pass_block(3, SET_WORKLOAD_2);
-    core_idle(64);
     send_block(2);
     send_block(0);
     wait_pass_done("the second workload pass");
@@ -760,8 +762,8 @@ module chest_tb;
     $display("FIGURE full_end_ns %0d", now_ns());
     detector_mode = DETECTOR_IDLE;
 
-    ring_check_status(table_entry[CFG_LOW_SIGMA2][23:0], int'(table_entry[DROPS_WORKLOAD]),
-                      int'(table_entry[DROPS_WORKLOAD]), int'(table_entry[PASSES_WORKLOAD]));
+    ring_check_status(table_entry[CFG_LOW_SIGMA2][23:0],
+                          int'(table_entry[DROPS_WORKLOAD]), int'(table_entry[PASSES_WORKLOAD]));
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE inversion_cycles %0d", max_inversion_cycles);
     if (max_inversion_cycles * LANES > 36864)
@@ -779,7 +781,7 @@ module chest_tb;
     expect_pass(SET_CONFIG_C, last_pilot_edge + 1);
     wait_pass_done("the fault stream");
     wait_all_bins_read();
-    ring_check_status(table_entry[CFG_C][23:0], int'(table_entry[DROPS_INGEST]), int'(table_entry[DROPS_INGEST]), 1);
+    ring_check_status(table_entry[CFG_C][23:0], int'(table_entry[DROPS_INGEST]), 1);
 
     // Abandon block 1 with a pass requested, then restart with block 2
     ring_write(table_entry[CFG_C_MANUAL][23:0]);
@@ -795,8 +797,8 @@ module chest_tb;
     pass_starts[0] = last_pilot_edge + 1;
     wait_pass_done("the restarted block");
     wait_all_bins_read();
-    ring_check_status(table_entry[CFG_C_MANUAL][23:0], int'(table_entry[DROPS_INGEST]),
-                      int'(table_entry[DROPS_INGEST]), int'(table_entry[PASSES_INGEST]));
+    ring_check_status(table_entry[CFG_C_MANUAL][23:0],
+                          int'(table_entry[DROPS_INGEST]), int'(table_entry[PASSES_INGEST]));
   endtask
 
   task automatic run_detector();
@@ -827,10 +829,7 @@ module chest_tb;
     detector_mode = DETECTOR_CYCLIC;
     send_pass_block(0, SET_CONFIG_C);
     fork
-      begin
-        core_idle(64);
-        send_block(1, 1, 20);
-      end
+      send_block(1, 1, 20);
       begin
         core_idle(300);
         expect_pass(SET_CONFIG_C, 0);
@@ -841,8 +840,7 @@ module chest_tb;
     core_reset();
     wait_clearing();
     core_idle(2600);
-    ring_check_status(table_entry[CFG_C][23:0], int'(table_entry[DROPS_RESETS_CORE]),
-                      int'(table_entry[DROPS_RESETS_CORE]) + 1, 0);
+    ring_check_status(table_entry[CFG_C][23:0], int'(table_entry[DROPS_RESETS_CORE]), 0);
 
     // Ring reset in mid-block while a frame is shifting
     send_pass_block(0, SET_CONFIG_C);
@@ -866,8 +864,8 @@ module chest_tb;
     send_pass_block(2, SET_RING_RESET_2);
     wait_pass_done("the pass on ring defaults");
     wait_all_bins_read();
-    ring_check_status(table_entry[CFG_DEFAULTS][23:0], int'(table_entry[DROPS_RESETS_CORE]),
-                      int'(table_entry[DROPS_RESETS_CORE]) + 1, int'(table_entry[PASSES_RESETS_RING]));
+    ring_check_status(table_entry[CFG_DEFAULTS][23:0],
+                          int'(table_entry[DROPS_RESETS_CORE]), int'(table_entry[PASSES_RESETS_RING]));
 
     // Both resets in mid-block while a frame is shifting
     fork
@@ -896,8 +894,8 @@ module chest_tb;
     send_pass_block(0, SET_DEFAULTS);
     wait_pass_done("the pass after both resets");
     wait_all_bins_read();
-    ring_check_status(table_entry[CFG_DEFAULTS][23:0], int'(table_entry[DROPS_RESETS_BOTH]),
-                      int'(table_entry[DROPS_RESETS_BOTH]) + 1, int'(table_entry[PASSES_RESETS_BOTH]));
+    ring_check_status(table_entry[CFG_DEFAULTS][23:0],
+                          int'(table_entry[DROPS_RESETS_BOTH]), int'(table_entry[PASSES_RESETS_BOTH]));
   endtask
 
   // Time from driving ring_update to the edge that loads the configuration
@@ -963,6 +961,7 @@ module chest_tb;
       @(negedge ring_clk);
       ring_rst_n = 1'b0;
       core_reset_begin();
+      reset_check_cycle = cycle + 5;
       repeat (8) @(negedge ring_clk);
       ring_rst_n = 1'b1;
       repeat (4) @(negedge ring_clk);
