@@ -3,10 +3,10 @@ frogmouth-chest design review
 =============================
 
 Before any design work the plan was reviewed by readers who had only the
-requirements and the plan. Each fault below was shown with a concrete
-failing case, and the plan was corrected for each. Duplicates are merged
-into rows R1 to R12. A second review found four more
-cases (S1 to S4), and each of them is now a rule of the specification.
+requirements and the plan. Each fault below was shown with a concrete failing
+case, and the plan was corrected for each. Duplicates are merged into rows R1
+to R12. A second review found four more cases (S1 to S4), and each of them is
+now a rule of the specification.
 
 The status column says whether the covering test or run has passed on the
 current design. It reads "open" until that run is recorded.

@@ -252,13 +252,13 @@ fan out over most of the block, so they are computed a cycle early and
 registered near the gates.
 
 The ring is a 48-bit shift register on ``ring_clk``. An update moves the
-shifted frame into the configuration registers and loads the readback for
-the next shift. The configuration (forgetting factor, sigma2 and the
-automatic pass enable) crosses to ``core_clk`` as held data qualified by a
-synchronized toggle. A pass request has a separate toggle. The status
-(``drop_count`` and ``pass_count``) crosses back as held data with a toggle
-and an acknowledge toggle. The ring-side held-data and toggle registers are
-not on the ring reset, so a ring reset cannot change data while the core
+shifted frame into the configuration registers and loads the readback for the
+next shift. The configuration (forgetting factor, sigma2 and the automatic
+pass enable) crosses to ``core_clk`` as held data qualified by a synchronized
+toggle. A pass request has a separate toggle. The status (``drop_count`` and
+``pass_count``) crosses back as held data with a toggle and an acknowledge
+toggle. The ring-side held-data and toggle registers are not on the
+asynchronous ring reset, so a ring reset cannot change data while the core
 captures it.
 
 .. list-table::
@@ -332,10 +332,9 @@ x 256 I is formed as
 Each product pair is summed exactly (33 bits) and shifted right by three bits
 with rounding before it is accumulated. The accumulation runs in 32 bits with
 r ascending and a saturation after each add. The diagonal starts from sigma2 x
-256 on I, and its Q part is 0. The upper triangle is not stored.
-The shift by three is part of the meaning of the weight exponent, and sigma2
-is on the same scale, so the noise power in squared estimate units is
-2048 x sigma2.
+256 on I, and its Q part is 0. The upper triangle is not stored. The shift by
+three is part of the meaning of the weight exponent, and sigma2 is on the same
+scale, so the noise power in squared estimate units is 2048 x sigma2.
 
 
 Gram normalization
