@@ -539,7 +539,7 @@ Sizes and margins
      - 32,760 against 32,767, no saturation for a = 0 to 4
    * - Gram product pair
      - at most 2 x 32,768^2 = 2^31 (33-bit sum), shifted by 3 bits, summed over 4 antennas
-     - at most 2^30
+     - sum at most 2^30
    * - Gram diagonal
      - 2^30 plus the noise term 65,535 x 256 < 2^24
      - below 2^31 - 1, no saturation
@@ -611,7 +611,7 @@ Floorplan
 =========
 
 Utilization counts standard cells and macros over the core area. The eight
-SRAMs (784.48 x 118.78 um each) take 8 x 93,180 = 745,444 um^2. At 0.45 to
+SRAMs (784.48 x 118.78 um each) take 8 x 93,180.5 = 745,444 um^2. At 0.45 to
 0.65 mm^2 of standard cells and 52% utilization, the core is 2.30 to 2.68
 mm^2. With a width of four times the height this gives the following range.
 
