@@ -20,7 +20,7 @@ $(BUILD)/synth.done: $(call content_of,$(SYNTH_INPUTS))
 	@TMPDIR=/tmp TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SDC=$(FUNC_SDC) RTL_FILES="$(RTL)" \
 	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]|^synthesis:" $(SYNTH_DIR)/synth.log | cut -c1-240
-	@expand -t 14 $(SYNTH_DIR)/units.tsv
+	@column -t -s "$$(printf '\t')" $(SYNTH_DIR)/units.tsv
 	@cmp -s $(SYNTH_DIR)/synth.v $(BUILD)/synth.v || cp $(SYNTH_DIR)/synth.v $(BUILD)/synth.v
 	@touch $@
 
