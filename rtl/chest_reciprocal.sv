@@ -1,0 +1,183 @@
+// Reciprocal unit
+
+module chest_reciprocal
+  import chest_schedule_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             gate_early,
+  input  logic             issue,
+  input  logic [1:0]       index,
+  input  logic [3:0][15:0] factor_diagonal,
+  input  logic             scale,
+  input  logic [2:0]       address_rp,
+  output logic [14:0]      port_rp,
+  output logic [3:0][4:0]  recip_shift,
+  output logic [3:0]       lz_max
+);
+
+  logic        gate_enable;
+  logic        recip_clk;
+
+  logic signed [15:0] diagonal;
+  logic [14:0] clamped;
+  logic [3:0]  lz_next;
+  logic [14:0] normalized_next;
+
+  logic [3:0]  valid;
+  logic [1:0]  tag [5];
+  logic [3:0]  lz [5];
+  logic [14:0] normalized;
+  logic [14:0] seed [5];
+  logic [21:0] first_high;
+  logic [22:0] first_low;
+  logic [29:0] first_product;
+  logic [16:0] estimate;
+  logic [15:0] correction;
+  logic [22:0] second_high;
+  logic [22:0] second_low;
+  logic [30:0] second_product;
+  logic [15:0] refined;
+  logic [14:0] mant_next;
+
+  logic [14:0] mant [4];
+  logic [3:0]  lz_store [4];
+  logic [14:0] scaled [4];
+  logic [3:0]  lz_largest;
+
+  // Gate the unit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b0;
+    end else begin
+      gate_enable <= gate_early;
+    end
+  end
+
+  chest_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (recip_clk)
+  );
+
+  // Clamp and normalize the divisor, look up the seed
+  assign diagonal = factor_diagonal[index];
+
+  always_comb begin
+    if (diagonal < 16'sd1) begin
+      clamped = 15'd1;
+    end else begin
+      clamped = diagonal[14:0];
+    end
+    lz_next = 4'd0;
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      if (clamped[bit_index]) begin
+        lz_next = 4'(14 - bit_index);
+      end
+    end
+    normalized_next = clamped << lz_next;
+  end
+
+  always_ff @(posedge recip_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[2:0], issue};
+    end
+  end
+
+  always_ff @(posedge recip_clk) begin
+    tag[0] <= index;
+    lz[0] <= lz_next;
+    normalized <= normalized_next;
+    seed[0] <= seed_value(normalized_next[13:9]);
+    for (int stage = 1; stage < 5; stage++) begin
+      tag[stage] <= tag[stage - 1];
+      lz[stage] <= lz[stage - 1];
+      seed[stage] <= seed[stage - 1];
+    end
+  end
+
+  // Multiply the normalized divisor by the seed
+  always_ff @(posedge recip_clk) begin
+    first_high <= normalized * seed[0][14:8];
+    first_low <= normalized * seed[0][7:0];
+  end
+
+  assign first_product = (30'(first_high) << 8) + 30'(first_low);
+
+  // Round the estimate to Q15
+  always_ff @(posedge recip_clk) begin
+    estimate <= 17'((first_product + 30'd8191 + 30'(first_product[14])) >> 14);
+  end
+
+  // Apply the Newton correction
+  assign correction = 16'(17'h10000 - estimate);
+
+  always_ff @(posedge recip_clk) begin
+    second_high <= seed[2] * correction[15:8];
+    second_low <= seed[2] * correction[7:0];
+  end
+
+  assign second_product = (31'(second_high) << 8) + 31'(second_low);
+  assign refined = 16'((second_product + 31'd16383 + 31'(second_product[15])) >> 15);
+
+  always_comb begin
+    if (refined > 16'd32767) begin
+      mant_next = 15'd32767;
+    end else if (refined == 16'd0) begin
+      mant_next = 15'd1;
+    end else begin
+      mant_next = refined[14:0];
+    end
+  end
+
+  // Store the result of the last stage
+  always_ff @(posedge recip_clk) begin
+    if (valid[3]) begin
+      mant[tag[3]] <= mant_next;
+      lz_store[tag[3]] <= lz[3];
+    end
+  end
+
+  // Scale every mantissa to the largest shift
+  always_comb begin
+    lz_largest = lz_store[0];
+    for (int column = 1; column < 4; column++) begin
+      if (lz_store[column] > lz_largest) begin
+        lz_largest = lz_store[column];
+      end
+    end
+  end
+
+  always_ff @(posedge recip_clk) begin
+    if (scale) begin
+      lz_max <= lz_largest;
+      for (int column = 0; column < 4; column++) begin
+        scaled[column] <= scale_mantissa(mant[column], lz_largest - lz_store[column]);
+      end
+    end
+  end
+
+  // Read port and result shifts
+  assign port_rp = address_rp[2] ? scaled[address_rp[1:0]] : mant[address_rp[1:0]];
+
+  for (genvar column = 0; column < 4; column++) begin : g_shift
+    assign recip_shift[column] = 5'(5'd17 - 5'(lz_store[column]));
+  end
+
+  function automatic logic [14:0] scale_mantissa(input logic [14:0] value, input logic [3:0] shift);
+    logic [14:0] quotient;
+    logic [14:0] dropped;
+    logic        half;
+    logic        sticky;
+    quotient = value >> shift;
+    dropped = value & ((15'd1 << shift) - 15'd1);
+    half = (shift != 4'd0) && dropped[shift - 4'd1];
+    sticky = (shift > 4'd1) && ((dropped & ((15'd1 << (shift - 4'd1)) - 15'd1)) != 15'd0);
+    return quotient + 15'(half && (sticky || quotient[0]));
+  endfunction
+
+endmodule

@@ -1,0 +1,128 @@
+// Working register file
+
+module chest_regfile
+  import chest_array_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              gate_gram_early,
+  input  logic              gate_factor_early,
+  input  logic              boundary,
+  input  logic              write_g_valid,
+  input  logic [3:0]        write_g_entry,
+  input  logic [31:0]       write_g_data,
+  input  logic [1:0]        write_f_valid,
+  input  logic [1:0][3:0]   write_f_entry,
+  input  logic [1:0][31:0]  write_f_data,
+  input  logic              capture_exponent,
+  input  logic [3:0]        address_f0,
+  input  logic [3:0]        address_f1,
+  output logic [31:0]       port_f0,
+  output logic [31:0]       port_f1,
+  output logic [3:0][31:0]  gram_diagonal,
+  output logic [3:0][15:0]  factor_diagonal,
+  output logic signed [5:0] gram_shift,
+  output logic [5:0]        factor_exponent,
+  output logic [3:0]        factor_channel_shift
+);
+
+  logic        gram_gate;
+  logic        factor_gate;
+  logic        gram_clk;
+  logic        factor_clk;
+  logic [31:0] gram [10];
+  logic [31:0] factor [16];
+  logic [31:0] largest;
+  logic [5:0]  gram_exponent;
+
+  // Gate each matrix
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gram_gate <= 1'b0;
+      factor_gate <= 1'b0;
+    end else begin
+      gram_gate <= gate_gram_early;
+      factor_gate <= gate_factor_early;
+    end
+  end
+
+  chest_clock_gate u_gram_gate (
+    .clk         (clk),
+    .enable      (gram_gate),
+    .test_enable (scan_en),
+    .gated_clk   (gram_clk)
+  );
+
+  chest_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (factor_gate),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
+  // Write the Gram lower triangle, packed by rows
+  for (genvar row = 0; row < 4; row++) begin : g_gram_row
+    for (genvar column = 0; column <= row; column++) begin : g_gram_column
+      always_ff @(posedge gram_clk) begin
+        if (write_g_valid && write_g_entry == 4'(4 * row + column)) begin
+          gram[row * (row + 1) / 2 + column] <= write_g_data;
+        end
+      end
+    end
+  end
+
+  // Copy the Gram at the slot boundary, then write V and L
+  for (genvar row = 0; row < 4; row++) begin : g_factor_row
+    for (genvar column = 0; column < 4; column++) begin : g_factor_column
+      localparam logic [3:0] ENTRY = 4'(4 * row + column);
+      localparam int PACKED = (column <= row) ? row * (row + 1) / 2 + column : 0;
+      always_ff @(posedge factor_clk) begin
+        if (boundary && column <= row) begin
+          factor[ENTRY] <= gram[PACKED];
+        end else if (write_f_valid[0] && write_f_entry[0] == ENTRY) begin
+          factor[ENTRY] <= write_f_data[0];
+        end else if (write_f_valid[1] && write_f_entry[1] == ENTRY) begin
+          factor[ENTRY] <= write_f_data[1];
+        end
+      end
+    end
+  end
+
+  // Read ports
+  assign port_f0 = factor[address_f0];
+  assign port_f1 = factor[address_f1];
+
+  for (genvar index = 0; index < 4; index++) begin : g_diagonal
+    assign gram_diagonal[index] = gram[index * (index + 1) / 2 + index];
+    assign factor_diagonal[index] = factor[5 * index][15:0];
+  end
+
+  // Capture the Gram exponent from the largest diagonal
+  always_comb begin
+    largest = gram_diagonal[0];
+    for (int index = 1; index < 4; index++) begin
+      if (gram_diagonal[index] > largest) begin
+        largest = gram_diagonal[index];
+      end
+    end
+  end
+
+  always_ff @(posedge gram_clk) begin
+    if (capture_exponent) begin
+      gram_exponent <= leading_zeros32(largest);
+    end
+  end
+
+  assign gram_shift = 6'sd17 - $signed(gram_exponent);
+
+  // Hand the exponent to the factor side at the slot boundary
+  always_ff @(posedge factor_clk) begin
+    if (boundary) begin
+      factor_exponent <= gram_exponent;
+    end
+  end
+
+  assign factor_channel_shift = solve_shift(factor_exponent);
+
+endmodule
