@@ -1,7 +1,7 @@
 // Inversion array
 
 module chest_array
-  import chest_schedule_pkg::*;
+  import chest_arith_pkg::*;
 #(
   parameter int LANES = 3
 ) (

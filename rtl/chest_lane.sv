@@ -1,8 +1,7 @@
 // Multiply-accumulate lane
 
 module chest_lane
-  import chest_schedule_pkg::*;
-  import chest_array_pkg::*;
+  import chest_arith_pkg::*;
 (
   input  logic                clk,
   input  logic                rst_n,
@@ -104,12 +103,14 @@ module chest_lane
       SOURCE_A_GA: operand_a_next = port_ga;
       SOURCE_A_F0: operand_a_next = port_f0;
       SOURCE_A_S0: operand_a_next = port_s0;
+      SOURCE_A_S1: operand_a_next = port_s1;
       default:     operand_a_next = port_s1;
     endcase
     case (control.source_b)
       SOURCE_B_GB: operand_b_next = port_gb;
       SOURCE_B_F1: operand_b_next = port_f1;
       SOURCE_B_S2: operand_b_next = port_s2;
+      SOURCE_B_RP: operand_b_next = {17'd0, port_rp};
       default:     operand_b_next = {17'd0, port_rp};
     endcase
   end
@@ -264,7 +265,7 @@ module chest_lane
       SHIFT_K12:  result_shift_next = 6'sd12;
       SHIFT_K16:  result_shift_next = 6'sd16;
       SHIFT_GRAM: result_shift_next = gram_shift;
-      default:    result_shift_next = $signed({1'b0, recip_shift[shift3[1:0]]});
+      default:    result_shift_next = $signed({1'b0, recip_shift[2'(shift3 - SHIFT_RECIP0)]});
     endcase
   end
 

@@ -1,7 +1,7 @@
 // Weight normalizer and write buffer
 
 module chest_normalizer
-  import chest_array_pkg::*;
+  import chest_arith_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,

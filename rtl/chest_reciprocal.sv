@@ -1,7 +1,7 @@
 // Reciprocal unit
 
 module chest_reciprocal
-  import chest_schedule_pkg::*;
+  import chest_arith_pkg::*;
 (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,6 +16,8 @@ module chest_reciprocal
   output logic [3:0][4:0]  recip_shift,
   output logic [3:0]       lz_max
 );
+
+  localparam logic [31:0][14:0] SEEDS = seed_table();
 
   logic        gate_enable;
   logic        recip_clk;
@@ -92,7 +94,7 @@ module chest_reciprocal
     tag[0] <= index;
     lz[0] <= lz_next;
     normalized <= normalized_next;
-    seed[0] <= seed_value(normalized_next[13:9]);
+    seed[0] <= SEEDS[normalized_next[13:9]];
     for (int stage = 1; stage < 5; stage++) begin
       tag[stage] <= tag[stage - 1];
       lz[stage] <= lz[stage - 1];

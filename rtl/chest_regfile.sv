@@ -1,7 +1,7 @@
 // Working register file
 
 module chest_regfile
-  import chest_array_pkg::*;
+  import chest_arith_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,

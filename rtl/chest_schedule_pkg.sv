@@ -3,89 +3,7 @@
 
 package chest_schedule_pkg;
 
-  /* verilator lint_off UNUSEDPARAM */
-  localparam int MAX_LANES = 4;
-
-  localparam logic [3:0] OP_NONE = 4'd0;
-  localparam logic [3:0] OP_GRAM_FIRST = 4'd1;
-  localparam logic [3:0] OP_GRAM_FIRST_DIAG = 4'd2;
-  localparam logic [3:0] OP_GRAM_NEXT = 4'd3;
-  localparam logic [3:0] OP_INIT_SHIFT12 = 4'd4;
-  localparam logic [3:0] OP_INIT_CHANNEL = 4'd5;
-  localparam logic [3:0] OP_INIT_RAW = 4'd6;
-  localparam logic [3:0] OP_SUB_AB = 4'd7;
-  localparam logic [3:0] OP_SUB_A_CONJ_B = 4'd8;
-  localparam logic [3:0] OP_SUB_CONJ_A_B = 4'd9;
-  localparam logic [3:0] OP_LOAD_AB = 4'd10;
-
-  localparam logic [2:0] SHIFT_K12 = 3'd0;
-  localparam logic [2:0] SHIFT_K16 = 3'd1;
-  localparam logic [2:0] SHIFT_GRAM = 3'd2;
-  localparam logic [2:0] SHIFT_RECIP0 = 3'd4;
-  localparam logic [2:0] SHIFT_RECIP1 = 3'd5;
-  localparam logic [2:0] SHIFT_RECIP2 = 3'd6;
-  localparam logic [2:0] SHIFT_RECIP3 = 3'd7;
-
-  localparam logic [1:0] SOURCE_A_GA = 2'd0;
-  localparam logic [1:0] SOURCE_A_F0 = 2'd1;
-  localparam logic [1:0] SOURCE_A_S0 = 2'd2;
-  localparam logic [1:0] SOURCE_A_S1 = 2'd3;
-  localparam logic [1:0] SOURCE_B_GB = 2'd0;
-  localparam logic [1:0] SOURCE_B_F1 = 2'd1;
-  localparam logic [1:0] SOURCE_B_S2 = 2'd2;
-  localparam logic [1:0] SOURCE_B_RP = 2'd3;
-
-  /* verilator lint_on UNUSEDPARAM */
-
-  typedef struct packed {
-    logic       gram;
-    logic [3:0] opcode;
-    logic [1:0] source_a;
-    logic [1:0] source_b;
-    logic [2:0] shift;
-  } lane_control_t;
-
-  typedef struct packed {
-    logic       valid;
-    logic       gram;
-    logic [1:0] lane;
-    logic [3:0] entry;
-    logic       raw;
-  } write_control_t;
-
-  typedef struct packed {
-    logic                         bank_read;
-    logic                         bank_word;
-    logic                         h_load;
-    logic                         h_word;
-    logic [4:0]                   address_ga;
-    logic [3:0]                   address_gb;
-    logic [3:0]                   address_f0;
-    logic [3:0]                   address_f1;
-    logic [3:0]                   address_s0;
-    logic [3:0]                   address_s1;
-    logic [3:0]                   address_s2;
-    logic [2:0]                   address_rp;
-    logic                         recip_issue;
-    logic [1:0]                   recip_index;
-    logic                         recip_scale;
-    logic                         gram_exponent;
-    lane_control_t [MAX_LANES-1:0] lane;
-    write_control_t               write_g;
-    write_control_t [1:0]         write_f;
-    write_control_t [1:0]         write_s;
-    write_control_t               write_buffer;
-  } schedule_row_t;
-
-  typedef struct packed {
-    logic [MAX_LANES-1:0] lane;
-    logic                 hstore;
-    logic                 matrix_g;
-    logic                 matrix_f;
-    logic                 solve_store;
-    logic                 recip;
-    logic                 buffer;
-  } gate_row_t;
+  import chest_arith_pkg::*;
 
   function automatic bit lanes_supported(input int lanes);
     return lanes == 2 || lanes == 3;
@@ -112,44 +30,6 @@ package chest_schedule_pkg;
       2: return 94;
       3: return 81;
       default: return 0;
-    endcase
-  endfunction
-
-  function automatic logic [14:0] seed_value(input logic [4:0] index);
-    case (index)
-      5'd0: return 15'd32264;
-      5'd1: return 15'd31301;
-      5'd2: return 15'd30394;
-      5'd3: return 15'd29537;
-      5'd4: return 15'd28728;
-      5'd5: return 15'd27962;
-      5'd6: return 15'd27236;
-      5'd7: return 15'd26546;
-      5'd8: return 15'd25891;
-      5'd9: return 15'd25267;
-      5'd10: return 15'd24672;
-      5'd11: return 15'd24105;
-      5'd12: return 15'd23564;
-      5'd13: return 15'd23046;
-      5'd14: return 15'd22550;
-      5'd15: return 15'd22075;
-      5'd16: return 15'd21620;
-      5'd17: return 15'd21183;
-      5'd18: return 15'd20764;
-      5'd19: return 15'd20361;
-      5'd20: return 15'd19973;
-      5'd21: return 15'd19600;
-      5'd22: return 15'd19240;
-      5'd23: return 15'd18893;
-      5'd24: return 15'd18559;
-      5'd25: return 15'd18236;
-      5'd26: return 15'd17924;
-      5'd27: return 15'd17623;
-      5'd28: return 15'd17332;
-      5'd29: return 15'd17050;
-      5'd30: return 15'd16777;
-      5'd31: return 15'd16513;
-      default: return 15'd0;
     endcase
   endfunction
 

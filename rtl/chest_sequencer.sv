@@ -1,6 +1,7 @@
 // Inversion pass sequencer
 
 module chest_sequencer
+  import chest_arith_pkg::*;
   import chest_schedule_pkg::*;
 #(
   parameter int LANES = 3

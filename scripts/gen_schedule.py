@@ -2,6 +2,7 @@
 """Inversion array schedule generator"""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -17,27 +18,24 @@ H_READ_ROWS = (0, 1)
 H_LOAD_ROWS = (3, 4)
 NORMALIZER_READ_ROWS = 18
 
-# Lane opcodes
-OPCODES = {
-    "none": 0,
-    "gram_first": 1,
-    "gram_first_diag": 2,
-    "gram_next": 3,
-    "init_shift12": 4,
-    "init_channel": 5,
-    "init_raw": 6,
-    "sub_ab": 7,
-    "sub_a_conj_b": 8,
-    "sub_conj_a_b": 9,
-    "load_ab": 10,
-}
+FORMATS = Path(__file__).resolve().parent.parent / "rtl" / "chest_arith_pkg.sv"
 
-# Result rounding shifts
-SHIFTS = {"k12": 0, "k16": 1, "gram": 2, "recip0": 4, "recip1": 5, "recip2": 6, "recip3": 7}
 
-# Lane operand sources
-A_SOURCES = ("GA", "F0", "S0", "S1")
-B_SOURCES = ("GB", "F1", "S2", "RP")
+def read_codes(prefix):
+    """Codes of the control formats, read from the hand-written package so both sides agree."""
+    codes = {}
+    for match in re.finditer(rf"localparam logic \[\d+:0\] {prefix}(\w+) = \d+'d(\d+);", FORMATS.read_text()):
+        codes[match.group(1).lower()] = int(match.group(2))
+    if not codes:
+        raise SystemExit(f"no {prefix} codes in {FORMATS}")
+    return codes
+
+
+OPCODES = read_codes("OP_")
+SHIFTS = read_codes("SHIFT_")
+SHIFTS.update({f"recip{j}": SHIFTS["recip0"] + j for j in range(ANTENNAS)})
+A_SOURCES = tuple(name.upper() for name, _ in sorted(read_codes("SOURCE_A_").items(), key=lambda item: item[1]))
+B_SOURCES = tuple(name.upper() for name, _ in sorted(read_codes("SOURCE_B_").items(), key=lambda item: item[1]))
 
 # Read ports of each storage group, by operand side
 GROUP_PORTS = {
@@ -478,59 +476,6 @@ def occupancy(scheduler, length):
     return busy, busy / (scheduler.lanes * length)
 
 
-def emit_row_struct(lines):
-    lines.append("  typedef struct packed {")
-    lines.append("    logic       gram;")
-    lines.append("    logic [3:0] opcode;")
-    lines.append("    logic [1:0] source_a;")
-    lines.append("    logic [1:0] source_b;")
-    lines.append("    logic [2:0] shift;")
-    lines.append("  } lane_control_t;")
-    lines.append("")
-    lines.append("  typedef struct packed {")
-    lines.append("    logic       valid;")
-    lines.append("    logic       gram;")
-    lines.append("    logic [1:0] lane;")
-    lines.append("    logic [3:0] entry;")
-    lines.append("    logic       raw;")
-    lines.append("  } write_control_t;")
-    lines.append("")
-    lines.append("  typedef struct packed {")
-    lines.append("    logic                         bank_read;")
-    lines.append("    logic                         bank_word;")
-    lines.append("    logic                         h_load;")
-    lines.append("    logic                         h_word;")
-    lines.append("    logic [4:0]                   address_ga;")
-    lines.append("    logic [3:0]                   address_gb;")
-    lines.append("    logic [3:0]                   address_f0;")
-    lines.append("    logic [3:0]                   address_f1;")
-    lines.append("    logic [3:0]                   address_s0;")
-    lines.append("    logic [3:0]                   address_s1;")
-    lines.append("    logic [3:0]                   address_s2;")
-    lines.append("    logic [2:0]                   address_rp;")
-    lines.append("    logic                         recip_issue;")
-    lines.append("    logic [1:0]                   recip_index;")
-    lines.append("    logic                         recip_scale;")
-    lines.append("    logic                         gram_exponent;")
-    lines.append("    lane_control_t [MAX_LANES-1:0] lane;")
-    lines.append("    write_control_t               write_g;")
-    lines.append("    write_control_t [1:0]         write_f;")
-    lines.append("    write_control_t [1:0]         write_s;")
-    lines.append("    write_control_t               write_buffer;")
-    lines.append("  } schedule_row_t;")
-    lines.append("")
-    lines.append("  typedef struct packed {")
-    lines.append("    logic [MAX_LANES-1:0] lane;")
-    lines.append("    logic                 hstore;")
-    lines.append("    logic                 matrix_g;")
-    lines.append("    logic                 matrix_f;")
-    lines.append("    logic                 solve_store;")
-    lines.append("    logic                 recip;")
-    lines.append("    logic                 buffer;")
-    lines.append("  } gate_row_t;")
-    lines.append("")
-
-
 def emit_schedule(lines, lanes, scheduler, length):
     rows = scheduler.rows()
     lines.append(f"      {lanes}: begin")
@@ -660,12 +605,6 @@ def main():
     return 1 if failed else 0
 
 
-def seed_table():
-    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
-    import chest_model
-    return chest_model.SEEDS
-
-
 def write_package(path, fitted):
     lines = []
     lines.append("// Inversion array schedule")
@@ -673,24 +612,8 @@ def write_package(path, fitted):
     lines.append("")
     lines.append("package chest_schedule_pkg;")
     lines.append("")
-    lines.append("  /* verilator lint_off UNUSEDPARAM */")
-    lines.append(f"  localparam int MAX_LANES = {MAX_LANES};")
+    lines.append("  import chest_arith_pkg::*;")
     lines.append("")
-    for name, value in OPCODES.items():
-        lines.append(f"  localparam logic [3:0] OP_{name.upper()} = 4'd{value};")
-    lines.append("")
-    for name, value in SHIFTS.items():
-        lines.append(f"  localparam logic [2:0] SHIFT_{name.upper()} = 3'd{value};")
-    lines.append("")
-    for index, name in enumerate(A_SOURCES):
-        lines.append(f"  localparam logic [1:0] SOURCE_A_{name} = 2'd{index};")
-    for index, name in enumerate(B_SOURCES):
-        lines.append(f"  localparam logic [1:0] SOURCE_B_{name} = 2'd{index};")
-    lines.append("")
-    lines.append("  /* verilator lint_on UNUSEDPARAM */")
-    lines.append("")
-    emit_row_struct(lines)
-
     lanes_supported = sorted(fitted)
     condition = " || ".join(f"lanes == {lanes}" for lanes in lanes_supported)
     lines.append("  function automatic bit lanes_supported(input int lanes);")
@@ -707,14 +630,6 @@ def write_package(path, fitted):
         lines.append("  endfunction")
         lines.append("")
 
-    lines.append("  function automatic logic [14:0] seed_value(input logic [4:0] index);")
-    lines.append("    case (index)")
-    for index, seed in enumerate(seed_table()):
-        lines.append(f"      5'd{index}: return 15'd{seed};")
-    lines.append("      default: return 15'd0;")
-    lines.append("    endcase")
-    lines.append("  endfunction")
-    lines.append("")
     lines.append("  function automatic schedule_row_t schedule_row(input int lanes, input logic [7:0] index);")
     lines.append("    schedule_row_t row;")
     lines.append("    row = '0;")

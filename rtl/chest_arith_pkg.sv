@@ -1,0 +1,170 @@
+// Inversion array arithmetic and control formats
+
+package chest_arith_pkg;
+
+  localparam int MAX_LANES = 4;
+
+  // Lane opcodes
+  localparam logic [3:0] OP_NONE = 4'd0;
+  localparam logic [3:0] OP_GRAM_FIRST = 4'd1;
+  localparam logic [3:0] OP_GRAM_FIRST_DIAG = 4'd2;
+  localparam logic [3:0] OP_GRAM_NEXT = 4'd3;
+  localparam logic [3:0] OP_INIT_SHIFT12 = 4'd4;
+  localparam logic [3:0] OP_INIT_CHANNEL = 4'd5;
+  localparam logic [3:0] OP_INIT_RAW = 4'd6;
+  localparam logic [3:0] OP_SUB_AB = 4'd7;
+  localparam logic [3:0] OP_SUB_A_CONJ_B = 4'd8;
+  localparam logic [3:0] OP_SUB_CONJ_A_B = 4'd9;
+  localparam logic [3:0] OP_LOAD_AB = 4'd10;
+
+  // Result rounding shifts; codes 4 to 7 take 17 - lz of reciprocal 0 to 3
+  localparam logic [2:0] SHIFT_K12 = 3'd0;
+  localparam logic [2:0] SHIFT_K16 = 3'd1;
+  localparam logic [2:0] SHIFT_GRAM = 3'd2;
+  localparam logic [2:0] SHIFT_RECIP0 = 3'd4;
+
+  // Lane operand sources
+  localparam logic [1:0] SOURCE_A_GA = 2'd0;
+  localparam logic [1:0] SOURCE_A_F0 = 2'd1;
+  localparam logic [1:0] SOURCE_A_S0 = 2'd2;
+  localparam logic [1:0] SOURCE_A_S1 = 2'd3;
+  localparam logic [1:0] SOURCE_B_GB = 2'd0;
+  localparam logic [1:0] SOURCE_B_F1 = 2'd1;
+  localparam logic [1:0] SOURCE_B_S2 = 2'd2;
+  localparam logic [1:0] SOURCE_B_RP = 2'd3;
+
+  // One lane's part of a schedule row
+  typedef struct packed {
+    logic       gram;
+    logic [3:0] opcode;
+    logic [1:0] source_a;
+    logic [1:0] source_b;
+    logic [2:0] shift;
+  } lane_control_t;
+
+  // One write port's part of a schedule row
+  typedef struct packed {
+    logic       valid;
+    logic       gram;
+    logic [1:0] lane;
+    logic [3:0] entry;
+    logic       raw;
+  } write_control_t;
+
+  typedef struct packed {
+    logic                          bank_read;
+    logic                          bank_word;
+    logic                          h_load;
+    logic                          h_word;
+    logic [4:0]                    address_ga;
+    logic [3:0]                    address_gb;
+    logic [3:0]                    address_f0;
+    logic [3:0]                    address_f1;
+    logic [3:0]                    address_s0;
+    logic [3:0]                    address_s1;
+    logic [3:0]                    address_s2;
+    logic [2:0]                    address_rp;
+    logic                          recip_issue;
+    logic [1:0]                    recip_index;
+    logic                          recip_scale;
+    logic                          gram_exponent;
+    lane_control_t [MAX_LANES-1:0] lane;
+    write_control_t                write_g;
+    write_control_t [1:0]          write_f;
+    write_control_t [1:0]          write_s;
+    write_control_t                write_buffer;
+  } schedule_row_t;
+
+  // Clock gate enables of a schedule row
+  typedef struct packed {
+    logic [MAX_LANES-1:0] lane;
+    logic                 hstore;
+    logic                 matrix_g;
+    logic                 matrix_f;
+    logic                 solve_store;
+    logic                 recip;
+    logic                 buffer;
+  } gate_row_t;
+
+  // Reciprocal seeds, min(32767, round_half_even(2^29 / (2^14 + 512 i + 256)))
+  function automatic logic [31:0][14:0] seed_table();
+    logic [31:0][14:0] table_value;
+    for (int index = 0; index < 32; index++) begin
+      longint divisor;
+      longint quotient;
+      longint remainder;
+      divisor = 64'd16384 + 64'd512 * index + 64'd256;
+      quotient = (64'd1 << 29) / divisor;
+      remainder = (64'd1 << 29) % divisor;
+      if (2 * remainder > divisor || (2 * remainder == divisor && quotient[0])) begin
+        quotient = quotient + 1;
+      end
+      table_value[index] = (quotient > 32767) ? 15'd32767 : 15'(quotient);
+    end
+    return table_value;
+  endfunction
+
+  // Round half to even by 2^shift and saturate to 16 bits; a negative shift is a left shift
+  function automatic logic [15:0] round_saturate(input logic signed [31:0] value, input logic signed [5:0] shift);
+    logic signed [47:0] extended;
+    logic signed [47:0] quotient;
+    logic        [47:0] dropped;
+    logic        [5:0]  amount;
+    logic               half;
+    logic               sticky;
+    logic               round_up;
+    logic signed [48:0] rounded;
+
+    // Scale by 2^15 so that every shift from -15 to 17 becomes a right shift
+    extended = {{16{value[31]}}, value};
+    extended = extended <<< 15;
+    amount = 6'(shift + 6'sd15);
+    quotient = extended >>> amount;
+    dropped = 48'(extended) & ((48'd1 << amount) - 48'd1);
+
+    // Decide the rounding from the dropped bits
+    half = (amount != 6'd0) && dropped[amount - 6'd1];
+    sticky = (amount > 6'd1) && ((dropped & ((48'd1 << (amount - 6'd1)) - 48'd1)) != 48'd0);
+    round_up = half && (sticky || quotient[0]);
+    rounded = {quotient[47], quotient} + {48'd0, round_up};
+
+    // Saturate
+    if (rounded > 49'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -49'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // Saturate a 35-bit sum to 32 bits
+  function automatic logic [31:0] saturate32(input logic signed [34:0] value);
+    if (value > 35'sh0_7fff_ffff) begin
+      return 32'h7fff_ffff;
+    end
+    if (value < -35'sh0_8000_0000) begin
+      return 32'h8000_0000;
+    end
+    return value[31:0];
+  endfunction
+
+  // Count leading zeros of a 32-bit word (32 for zero)
+  function automatic logic [5:0] leading_zeros32(input logic [31:0] value);
+    for (int bit_index = 31; bit_index >= 0; bit_index--) begin
+      if (value[bit_index]) begin
+        return 6'(31 - bit_index);
+      end
+    end
+    return 6'd32;
+  endfunction
+
+  // Channel shift of the solve for a Gram exponent e
+  function automatic logic [3:0] solve_shift(input logic [5:0] exponent);
+    if (exponent <= 6'd5) begin
+      return 4'd0;
+    end
+    return 4'((exponent - 6'd5) >> 1);
+  endfunction
+
+endpackage
