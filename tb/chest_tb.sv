@@ -137,8 +137,13 @@ module chest_tb;
     join_none
   end
 
+  realtime last_fall_time = 0;
+
   always @(posedge core_clk)
     cycle = cycle + 1;
+
+  always @(negedge core_clk)
+    last_fall_time = $realtime;
 
   always @(posedge ring_clk)
     ring_cycle = ring_cycle + 1;
@@ -171,6 +176,7 @@ module chest_tb;
   typedef struct {
     int bin;
     longint accept_edge;
+    bit during_pass;
   } request_t;
 
   request_t requests[$];
@@ -260,7 +266,7 @@ module chest_tb;
   int follow_bin = 0;
   bit follow_hit = 0;
 
-  function automatic void check_burst(int bin, int latency);
+  function automatic void check_burst(int bin, int latency, bit during_pass);
     bit pass_open;
     bit ok;
     pass_open = pass_sets.size() != 0;
@@ -271,7 +277,7 @@ module chest_tb;
     // Check burst timing
     if (latency < 6)
       fail($sformatf("bin %0d burst %0d cycles after acceptance, expected 6", bin, latency));
-    else if (latency > 6 && !pass_open)
+    else if (latency > 6 && !during_pass)
       fail($sformatf("bin %0d burst %0d cycles after acceptance with no pass running", bin, latency));
     else if (latency > WAIT_MAX)
       fail($sformatf("bin %0d burst %0d cycles after acceptance, at most %0d allowed", bin, latency, WAIT_MAX));
@@ -292,9 +298,9 @@ module chest_tb;
     end
     if (!ok) begin
       if (pass_open)
-        fail($sformatf({"bin %0d burst (latency %0d) is neither the old nor the new weight set\n",
-                        "  seen     %s\n  old      %s\n  new      %s"},
-                       bin, latency, burst_text(), set_text(bin_old[bin], bin), set_text(bin_new[bin], bin)));
+        fail({$sformatf("bin %0d burst (latency %0d) is neither the old nor the new weight set", bin, latency),
+              $sformatf("\n  seen     %s\n  old      %s", burst_text(), set_text(bin_old[bin], bin)),
+              $sformatf("\n  new      %s", set_text(bin_new[bin], bin))});
       else
         fail($sformatf("bin %0d burst does not match the weights\n  seen     %s\n  expected %s",
                        bin, burst_text(), set_text(bin_old[bin], bin)));
@@ -360,6 +366,7 @@ module chest_tb;
       request_t request;
       request.bin = detector_bin;
       request.accept_edge = cycle + 1;
+      request.during_pass = pass_sets.size() != 0;
       requests.push_back(request);
       last_accept_edge = cycle + 1;
       accepted_last_edge = 1;
@@ -404,8 +411,8 @@ module chest_tb;
         fail("det_req_ready is unknown");
       if (cycle >= last_accept_edge && cycle <= last_accept_edge + 6 && det_req_ready !== 1'b0)
         fail($sformatf("det_req_ready high %0d cycles after an acceptance", cycle - last_accept_edge));
-      if (cycle > last_accept_edge + 6 && pass_sets.size() == 0 && det_req_ready !== 1'b1)
-        fail("det_req_ready low with no pass, reset or burst");
+      if (cycle > last_accept_edge + 6 && requests.size() == 0 && pass_sets.size() == 0 && det_req_ready !== 1'b1)
+        fail("det_req_ready low with no pass, reset or waiting request");
 
       // Collect response beats
       if (det_rsp_valid === 1'b1) begin
@@ -429,7 +436,7 @@ module chest_tb;
           burst_beat++;
           if (burst_beat == 8) begin
             in_burst = 0;
-            check_burst(burst_request.bin, int'(cycle - 7 - burst_request.accept_edge));
+            check_burst(burst_request.bin, int'(cycle - 7 - burst_request.accept_edge), burst_request.during_pass);
           end
         end
       end else begin
@@ -526,8 +533,15 @@ module chest_tb;
     repeat (cycles) @(negedge core_clk);
   endtask
 
+  // Align to a falling edge so that a beat driven after a ring task still spans a rising edge
+  task automatic fft_align();
+    if (core_clk !== 1'b0 || $realtime - last_fall_time > 0.001)
+      @(negedge core_clk);
+  endtask
+
   // Send a block at one bin per 4 cycles, stopping before (stop_symbol, stop_pilot)
   task automatic send_block(int index, int stop_symbol = 4, int stop_pilot = 0);
+    fft_align();
     for (int symbol = 0; symbol < 4; symbol++)
       for (int bin = 0; bin < 256; bin++) begin
         if (symbol == stop_symbol && bin / 2 == stop_pilot)
@@ -542,6 +556,7 @@ module chest_tb;
 
   // Play the fault stream; gaps count from the previous beat
   task automatic play_stream();
+    fft_align();
     for (int entry = 0; entry < int'(table_entry[STREAM_LENGTH]); entry++) begin
       logic [127:0] line;
       line = stream_table[entry];
@@ -928,6 +943,10 @@ module chest_tb;
       detector_follow(0, 4);
       wait_follow_done();
     end
+
+    // Abandon the last pass
+    core_reset(0);
+    wait_clearing();
   endtask
 
   // Sweep a ring reset over the cycles of a configuration transfer
@@ -952,6 +971,10 @@ module chest_tb;
       detector_follow(0, 4);
       wait_follow_done();
     end
+
+    // Abandon the last pass
+    core_reset(0);
+    wait_clearing();
   endtask
 
   // Power up after odd and even numbers of ring updates
