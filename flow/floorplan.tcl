@@ -1,0 +1,291 @@
+# Floorplan
+
+source [file join [file dirname [info script]] stage.tcl]
+
+set_thread_count $thread_count
+read_libraries
+read_verilog $build_dir/synth.v
+link_design $design_name
+read_timing
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+# Size the die from rows and sites
+set site [[lindex [$db getLibs] 0] findSite $site_name]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
+  $die_width $die_height $core_width $core_height]
+
+# Make the routing tracks
+foreach layer $track_layers {
+  make_tracks $layer -x_pitch $track_pitch_x -y_pitch $track_pitch_y -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+set_routing_layers -signal $signal_layers
+
+# Sort the SRAMs into banks
+set corr_banks {}
+set weight_banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set name [$inst getName]
+  if {[string match $corr_bank_pattern $name]} {
+    lappend corr_banks $name
+  } elseif {[string match $weight_bank_pattern $name]} {
+    lappend weight_banks $name
+  } else {
+    error "floorplan: SRAM $name is neither a correlation nor a weight bank"
+  }
+}
+if {[llength $corr_banks] != 4 || [llength $weight_banks] != 4} {
+  error "floorplan: found [llength $corr_banks] correlation and [llength $weight_banks] weight banks, not 4 and 4"
+}
+set corr_banks [lsort -dictionary $corr_banks]
+set weight_banks [lsort -dictionary $weight_banks]
+
+# Stack one column of two facing pairs
+set sram [$db findMaster $sram_master]
+set macro_width [expr {double([$sram getWidth]) / $dbu}]
+set macro_height [expr {double([$sram getHeight]) / $dbu}]
+set pair_height [expr {2 * $macro_height + $channel_height}]
+set column_height [expr {2 * $pair_height + $feedthrough_height}]
+set column_bottom [expr {($die_height - $column_height) / 2}]
+
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc place_column {names left} {
+  set bottoms {}
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set inst [$::block findInst [lindex $names $bank]]
+    set pair [expr {$bank / 2}]
+    set y [expr {$::column_bottom + $pair * ($::pair_height + $::feedthrough_height)}]
+    if {$bank % 2} {
+      set y [expr {$y + $::macro_height + $::channel_height}]
+      set orient R0
+    } else {
+      set orient MX
+    }
+    set y [snap $y $::core_margin_y $::row_height]
+    $inst setOrient $orient
+    $inst setLocation [um $left] [um $y]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s %s at (%.2f, %.2f)" [$inst getName] $orient $left $y]
+    lappend bottoms $y
+  }
+  return $bottoms
+}
+
+set corr_left [snap [expr {$core_margin_x + $west_strip}] $core_margin_x $site_width]
+set weight_left [expr {$core_margin_x + floor(($core_width - $macro_width) / $site_width) * $site_width}]
+set corr_bottoms [place_column $corr_banks $corr_left]
+set weight_bottoms [place_column $weight_banks $weight_left]
+
+# Keep rows clear around the SRAMs
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+
+# Leave the feedthrough rows to buffers
+foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_bottoms] {
+  set lower_top [expr {[lindex $bottoms 1] + $macro_height}]
+  set upper_bottom [lindex $bottoms 2]
+  set blockage [odb::dbBlockage_create $block [um $left] [um $lower_top] \
+    [um [expr {$left + $macro_width}]] [um $upper_bottom]]
+  $blockage setSoft
+}
+
+# Take out the buffers that synthesis put behind the tie cells
+# Their loads go back onto the tie's net, so the repair below can give each of them,
+# the SRAMs' constant pins among them, a tie cell of its own beside the pin.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+set constant_buffers 0
+foreach tie $ties {
+  set tie_net [output_net $tie]
+  if {$tie_net eq "NULL"} continue
+  set found 1
+  while {$found} {
+    set found 0
+    foreach iterm [$tie_net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[$buffer getMaster] getName]]} continue
+      set buffered [output_net $buffer]
+      if {$buffered eq "NULL" || [llength [$buffered getBTerms]]} continue
+      foreach load [$buffered getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $tie_net
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered
+      incr constant_buffers
+      set found 1
+      break
+    }
+  }
+}
+puts "floorplan: removed $constant_buffers buffers behind tie cells"
+
+# Give each SRAM input its own tie cell
+foreach tie $tie_cells {
+  repair_tie_fanout -separation $tie_separation $tie
+}
+
+# Find the pin registers and ties of each SRAM
+set flop_masters [dict keys $scan_twins]
+lappend flop_masters {*}[dict values $scan_twins]
+
+proc is_pin_cell {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {$master in $::flop_masters} {
+    return [expr {$pin in {D Q Q_N}}]
+  }
+  return [string match sg13g2_tie* $master]
+}
+
+proc pin_cells {sram} {
+  set cells {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $sram && [is_pin_cell $other]} {
+        lappend cells [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Fence each channel to its pin registers and ties
+set channel_of {}
+set channel_boxes {}
+foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_bottoms] \
+    names [list $corr_banks $weight_banks] column {corr weight} {
+  foreach pair {0 1} {
+    set channel ${column}_channel_$pair
+    set lower [lindex $bottoms [expr {2 * $pair}]]
+    set upper [lindex $bottoms [expr {2 * $pair + 1}]]
+    dict set channel_boxes $channel [list $left [expr {$lower + $macro_height + $macro_halo_y}] \
+      [expr {$left + $macro_width}] [expr {$upper - $macro_halo_y}]]
+    foreach bank [lrange $names [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      foreach cell [pin_cells [$block findInst $bank]] {
+        dict lappend channel_of $cell $channel
+      }
+    }
+  }
+}
+set members {}
+set shared 0
+dict for {cell channels} $channel_of {
+  set channels [lsort -unique $channels]
+  if {[llength $channels] == 1} {
+    dict lappend members [lindex $channels 0] $cell
+  } else {
+    incr shared
+  }
+}
+dict for {channel box} $channel_boxes {
+  set region [odb::dbRegion_create $block $channel]
+  $region setRegionType EXCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+  set group [odb::dbGroup_create $region $channel]
+  set count 0
+  if {[dict exists $members $channel]} {
+    foreach cell [dict get $members $channel] {
+      $group addInst [$block findInst $cell]
+      incr count
+    }
+  }
+  puts [format "floorplan: %s holds %d pin registers and ties" $channel $count]
+}
+puts "floorplan: $shared cells serve SRAMs of more than one channel and stay outside"
+
+# Place the clock pin at the middle of the west edge
+set middle [expr {$die_height / 2}]
+place_pin -pin_name $clock_pin -layer $horizontal_pin_layer -location [list 0 $middle] -force_to_die_boundary
+
+# Put the FFT, detector and west pins on their edges
+set south {}
+set north {}
+set west {}
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || $name eq $clock_pin} continue
+  if {[matches $south_pins $name]} {
+    lappend south $name
+  } elseif {[matches $north_pins $name]} {
+    lappend north $name
+  } else {
+    lappend west $name
+  }
+}
+set south_begin [expr {$corr_left + $macro_width / 2}]
+set south_end [expr {$corr_left + $macro_width}]
+set north_begin $weight_left
+set north_end [expr {$weight_left + $macro_width / 2}]
+set west_begin [expr {$middle - $west_pin_span / 2}]
+set west_end [expr {$middle + $west_pin_span / 2}]
+set_io_pin_constraint -pin_names $south -region bottom:$south_begin-$south_end
+set_io_pin_constraint -pin_names $north -region top:$north_begin-$north_end
+set_io_pin_constraint -pin_names $west -region left:$west_begin-$west_end
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+puts "floorplan: [llength $south] south, [llength $north] north and [expr {[llength $west] + 1}] west pins"
+
+# Report the starting utilization
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set needed_height [expr {(-(8 * $core_margin_y - 2 * $core_margin_x) + sqrt(pow(8 * $core_margin_y - 2 * $core_margin_x, 2) \
+  + 16 * ($cell_area + $macro_area) / $target_utilization)) / 8}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
+puts [format "floorplan: %.0f%% would need a core %.1f um high (%.1f rows)" \
+  [expr {100 * $target_utilization}] $needed_height [expr {$needed_height / $row_height}]]
+report_design_area
+
+save_stage 2_floorplan 1

@@ -1,0 +1,93 @@
+# Layout settings
+
+# Design and build folder
+set design_name chest
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/chest"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
+set thread_count 4
+
+# Kit views
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_lef $kit_dir/libs.ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+  $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan outline
+# The outline is fixed from the first synthesis of the full design. Standard cells
+# take A_cells = 943,315 um2, and the eight SRAMs take 8 x 784.48 x 118.78 = 745,444 um2.
+# At 52% the core needs (A_cells + 745,444) / 0.52 = 3,247,613 um2. With a die of
+# exactly 4:1 and the margins below, 4 h^2 + (8 margin_y - 2 margin_x) h = 3,247,613
+# gives a core height h = 895.4 um, rounded up to 237 rows of 3.78 um (895.86 um).
+# The core is then 7,559 sites of 0.48 um wide (3,628.32 um), the die 3,643.68 um by
+# 910.98 um, and utilization 52.0%.
+set site_name CoreSite
+set core_rows 237
+set core_sites 7559
+set core_margin_x 7.68
+set core_margin_y 7.56
+set target_utilization 0.52
+set die_aspect 4.0
+
+# Routing tracks
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers Metal2-Metal5
+
+# SRAM columns
+# Each column holds two facing pairs. The lower SRAM of a pair is mirrored (MX) so its
+# pins face up, the upper one stands R0 with its pins down, and a channel lies between.
+set corr_bank_pattern {*corr*}
+set weight_bank_pattern {*weight*}
+set west_strip 200.0
+set channel_height 100.0
+set feedthrough_height 30.0
+set macro_halo_x 10.0
+set macro_halo_y 3.78
+
+# Pins
+set south_pins {fft_*}
+set north_pins {det_*}
+set clock_pin core_clk
+set west_pin_span 320.0
+set horizontal_pin_layer Metal3
+set vertical_pin_layer Metal2
+
+# Scan
+# Scan twins keep every pin of the plain flop and add SCD and SCE.
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable_port scan_en
+set core_chain_count 8
+set core_chain_clock core_clk
+set ring_chain_clock ring_clk
+set ring_chain_index 8
+# The synchronizer wrappers name their first register stage1.
+set sync_first_stages {*.stage1*}
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 5.0
+
+# Placement
+set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set place_density 0.60
+set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
+set tie_separation 2.0

@@ -1,0 +1,106 @@
+# Stage helpers
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+proc read_libraries {} {
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_timing {} {
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc open_stage {previous} {
+  set_thread_count $::thread_count
+  read_libraries
+  read_db $::build_dir/$previous.odb
+  read_timing
+  set_routing_layers -signal $::signal_layers
+  puts "stage: read $::build_dir/$previous.odb"
+}
+
+proc save_stage {name {with_def 0}} {
+  write_db $::build_dir/$name.odb
+  if {$with_def} {
+    write_def $::build_dir/$name.def
+  }
+  puts "stage: wrote $::build_dir/$name.odb"
+}
+
+# Keep the channel fences to pin registers, ties and the buffers beside them
+# Repair and timing-driven placement put new buffers into the group of the cell they
+# serve. A buffer stays in the fence if a chain of buffers joins it to an SRAM pin, or
+# if it drives or loads a pin register directly. Others are taken out of the group,
+# so the legalizer moves them out of the fence.
+proc touches {inst kept} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[dict exists $kept $neighbour] || [[$neighbour getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc prune_channel_groups {} {
+  set flop_masters [concat [dict keys $::scan_twins] [dict values $::scan_twins]]
+  set removed 0
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getRegion] eq "NULL"} continue
+    set registers {}
+    set buffers {}
+    set pending {}
+    foreach inst [$group getInsts] {
+      set master [[$inst getMaster] getName]
+      set inputs 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+      }
+      if {$master in $flop_masters || [string match sg13g2_tie* $master]} {
+        dict set registers $inst 1
+      } elseif {$inputs == 1} {
+        lappend pending $inst
+      } else {
+        $group removeInst $inst
+        incr removed
+      }
+    }
+
+    # Follow buffer chains out from the SRAM pins
+    set changed 1
+    while {$changed} {
+      set changed 0
+      set waiting {}
+      foreach inst $pending {
+        if {[touches $inst $buffers]} {
+          dict set buffers $inst 1
+          set changed 1
+        } else {
+          lappend waiting $inst
+        }
+      }
+      set pending $waiting
+    }
+
+    # Keep the buffers right beside a pin register
+    foreach inst $pending {
+      if {![touches $inst $registers]} {
+        $group removeInst $inst
+        incr removed
+      }
+    }
+  }
+  puts "stage: took $removed cells out of the channel fences"
+}
