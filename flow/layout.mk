@@ -1,0 +1,55 @@
+# Layout stages
+
+BUILD ?= build/chest
+SDC ?= constraints/func.sdc
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+LAYOUT_ENV = BUILD=$(BUILD) SDC=$(SDC)
+LAYOUT_COMMON = flow/settings.tcl flow/stage.tcl $(SDC)
+
+# Run one stage script, keep its log and show its own progress lines
+define layout_stage
+	@mkdir -p $(BUILD)
+	@echo "layout: flow/$(1).tcl -> $(BUILD)/$(2).odb"
+	@$(LAYOUT_ENV) $(PNR) -exit -no_init flow/$(1).tcl > $(BUILD)/$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(2).log; echo "layout: $(1) failed, see $(BUILD)/$(2).log"; exit 1; }
+	@grep -E '^(floorplan|scan|power|place|stage):' $(BUILD)/$(2).log || true
+endef
+
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call layout_stage,floorplan,2_floorplan)
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_insert.tcl
+	$(call layout_stage,scan_insert,2_scan)
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_scan.odb flow/power_grid.tcl
+	$(call layout_stage,power_grid,2_pdn)
+
+$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl
+	$(call layout_stage,global_place,3_global)
+
+$(BUILD)/3_scan.odb $(BUILD)/3_scan.def &: $(BUILD)/3_global.odb flow/scan_stitch.tcl
+	$(call layout_stage,scan_stitch,3_scan)
+
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_scan.odb flow/place.tcl
+	$(call layout_stage,place,3_place)
+
+.PHONY: floorplan power-grid global-place place check-floorplan check-global-place layout-picture
+
+floorplan: $(BUILD)/2_floorplan.odb
+power-grid: $(BUILD)/2_pdn.odb
+global-place: $(BUILD)/3_scan.odb
+place: $(BUILD)/3_place.odb
+
+check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/3_place.def
+
+check-global-place: $(BUILD)/2_floorplan.def $(BUILD)/3_scan.def flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py $(BUILD)/3_scan.def
+
+doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
+	BUILD=$(BUILD) DEF=$(BUILD)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
+
+layout-picture: doc/layout.png
