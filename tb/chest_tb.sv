@@ -882,6 +882,19 @@ module chest_tb;
     ring_check_status(table_entry[CFG_DEFAULTS][23:0],
                           int'(table_entry[DROPS_RESETS_CORE]), int'(table_entry[PASSES_RESETS_RING]));
 
+    // Run a pass whose request was taken just before a ring reset
+    fork
+      ring_write(table_entry[CFG_DEFAULTS][23:0] | PASS_REQUEST);
+      begin
+        @(ring_update_driven);
+        #(update_edge_delay() + 2.0 * ring_period);
+        note("ring reset after a pass request");
+        expect_pass(SET_RING_RESET_2, cycle);
+        ring_reset();
+      end
+    join
+    wait_pass_done("the pass requested before the ring reset");
+
     // Both resets in mid-block while a frame is shifting
     fork
       send_block(3, 2, 10);
