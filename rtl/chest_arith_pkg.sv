@@ -75,15 +75,10 @@ package chest_arith_pkg;
     write_control_t                write_buffer;
   } schedule_row_t;
 
-  // Clock gate enables of a schedule row
+  // Clock gate enables of a schedule row, for the units that pipeline without write enables
   typedef struct packed {
     logic [MAX_LANES-1:0] lane;
-    logic                 hstore;
-    logic                 matrix_g;
-    logic                 matrix_f;
-    logic                 solve_store;
     logic                 recip;
-    logic                 buffer;
   } gate_row_t;
 
   // Reciprocal seeds, min(32767, round_half_even(2^29 / (2^14 + 512 i + 256)))

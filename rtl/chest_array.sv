@@ -14,7 +14,6 @@ module chest_array
   /* verilator lint_on UNUSEDSIGNAL */
   input  gate_row_t     gate_early,
   input  logic          boundary,
-  input  logic          boundary_early,
   input  logic          normalize_start,
   input  logic          normalize_start_early,
   input  logic [6:0]    normalize_bin,
@@ -104,10 +103,7 @@ module chest_array
   // Register file
   chest_regfile u_regfile (
     .clk                  (clk),
-    .rst_n                (rst_n),
     .scan_en              (scan_en),
-    .gate_gram_early      (gate_early.matrix_g),
-    .gate_factor_early    (gate_early.matrix_f | boundary_early),
     .boundary             (boundary),
     .write_g_valid        (write_g_valid),
     .write_g_entry        (control.write_g.entry),
@@ -130,10 +126,7 @@ module chest_array
   // Channel and solve registers
   chest_channel_store u_channel_store (
     .clk                (clk),
-    .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .gate_channel_early (gate_early.hstore),
-    .gate_solve_early   (gate_early.solve_store | boundary_early),
     .load               (control.h_load),
     .load_word          (control.h_word),
     .corr_rd_data       (corr_rd_data),
@@ -175,7 +168,6 @@ module chest_array
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
-    .gate_buffer_early (gate_early.buffer),
     .start_early       (normalize_start_early),
     .start             (normalize_start),
     .write_valid       (control.write_buffer.valid),

@@ -2,10 +2,7 @@
 
 module chest_channel_store (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              scan_en,
-  input  logic              gate_channel_early,
-  input  logic              gate_solve_early,
   input  logic              load,
   input  logic              load_word,
   input  logic [255:0]      corr_rd_data,
@@ -26,60 +23,62 @@ module chest_channel_store (
   output logic [31:0]       port_s2
 );
 
-  logic        channel_gate;
-  logic        solve_gate;
-  logic        channel_clk;
-  logic        solve_clk;
   logic [31:0] channel [16];
   logic [31:0] solution [16];
 
-  // Gate the second register stage and the solve registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      channel_gate <= 1'b0;
-      solve_gate <= 1'b0;
-    end else begin
-      channel_gate <= gate_channel_early;
-      solve_gate <= gate_solve_early;
-    end
-  end
+  // Second register stage, one clock gate per bank word; entry 4r+t holds H[r][t]
+  for (genvar word = 0; word < 2; word++) begin : g_word
+    logic word_clk;
 
-  chest_clock_gate u_channel_gate (
-    .clk         (clk),
-    .enable      (channel_gate),
-    .test_enable (scan_en),
-    .gated_clk   (channel_clk)
-  );
+    chest_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load && load_word == 1'(word)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
 
-  chest_clock_gate u_solve_gate (
-    .clk         (clk),
-    .enable      (solve_gate),
-    .test_enable (scan_en),
-    .gated_clk   (solve_clk)
-  );
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic [31:0] value;
 
-  // Register bank words on arrival; entry 4r+t holds H[r][t]
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    for (genvar column = 0; column < 4; column++) begin : g_column
-      always_ff @(posedge channel_clk) begin
-        if (load && load_word == 1'(column >> 1)) begin
-          channel[4 * bank + column] <= corr_rd_data[64 * bank + 32 * (column & 1) +: 32];
+        always_ff @(posedge word_clk) begin
+          value <= corr_rd_data[64 * bank + 32 * half +: 32];
         end
+
+        assign channel[4 * bank + 2 * word + half] = value;
       end
     end
   end
 
-  // Copy the channel at the slot boundary, then hold y, z and x
+  // Solve registers: the channel copied at the slot boundary, then y, z and x
   for (genvar entry = 0; entry < 16; entry++) begin : g_solve
-    always_ff @(posedge solve_clk) begin
+    logic write0;
+    logic write1;
+    logic entry_clk;
+
+    assign write0 = write_s_valid[0] && write_s_entry[0] == 4'(entry);
+    assign write1 = write_s_valid[1] && write_s_entry[1] == 4'(entry);
+
+    chest_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (boundary || write0 || write1),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge entry_clk) begin
       if (boundary) begin
-        solution[entry] <= channel[entry];
-      end else if (write_s_valid[0] && write_s_entry[0] == 4'(entry)) begin
-        solution[entry] <= write_s_data[0];
-      end else if (write_s_valid[1] && write_s_entry[1] == 4'(entry)) begin
-        solution[entry] <= write_s_data[1];
+        value <= channel[entry];
+      end else if (write0) begin
+        value <= write_s_data[0];
+      end else begin
+        value <= write_s_data[1];
       end
     end
+
+    assign solution[entry] = value;
   end
 
   // Read ports

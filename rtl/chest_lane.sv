@@ -33,6 +33,7 @@ module chest_lane
 
   logic        gate_enable;
   logic        lane_clk;
+  logic        operand_clk;
 
   logic        issue;
   logic [31:0] operand_a_next;
@@ -52,9 +53,13 @@ module chest_lane
   logic [3:0]  opcode2;
   logic [2:0]  shift2;
 
-  logic signed [31:0] product [4];
-  logic signed [32:0] gram_re;
-  logic signed [32:0] gram_im;
+  logic [3:0]  negate_next;
+  logic [3:0]  negate;
+  logic signed [33:0] widened_high [4];
+  logic signed [33:0] widened_low [4];
+  logic signed [33:0] sum_pair_re;
+  logic signed [33:0] sum_pair_im;
+  logic [4:0]  init_shift;
   logic signed [33:0] term_re_next;
   logic signed [33:0] term_im_next;
   logic        round_re_next;
@@ -116,11 +121,16 @@ module chest_lane
   end
 
   // Hold the multiplier inputs while no term issues
-  always_ff @(posedge lane_clk) begin
-    if (issue) begin
-      operand_a <= operand_a_next;
-      operand_b <= operand_b_next;
-    end
+  chest_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_a <= operand_a_next;
+    operand_b <= operand_b_next;
   end
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -141,6 +151,18 @@ module chest_lane
     shift3 <= shift2;
   end
 
+  // Decode the product signs of each term, with the real part from products 0 and 1
+  always_comb begin
+    case (opcode1)
+      OP_GRAM_FIRST, OP_GRAM_FIRST_DIAG, OP_GRAM_NEXT: negate_next = 4'b1000;
+      OP_SUB_AB:       negate_next = 4'b1101;
+      OP_SUB_A_CONJ_B: negate_next = 4'b1011;
+      OP_SUB_CONJ_A_B: negate_next = 4'b0111;
+      OP_LOAD_AB:      negate_next = 4'b0010;
+      default:         negate_next = 4'b0000;
+    endcase
+  end
+
   // Form partial products, first multiplier stage
   assign a_re = operand_a[15:0];
   assign a_im = operand_a[31:16];
@@ -157,19 +179,28 @@ module chest_lane
     high[3] <= a_im * $signed(b_re[15:8]);
     low[3] <= a_im * $signed({1'b0, b_re[7:0]});
     carried_a <= operand_a;
+    negate <= negate_next;
   end
 
-  // Sum the products into the accumulator term, second multiplier stage
+  // Sum the partial products into the accumulator term, second multiplier stage
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      product[index] = (32'(high[index]) <<< 8) + 32'(low[index]);
+      widened_high[index] = 34'(high[index]) <<< 8;
+      widened_low[index] = 34'(low[index]);
+      if (negate[index]) begin
+        widened_high[index] = ~widened_high[index];
+        widened_low[index] = ~widened_low[index];
+      end
     end
   end
 
-  assign gram_re = 33'(product[0]) + 33'(product[1]);
-  assign gram_im = 33'(product[2]) - 33'(product[3]);
+  assign sum_pair_re = widened_high[0] + widened_low[0] + widened_high[1] + widened_low[1]
+                     + 34'({negate[0], 1'b0}) + 34'({negate[1], 1'b0});
+  assign sum_pair_im = widened_high[2] + widened_low[2] + widened_high[3] + widened_low[3]
+                     + 34'({negate[2], 1'b0}) + 34'({negate[3], 1'b0});
   assign carried_re = carried_a[15:0];
   assign carried_im = carried_a[31:16];
+  assign init_shift = (opcode2 == OP_INIT_CHANNEL) ? 5'd10 + 5'(channel_shift) : 5'd12;
 
   always_comb begin
     term_re_next = '0;
@@ -179,10 +210,10 @@ module chest_lane
     base_next = BASE_ACC;
     case (opcode2)
       OP_GRAM_FIRST, OP_GRAM_FIRST_DIAG, OP_GRAM_NEXT: begin
-        term_re_next = 34'(gram_re >>> 3);
-        term_im_next = 34'(gram_im >>> 3);
-        round_re_next = gram_re[2] & (gram_re[3] | gram_re[1] | gram_re[0]);
-        round_im_next = gram_im[2] & (gram_im[3] | gram_im[1] | gram_im[0]);
+        term_re_next = sum_pair_re >>> 3;
+        term_im_next = sum_pair_im >>> 3;
+        round_re_next = sum_pair_re[2] & (sum_pair_re[3] | sum_pair_re[1] | sum_pair_re[0]);
+        round_im_next = sum_pair_im[2] & (sum_pair_im[3] | sum_pair_im[1] | sum_pair_im[0]);
         if (opcode2 == OP_GRAM_FIRST) begin
           base_next = BASE_ZERO;
         end
@@ -190,31 +221,21 @@ module chest_lane
           base_next = BASE_SIGMA;
         end
       end
-      OP_SUB_AB: begin
-        term_re_next = 34'(product[1]) - 34'(product[0]);
-        term_im_next = -(34'(product[2]) + 34'(product[3]));
-      end
-      OP_SUB_A_CONJ_B: begin
-        term_re_next = -(34'(product[0]) + 34'(product[1]));
-        term_im_next = 34'(product[2]) - 34'(product[3]);
-      end
-      OP_SUB_CONJ_A_B: begin
-        term_re_next = -(34'(product[0]) + 34'(product[1]));
-        term_im_next = 34'(product[3]) - 34'(product[2]);
+      OP_SUB_AB, OP_SUB_A_CONJ_B, OP_SUB_CONJ_A_B: begin
+        term_re_next = sum_pair_re;
+        term_im_next = sum_pair_im;
       end
       OP_LOAD_AB: begin
-        term_re_next = 34'(product[0]) - 34'(product[1]);
-        term_im_next = 34'(product[2]) + 34'(product[3]);
+        term_re_next = sum_pair_re;
+        term_im_next = sum_pair_im;
         base_next = BASE_ZERO;
       end
-      OP_INIT_SHIFT12: begin
-        term_re_next = 34'(carried_re) <<< 12;
-        term_im_next = 34'(carried_im) <<< 12;
-        base_next = BASE_ZERO;
-      end
-      OP_INIT_CHANNEL: begin
-        term_re_next = 34'(carried_re) <<< (5'd10 + 5'(channel_shift));
-        term_im_next = -(34'(carried_im) <<< (5'd10 + 5'(channel_shift)));
+      OP_INIT_SHIFT12, OP_INIT_CHANNEL: begin
+        term_re_next = 34'(carried_re) <<< init_shift;
+        term_im_next = 34'(carried_im) <<< init_shift;
+        if (opcode2 == OP_INIT_CHANNEL) begin
+          term_im_next = -term_im_next;
+        end
         base_next = BASE_ZERO;
       end
       OP_INIT_RAW: begin

@@ -6,7 +6,6 @@ module chest_normalizer
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         gate_buffer_early,
   input  logic         start_early,
   input  logic         start,
   input  logic         write_valid,
@@ -29,9 +28,8 @@ module chest_normalizer
     ROUND
   } state_t;
 
-  logic        buffer_gate;
   logic        normalizer_gate;
-  logic        buffer_clk;
+  logic        magnitude_clk;
   logic        normalizer_clk;
   logic [63:0] buffer [16];
   logic [30:0] magnitude;
@@ -51,24 +49,16 @@ module chest_normalizer
   logic signed [5:0] shift;
   logic [3:0]  exponent;
   logic [63:0] entry;
+  logic [31:0] rounded;
 
-  // Gate the buffer and the normalizer
+  // Gate the normalizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_gate <= 1'b0;
       normalizer_gate <= 1'b0;
     end else begin
-      buffer_gate <= gate_buffer_early | start_early;
       normalizer_gate <= start_early | start | (state == SETUP) | (state == ROUND && count != 4'd15);
     end
   end
-
-  chest_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (buffer_gate),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clk)
-  );
 
   chest_clock_gate u_normalizer_gate (
     .clk         (clk),
@@ -77,22 +67,42 @@ module chest_normalizer
     .gated_clk   (normalizer_clk)
   );
 
-  // Hold back-substitution results at accumulator width
-  always_ff @(posedge buffer_clk) begin
-    if (write_valid) begin
-      buffer[write_entry] <= write_data;
+  // Hold back-substitution results at accumulator width, one clock gate per entry
+  for (genvar index = 0; index < 16; index++) begin : g_buffer
+    logic entry_clk;
+
+    chest_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_valid && write_entry == 4'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [63:0] value;
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_data;
     end
+
+    assign buffer[index] = value;
   end
 
   // Collect the widest magnitude of the bin as its results arrive
   assign magnitude_next = (write_data[30:0] ^ {31{write_data[31]}}) | (write_data[62:32] ^ {31{write_data[63]}});
 
-  always_ff @(posedge buffer_clk or negedge rst_n) begin
+  chest_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (start || write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
     end else if (start) begin
       magnitude <= '0;
-    end else if (write_valid) begin
+    end else begin
       magnitude <= magnitude | magnitude_next;
     end
   end
@@ -160,9 +170,27 @@ module chest_normalizer
       shift <= shift_next;
       exponent <= exponent_next;
     end
-    if (state == ROUND) begin
-      wr_data[32 * count +: 32] <= {round_saturate(entry[63:32], shift), round_saturate(entry[31:0], shift)};
+  end
+
+  assign rounded = {round_saturate(entry[63:32], shift), round_saturate(entry[31:0], shift)};
+
+  for (genvar index = 0; index < 16; index++) begin : g_weight
+    logic weight_clk;
+
+    chest_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (state == ROUND && count == 4'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    logic [31:0] weight;
+
+    always_ff @(posedge weight_clk) begin
+      weight <= rounded;
     end
+
+    assign wr_data[32 * index +: 32] = weight;
   end
 
   // Offer the write until the periphery completes it

@@ -4,10 +4,7 @@ module chest_regfile
   import chest_arith_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
   input  logic              scan_en,
-  input  logic              gate_gram_early,
-  input  logic              gate_factor_early,
   input  logic              boundary,
   input  logic              write_g_valid,
   input  logic [3:0]        write_g_entry,
@@ -27,65 +24,69 @@ module chest_regfile
   output logic [3:0]        factor_channel_shift
 );
 
-  logic        gram_gate;
-  logic        factor_gate;
-  logic        gram_clk;
-  logic        factor_clk;
   logic [31:0] gram [10];
   logic [31:0] factor [16];
   logic [31:0] largest;
   logic [5:0]  gram_exponent;
 
-  // Gate each matrix
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gram_gate <= 1'b0;
-      factor_gate <= 1'b0;
-    end else begin
-      gram_gate <= gate_gram_early;
-      factor_gate <= gate_factor_early;
-    end
-  end
-
-  chest_clock_gate u_gram_gate (
-    .clk         (clk),
-    .enable      (gram_gate),
-    .test_enable (scan_en),
-    .gated_clk   (gram_clk)
-  );
-
-  chest_clock_gate u_factor_gate (
-    .clk         (clk),
-    .enable      (factor_gate),
-    .test_enable (scan_en),
-    .gated_clk   (factor_clk)
-  );
-
-  // Write the Gram lower triangle, packed by rows
+  // Gram lower triangle, packed by rows, one clock gate per entry
   for (genvar row = 0; row < 4; row++) begin : g_gram_row
     for (genvar column = 0; column <= row; column++) begin : g_gram_column
-      always_ff @(posedge gram_clk) begin
-        if (write_g_valid && write_g_entry == 4'(4 * row + column)) begin
-          gram[row * (row + 1) / 2 + column] <= write_g_data;
-        end
+      logic entry_write;
+      logic entry_clk;
+
+      assign entry_write = write_g_valid && write_g_entry == 4'(4 * row + column);
+
+      chest_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_write),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [31:0] value;
+
+      always_ff @(posedge entry_clk) begin
+        value <= write_g_data;
       end
+
+      assign gram[row * (row + 1) / 2 + column] = value;
     end
   end
 
-  // Copy the Gram at the slot boundary, then write V and L
+  // Factor matrix: V in the lower triangle, L in the upper
   for (genvar row = 0; row < 4; row++) begin : g_factor_row
     for (genvar column = 0; column < 4; column++) begin : g_factor_column
       localparam logic [3:0] ENTRY = 4'(4 * row + column);
-      localparam int PACKED = (column <= row) ? row * (row + 1) / 2 + column : 0;
-      always_ff @(posedge factor_clk) begin
-        if (boundary && column <= row) begin
-          factor[ENTRY] <= gram[PACKED];
+      localparam bit LOWER = column <= row;
+      localparam int PACKED = LOWER ? row * (row + 1) / 2 + column : 0;
+      logic copy;
+      logic entry_clk;
+
+      // Copy the Gram at the slot boundary, then take V and L from the lanes
+      assign copy = LOWER && boundary;
+
+      chest_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (copy || (write_f_valid[0] && write_f_entry[0] == ENTRY)
+                           || (write_f_valid[1] && write_f_entry[1] == ENTRY)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [31:0] value;
+
+      always_ff @(posedge entry_clk) begin
+        if (copy) begin
+          value <= gram[PACKED];
         end else if (write_f_valid[0] && write_f_entry[0] == ENTRY) begin
-          factor[ENTRY] <= write_f_data[0];
-        end else if (write_f_valid[1] && write_f_entry[1] == ENTRY) begin
-          factor[ENTRY] <= write_f_data[1];
+          value <= write_f_data[0];
+        end else begin
+          value <= write_f_data[1];
         end
       end
+
+      assign factor[ENTRY] = value;
     end
   end
 
@@ -108,7 +109,7 @@ module chest_regfile
     end
   end
 
-  always_ff @(posedge gram_clk) begin
+  always_ff @(posedge clk) begin
     if (capture_exponent) begin
       gram_exponent <= leading_zeros32(largest);
     end
@@ -117,7 +118,7 @@ module chest_regfile
   assign gram_shift = 6'sd17 - $signed(gram_exponent);
 
   // Hand the exponent to the factor side at the slot boundary
-  always_ff @(posedge factor_clk) begin
+  always_ff @(posedge clk) begin
     if (boundary) begin
       factor_exponent <= gram_exponent;
     end

@@ -3268,11 +3268,7 @@ package chest_schedule_pkg;
     case (lanes)
       2: begin
         case (index)
-          8'd3: begin
-            gate.hstore = 1'b1;
-          end
           8'd4: begin
-            gate.hstore = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd5: begin
@@ -3294,7 +3290,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd11: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd12: begin
@@ -3307,7 +3302,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd15: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd16: begin
@@ -3320,7 +3314,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd19: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd20: begin
@@ -3333,11 +3326,9 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd23: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd24: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd25: begin
@@ -3347,7 +3338,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd27: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd28: begin
@@ -3360,7 +3350,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd31: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd32: begin
@@ -3373,7 +3362,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd35: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd36: begin
@@ -3386,7 +3374,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd39: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd40: begin
@@ -3399,7 +3386,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd43: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd44: begin
@@ -3412,34 +3398,23 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd47: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd48: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd49: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd50: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
-          end
-          8'd51: begin
-            gate.matrix_g = 1'b1;
           end
           default: gate = '0;
         endcase
       end
       3: begin
         case (index)
-          8'd3: begin
-            gate.hstore = 1'b1;
-          end
           8'd4: begin
-            gate.hstore = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd5: begin
@@ -3461,7 +3436,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd11: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd12: begin
@@ -3474,7 +3448,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd15: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd16: begin
@@ -3487,7 +3460,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd19: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd20: begin
@@ -3500,11 +3472,9 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd23: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd24: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd25: begin
@@ -3514,7 +3484,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd27: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd28: begin
@@ -3527,7 +3496,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd31: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd32: begin
@@ -3540,7 +3508,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd35: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd36: begin
@@ -3553,7 +3520,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd39: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd40: begin
@@ -3566,7 +3532,6 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd43: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd44: begin
@@ -3579,23 +3544,16 @@ package chest_schedule_pkg;
             gate.lane[0] = 1'b1;
           end
           8'd47: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd48: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd49: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
           end
           8'd50: begin
-            gate.matrix_g = 1'b1;
             gate.lane[0] = 1'b1;
-          end
-          8'd51: begin
-            gate.matrix_g = 1'b1;
           end
           default: gate = '0;
         endcase
@@ -3632,13 +3590,11 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd4: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
           8'd5: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd6: begin
@@ -3651,15 +3607,12 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd9: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd10: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd11: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd12: begin
@@ -3669,7 +3622,6 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd14: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd15: begin
@@ -3677,7 +3629,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd16: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
@@ -3686,7 +3637,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd18: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
@@ -3695,25 +3645,21 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd20: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd21: begin
             gate.lane[1] = 1'b1;
           end
           8'd22: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd23: begin
             gate.lane[1] = 1'b1;
           end
           8'd24: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd25: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd26: begin
@@ -3726,7 +3672,6 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd29: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd30: begin
@@ -3738,7 +3683,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd32: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
@@ -3747,7 +3691,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd34: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
@@ -3755,7 +3698,6 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd36: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd37: begin
@@ -3765,7 +3707,6 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd39: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd40: begin
@@ -3781,7 +3722,6 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd44: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd45: begin
@@ -3793,7 +3733,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd47: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
@@ -3808,7 +3747,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd50: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
@@ -3822,12 +3760,10 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd53: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd54: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
@@ -3840,12 +3776,10 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd57: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd58: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
@@ -3858,76 +3792,58 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd61: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd62: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd63: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd64: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd65: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd66: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd67: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd68: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd69: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd70: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd71: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd72: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd73: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd74: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
@@ -3936,14 +3852,10 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd76: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd77: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
@@ -3952,39 +3864,30 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd79: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd80: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd81: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd82: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd83: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd84: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd85: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
@@ -3997,24 +3900,18 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd88: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd89: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd90: begin
-            gate.buffer = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd91: begin
             gate.lane[1] = 1'b1;
-          end
-          8'd92: begin
-            gate.buffer = 1'b1;
           end
           default: gate = '0;
         endcase
@@ -4042,13 +3939,11 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd4: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
           8'd5: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd6: begin
@@ -4061,17 +3956,14 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd9: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd10: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd11: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
@@ -4084,8 +3976,6 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd14: begin
-            gate.matrix_f = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
@@ -4095,8 +3985,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd16: begin
-            gate.matrix_f = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
             gate.recip = 1'b1;
@@ -4107,8 +3995,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd18: begin
-            gate.matrix_f = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
@@ -4117,7 +4003,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd20: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd21: begin
@@ -4131,12 +4016,10 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd24: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd25: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
@@ -4153,8 +4036,6 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd29: begin
-            gate.matrix_f = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
@@ -4169,8 +4050,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd32: begin
-            gate.matrix_f = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
             gate.recip = 1'b1;
@@ -4186,7 +4065,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd35: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd36: begin
@@ -4201,7 +4079,6 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd39: begin
-            gate.matrix_f = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
@@ -4222,8 +4099,6 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd44: begin
-            gate.matrix_f = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
@@ -4243,7 +4118,6 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd48: begin
-            gate.solve_store = 1'b1;
             gate.lane[1] = 1'b1;
             gate.recip = 1'b1;
           end
@@ -4260,7 +4134,6 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd52: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
@@ -4273,120 +4146,93 @@ package chest_schedule_pkg;
             gate.lane[1] = 1'b1;
           end
           8'd55: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd56: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd57: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
           end
           8'd58: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd59: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd60: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd61: begin
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd62: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd63: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd64: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd65: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd66: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd67: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd68: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd69: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd70: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd71: begin
-            gate.buffer = 1'b1;
-            gate.solve_store = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd72: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd73: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
@@ -4397,13 +4243,11 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd75: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd76: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
             gate.lane[2] = 1'b1;
           end
@@ -4412,11 +4256,7 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd78: begin
-            gate.buffer = 1'b1;
             gate.lane[0] = 1'b1;
-          end
-          8'd79: begin
-            gate.buffer = 1'b1;
           end
           default: gate = '0;
         endcase

@@ -248,7 +248,6 @@ module chest_sequencer
     .control               (control),
     .gate_early            (gate_early),
     .boundary              (boundary),
-    .boundary_early        (advance),
     .normalize_start       (boundary_solve),
     .normalize_start_early (advance && solve_on),
     .normalize_bin         (boundary_bin),

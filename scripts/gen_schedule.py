@@ -409,7 +409,6 @@ class Scheduler:
             row(index)["misc"]["bank_read"] = (index - H_READ_ROWS[0])
         for word, index in enumerate(H_LOAD_ROWS):
             row(index)["misc"]["h_load"] = word
-            row(index)["gates"].add("gram:hstore")
         for op in self.ops:
             for index, (code, uses) in enumerate(op.ports):
                 entry = row(op.start + index)
@@ -423,7 +422,6 @@ class Scheduler:
             for group, port, entry_index in op.write_ports:
                 raw = op.name.startswith("gram_diag")
                 row(op.write_row)["writes"][(group, port)] = (op.cls, op.lane, entry_index, raw)
-                row(op.write_row)["gates"].add(f"{op.cls}:{group}")
         for j, issue in enumerate(self.recip_row):
             row(issue)["misc"]["recip"] = j
             for index in range(issue, issue + RECIP_TO_WRITE + 1):
@@ -431,7 +429,6 @@ class Scheduler:
         row(self.rcomp_row)["misc"]["rcomp"] = 1
         row(self.rcomp_row)["gates"].add("fs:recip")
         row(self.ecap_row)["misc"]["ecap"] = 1
-        row(self.ecap_row)["gates"].add("gram:G")
         return rows
 
     def activity_end(self, cls):
@@ -531,7 +528,7 @@ def emit_schedule(lines, lanes, scheduler, length):
 
 def emit_gates(lines, lanes, scheduler, klass):
     rows = scheduler.rows()
-    names = {"hstore": "hstore", "G": "matrix_g", "F": "matrix_f", "S": "solve_store", "recip": "recip", "BUF": "buffer"}
+    names = {"recip": "recip"}
     lines.append(f"      {lanes}: begin")
     lines.append("        case (index)")
     for index in sorted(rows):
