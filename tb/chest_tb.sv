@@ -193,7 +193,6 @@ module chest_tb;
   bit bin_read_after_done [BINS];
   int pass_sets[$];
   longint pass_starts[$];
-  longint pass_done_cycle = 0;
   int passes_done = 0;
   int max_inversion_cycles = 0;
   int last_inversion_cycles = 0;
@@ -471,7 +470,6 @@ module chest_tb;
           if (last_inversion_cycles > PASS_LIMIT)
             fail($sformatf("pass took %0d cycles, limit %0d", last_inversion_cycles, PASS_LIMIT));
           passes_done++;
-          pass_done_cycle = cycle;
           pass_done_seen = 1;
           for (int bin = 0; bin < BINS; bin++) begin
             bin_old[bin] = set;
@@ -571,7 +569,6 @@ module chest_tb;
 
   // Shift a frame in, reading the previous readback out, then update unless told not to
   event ring_update_driven;
-  realtime ring_update_driven_time = 0;
 
   task automatic ring_transfer(logic [23:0] config_word, output logic [47:0] readback, input bit update = 1,
                                input bit now = 0);
@@ -599,7 +596,6 @@ module chest_tb;
     if (!update || ring_rst_n !== 1'b1)
       return;
     ring_update = 1'b1;
-    ring_update_driven_time = $realtime;
     ->ring_update_driven;
     @(negedge ring_clk);
     ring_update = 1'b0;
@@ -728,7 +724,6 @@ module chest_tb;
 
   // Runs
   task automatic run_workload();
-    longint start_cycle;
     power_up();
     ring_write(table_entry[CFG_TRAIN_0][23:0]);
     core_idle(40);
