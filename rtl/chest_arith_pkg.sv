@@ -99,38 +99,46 @@ package chest_arith_pkg;
     return table_value;
   endfunction
 
-  // Round half to even by 2^shift and saturate to 16 bits; a negative shift is a left shift
-  function automatic logic [15:0] round_saturate(input logic signed [31:0] value, input logic signed [5:0] shift);
-    logic signed [47:0] extended;
-    logic signed [47:0] quotient;
-    logic        [47:0] dropped;
-    logic        [5:0]  amount;
-    logic               half;
-    logic               sticky;
-    logic               round_up;
-    logic signed [48:0] rounded;
+  // Round half to even by 2^shift and saturate to 16 bits, for shifts from -15 to 17
+  // Callers pass the biased shift (shift + 15) from a register, so the bias add stays off this path.
+  function automatic logic [15:0] round_saturate(input logic signed [31:0] value, input logic [5:0] amount);
+    logic [47:0] extended;
+    logic [31:0] magnitude;
+    logic [31:0] kept_mask;
+    logic [31:0] sticky_mask;
+    logic        fits;
+    logic        half;
+    logic        sticky;
+    logic        round_up;
+    logic [15:0] window;
 
-    // Scale by 2^15 so that every shift from -15 to 17 becomes a right shift
-    extended = {{16{value[31]}}, value};
-    extended = extended <<< 15;
-    amount = 6'(shift + 6'sd15);
-    quotient = extended >>> amount;
-    dropped = 48'(extended) & ((48'd1 << amount) - 48'd1);
+    // Scale by 2^15 so that every shift becomes a right shift
+    extended = {value, 16'd0} >> 1;
+    extended[47] = value[31];
+    window = 16'($signed(extended) >>> amount);
 
-    // Decide the rounding from the dropped bits
-    half = (amount != 6'd0) && dropped[amount - 6'd1];
-    sticky = (amount > 6'd1) && ((dropped & ((48'd1 << (amount - 6'd1)) - 48'd1)) != 48'd0);
-    round_up = half && (sticky || quotient[0]);
-    rounded = {quotient[47], quotient} + {48'd0, round_up};
+    // The quotient fits 16 bits when every input bit at or above the shift equals the sign
+    magnitude = value ^ {32{value[31]}};
+    kept_mask = ~((32'd1 << amount) - 32'd1);
+    if (amount == 6'd32) begin
+      kept_mask = '0;
+    end
+    fits = (magnitude & kept_mask) == 32'd0;
+
+    // Rounding looks at input bits below position amount - 15
+    half = (amount >= 6'd16) && value[5'(amount - 6'd16)];
+    sticky_mask = (amount >= 6'd17) ? (32'd1 << (amount - 6'd16)) - 32'd1 : 32'd0;
+    sticky = (value & sticky_mask) != 32'd0;
+    round_up = half && (sticky || window[0]);
 
     // Saturate
-    if (rounded > 49'sd32767) begin
+    if (!fits) begin
+      return value[31] ? 16'h8000 : 16'h7fff;
+    end
+    if (window == 16'h7fff && round_up) begin
       return 16'h7fff;
     end
-    if (rounded < -49'sd32768) begin
-      return 16'h8000;
-    end
-    return rounded[15:0];
+    return window + 16'(round_up);
   endfunction
 
   // Saturate a 35-bit sum to 32 bits
@@ -152,6 +160,11 @@ package chest_arith_pkg;
       end
     end
     return 6'd32;
+  endfunction
+
+  // Bias a rounding shift for round_saturate
+  function automatic logic [5:0] biased(input logic signed [5:0] shift);
+    return 6'(shift + 6'sd15);
   endfunction
 
   // Channel shift of the solve for a Gram exponent e

@@ -81,7 +81,7 @@ module chest_lane
   logic signed [34:0] sum_im;
   logic [31:0] acc_re;
   logic [31:0] acc_im;
-  logic signed [5:0] result_shift;
+  logic [5:0]  result_shift;
   logic signed [5:0] result_shift_next;
 
   // Gate the lane clock
@@ -292,7 +292,7 @@ module chest_lane
 
   always_ff @(posedge lane_clk) begin
     if (valid3) begin
-      result_shift <= result_shift_next;
+      result_shift <= biased(result_shift_next);
     end
   end
 

@@ -36,7 +36,8 @@ module chest_normalizer
   logic [30:0] magnitude_next;
 
   state_t      state;
-  logic [3:0]  count;
+  logic [4:0]  count;
+  logic [3:0]  written;
   logic [30:0] magnitude_held;
   logic [5:0]  exponent_held;
   logic [3:0]  lz_max_held;
@@ -46,7 +47,7 @@ module chest_normalizer
   logic signed [7:0] exponent_free;
   logic [3:0]  exponent_next;
   logic signed [5:0] shift_next;
-  logic signed [5:0] shift;
+  logic [5:0]  shift;
   logic [3:0]  exponent;
   logic [63:0] entry;
   logic [31:0] rounded;
@@ -56,7 +57,7 @@ module chest_normalizer
     if (!rst_n) begin
       normalizer_gate <= 1'b0;
     end else begin
-      normalizer_gate <= start_early | start | (state == SETUP) | (state == ROUND && count != 4'd15);
+      normalizer_gate <= start_early | start | (state == SETUP) | (state == ROUND && count != 5'd16);
     end
   end
 
@@ -137,8 +138,11 @@ module chest_normalizer
     shift_next = 6'($signed({4'd0, exponent_next}) - offset);
   end
 
-  // Round one entry a cycle into the write register
-  assign entry = buffer[count];
+  // Read one entry a cycle, and round it into the write register in the next
+  always_ff @(posedge normalizer_clk) begin
+    entry <= buffer[count[3:0]];
+    written <= count[3:0];
+  end
 
   always_ff @(posedge normalizer_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,8 +160,8 @@ module chest_normalizer
           count <= '0;
         end
         default: begin
-          count <= count + 4'd1;
-          if (count == 4'd15) begin
+          count <= count + 5'd1;
+          if (count == 5'd16) begin
             state <= IDLE;
           end
         end
@@ -167,7 +171,7 @@ module chest_normalizer
 
   always_ff @(posedge normalizer_clk) begin
     if (state == SETUP) begin
-      shift <= shift_next;
+      shift <= biased(shift_next);
       exponent <= exponent_next;
     end
   end
@@ -179,7 +183,7 @@ module chest_normalizer
 
     chest_clock_gate u_gate (
       .clk         (clk),
-      .enable      (state == ROUND && count == 4'(index)),
+      .enable      (state == ROUND && count != 5'd0 && written == 4'(index)),
       .test_enable (scan_en),
       .gated_clk   (weight_clk)
     );
@@ -199,7 +203,7 @@ module chest_normalizer
       wr_valid <= 1'b0;
       wr_bin <= '0;
       wr_exponent <= '0;
-    end else if (state == ROUND && count == 4'd15) begin
+    end else if (state == ROUND && count == 5'd16) begin
       wr_valid <= 1'b1;
       wr_bin <= bin_held;
       wr_exponent <= exponent;

@@ -26,7 +26,7 @@ module chest_regfile
 
   logic [31:0] gram [10];
   logic [31:0] factor [16];
-  logic [31:0] largest;
+  logic [5:0]  fewest_zeros;
   logic [5:0]  gram_exponent;
 
   // Gram lower triangle, packed by rows, one clock gate per entry
@@ -99,19 +99,21 @@ module chest_regfile
     assign factor_diagonal[index] = factor[5 * index][15:0];
   end
 
-  // Capture the Gram exponent from the largest diagonal
+  // Capture the Gram exponent, the leading zeros of the largest diagonal
+  // The diagonal is never negative, so the fewest leading zeros belong to the largest entry and
+  // four counts in parallel replace a compare tree in front of one count.
   always_comb begin
-    largest = gram_diagonal[0];
+    fewest_zeros = leading_zeros32(gram_diagonal[0]);
     for (int index = 1; index < 4; index++) begin
-      if (gram_diagonal[index] > largest) begin
-        largest = gram_diagonal[index];
+      if (leading_zeros32(gram_diagonal[index]) < fewest_zeros) begin
+        fewest_zeros = leading_zeros32(gram_diagonal[index]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture_exponent) begin
-      gram_exponent <= leading_zeros32(largest);
+      gram_exponent <= fewest_zeros;
     end
   end
 

@@ -16,7 +16,7 @@ LANE_CAPTURES = 4
 RECIP_TO_WRITE = 4
 H_READ_ROWS = (0, 1)
 H_LOAD_ROWS = (3, 4)
-NORMALIZER_READ_ROWS = 18
+NORMALIZER_READ_ROWS = 19
 
 FORMATS = Path(__file__).resolve().parent.parent / "rtl" / "chest_arith_pkg.sv"
 
