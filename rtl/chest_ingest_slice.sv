@@ -21,6 +21,8 @@ module chest_ingest_slice (
   logic signed [15:0] imag_scaled;
   logic               negate_low;
   logic               negate_high;
+  logic [4:0]         shift_select;
+  logic               first_symbol;
 
   // Scale a sample by 2^(2 - a), rounding half to even
   function automatic logic signed [15:0] scale_sample(input logic signed [11:0] value,
@@ -54,53 +56,44 @@ module chest_ingest_slice (
     return quotient + 16'(round_up);
   endfunction
 
-  // Compute E - rnd(E, a), the part of the estimate that is kept at symbol 0
-  function automatic logic signed [16:0] keep_estimate(input logic signed [15:0] estimate,
-                                                       input logic [2:0] shift);
-    logic signed [16:0] wide;
-    logic signed [16:0] quotient;
-    logic               round_up;
-    wide = 17'(estimate);
-    case (shift)
-      3'd0: begin
-        quotient = wide;
-        round_up = 1'b0;
-      end
-      3'd1: begin
-        quotient = wide >>> 1;
-        round_up = estimate[0] & estimate[1];
-      end
-      3'd2: begin
-        quotient = wide >>> 2;
-        round_up = estimate[1] & (estimate[0] | estimate[2]);
-      end
-      3'd3: begin
-        quotient = wide >>> 3;
-        round_up = estimate[2] & (|estimate[1:0] | estimate[3]);
-      end
-      default: begin
-        quotient = wide >>> 4;
-        round_up = estimate[3] & (|estimate[2:0] | estimate[4]);
-      end
-    endcase
-    return wide - quotient - 17'(round_up);
-  endfunction
-
-  // Add the scaled sample and saturate once
+  // Update one component: E' = sat(E - rnd(E, a) + term) at symbol 0, sat(E + term) otherwise
+  // E - rnd(E, a) is formed as E + ~(E >>> a) + 1 - round_up, so the whole update is one
+  // sum with a carry-in and a single saturation, which keeps the bank round trip in one cycle.
   function automatic logic [15:0] update_component(input logic signed [15:0] estimate,
                                                    input logic signed [15:0] term,
-                                                   input logic first_symbol,
-                                                   input logic [2:0] shift);
-    logic signed [17:0] base;
+                                                   input logic symbol_zero,
+                                                   input logic [4:0] select);
+    logic signed [17:0] wide;
+    logic signed [17:0] half;
+    logic signed [17:0] quarter;
+    logic signed [17:0] eighth;
+    logic signed [17:0] sixteenth;
+    logic signed [17:0] quotient;
+    logic               round_up;
+    logic               carry_in;
+    logic signed [17:0] kept_part;
     logic signed [17:0] total;
-    base  = first_symbol ? 18'(keep_estimate(estimate, shift)) : 18'(estimate);
-    total = base + 18'(term);
-    if (total > 18'sd32767) begin
-      return 16'h7fff;
-    end else if (total < -18'sd32768) begin
-      return 16'h8000;
+    wide      = 18'(estimate);
+    half      = wide >>> 1;
+    quarter   = wide >>> 2;
+    eighth    = wide >>> 3;
+    sixteenth = wide >>> 4;
+    quotient  = ({18{select[0]}} & wide)
+              | ({18{select[1]}} & half)
+              | ({18{select[2]}} & quarter)
+              | ({18{select[3]}} & eighth)
+              | ({18{select[4]}} & sixteenth);
+    round_up  = (select[1] & estimate[0] & estimate[1])
+              | (select[2] & estimate[1] & (estimate[0] | estimate[2]))
+              | (select[3] & estimate[2] & (|estimate[1:0] | estimate[3]))
+              | (select[4] & estimate[3] & (|estimate[2:0] | estimate[4]));
+    carry_in  = symbol_zero & ~round_up;
+    kept_part = symbol_zero ? ~quotient : 18'sd0;
+    total     = wide + kept_part + 18'(term) + 18'(carry_in);
+    if (total[17:15] == 3'b000 || total[17:15] == 3'b111) begin
+      return total[15:0];
     end
-    return total[15:0];
+    return total[17] ? 16'h8000 : 16'h7fff;
   endfunction
 
   // Gate the slice on the accepted beat
@@ -114,8 +107,10 @@ module chest_ingest_slice (
   assign real_scaled = scale_sample(sample[11:0], alpha);
   assign imag_scaled = scale_sample(sample[23:12], alpha);
 
-  // Keep both signs of the scaled sample
+  // Keep both signs of the scaled sample, and the update controls close to their loads
   always_ff @(posedge slice_clk) begin
+    shift_select <= 5'b00001 << alpha;
+    first_symbol <= symbol == 2'd0;
     real_plus  <= real_scaled;
     real_minus <= -real_scaled;
     imag_plus  <= imag_scaled;
@@ -129,15 +124,15 @@ module chest_ingest_slice (
   // Update both estimates of the word
   assign write_data[15:0]  = update_component(read_data[15:0],
                                               negate_low ? real_minus : real_plus,
-                                              symbol == 2'd0, alpha);
+                                              first_symbol, shift_select);
   assign write_data[31:16] = update_component(read_data[31:16],
                                               negate_low ? imag_minus : imag_plus,
-                                              symbol == 2'd0, alpha);
+                                              first_symbol, shift_select);
   assign write_data[47:32] = update_component(read_data[47:32],
                                               negate_high ? real_minus : real_plus,
-                                              symbol == 2'd0, alpha);
+                                              first_symbol, shift_select);
   assign write_data[63:48] = update_component(read_data[63:48],
                                               negate_high ? imag_minus : imag_plus,
-                                              symbol == 2'd0, alpha);
+                                              first_symbol, shift_select);
 
 endmodule
