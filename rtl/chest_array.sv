@@ -170,6 +170,7 @@ module chest_array
     .scan_en           (scan_en),
     .start_early       (normalize_start_early),
     .start             (normalize_start),
+    .boundary          (boundary),
     .write_valid       (control.write_buffer.valid),
     .write_entry       (control.write_buffer.entry),
     .write_data        (write_buffer_data),

@@ -85,9 +85,11 @@ module chest_lane
   logic signed [5:0] result_shift_next;
 
   // Gate the lane clock
+  // The gate stays open during reset so that a simulator resets the registers behind it even when
+  // the reset has no falling edge, as at power-on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= gate_early;
     end

@@ -8,6 +8,7 @@ module chest_normalizer
   input  logic         scan_en,
   input  logic         start_early,
   input  logic         start,
+  input  logic         boundary,
   input  logic         write_valid,
   input  logic [3:0]   write_entry,
   input  logic [63:0]  write_data,
@@ -37,7 +38,9 @@ module chest_normalizer
 
   state_t      state;
   logic [4:0]  count;
+  logic [3:0]  rounded_index;
   logic [3:0]  written;
+  logic        writing;
   logic [30:0] magnitude_held;
   logic [5:0]  exponent_held;
   logic [3:0]  lz_max_held;
@@ -51,13 +54,14 @@ module chest_normalizer
   logic [3:0]  exponent;
   logic [63:0] entry;
   logic [31:0] rounded;
+  logic [31:0] rounded_held;
 
-  // Gate the normalizer
+  // Gate the normalizer, open during reset as in the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      normalizer_gate <= 1'b0;
+      normalizer_gate <= 1'b1;
     end else begin
-      normalizer_gate <= start_early | start | (state == SETUP) | (state == ROUND && count != 5'd16);
+      normalizer_gate <= start_early | start | (state == SETUP) | (state == ROUND && count != 5'd17);
     end
   end
 
@@ -91,9 +95,10 @@ module chest_normalizer
   // Collect the widest magnitude of the bin as its results arrive
   assign magnitude_next = (write_data[30:0] ^ {31{write_data[31]}}) | (write_data[62:32] ^ {31{write_data[63]}});
 
+  // Clear it at every slot boundary, so that the first bin of a pass starts from zero as well
   chest_clock_gate u_magnitude_gate (
     .clk         (clk),
-    .enable      (start || write_valid),
+    .enable      (boundary || write_valid),
     .test_enable (scan_en),
     .gated_clk   (magnitude_clk)
   );
@@ -101,7 +106,7 @@ module chest_normalizer
   always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
-    end else if (start) begin
+    end else if (boundary) begin
       magnitude <= '0;
     end else begin
       magnitude <= magnitude | magnitude_next;
@@ -138,10 +143,14 @@ module chest_normalizer
     shift_next = 6'($signed({4'd0, exponent_next}) - offset);
   end
 
-  // Read one entry a cycle, and round it into the write register in the next
+  // Read one entry a cycle, round it in the next, and write it in the one after
+  assign writing = state == ROUND && count >= 5'd2;
+
   always_ff @(posedge normalizer_clk) begin
     entry <= buffer[count[3:0]];
-    written <= count[3:0];
+    rounded_index <= count[3:0];
+    rounded_held <= rounded;
+    written <= rounded_index;
   end
 
   always_ff @(posedge normalizer_clk or negedge rst_n) begin
@@ -161,7 +170,7 @@ module chest_normalizer
         end
         default: begin
           count <= count + 5'd1;
-          if (count == 5'd16) begin
+          if (count == 5'd17) begin
             state <= IDLE;
           end
         end
@@ -183,7 +192,7 @@ module chest_normalizer
 
     chest_clock_gate u_gate (
       .clk         (clk),
-      .enable      (state == ROUND && count != 5'd0 && written == 4'(index)),
+      .enable      (writing && written == 4'(index)),
       .test_enable (scan_en),
       .gated_clk   (weight_clk)
     );
@@ -191,7 +200,7 @@ module chest_normalizer
     logic [31:0] weight;
 
     always_ff @(posedge weight_clk) begin
-      weight <= rounded;
+      weight <= rounded_held;
     end
 
     assign wr_data[32 * index +: 32] = weight;
@@ -203,7 +212,7 @@ module chest_normalizer
       wr_valid <= 1'b0;
       wr_bin <= '0;
       wr_exponent <= '0;
-    end else if (state == ROUND && count == 5'd16) begin
+    end else if (state == ROUND && count == 5'd17) begin
       wr_valid <= 1'b1;
       wr_bin <= bin_held;
       wr_exponent <= exponent;

@@ -48,10 +48,10 @@ module chest_reciprocal
   logic [14:0] scaled [4];
   logic [3:0]  lz_largest;
 
-  // Gate the unit
+  // Gate the unit, open during reset as in the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable <= 1'b0;
+      gate_enable <= 1'b1;
     end else begin
       gate_enable <= gate_early;
     end

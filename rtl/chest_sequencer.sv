@@ -134,7 +134,7 @@ module chest_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      pass_gate <= 1'b0;
+      pass_gate <= 1'b1;
       pass_done <= 1'b0;
       pass_count <= '0;
       pass_active <= 1'b0;
@@ -153,7 +153,7 @@ module chest_sequencer
     end
   end
 
-  // Gate the pass logic
+  // Gate the pass logic; its gate is open during reset as in the lanes
   chest_clock_gate u_pass_gate (
     .clk         (clk),
     .enable      (pass_gate),

@@ -580,8 +580,8 @@ def main():
         slot, (scheduler, gram_end, solve_end, length), _ = best_schedule(lanes)
         faults = scheduler.check()
         busy, share = occupancy(scheduler, slot)
-        # Pass: first slot, 127 full slots, last slot, normalize (18) and the write (24) with pass_done
-        bound = gram_end + (BINS - 1) * slot + solve_end + 18 + 24 + 2
+        # Pass: first slot, 127 full slots, last slot, normalize (20), the write (24) and pass_done (2)
+        bound = gram_end + (BINS - 1) * slot + solve_end + 20 + 24 + 2
         fits = length <= slot and not faults
         order = "gram first" if scheduler.gram_first else "solve first"
         verdict = "fits" if fits else "does not fit"
