@@ -17,43 +17,41 @@ module chest_ingest_slice (
   logic signed [15:0] real_minus;
   logic signed [15:0] imag_plus;
   logic signed [15:0] imag_minus;
-  logic signed [15:0] real_scaled;
-  logic signed [15:0] imag_scaled;
+  logic signed [15:0] real_truncated;
+  logic signed [15:0] imag_truncated;
+  logic               real_round_up;
+  logic               imag_round_up;
+  logic               real_round_off;
+  logic               imag_round_off;
+  logic [1:0]         symbol_held;
   logic               negate_low;
   logic               negate_high;
   logic [4:0]         shift_select;
   logic               first_symbol;
 
-  // Scale a sample by 2^(2 - a), rounding half to even
-  function automatic logic signed [15:0] scale_sample(input logic signed [11:0] value,
-                                                      input logic [2:0] shift);
+  // Split rnd(y, a - 2) into its truncated part and its rounding bit
+  function automatic logic signed [15:0] scale_truncated(input logic signed [11:0] value,
+                                                         input logic [2:0] shift);
     logic signed [15:0] wide;
-    logic signed [15:0] quotient;
-    logic               round_up;
     wide = 16'(value);
     case (shift)
-      3'd0: begin
-        quotient = wide <<< 2;
-        round_up = 1'b0;
-      end
-      3'd1: begin
-        quotient = wide <<< 1;
-        round_up = 1'b0;
-      end
-      3'd2: begin
-        quotient = wide;
-        round_up = 1'b0;
-      end
-      3'd3: begin
-        quotient = wide >>> 1;
-        round_up = value[0] & value[1];
-      end
-      default: begin
-        quotient = wide >>> 2;
-        round_up = value[1] & (value[0] | value[2]);
-      end
+      3'd0:    return wide <<< 2;
+      3'd1:    return wide <<< 1;
+      3'd2:    return wide;
+      3'd3:    return wide >>> 1;
+      default: return wide >>> 2;
     endcase
-    return quotient + 16'(round_up);
+  endfunction
+
+  function automatic logic scale_round_up(input logic [2:0] low_bits,
+                                          input logic [2:0] shift);
+    case (shift)
+      3'd0,
+      3'd1,
+      3'd2:    return 1'b0;
+      3'd3:    return low_bits[0] & low_bits[1];
+      default: return low_bits[1] & (low_bits[0] | low_bits[2]);
+    endcase
   endfunction
 
   // Update one component: E' = sat(E - rnd(E, a) + term) at symbol 0, sat(E + term) otherwise
@@ -104,22 +102,30 @@ module chest_ingest_slice (
     .gated_clk   (slice_clk)
   );
 
-  assign real_scaled = scale_sample(sample[11:0], alpha);
-  assign imag_scaled = scale_sample(sample[23:12], alpha);
+  assign real_truncated = scale_truncated(sample[11:0], alpha);
+  assign imag_truncated = scale_truncated(sample[23:12], alpha);
+  assign real_round_up  = scale_round_up(sample[2:0], alpha);
+  assign imag_round_up  = scale_round_up(sample[14:12], alpha);
+  assign real_round_off = ~real_round_up;
+  assign imag_round_off = ~imag_round_up;
 
   // Keep both signs of the scaled sample, and the update controls close to their loads
+  // The sample is taken on the accepting edge, because the next FFT beat may
+  // replace the port register one cycle later. -(q + up) is formed as ~q + !up,
+  // so that both signs come from one increment each.
   always_ff @(posedge slice_clk) begin
     shift_select <= 5'b00001 << alpha;
     first_symbol <= symbol == 2'd0;
-    real_plus  <= real_scaled;
-    real_minus <= -real_scaled;
-    imag_plus  <= imag_scaled;
-    imag_minus <= -imag_scaled;
+    symbol_held  <= symbol;
+    real_plus    <= real_truncated + 16'(real_round_up);
+    real_minus   <= ~real_truncated + 16'(real_round_off);
+    imag_plus    <= imag_truncated + 16'(imag_round_up);
+    imag_minus   <= ~imag_truncated + 16'(imag_round_off);
   end
 
   // Pick the Hadamard sign of t = 2w and t = 2w + 1 for word w
-  assign negate_low  = high_word & symbol[1];
-  assign negate_high = high_word ? (symbol[0] ^ symbol[1]) : symbol[0];
+  assign negate_low  = high_word & symbol_held[1];
+  assign negate_high = high_word ? (symbol_held[0] ^ symbol_held[1]) : symbol_held[0];
 
   // Update both estimates of the word
   assign write_data[15:0]  = update_component(read_data[15:0],
