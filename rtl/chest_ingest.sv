@@ -50,8 +50,8 @@ module chest_ingest (
   logic [6:0]  expect_pilot;
   logic [1:0]  expect_symbol;
   logic [2:0]  block_alpha;
-  logic [2:0]  alpha_now;
   logic [6:0]  beat_pilot;
+  logic [1:0]  beat_symbol;
   logic        beat_last;
   logic [5:1]  beat_stage;
   logic        block_active;
@@ -107,11 +107,8 @@ module chest_ingest (
     end
   end
 
-  // Latch a at the block's first beat
-  // A start beat that finds a block still open restarts it with a = 0.
-  assign alpha_now = take_start ? (in_block ? 3'd0 : cfg_alpha) : block_alpha;
-
   // Follow the expected sequence
+  // A start beat that finds a block still open restarts it with a = 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_block      <= 1'b0;
@@ -122,7 +119,7 @@ module chest_ingest (
       in_block      <= 1'b1;
       expect_pilot  <= 7'd1;
       expect_symbol <= 2'd0;
-      block_alpha   <= alpha_now;
+      block_alpha   <= in_block ? 3'd0 : cfg_alpha;
     end else if (take_next) begin
       expect_pilot <= expect_pilot + 7'd1;
       if (expect_pilot == 7'd127) begin
@@ -147,12 +144,14 @@ module chest_ingest (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_pilot  <= 7'd0;
+      beat_symbol <= 2'd0;
       beat_last   <= 1'b0;
       beat_stage  <= 5'd0;
     end else begin
       beat_stage <= {beat_stage[4:1], take};
       if (take) begin
         beat_pilot  <= bin_q[7:1];
+        beat_symbol <= symbol_q;
         beat_last   <= take_next & final_beat;
       end
     end
@@ -176,15 +175,17 @@ module chest_ingest (
   end
 
   // Update one receive antenna in each slice
-  // Each slice takes its sample and controls on the accepting edge.
+  // Each slice holds its sample from the accepting edge, because the next FFT
+  // beat may replace the port register one cycle later.
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_slice
     chest_ingest_slice u_slice (
       .clk        (clk),
       .scan_en    (scan_en),
-      .load       (take),
+      .take       (take),
+      .load       (beat_stage[1]),
       .sample     (data_q[24*antenna +: 24]),
-      .alpha      (alpha_now),
-      .symbol     (symbol_q),
+      .alpha      (block_alpha),
+      .symbol     (beat_symbol),
       .high_word  (beat_stage[4]),
       .read_data  (bank_read_data[antenna]),
       .write_data (bank_write_data[antenna])

@@ -3,6 +3,7 @@
 module chest_ingest_slice (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        take,
   input  logic        load,
   input  logic [23:0] sample,
   input  logic [2:0]  alpha,
@@ -13,6 +14,7 @@ module chest_ingest_slice (
 );
 
   logic               slice_clk;
+  logic [23:0]        sample_held;
   logic signed [15:0] real_plus;
   logic signed [15:0] real_minus;
   logic signed [15:0] imag_plus;
@@ -94,33 +96,40 @@ module chest_ingest_slice (
     return total[17] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // Gate the slice on the accepted beat
+  // Gate the slice on the accepting edge and the one after it
   chest_clock_gate u_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (take | load),
     .test_enable (scan_en),
     .gated_clk   (slice_clk)
   );
 
-  assign real_truncated = scale_truncated(sample[11:0], alpha);
-  assign imag_truncated = scale_truncated(sample[23:12], alpha);
-  assign real_round_up  = scale_round_up(sample[2:0], alpha);
-  assign imag_round_up  = scale_round_up(sample[14:12], alpha);
+  // Hold the accepted sample
+  always_ff @(posedge slice_clk) begin
+    if (take) begin
+      sample_held <= sample;
+    end
+  end
+
+  assign real_truncated = scale_truncated(sample_held[11:0], alpha);
+  assign imag_truncated = scale_truncated(sample_held[23:12], alpha);
+  assign real_round_up  = scale_round_up(sample_held[2:0], alpha);
+  assign imag_round_up  = scale_round_up(sample_held[14:12], alpha);
   assign real_round_off = ~real_round_up;
   assign imag_round_off = ~imag_round_up;
 
   // Keep both signs of the scaled sample, and the update controls close to their loads
-  // The sample is taken on the accepting edge, because the next FFT beat may
-  // replace the port register one cycle later. -(q + up) is formed as ~q + !up,
-  // so that both signs come from one increment each.
+  // -(q + up) is formed as ~q + !up, so that both signs come from one increment each.
   always_ff @(posedge slice_clk) begin
-    shift_select <= 5'b00001 << alpha;
-    first_symbol <= symbol == 2'd0;
-    symbol_held  <= symbol;
-    real_plus    <= real_truncated + 16'(real_round_up);
-    real_minus   <= ~real_truncated + 16'(real_round_off);
-    imag_plus    <= imag_truncated + 16'(imag_round_up);
-    imag_minus   <= ~imag_truncated + 16'(imag_round_off);
+    if (load) begin
+      shift_select <= 5'b00001 << alpha;
+      first_symbol <= symbol == 2'd0;
+      symbol_held  <= symbol;
+      real_plus    <= real_truncated + 16'(real_round_up);
+      real_minus   <= ~real_truncated + 16'(real_round_off);
+      imag_plus    <= imag_truncated + 16'(imag_round_up);
+      imag_minus   <= ~imag_truncated + 16'(imag_round_off);
+    end
   end
 
   // Pick the Hadamard sign of t = 2w and t = 2w + 1 for word w
