@@ -35,7 +35,6 @@ module chest_reciprocal
   logic [21:0] first_high;
   logic [22:0] first_low;
   logic [29:0] first_product;
-  logic [16:0] estimate;
   logic [15:0] correction;
   logic [22:0] second_high;
   logic [22:0] second_low;
@@ -108,15 +107,14 @@ module chest_reciprocal
     first_low <= normalized * seed[0][7:0];
   end
 
+  // Form the Newton correction 2^16 - rnd(d * seed, 14) in one sum
+  // With P = d * seed, the correction equals (2^30 + 8192 - P[14] - P) >> 14, so no subtract follows
+  // the rounding.
   assign first_product = (30'(first_high) << 8) + 30'(first_low);
 
-  // Round the estimate to Q15
   always_ff @(posedge recip_clk) begin
-    estimate <= 17'((first_product + 30'd8191 + 30'(first_product[14])) >> 14);
+    correction <= 16'((32'h4000_2000 - 32'(first_product[14]) - 32'(first_product)) >> 14);
   end
-
-  // Apply the Newton correction
-  assign correction = 16'(17'h10000 - estimate);
 
   always_ff @(posedge recip_clk) begin
     second_high <= seed[2] * correction[15:8];
@@ -136,23 +134,18 @@ module chest_reciprocal
     end
   end
 
-  // Store the result of the last stage
+  // Store the result of the last stage, and keep the largest shift of the bin so far
   always_ff @(posedge recip_clk) begin
     if (valid[3]) begin
       mant[tag[3]] <= mant_next;
       lz_store[tag[3]] <= lz[3];
+      if (tag[3] == 2'd0 || lz[3] > lz_largest) begin
+        lz_largest <= lz[3];
+      end
     end
   end
 
   // Scale every mantissa to the largest shift
-  always_comb begin
-    lz_largest = lz_store[0];
-    for (int column = 1; column < 4; column++) begin
-      if (lz_store[column] > lz_largest) begin
-        lz_largest = lz_store[column];
-      end
-    end
-  end
 
   always_ff @(posedge recip_clk) begin
     if (scale) begin
