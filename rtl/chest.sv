@@ -330,8 +330,8 @@ module chest #(
   // Exponent store
   chest_exponent_store u_exponent_store (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
+    .clear_busy     (clear_busy),
     .write_enable   (exponent_write),
     .write_bin      (wr_bin),
     .write_exponent (wr_exponent),

@@ -68,16 +68,19 @@ module chest_corr_bank (
   end
 
   // Register the write data behind its own gate
-  // Clearing writes the reset value, since ingest cannot write before clearing ends.
+  // Clearing writes zeros through the data register rather than its reset value, because a register
+  // behind a closed gate need not see the reset at power-up in simulation.
   chest_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_next & ~clear_busy),
+    .enable      (write_next),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
+      sram_write_data <= '0;
+    end else if (clear_busy) begin
       sram_write_data <= '0;
     end else begin
       sram_write_data <= ingest_data;
