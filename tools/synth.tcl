@@ -39,54 +39,62 @@ write_netlist -flat -paths $out/synth.v
 
 
 
-# Count cells by top-level unit
-set kinds {cells logic register buffer tie}
-set units {}
-foreach cell [get_cells *] {
-  set name [get_full_name $cell]
-  set unit [lindex [split $name ./] 0]
-  if {$unit eq $name} {
-    set unit $top
-  }
-  if {$unit ni $units} {
-    lappend units $unit
-    foreach kind $kinds {
-      set count($unit,$kind) 0
+
+# Count cells by unit, to a depth of the module path, logic counting every cell but buffers and ties
+proc write_counts {depth file} {
+  set kinds {cells logic register buffer tie}
+  set units {}
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set path [split $name ./]
+    set unit [join [lrange $path 0 [expr {min($depth, [llength $path] - 1) - 1}]] .]
+    if {$unit eq ""} {
+      set unit $::top
     }
-    set area($unit) 0.0
+    if {$unit ni $units} {
+      lappend units $unit
+      foreach kind $kinds {
+        set count($unit,$kind) 0
+      }
+      set area($unit) 0.0
+    }
+    set ref [get_property $cell ref_name]
+    if {[get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {[string match sg13g2_tie* $ref]} {
+      set kind tie
+    } elseif {[string match sg13g2_df* $ref]} {
+      set kind register
+    } else {
+      set kind logic
+    }
+    incr count($unit,cells)
+    incr count($unit,$kind)
+    set area($unit) [expr {$area($unit) + [get_property $cell area]}]
   }
-  set ref [get_property $cell ref_name]
-  if {[get_property $cell is_buffer]} {
-    set kind buffer
-  } elseif {[string match sg13g2_tie* $ref]} {
-    set kind tie
-  } elseif {[string match sg13g2_df* $ref]} {
-    set kind register
-  } else {
-    set kind logic
+
+  foreach kind $kinds {
+    set count(total,$kind) 0
   }
-  incr count($unit,cells)
-  incr count($unit,$kind)
-  set area($unit) [expr {$area($unit) + [get_property $cell area]}]
+  set area(total) 0.0
+  set table [open $file w]
+  puts $table [join {unit cells logic registers buffers ties area_um2} \t]
+  foreach unit [concat [lsort $units] total] {
+    if {$unit ne "total"} {
+      foreach kind $kinds {
+        incr count(total,$kind) $count($unit,$kind)
+      }
+      set area(total) [expr {$area(total) + $area($unit)}]
+    }
+    set logic [expr {$count($unit,logic) + $count($unit,register)}]
+    puts $table [join [list $unit $count($unit,cells) $logic $count($unit,register) $count($unit,buffer) \
+      $count($unit,tie) [format %.1f $area($unit)]] \t]
+  }
+  close $table
+  return $count(total,cells)
 }
 
-# Write the unit table, logic counting every cell but buffers and ties
-set table [open $out/units.tsv w]
-puts $table [join {unit cells logic registers buffers ties area_um2} \t]
-foreach kind $kinds {
-  set count(total,$kind) 0
-}
-set area(total) 0.0
-foreach unit [concat [lsort $units] total] {
-  if {$unit ne "total"} {
-    foreach kind $kinds {
-      incr count(total,$kind) $count($unit,$kind)
-    }
-    set area(total) [expr {$area(total) + $area($unit)}]
-  }
-  set logic [expr {$count($unit,logic) + $count($unit,register)}]
-  puts $table [join [list $unit $count($unit,cells) $logic $count($unit,register) $count($unit,buffer) \
-    $count($unit,tie) [format %.1f $area($unit)]] \t]
-}
-close $table
-puts "synthesis: worst slack [format %.3f [worst_slack -max]] ns, [set count(total,cells)] cells"
+# Write the tables of top-level units and of the units inside them
+set cells [write_counts 1 $out/units.tsv]
+write_counts 3 $out/subunits.tsv
+puts "synthesis: worst slack [format %.3f [worst_slack -max]] ns, $cells cells"
