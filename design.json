@@ -20,7 +20,7 @@
   "model": "model/chest_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "inversion_lane_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
