@@ -1,0 +1,2 @@
+run,stage,rtl,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
+synth-1,synthesis,4413924,-1.026,-282.27,,,,1599332,56746,synthesis.rst
