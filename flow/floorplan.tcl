@@ -106,6 +106,32 @@ foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_
   $blockage setSoft
 }
 
+# Report the starting utilization of the synthesized netlist
+proc instance_area {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+lassign [instance_area] cell_area macro_area
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set margin_term [expr {8 * $core_margin_y - 2 * $core_margin_x}]
+set needed_height [expr {(-$margin_term + sqrt($margin_term * $margin_term \
+  + 16 * ($cell_area + $macro_area) / $target_utilization)) / 8}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area [expr {100 * $utilization}]]
+puts [format "floorplan: %.0f%% would need a core %.1f um high (%.1f rows)" \
+  [expr {100 * $target_utilization}] $needed_height [expr {$needed_height / $row_height}]]
+
 # Take out the buffers that synthesis put behind the tie cells
 # Their loads go back onto the tie's net, so the repair below can give each of them,
 # the SRAMs' constant pins among them, a tie cell of its own beside the pin.
@@ -268,24 +294,10 @@ set_io_pin_constraint -pin_names $west -region left:$west_begin-$west_end
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
 puts "floorplan: [llength $south] south, [llength $north] north and [expr {[llength $west] + 1}] west pins"
 
-# Report the starting utilization
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set needed_height [expr {(-(8 * $core_margin_y - 2 * $core_margin_x) + sqrt(pow(8 * $core_margin_y - 2 * $core_margin_x, 2) \
-  + 16 * ($cell_area + $macro_area) / $target_utilization)) / 8}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
-puts [format "floorplan: %.0f%% would need a core %.1f um high (%.1f rows)" \
-  [expr {100 * $target_utilization}] $needed_height [expr {$needed_height / $row_height}]]
+# Report the utilization with the tie cells that the floorplan added
+lassign [instance_area] cell_area macro_area
+puts [format "floorplan: with one tie cell for each tie input, utilization %.1f%%" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 report_design_area
 
 save_stage 2_floorplan 1

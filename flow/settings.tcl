@@ -7,28 +7,30 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.s
 set thread_count 4
 
 # Kit views
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
+# The platform's views are the ones that sign-off reads the layout with. Its technology
+# LEF differs from the kit's in the TopMetal1 pitch and the names of the via rules.
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
-set sram_lef $kit_dir/libs.ref/sg13g2_sram/lef/$sram_master.lef
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef $platform_dir/lef/$sram_master.lef
 set slow_libs [list \
-  $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $kit_dir/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan outline
-# The outline is fixed from the first synthesis of the full design. Standard cells
-# take A_cells = 943,315 um2, and the eight SRAMs take 8 x 784.48 x 118.78 = 745,444 um2.
-# At 52% the core needs (A_cells + 745,444) / 0.52 = 3,247,613 um2. With a die of
-# exactly 4:1 and the margins below, 4 h^2 + (8 margin_y - 2 margin_x) h = 3,247,613
-# gives a core height h = 895.4 um, rounded up to 237 rows of 3.78 um (895.86 um).
-# The core is then 7,559 sites of 0.48 um wide (3,628.32 um), the die 3,643.68 um by
-# 910.98 um, and utilization 52.0%.
+# The outline follows the latest synthesis of the full design until the RTL is frozen.
+# Standard cells take A_cells = 854,256 um2 as OpenROAD counts them, and the eight SRAMs
+# take 8 x 784.48 x 118.78 = 745,444 um2. At 52% the core needs
+# (A_cells + 745,444) / 0.52 = 3,076,346 um2. With a die of exactly 4:1 and the margins
+# below, 4 h^2 + (8 margin_y - 2 margin_x) h = 3,076,346 gives a core height
+# h = 871.4 um, rounded to 231 rows of 3.78 um (873.18 um). The core is then 7,370
+# sites of 0.48 um wide (3,537.60 um), the die 3,552.96 um by 888.30 um, and the
+# starting utilization 51.8%.
 set site_name CoreSite
-set core_rows 237
-set core_sites 7559
+set core_rows 231
+set core_sites 7370
 set core_margin_x 7.68
 set core_margin_y 7.56
 set target_utilization 0.52
