@@ -11,6 +11,7 @@ buffer_ports
 repair_design
 
 # Legalize
+adopt_channel_buffers
 prune_channel_groups
 detailed_placement
 
@@ -22,6 +23,8 @@ estimate_parasitics -placement
 repair_timing -setup
 
 # Legalize the repairs
+adopt_channel_buffers
+prune_channel_groups
 detailed_placement
 optimize_mirroring
 check_placement -verbose

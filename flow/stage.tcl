@@ -54,6 +54,44 @@ proc touches {inst kept} {
   return 0
 }
 
+# Bring the buffers between an SRAM pin and its pin register into the channel fence
+# Buffers that repair puts on these nets join no group, so the fence would push them
+# out of the channel and around the SRAM, which doubles the wire of the read path.
+proc adopt_channel_buffers {} {
+  set adopted 0
+  foreach pass {1 2 3} {
+    foreach sram [[ord::get_db_block] getInsts] {
+      if {![[$sram getMaster] isBlock]} continue
+      foreach pin [$sram getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+          set buffer [$iterm getInst]
+          if {$buffer eq $sram || [$buffer getGroup] ne "NULL" || [$buffer isFixed]} continue
+          set inputs 0
+          set group "NULL"
+          foreach other [$buffer getITerms] {
+            if {[$other isInputSignal]} { incr inputs }
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || $other_net eq $net || [$other getSigType] in {POWER GROUND}} continue
+            foreach neighbour [$other_net getITerms] {
+              set owner [[$neighbour getInst] getGroup]
+              if {$owner ne "NULL" && [$owner getRegion] ne "NULL"} {
+                set group $owner
+              }
+            }
+          }
+          if {$inputs == 1 && $group ne "NULL"} {
+            $group addInst $buffer
+            incr adopted
+          }
+        }
+      }
+    }
+  }
+  puts "stage: brought $adopted buffers into the channel fences"
+}
+
 proc prune_channel_groups {} {
   set flop_masters [concat [dict keys $::scan_twins] [dict values $::scan_twins]]
   set removed 0
