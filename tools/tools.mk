@@ -25,12 +25,13 @@ $(BUILD)/synth.done: $(call content_of,$(SYNTH_INPUTS))
 	@touch $@
 
 # Equivalence of a netlist with the RTL, scan outputs left out of both
+# eqcheck refuses paths through a link, so the job runs in the real folder behind the build link
 EQUIV_NETLIST ?= $(BUILD)/synth.v
-EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
 
 eqcheck: $(BUILD)/synth.done $(EQUIV_NETLIST)
 	@echo "equivalence: $(EQUIV_NETLIST) against $(words $(RTL)) RTL files"
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@test -d "$(dir $(EQUIV_DIR))" && rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
@@ -39,8 +40,8 @@ eqcheck: $(BUILD)/synth.done $(EQUIV_NETLIST)
 	@cp $(SRAM_SLOW_LIB) $(EQUIV_DIR)/in/sram.lib
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@cp tools/eqcheck.yaml $(EQUIV_DIR)/job.yaml
-	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -5 $(EQUIV_DIR)/run.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
+	@cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(EQUIV_DIR)/run.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), see $(EQUIV_DIR)/run.log"; exit 1; fi
 	@echo "equivalence: PASS"
 
 .PHONY: eqcheck
