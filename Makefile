@@ -1,7 +1,7 @@
 # frogmouth-chest build
 
 TOP := chest
-BUILD := build/$(TOP)
+BUILD ?= build/$(TOP)
 export BUILD
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -32,7 +32,6 @@ FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
 PLACED_DB ?= $(BUILD)/3_place.odb
 PLACED_DEF ?= $(BUILD)/3_place.def
 PLACED_NETLIST ?= $(BUILD)/3_place.v
-CHECK_COMMAND ?= python3 flow/check_floorplan.py $(PLACED_DEF)
 PICTURE ?= doc/layout.png
 
 # Synthesis keeps the old netlist file when a run gives the same text
@@ -48,8 +47,7 @@ early: $(PLACED_DEF)
 	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # Floorplan and scan targets of the placed design
-check: $(PLACED_DEF)
-	$(CHECK_COMMAND)
+check: check-floorplan
 
 # Design description and bench on the RTL
 test:
