@@ -1,7 +1,7 @@
 // frogmouth-chest channel estimator
 
 module chest #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -4,7 +4,7 @@ module chest_sequencer
   import chest_arith_pkg::*;
   import chest_schedule_pkg::*;
 #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -4,7 +4,7 @@
 
 module chest_tb;
 
-  parameter int LANES = 3;
+  parameter int LANES = 2;
 
   localparam int BINS = 128;
   localparam int BLOCKS = 4;
