@@ -165,13 +165,14 @@ module chest_reciprocal
 
   function automatic logic [14:0] scale_mantissa(input logic [14:0] value, input logic [3:0] shift);
     logic [14:0] quotient;
-    logic [14:0] dropped;
+    logic [15:0] dropped;
     logic        half;
     logic        sticky;
     quotient = value >> shift;
-    dropped = value & ((15'd1 << shift) - 15'd1);
+    // Widen the dropped bits to 16, so that the index shift - 1 stays inside the vector for every shift
+    dropped = 16'(value) & ((16'd1 << shift) - 16'd1);
     half = (shift != 4'd0) && dropped[shift - 4'd1];
-    sticky = (shift > 4'd1) && ((dropped & ((15'd1 << (shift - 4'd1)) - 15'd1)) != 15'd0);
+    sticky = (shift > 4'd1) && ((dropped & ((16'd1 << (shift - 4'd1)) - 16'd1)) != 16'd0);
     return quotient + 15'(half && (sticky || quotient[0]));
   endfunction
 
