@@ -1,2 +1,3 @@
 run,stage,rtl,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 synth-1,synthesis,4413924,-1.026,-282.27,,,,1599332,56746,synthesis.rst
+synth-2,synthesis,29109c9,-1.138,-480.46,,,,1498172,48318,synthesis.rst

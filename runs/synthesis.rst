@@ -78,3 +78,13 @@ The sign-off early run passed on this netlist (lock, sdc, constrained, exception
 check passed on a floorplan of this netlist without placement. The structure check fails on the
 unstitched netlist only because the scan inputs are unread and the scan outputs tied low. No
 placed timing exists yet.
+
+Two lanes
+---------
+
+With ``LANES`` = 2 (commit 29109c9) synthesis gives 48,318 cells and 1,498,172 um2, and its
+estimate meets the clock with 0.10 ns to spare. The ideal-clock timing reads -1.138 ns worst
+and -480.5 ns total, again in the reciprocal unit (``mant`` behind the Newton step). The standard
+cells now take 752,728 um2, so at 52% the core needs (752,728 + 745,444) / 0.52 = 2,881,100 um2,
+about 3,395 um by 849 um at 4:1. The outline that was derived from the three-lane netlist holds
+this netlist at 48.5%, which the floorplan check reports as a failure.
