@@ -39,7 +39,6 @@ write_netlist -flat -paths $out/synth.v
 
 
 
-
 # Count cells by unit, to a depth of the module path, logic counting every cell but buffers and ties
 proc write_counts {depth file} {
   set kinds {cells logic register buffer tie}
