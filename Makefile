@@ -10,8 +10,9 @@ SHIFT_SDC := constraints/shift.sdc
 CROSSING_SDC := constraints/crossings.sdc
 CONFIG := signoff/$(TOP).toml
 
-# Content stamps: a file's hash is rewritten only when its content changes, so rules that depend on
-# the hash run again after a real edit and never after a checkout or touch that leaves the text alone
+# Content stamps
+# A file's hash is rewritten only when its content changes, so a rule that depends on the hash runs
+# again after a real edit and never after a checkout or touch that leaves the text alone.
 HASHES := $(BUILD)/hashes
 content_of = $(patsubst %,$(HASHES)/%.sha,$(1))
 

@@ -27,7 +27,7 @@ if {$setup_text ne ""} {
   fault "constraints leave gaps, see $build/check_setup.txt"
 }
 
-# Check each macro: placed and fixed, inside the core, on the grid, upright or mirrored, overlapping no other
+# Check that each macro is fixed, inside the core, on the grid, upright or mirrored, and apart from the others
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set core [$block getCoreArea]
 set macros {}
