@@ -124,13 +124,16 @@ proc instance_area {} {
 
 lassign [instance_area] cell_area macro_area
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-set margin_term [expr {8 * $core_margin_y - 2 * $core_margin_x}]
+set margin_term [expr {2 * $die_aspect * $core_margin_y - 2 * $core_margin_x}]
 set needed_height [expr {(-$margin_term + sqrt($margin_term * $margin_term \
-  + 16 * ($cell_area + $macro_area) / $target_utilization)) / 8}]
+  + 4 * $die_aspect * ($cell_area + $macro_area) / $target_utilization)) / (2 * $die_aspect)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   $cell_area $macro_area [expr {100 * $utilization}]]
-puts [format "floorplan: %.0f%% would need a core %.1f um high (%.1f rows)" \
-  [expr {100 * $target_utilization}] $needed_height [expr {$needed_height / $row_height}]]
+set needed_rows [expr {round($needed_height / $row_height)}]
+set needed_sites [expr {int(($die_aspect * ($needed_rows * $row_height + 2 * $core_margin_y) \
+  - 2 * $core_margin_x) / $site_width)}]
+puts [format "floorplan: %.0f%% would need a core %.1f um high, %d rows of %d sites" \
+  [expr {100 * $target_utilization}] $needed_height $needed_rows $needed_sites]
 
 # Take out the buffers that synthesis put behind the tie cells
 # Their loads go back onto the tie's net, so the repair below can give each of them,
@@ -256,6 +259,7 @@ dict for {channel box} $channel_boxes {
   puts [format "floorplan: %s holds %d pin registers and ties" $channel $count]
 }
 puts "floorplan: $shared cells serve SRAMs of more than one channel and stay outside"
+adopt_channel_buffers
 
 # Place the clock pin at the middle of the west edge
 set middle [expr {$die_height / 2}]

@@ -14,7 +14,7 @@ define layout_stage
 	@echo "layout: flow/$(1).tcl -> $(BUILD)/$(2).odb"
 	@$(LAYOUT_ENV) $(PNR) -exit -no_init flow/$(1).tcl > $(BUILD)/$(2).log 2>&1 || \
 	  { tail -n 30 $(BUILD)/$(2).log; echo "layout: $(1) failed, see $(BUILD)/$(2).log"; exit 1; }
-	@grep -E '^(floorplan|scan|power|place|stage):' $(BUILD)/$(2).log || true
+	@grep -E '^(floorplan|scan|power|place|stage|congestion):' $(BUILD)/$(2).log || true
 endef
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
@@ -35,12 +35,16 @@ $(BUILD)/3_scan.odb $(BUILD)/3_scan.def &: $(BUILD)/3_global.odb flow/scan_stitc
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_scan.odb flow/place.tcl
 	$(call layout_stage,place,3_place)
 
-.PHONY: floorplan power-grid global-place place check-floorplan check-global-place layout-picture
+$(BUILD)/3_place_congestion.rpt: $(BUILD)/3_place.odb flow/congestion.tcl
+	$(call layout_stage,congestion,3_place_congestion)
+
+.PHONY: floorplan power-grid global-place place place-congestion check-floorplan check-global-place layout-picture
 
 floorplan: $(BUILD)/2_floorplan.odb
 power-grid: $(BUILD)/2_pdn.odb
 global-place: $(BUILD)/3_scan.odb
 place: $(BUILD)/3_place.odb
+place-congestion: $(BUILD)/3_place_congestion.rpt
 
 check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/3_place.def

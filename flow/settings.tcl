@@ -20,17 +20,18 @@ set slow_libs [list \
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Floorplan outline
-# The outline follows the latest synthesis of the full design until the RTL is frozen.
-# Standard cells take A_cells = 854,256 um2 as OpenROAD counts them, and the eight SRAMs
-# take 8 x 784.48 x 118.78 = 745,444 um2. At 52% the core needs
-# (A_cells + 745,444) / 0.52 = 3,076,346 um2. With a die of exactly 4:1 and the margins
-# below, 4 h^2 + (8 margin_y - 2 margin_x) h = 3,076,346 gives a core height
-# h = 871.4 um, rounded to 231 rows of 3.78 um (873.18 um). The core is then 7,370
-# sites of 0.48 um wide (3,537.60 um), the die 3,552.96 um by 888.30 um, and the
-# starting utilization 51.8%.
+# The outline follows the latest synthesis of the full design until the RTL is frozen,
+# and the floorplan stage prints the rows and sites that its netlist would need.
+# Standard cells take A_cells = 753,058 um2 as OpenROAD counts them (LANES = 2), and the
+# eight SRAMs take 8 x 784.48 x 118.78 = 745,444 um2. At 52% the core needs
+# (A_cells + 745,444) / 0.52 = 2,881,735 um2. With a die of exactly 4:1 and the margins
+# below, 4 h^2 + (8 margin_y - 2 margin_x) h = 2,881,735 gives a core height
+# h = 843.1 um, rounded to 223 rows of 3.78 um (842.94 um). The core is then 7,118
+# sites of 0.48 um wide (3,416.64 um), the die 3,432.00 um by 858.06 um, and the
+# starting utilization 52.0%.
 set site_name CoreSite
-set core_rows 231
-set core_sites 7370
+set core_rows 223
+set core_sites 7118
 set core_margin_x 7.68
 set core_margin_y 7.56
 set target_utilization 0.52
@@ -93,3 +94,6 @@ set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set place_density 0.60
 set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
 set tie_separation 2.0
+
+# Congestion estimate
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}

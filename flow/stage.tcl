@@ -54,9 +54,10 @@ proc touches {inst kept} {
   return 0
 }
 
-# Bring the buffers between an SRAM pin and its pin register into the channel fence
-# Buffers that repair puts on these nets join no group, so the fence would push them
-# out of the channel and around the SRAM, which doubles the wire of the read path.
+# Bring the buffers and ties of the pin registers into the channel fence
+# Buffers that repair puts between an SRAM pin and its register, and the ties of the
+# registers' reset pins, join no group. The fence would push them out of the channel
+# and across the SRAM, where no wire can reach back upright.
 proc adopt_channel_buffers {} {
   set adopted 0
   foreach pass {1 2 3} {
@@ -89,7 +90,27 @@ proc adopt_channel_buffers {} {
       }
     }
   }
-  puts "stage: brought $adopted buffers into the channel fences"
+
+  # Bring in the tie cells of the pin registers
+  foreach tie [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$tie getMaster] getName]] || [$tie getGroup] ne "NULL"} continue
+    set groups {}
+    foreach iterm [$tie getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {[$load getInst] ne $tie} {
+          lappend groups [[$load getInst] getGroup]
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $tie
+      incr adopted
+    }
+  }
+  puts "stage: brought $adopted buffers and ties into the channel fences"
 }
 
 proc prune_channel_groups {} {
