@@ -27,6 +27,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+-include checks/checks.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
@@ -65,6 +66,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) synth place
 	signoff run -j $(THREADS) $(CONFIG) --out $(BUILD)/signoff
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)
