@@ -623,8 +623,33 @@ module chest_tb;
   endtask
 
   // Resets, each at its minimum length; the core reset ends with a beat in the first cycle after it
+  // Assert the core reset and see the detector outputs fall before the next core_clk edge
+  int core_resets_cutting_one = 0;
+  realtime last_core_rise_time = -1.0;
+
+  always @(posedge core_clk)
+    last_core_rise_time = $realtime;
+
+  task automatic core_reset_check(logic was_high, realtime asserted);
+    #(0.5);
+    if (last_core_rise_time >= asserted - 0.001)
+      return;
+    if ({det_req_ready, det_rsp_valid, det_rsp_last, det_pass_done} !== 4'b0000)
+      fail($sformatf("detector outputs %b 0.5 ns after core_rst_n fell, before any core_clk edge",
+                     {det_req_ready, det_rsp_valid, det_rsp_last, det_pass_done}));
+    if (was_high === 1'b1)
+      core_resets_cutting_one++;
+  endtask
+
   task automatic core_reset_begin();
+    logic was_high;
+    realtime asserted;
+    was_high = det_req_ready | det_rsp_valid;
+    asserted = $realtime;
     core_rst_n = 1'b0;
+    fork
+      core_reset_check(was_high, asserted);
+    join_none
     core_state = IN_RESET;
     reset_check_cycle = cycle + 1;
     scoreboard_reset();
@@ -645,9 +670,33 @@ module chest_tb;
       fft_beat(8'd0, 2'd0, 1'b1, noise_word());
   endtask
 
-  task automatic ring_reset();
+  // Assert the ring reset and see ring_out fall before the next ring_clk edge
+  int ring_resets_cutting_one = 0;
+  realtime last_ring_rise_time = -1.0;
+
+  always @(posedge ring_clk)
+    last_ring_rise_time = $realtime;
+
+  task automatic ring_reset_assert();
+    logic was_high;
+    realtime asserted;
+    was_high = ring_out;
+    asserted = $realtime;
     ring_rst_n = 1'b0;
-    #(4.0 * ring_period);
+    #(0.5);
+    if (last_ring_rise_time >= asserted - 0.001)
+      return;
+    if (ring_out !== 1'b0)
+      fail($sformatf("ring_out is %b 0.5 ns after ring_rst_n fell, before any ring_clk edge", ring_out));
+    if (was_high === 1'b1)
+      ring_resets_cutting_one++;
+  endtask
+
+  task automatic ring_reset();
+    realtime asserted;
+    asserted = $realtime;
+    ring_reset_assert();
+    #(4.0 * ring_period - ($realtime - asserted));
     if (ring_out !== 1'b0)
       fail($sformatf("ring_out is %b during ring reset", ring_out));
     ring_rst_n = 1'b1;
@@ -849,7 +898,9 @@ module chest_tb;
     note("core reset in mid-pass");
     core_reset();
     wait_clearing();
-    core_idle(2600);
+
+    // Wait out a whole pass, so that one started without a request ends with a det_pass_done here
+    core_idle(PASS_LIMIT + 400);
     ring_check_status(table_entry[CFG_C][23:0], int'(table_entry[DROPS_RESETS_CORE]), 0);
 
     // Ring reset in mid-block while a frame is shifting
@@ -900,9 +951,9 @@ module chest_tb;
     join
     note("both resets in mid-block");
     @(negedge ring_clk);
-    ring_rst_n = 1'b0;
     core_reset_begin();
-    #(4.0 * ring_period);
+    ring_reset_assert();
+    #(4.0 * ring_period - 0.5);
     ring_rst_n = 1'b1;
     ring_expect_zero = 1;
     fork
@@ -919,7 +970,18 @@ module chest_tb;
     wait_all_bins_read();
     ring_check_status(table_entry[CFG_DEFAULTS][23:0],
                           int'(table_entry[DROPS_RESETS_BOTH]), int'(table_entry[PASSES_RESETS_BOTH]));
+    expect_resets_cut_one(1, 1);
   endtask
+
+  // Fail a run whose resets never met a 1 on the outputs that they must clear at once
+  function automatic void expect_resets_cut_one(bit core, bit ring);
+    note($sformatf("%0d core and %0d ring resets cleared a 1 at once", core_resets_cutting_one,
+                   ring_resets_cutting_one));
+    if (core && core_resets_cutting_one == 0)
+      fail("no core reset was asserted while det_req_ready or det_rsp_valid was 1");
+    if (ring && ring_resets_cutting_one == 0)
+      fail("no ring reset was asserted while ring_out was 1");
+  endfunction
 
   // Time from driving ring_update to the edge that loads the configuration
   function automatic realtime update_edge_delay();
@@ -955,6 +1017,7 @@ module chest_tb;
     // Abandon the last pass
     core_reset(0);
     wait_clearing();
+    expect_resets_cut_one(1, 0);
   endtask
 
   // Sweep a ring reset over the cycles of a configuration transfer
@@ -983,6 +1046,7 @@ module chest_tb;
     // Abandon the last pass
     core_reset(0);
     wait_clearing();
+    expect_resets_cut_one(0, 1);
   endtask
 
   // Power up after odd and even numbers of ring updates

@@ -36,10 +36,24 @@ def sample(value):
     return max(-2048, min(2047, int(round(value))))
 
 
-def channel_for_bin(generator, pilot):
+SPECIAL = (FADED_20DB, FADED_40DB, ZERO_BIN, STRONG_ANTENNA, FULL_SCALE, STRONG_RECEIVER, RANK_DEFICIENT,
+           SILENT_ANTENNA)
+
+# Gains that a bin may take, in order of preference
+LEVELS = (1.0, 0.25, 0.5, 0.125, 0.35, 0.7, 0.18, 0.09, 0.06, 0.8, 1.2)
+
+# Sets read with back-to-back bursts over neighbouring bins in the workload run. The second pass has
+# sigma2 = 1 and a wide spread of exponents, so a clash is avoided there first; the first pass's
+# exponents are mostly 4 and 5, and only as many clashes as possible are avoided.
+NEIGHBOUR_SETS = ("workload_2", "workload_1")
+CLASH_COST = (1000, 30)
+
+
+def channel_for_bin(generator, pilot, level=1.0):
     """Transmit-to-receive gains H[r][t] in sample units."""
     scale = 250.0
-    gain = [[complex(generator.gauss(0, scale), generator.gauss(0, scale)) for _ in range(4)] for _ in range(4)]
+    gain = [[complex(generator.gauss(0, scale), generator.gauss(0, scale)) * level for _ in range(4)]
+            for _ in range(4)]
     if pilot == FADED_20DB:
         gain = [[value * 0.1 for value in row] for row in gain]
     elif pilot == FADED_40DB:
@@ -62,9 +76,9 @@ def channel_for_bin(generator, pilot):
     return gain
 
 
-def make_blocks(generator):
+def make_blocks(generator, levels):
     """blocks[b][s][p][r] = (i, q) of the pilot samples."""
-    base = [channel_for_bin(generator, pilot) for pilot in range(model.BINS)]
+    base = [channel_for_bin(generator, pilot, levels[pilot]) for pilot in range(model.BINS)]
     blocks = []
     for _ in range(BLOCKS):
         block = []
@@ -186,9 +200,10 @@ def fault_stream(generator, blocks):
     return entries, ingest.drop_count
 
 
-def main():
+def build(levels):
+    """Blocks, weight sets, table and fault stream for one choice of bin gains."""
     generator = random.Random(SEED)
-    blocks = make_blocks(generator)
+    blocks = make_blocks(generator, levels)
     sets = {}
     table = {}
 
@@ -209,10 +224,12 @@ def main():
     run.alpha = 4
     run.block(1)
     run.block(2)
+    channels = {"workload_1": [run.banks.channel(pilot) for pilot in range(model.BINS)]}
     sets["workload_1"] = run.weights(0x0200)
     run.block(0, pass_active=True)
     run.block(1, pass_active=True)
     run.block(3)
+    channels["workload_2"] = [run.banks.channel(pilot) for pilot in range(model.BINS)]
     sets["workload_2"] = run.weights(0x0001)
     run.block(2, pass_active=True)
     run.block(0, pass_active=True)
@@ -235,6 +252,7 @@ def main():
     run.block(1, stop=(2, 64))
     run.block(2)
     assert run.ingest.alpha == 0
+    channels["restart"] = [run.banks.channel(pilot) for pilot in range(model.BINS)]
     sets["restart"] = run.weights(0x0100)
     table["passes_ingest"] = 2
     table["stream_length"] = len(entries)
@@ -257,6 +275,101 @@ def main():
     table["drops_resets_both"] = run.ingest.drop_count
     table["passes_resets_both"] = 1
     assert run.weights(0x0040) == sets["defaults"]
+    return blocks, sets, table, entries, drops, channels
+
+
+def neighbour_clashes(sets, name):
+    """Pilots whose exponent equals the lower neighbour's in one weight set."""
+    return [pilot for pilot in range(1, model.BINS) if sets[name][pilot][1] == sets[name][pilot - 1][1]]
+
+
+def choose_levels():
+    """Pick a gain for each bin so that neighbouring exponents differ, so that a burst shows a stale exponent.
+
+    A bin's exponents depend on its own gain only, so one build at each gain gives every choice.
+    """
+    print(f"gen_cases: trying {len(LEVELS)} gains on every bin")
+    exponents = {}
+    for level in LEVELS:
+        sets = build([level] * model.BINS)[1]
+        exponents[level] = [tuple(sets[name][pilot][1] for name in NEIGHBOUR_SETS) for pilot in range(model.BINS)]
+
+    # Choose the gains by dynamic programming over the bins, a clash costing far more than a lowered gain
+    choices = [[1.0] if pilot in SPECIAL else list(LEVELS) for pilot in range(model.BINS)]
+    cost = {level: 0 for level in choices[0]}
+    back = []
+    for pilot in range(1, model.BINS):
+        step_cost = {}
+        step_back = {}
+        for level in choices[pilot]:
+            mine = exponents[level][pilot]
+            options = []
+            for previous, total in cost.items():
+                clashes = sum(weight for weight, a, b in zip(CLASH_COST, mine, exponents[previous][pilot - 1])
+                              if a == b)
+                options.append((total + clashes + LEVELS.index(level), previous))
+            step_cost[level], step_back[level] = min(options)
+        cost = step_cost
+        back.append(step_back)
+    level = min(cost, key=cost.get)
+    levels = [level]
+    for step_back in reversed(back):
+        level = step_back[level]
+        levels.append(level)
+    levels.reverse()
+    return levels, build(levels)
+
+
+def invert_saturating(channel, sigma2):
+    """invert_bin with the Gram sums saturated at 32 bits before the shift by three."""
+    matrix = {}
+    for i in range(4):
+        for j in range(i + 1):
+            acc_i = sigma2 * 256 * 8 if i == j else 0
+            acc_q = 0
+            for r in range(4):
+                a, b = channel[r][i], channel[r][j]
+                acc_i = model.sat(acc_i + a[0] * b[0] + a[1] * b[1], 32)
+                acc_q = model.sat(acc_q + a[0] * b[1] - a[1] * b[0], 32)
+            matrix[i, j] = (model.rnd(acc_i, 3), model.rnd(acc_q, 3))
+    normalized, shift_count = model.normalize_gram(matrix)
+    lower, _, recips = model.factor(normalized)
+    xacc, lzmax = model.solve(channel, lower, recips, shift_count)
+    weights, exponent = model.normalize_weights(xacc, lzmax, shift_count)
+    return model.burst_words(weights), exponent
+
+
+def check_review_cases(blocks, sets, channels):
+    """Show that the sets tell each faulty behaviour of the second review from the right one."""
+    # Restart without a = 0, and a pass on the banks at the abandonment
+    run = Scenario(blocks)
+    run.alpha = 3
+    run.block(0)
+    run.block(1, stop=(2, 64))
+    mixed = run.weights(0x0100)
+    run.ingest.reset()
+    run.block(2)
+    kept_alpha = run.weights(0x0100)
+    for name, other in (("a pass on mixed data", mixed), ("a restart with the old a", kept_alpha)):
+        same = [pilot for pilot in range(model.BINS) if other[pilot] == sets["restart"][pilot]]
+        assert same in ([], [ZERO_BIN]), f"{name} agrees with the restart set on bins {same}"
+
+    # Gram sums that saturate before the shift; only a = 0 brings the strong antenna near full scale
+    for name, sigma2 in (("restart", 0x0100),):
+        for pilot in (STRONG_ANTENNA,):
+            channel = channels[name][pilot]
+            largest = max(sum(value[0] ** 2 + value[1] ** 2 for value in (channel[r][t] for r in range(4)))
+                          for t in range(4))
+            assert largest > 2 ** 31 - 1, f"bin {pilot} of {name} does not overflow an unshifted Gram sum"
+            assert invert_saturating(channel, sigma2) != sets[name][pilot], \
+                f"bin {pilot} of {name} gives the same weights with a saturating Gram"
+
+def main():
+    levels, (blocks, sets, table, entries, drops, channels) = choose_levels()
+    clashes = neighbour_clashes(sets, NEIGHBOUR_SETS[0])
+    assert all(pilot in SPECIAL or pilot - 1 in SPECIAL for pilot in clashes), \
+        f"bins {clashes} share an exponent with the bin below in {NEIGHBOUR_SETS[0]}"
+    check_review_cases(blocks, sets, channels)
 
     # Check that each pass of the workload changes every bin but the zero bin
     same = [pilot for pilot in range(model.BINS) if sets["workload_1"][pilot] == sets["workload_2"][pilot]]
@@ -294,6 +407,9 @@ def main():
     print(f"gen_cases: {BLOCKS} blocks, {len(SETS)} weight sets, {len(entries)} stream beats, "
           f"{drops} faults dropped")
     print(f"gen_cases: exponents seen {exponents}")
+    print(f"gen_cases: lowered gain on {sum(level != 1.0 for level in levels)} bins")
+    for name in NEIGHBOUR_SETS:
+        print(f"gen_cases: {len(neighbour_clashes(sets, name))} bins of {name} share an exponent with the bin below")
     for name in TABLE:
         print(f"gen_cases: {name:20s} {table[name]:#x}")
 
