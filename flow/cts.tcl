@@ -1,0 +1,114 @@
+# Clock tree
+
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corners 3_place
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own and clock them well
+# ahead of their pin registers. They join the register tree once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  lappend sram_clocks $pin
+  $pin disconnect
+}
+puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
+
+# Build the trees
+# The port lies at the middle of the west edge, and the builder buffers the unloaded
+# feed to the root of the balanced tree. IHP's fanout limit of 8 binds clock nets too,
+# so clusters hold 8 sinks at most, and the skew bound keeps the builder from trading
+# skew for slack, which would move the port registers out of their window. A fixed
+# buffer distance of 160 um could not be kept beside the SRAM columns and gave a tree
+# 34 levels deep with 0.93 ns of skew, so the builder spaces the buffers itself.
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list $tree_buffers \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 \
+  -max_skew 0.15
+
+# Hang each SRAM clock pin on the nearest leaf net with room left
+# A leaf net is one whose driver is a tree buffer and whose loads are all register
+# clock pins. Each SRAM takes the nearest one that still has fewer than 8 loads.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads 0
+  set registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+      if {![[[$iterm getInst] getMaster] isSequential]} { set registers 0 }
+    }
+  }
+  if {$driver ne "" && $registers && $loads < 8 && [[[$driver getInst] getMaster] getName] in $tree_buffers} {
+    lappend leaves [list $net $loads {*}[pin_centre $driver]]
+  }
+}
+
+foreach pin $sram_clocks {
+  lassign [pin_centre $pin] x y
+  set best ""
+  set best_distance 1e12
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf net loads leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$loads < 8 && $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net left for [[$pin getInst] getName]"
+  }
+  lassign [lindex $leaves $best] net loads leaf_x leaf_y
+  $pin connect $net
+  lset leaves $best 1 [expr {$loads + 1}]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  puts [format "cts: %s/A_CLK on %s, %.1f um from its driver" [[$pin getInst] getName] [$net getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Time the port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+
+# Repair slew and load, then setup and hold at both corners
+# The hold margin covers the SRAM inputs, whose hold checks move most between the
+# estimate and the extracted wires.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.10
+
+# Legalize the repairs
+adopt_channel_buffers
+prune_channel_groups
+detailed_placement
+check_placement -verbose
+
+# Report and save
+estimate_parasitics -placement
+report_corners 4_cts
+report_design_area
+save_stage 4_cts 1
