@@ -31,11 +31,6 @@ STRONG_RECEIVER = 66
 RANK_DEFICIENT = 90
 SILENT_ANTENNA = 100
 
-
-def sample(value):
-    return max(-2048, min(2047, int(round(value))))
-
-
 SPECIAL = (FADED_20DB, FADED_40DB, ZERO_BIN, STRONG_ANTENNA, FULL_SCALE, STRONG_RECEIVER, RANK_DEFICIENT,
            SILENT_ANTENNA)
 
@@ -47,6 +42,10 @@ LEVELS = (1.0, 0.25, 0.5, 0.125, 0.35, 0.7, 0.18, 0.09, 0.06, 0.8, 1.2)
 # exponents are mostly 4 and 5, and only as many clashes as possible are avoided.
 NEIGHBOUR_SETS = ("workload_2", "workload_1")
 CLASH_COST = (1000, 30)
+
+
+def sample(value):
+    return max(-2048, min(2047, int(round(value))))
 
 
 def channel_for_bin(generator, pilot, level=1.0):
@@ -294,7 +293,7 @@ def choose_levels():
         sets = build([level] * model.BINS)[1]
         exponents[level] = [tuple(sets[name][pilot][1] for name in NEIGHBOUR_SETS) for pilot in range(model.BINS)]
 
-    # Choose the gains by dynamic programming over the bins, a clash costing far more than a lowered gain
+    # Choose the gains by dynamic programming over the bins, a clash costing far more than a changed gain
     choices = [[1.0] if pilot in SPECIAL else list(LEVELS) for pilot in range(model.BINS)]
     cost = {level: 0 for level in choices[0]}
     back = []
@@ -355,14 +354,13 @@ def check_review_cases(blocks, sets, channels):
         assert same in ([], [ZERO_BIN]), f"{name} agrees with the restart set on bins {same}"
 
     # Gram sums that saturate before the shift; only a = 0 brings the strong antenna near full scale
-    for name, sigma2 in (("restart", 0x0100),):
-        for pilot in (STRONG_ANTENNA,):
-            channel = channels[name][pilot]
-            largest = max(sum(value[0] ** 2 + value[1] ** 2 for value in (channel[r][t] for r in range(4)))
-                          for t in range(4))
-            assert largest > 2 ** 31 - 1, f"bin {pilot} of {name} does not overflow an unshifted Gram sum"
-            assert invert_saturating(channel, sigma2) != sets[name][pilot], \
-                f"bin {pilot} of {name} gives the same weights with a saturating Gram"
+    channel = channels["restart"][STRONG_ANTENNA]
+    largest = max(sum(channel[r][t][0] ** 2 + channel[r][t][1] ** 2 for r in range(4)) for t in range(4))
+    assert largest > 2 ** 31 - 1, "the strong antenna does not overflow an unshifted Gram sum"
+    assert invert_saturating(channel, 0x0100) != sets["restart"][STRONG_ANTENNA], \
+        "the strong antenna gives the same weights with a saturating Gram"
+
+
 
 def main():
     levels, (blocks, sets, table, entries, drops, channels) = choose_levels()
@@ -407,7 +405,7 @@ def main():
     print(f"gen_cases: {BLOCKS} blocks, {len(SETS)} weight sets, {len(entries)} stream beats, "
           f"{drops} faults dropped")
     print(f"gen_cases: exponents seen {exponents}")
-    print(f"gen_cases: lowered gain on {sum(level != 1.0 for level in levels)} bins")
+    print(f"gen_cases: changed the gain of {sum(level != 1.0 for level in levels)} bins")
     for name in NEIGHBOUR_SETS:
         print(f"gen_cases: {len(neighbour_clashes(sets, name))} bins of {name} share an exponent with the bin below")
     for name in TABLE:
