@@ -28,6 +28,7 @@ all: synth
 include tools/tools.mk
 -include flow/layout.mk
 -include checks/checks.mk
+-include flow/backend.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb

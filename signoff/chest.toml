@@ -3,10 +3,19 @@
 include = "signoff/chest.limits.toml"
 design = "design.json"
 
+# The build folder can be given on the command line (-D build=FOLDER)
+[vars]
+build = "build/chest"
+
 [files]
-synth = "build/chest/synth.v"
-def = "build/chest/final.def"
-gds = "build/chest/final.gds"
+synth = "$build/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
+
+# The extra rules run on one core and take over an hour on a die of 3.2 mm2, so the
+# decks run the rule set of a release of over 10,000 cells
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

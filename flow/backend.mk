@@ -1,0 +1,45 @@
+# Clock tree, routing and the final layout
+
+ALLOW_CONGESTION ?= 0
+ROUTE_TIME_LIMIT ?= 0
+KLAYOUT ?= klayout
+BACKEND_ENV = $(LAYOUT_ENV) ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+BACKEND_COMMON = flow/corners.tcl $(LAYOUT_COMMON)
+
+# Run one stage from the database before it, keep its log and show its progress lines
+define backend_stage
+	@mkdir -p $(BUILD)
+	@echo "layout: flow/$(1).tcl -> $(BUILD)/$(2).odb"
+	@$(BACKEND_ENV) $(PNR) -exit -no_init flow/$(1).tcl > $(BUILD)/$(2).log 2>&1 || \
+	  { tail -n 30 $(BUILD)/$(2).log; echo "layout: $(1) failed, see $(BUILD)/$(2).log"; exit 1; }
+	@grep -E '^(cts|route|finish|stage|[0-9]_[a-z0-9_]*):|^(worst slack|tns)' $(BUILD)/$(2).log || true
+endef
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(call backend_stage,cts,4_cts)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
+	$(call backend_stage,global_route,5_1_grt)
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)
+	$(call backend_stage,route,5_route)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+	$(call backend_stage,finish,6_final)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream.py
+	BUILD=$(BUILD) $(KLAYOUT) -b -r flow/stream.py > $(BUILD)/6_final_gds.log 2>&1 || \
+	  { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
+	@grep '^stream:' $(BUILD)/6_final_gds.log
+
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+# Picture of the routed layout
+route-picture: $(BUILD)/6_final.def flow/picture.tcl
+	BUILD=$(BUILD) DEF=$(BUILD)/6_final.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
+
+.PHONY: cts global-route route final route-picture

@@ -1,0 +1,52 @@
+# Global route
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+open_corners 4_cts
+
+# Set the layer adjustments
+# Reserves of 0.65 on Metal2 and 0.5 on Metal3 left 364 tracks into the mouth of a
+# weight channel that 985 nets must enter, so every layer keeps 0.3.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.30
+}
+
+# Route the guides
+# ALLOW_CONGESTION=1 lets a congested route go on to repair and detailed routing, to
+# measure how far it is from closing.
+set congestion_report $build_dir/5_1_congestion.rpt
+set route_options [list -congestion_report_file $congestion_report -verbose]
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  lappend route_options -allow_congestion
+}
+global_route {*}$route_options
+estimate_parasitics -global_routing
+puts "route: global route done, timing before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.10
+adopt_channel_buffers
+prune_channel_groups
+detailed_placement
+global_route -end_incremental
+
+# Repair antennas
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas
+
+# Report timing on the repaired guides
+estimate_parasitics -global_routing
+report_corners 5_1_grt
+
+# Fill the rows
+# Only plain filler cells go in, because the decap cells break rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+save_stage 5_1_grt
