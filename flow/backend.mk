@@ -37,9 +37,19 @@ global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
+# Port register offsets from the mean clock arrival, at both corners
+OFFSET_STAGE ?= 4_cts
+clock-offsets: $(BUILD)/$(OFFSET_STAGE).odb flow/clock_offsets.tcl
+	@for corner in slow fast; do \
+	  BUILD=$(BUILD) SDC=$(SDC) STAGE=$(OFFSET_STAGE) CORNER=$$corner $(PNR) -exit -no_init flow/clock_offsets.tcl \
+	    > $(BUILD)/$(OFFSET_STAGE)_offsets_$$corner.log 2>&1; status=$$?; \
+	  grep '^offsets:' $(BUILD)/$(OFFSET_STAGE)_offsets_$$corner.log; \
+	  [ $$status -eq 0 ] || { echo "offsets: $$corner corner failed, see $(BUILD)/$(OFFSET_STAGE)_offsets_$$corner.log"; exit 1; }; \
+	done
+
 # Picture of the routed layout
 route-picture: $(BUILD)/6_final.def flow/picture.tcl
 	BUILD=$(BUILD) DEF=$(BUILD)/6_final.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
 
-.PHONY: cts global-route route final route-picture
+.PHONY: cts global-route route final clock-offsets route-picture

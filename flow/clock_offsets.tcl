@@ -62,7 +62,7 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $o
 }
 
 # Report the offsets against the window
-set window [expr {0.03 * $period}]
+set window [expr {[info exists ::env(WINDOW_NS)] ? $::env(WINDOW_NS) : 0.03 * $period}]
 set outside 0
 set worst 0.0
 dict for {pin offset} $port_registers {
@@ -75,3 +75,7 @@ set ranked [lsort -real -decreasing -index 1 [lmap {pin offset} $port_registers 
 foreach entry [lrange $ranked 0 9] {
   puts [format "offsets:   %+.3f ns  %s" [lindex $entry 2] [lindex $entry 0]]
 }
+if {$outside > 0} {
+  error "offsets: $outside port registers lie outside the window"
+}
+puts "offsets: PASS"
