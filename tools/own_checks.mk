@@ -18,23 +18,27 @@ check-reset-x:
 
 .PHONY: check-reset-x
 
-# Latest layout database and the netlist written from it
+# Latest layout database, its netlist and the cell models it needs
 LAYOUT_STAGES := 6_final 5_route 4_cts 3_place
 LATEST_DB = $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage).odb)))
-SCAN_DIR = $(CHECKS_DIR)/scan
+NETLIST_DIR = $(CHECKS_DIR)/netlist
 TYPICAL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-CHAIN_LIST ?= $(BUILD)/3_scan_chains.txt
-SCAN_NETLIST ?= $(SCAN_DIR)/chest.v
+
+own-netlist:
+	@mkdir -p $(NETLIST_DIR)
+	@test -n "$(LATEST_DB)" || { echo "FAIL netlist: no layout database in $(BUILD)"; exit 1; }
+	@LAYOUT_DB=$(LATEST_DB) NETLIST=$(NETLIST_DIR)/chest.v $(PNR) -exit -no_init checks/netlist.tcl > $(NETLIST_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(NETLIST_DIR)/netlist.log; echo "FAIL netlist: none written from $(LATEST_DB)"; exit 1; }
+	@grep '^netlist:' $(NETLIST_DIR)/netlist.log
 
 # Scan shift through every chain of the latest netlist
-check-scan:
+SCAN_DIR = $(CHECKS_DIR)/scan
+CHAIN_LIST ?= $(BUILD)/3_scan_chains.txt
+SCAN_NETLIST ?= $(NETLIST_DIR)/chest.v
+
+check-scan: $(if $(filter $(NETLIST_DIR)/chest.v,$(SCAN_NETLIST)),own-netlist)
 	@mkdir -p $(SCAN_DIR)
-	@test -n "$(LATEST_DB)" || { echo "FAIL scan: no layout database in $(BUILD)"; exit 1; }
 	@test -f $(CHAIN_LIST) || { echo "FAIL scan: no chain list $(CHAIN_LIST)"; exit 1; }
-	@if [ "$(SCAN_NETLIST)" = "$(SCAN_DIR)/chest.v" ]; then \
-	  LAYOUT_DB=$(LATEST_DB) NETLIST=$(SCAN_DIR)/chest.v $(PNR) -exit -no_init checks/netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
-	  || { tail -5 $(SCAN_DIR)/netlist.log; echo "FAIL scan: no netlist from $(LATEST_DB)"; exit 1; }; \
-	  grep '^netlist:' $(SCAN_DIR)/netlist.log; fi
 	@python3 checks/cell_models.py $(TYPICAL_LIB) $(SCAN_NETLIST) $(SCAN_DIR)/cells.v || { echo "FAIL scan: no cell models"; exit 1; }
 	@printf '%s\n' $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv > $(SCAN_DIR)/files.f
 	@echo "scan: $(SIM) sim of $(SCAN_NETLIST) with chains from $(CHAIN_LIST)"
@@ -43,4 +47,54 @@ check-scan:
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS scan' $(SCAN_DIR)/run.log; then \
 	    grep -q "^FAIL" $(SCAN_DIR)/run.log || tail -5 $(SCAN_DIR)/run.log; echo "FAIL scan: simulator exit $$status, see $(SCAN_DIR)/run.log"; exit 1; fi
 
-.PHONY: check-scan
+# Standard-cell power in the workload's windows
+# The simulator's SAIF counts from time 0 and takes the time before $dumpvars as low
+# time, so each window is dumped from its start and then cut by saif_window.py.
+POWER_DIR = $(CHECKS_DIR)/power
+POWER_WINDOWS := idle training full
+POWER_SCOPE := power_window/bench/dut
+PERIOD_NS := 7.14
+BENCH_ARGS := +test=workload +period_ns=$(PERIOD_NS)
+
+check-power: own-netlist
+	@mkdir -p $(POWER_DIR)
+	@echo "power: workload run on the RTL for the window times"
+	@printf '%s\n' $(RTL) $(GATE_MODEL) $(SRAM_MODELS) tb/chest_tb.sv > $(POWER_DIR)/rtl.f
+	@$(SIM) sim -f $(POWER_DIR)/rtl.f -DFUNCTIONAL --top chest_tb --seed 1 $(BENCH_ARGS) > $(POWER_DIR)/rtl.log 2>&1 \
+	  && grep -q '^BENCH PASS' $(POWER_DIR)/rtl.log || { tail -5 $(POWER_DIR)/rtl.log; echo "FAIL power: workload run failed on the RTL"; exit 1; }
+	@grep '^FIGURE .*_ns' $(POWER_DIR)/rtl.log | awk '{print $$2, $$3}' > $(POWER_DIR)/windows.txt
+	@cat $(POWER_DIR)/windows.txt | tr '\n' ' '; echo
+	@python3 checks/cell_models.py $(TYPICAL_LIB) $(NETLIST_DIR)/chest.v $(POWER_DIR)/cells.v || { echo "FAIL power: no cell models"; exit 1; }
+	@printf '%s\n' $(POWER_DIR)/cells.v $(SRAM_MODELS) $(NETLIST_DIR)/chest.v tb/chest_tb.sv tb/power_window.sv > $(POWER_DIR)/netlist.f
+	@echo "power: building the workload bench on $(NETLIST_DIR)/chest.v"
+	@rm -rf $(POWER_DIR)/obj
+	@$(SIM) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module power_window -f $(POWER_DIR)/netlist.f -Mdir $(POWER_DIR)/obj -j $(THREADS) -O1 > $(POWER_DIR)/build.log 2>&1 \
+	  || { tail -5 $(POWER_DIR)/build.log; echo "FAIL power: netlist bench did not build"; exit 1; }
+	@for window in $(POWER_WINDOWS); do \
+	  from=$$(awk -v name=$${window}_start_ns '$$1 == name {print $$2}' $(POWER_DIR)/windows.txt); \
+	  to=$$(awk -v name=$${window}_end_ns '$$1 == name {print $$2}' $(POWER_DIR)/windows.txt); \
+	  if [ -z "$$from" ] || [ -z "$$to" ]; then echo "FAIL power: the bench printed no $$window window"; exit 1; fi; \
+	  echo "power: $$window window $$from to $$to ns on the netlist"; \
+	  $(POWER_DIR)/obj/Vpower_window $(BENCH_ARGS) +verilator+rand+reset+2 +window_from_ns=$$from +window_to_ns=$$to \
+	    +activity=$(POWER_DIR)/$$window.dump.saif > $(POWER_DIR)/$$window.log 2>&1 || { tail -5 $(POWER_DIR)/$$window.log; echo "FAIL power: $$window run"; exit 1; }; \
+	  if grep -q -E '^(ERROR|BENCH FAIL)' $(POWER_DIR)/$$window.log; then \
+	    grep -m 3 -E '^(ERROR|BENCH FAIL)' $(POWER_DIR)/$$window.log; echo "FAIL power: bench errors on the netlist in the $$window run"; exit 1; fi; \
+	  python3 checks/saif_window.py $(POWER_DIR)/$$window.dump.saif $$from $(POWER_DIR)/$$window.saif || exit 1; \
+	done
+	@$(MAKE) --no-print-directory power-report
+
+# Power of the windows from their activity files
+POWER_ACTIVITY ?= $(foreach window,$(POWER_WINDOWS),$(window) $(POWER_DIR)/$(window).saif)
+
+power-report:
+	@test -n "$(LATEST_DB)" || { echo "FAIL power: no layout database in $(BUILD)"; exit 1; }
+	@LAYOUT_DB=$(LATEST_DB) SAIF_SCOPE=$(POWER_SCOPE) \
+	  CLOCK_TREE_BUILT=$(if $(filter %/3_place.odb,$(LATEST_DB)),0,1) SPEF=$(wildcard $(BUILD)/6_final.spef) \
+	  WINDOWS="$(POWER_ACTIVITY)" \
+	  $(PNR) -exit -no_init checks/power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
+	  grep -E '^(power|Annotated|PASS|FAIL)' $(POWER_DIR)/power.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS power' $(POWER_DIR)/power.log; then \
+	    grep -q "^FAIL" $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; echo "FAIL power: see $(POWER_DIR)/power.log"; exit 1; fi
+
+.PHONY: own-netlist check-scan check-power power-report
