@@ -92,7 +92,7 @@ set sram_strap_offset 5.0
 # Placement
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set place_density 0.60
-set timing_driven [expr {[info exists ::env(TIMING_DRIVEN)] ? $::env(TIMING_DRIVEN) : 1}]
+set timing_driven 1
 set tie_separation 2.0
 
 # Congestion estimate
