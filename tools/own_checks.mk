@@ -97,4 +97,30 @@ power-report:
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS power' $(POWER_DIR)/power.log; then \
 	    grep -q "^FAIL" $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; echo "FAIL power: see $(POWER_DIR)/power.log"; exit 1; fi
 
-.PHONY: own-netlist check-scan check-power power-report
+# Clock-tree slew at each corner and mode
+CLOCK_DIR = $(CHECKS_DIR)/clock_slew
+CLOCK_CORNERS := slow typical fast
+CLOCK_MODES := func shift
+CLOCK_SDC_DIR ?= constraints
+
+check-clock-slew:
+	@mkdir -p $(CLOCK_DIR)
+	@test -n "$(LATEST_DB)" || { echo "FAIL clock slew: no layout database in $(BUILD)"; exit 1; }
+	@rm -f $(CLOCK_DIR)/*.log
+	@for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  LAYOUT_DB=$(LATEST_DB) CORNER=$$corner MODE=$$mode SDC_FILE=$(CLOCK_SDC_DIR)/$$mode.sdc \
+	    CLOCK_TREE_BUILT=$(if $(filter %/3_place.odb,$(LATEST_DB)),0,1) SPEF=$(wildcard $(BUILD)/6_final.spef) \
+	    $(PNR) -exit -no_init checks/clock_slew.tcl > $(CLOCK_DIR)/$$corner-$$mode.log 2>&1; \
+	  echo "exit $$?" >> $(CLOCK_DIR)/$$corner-$$mode.log; \
+	  grep -E '^(clock slew|PASS|FAIL|N/A)' $(CLOCK_DIR)/$$corner-$$mode.log | grep -v 'pins,' ; \
+	done; done
+	@cat $(CLOCK_DIR)/*.log | awk ' \
+	  /^exit / { runs++; if ($$2 != 0) failed++ } \
+	  /^(PASS|FAIL|N\/A) clock slew/ { verdicts[$$1]++; for (i = 1; i < NF; i++) if ($$i == "worst" && $$(i + 1) + 0 > worst) { worst = $$(i + 1) + 0; where = $$4 } } \
+	  END { sub(":", "", where); \
+	    if (runs != $(words $(CLOCK_CORNERS)) * $(words $(CLOCK_MODES)) || failed || verdicts["FAIL"] || verdicts["PASS"] + verdicts["N/A"] != runs) { \
+	      printf "FAIL clock slew: %d of %d corner and mode runs fail, worst %d ps (%s)\n", failed, runs, worst, where; exit 1 } \
+	    if (verdicts["N/A"]) { printf "N/A clock slew: the constraints set no clock-path limit, worst %d ps (%s) in %d runs\n", worst, where, runs; exit 0 } \
+	    printf "PASS clock slew: %d corner and mode runs, worst %d ps (%s)\n", runs, worst, where }'
+
+.PHONY: own-netlist check-scan check-power power-report check-clock-slew
