@@ -9,7 +9,8 @@ to R12. A second review found four more cases (S1 to S4), and each of them is
 now a rule of the specification.
 
 The status column says whether the covering test or run has passed on the
-current design. It reads "open" until that run is recorded.
+current design, and names the commit it ran on. It reads "open" until that run
+is recorded.
 
 .. list-table::
    :header-rows: 1
@@ -26,49 +27,49 @@ current design. It reads "open" until that run is recorded.
      - high
      - The held data and toggle registers are off the ring reset. After a ring reset the defaults go across as an ordinary transfer. After a core reset the core loads the held word whatever the toggle parity. A pass request has its own toggle.
      - Bench runs transfer_core and transfer_ring (each reset alone in each cycle of a configuration transfer), powerup (odd and even update counts before release) and resets (an access in the first cycle after each reset).
-     - open
+     - passed, bench at 8efa53b
    * - R2
      - With 96-cycle slots the fill of bin 0's Gram matrix (10 to 20 cycles) and the drain of bin 127 make a pass at least 12,301 cycles long, so ``inversion_cycles`` x ``lanes`` is at least 36,903 against 36,864.
      - high
      - The steady slot is 288 / ``LANES`` - 1 cycles (95, 143 and 71), and the pass is measured from its start to ``det_pass_done``.
      - Bench run workload: ``FIGURE inversion_cycles`` against the throughput goal. Pass estimate of the schedule generator.
-     - open
+     - passed, bench at 8efa53b
    * - R3
      - The detector asks for bin 5 back to back. Every write wait ends at a burst end, where the next burst for bin 5 already starts, so the pass stalls, ``det_pass_done`` does not come and all later blocks are dropped.
      - high
      - ``det_req_ready`` (a register output) is low while a weight write is pending, so a write waits for one burst at most. The slot's slack covers that wait.
      - Bench run detector: back-to-back requests that follow the bin being written, with a watchdog on ``det_pass_done``.
-     - open
+     - passed, bench at 8efa53b
    * - R4
      - The forgetting factor changes from 0 to 4 between symbols 0 and 1. E[r][0] becomes 4.75 A and E[r][1] becomes 3.75 A instead of 16 A and 0. The opposite change saturates a full-scale bin, and a change of sigma2 during a pass mixes two noise terms in one weight set.
      - high
      - a is latched at each block's first accepted beat and sigma2 at each pass start. The model uses the latched values.
      - Bench run workload: a ring write of a during a training block and of sigma2 during a pass, checked against the model.
-     - open
+     - passed, bench at 8efa53b
    * - R5
      - Pilot bins 0 and 2 arrive four cycles apart with bin 1 skipped. The write of bin 0 at cycle 5 meets the read of bin 2 on the same single-port bank, and one access is lost without trace.
      - medium
      - Bins come in natural order. A pilot beat less than 8 cycles after the last accepted one, or out of sequence, is dropped and counted.
      - Bench run ingest: close, skipped, out-of-order and mislabelled beats, with ``drop_count`` read over the ring.
-     - open
+     - passed, bench at 8efa53b
    * - R6
      - The register file would have to hold the Gram matrix of bin p+1 (10 entries), L and D of bin p (10) and the 16 weights of bin p, which need their maximum before the exponent is known. That is 36 entries against 32.
      - high
      - A three-stage bin pipeline with a 16-entry weight buffer at accumulator width in a normalize-and-write stage.
      - Bench run workload: all 128 bins bit-exact against the model at full rate.
-     - open
+     - passed, bench at 8efa53b
    * - R7
      - At 4 lanes the factor-and-solve chain (four reciprocals of 8 cycles, three L and D links of 8 cycles, four back-substitution steps of 4 cycles and one cycle for the exponent) is about 73 cycles against a 71-cycle slot. At 3 lanes it is 91 to 95 cycles against 95.
      - medium
      - The chain is scheduled cycle by cycle before trial synthesis. ``LANES`` = 4 is allowed only with a schedule that fits 71 cycles. At 3 lanes the reciprocal and the bypasses are shortened first.
      - The schedule table in the specification, and bench run workload at the chosen ``LANES``.
-     - open
+     - passed, bench at 8efa53b
    * - R8
      - With a fixed Gram scaling the diagonal reaches 2^33. A 16-bit field then keeps 11 bits of a typical bin and about 4 of a bin 20 dB down, and sigma2 at 25 dB SNR rounds to zero. A model that copies this passes the bit-exact tests with useless weights.
      - medium
      - Each bin's Gram matrix is normalized by the leading zeros of its largest diagonal entry, sigma2 is shifted with it and the shift is carried into the weight exponent.
      - Bench run workload: bins faded by 20 and 40 dB and a pass at sigma2 = 1, checked bit-exact. Model accuracy report against floating point.
-     - open
+     - passed, bench at 8efa53b
    * - R9
      - Clock buffers in the feedthrough rows cannot reach north or south past the SRAMs. The east end of the north strip then gets its clock 1.5 to 1.7 mm after a centre leaf, 0.47 to 0.9 ns late against a 0.5 ns window for port registers.
      - high
@@ -80,13 +81,13 @@ current design. It reads "open" until that run is recorded.
      - high
      - The exponent store is placed in the centre at the weight column's west end, beside the normalizer. The strip keeps only the port registers and the beat multiplexer.
      - Layout: floorplan check script and placement utilization by region.
-     - open
+     - Floorplan check passed (42 of 42) on the placed design. Utilization by region is not measured yet.
    * - R11
      - Pin registers, eight update lanes with shifters, ties and 150 to 300 hold cells (data hold up to 0.96 ns) fill 71 to 84% of a 100 um correlation channel before routing.
      - medium
      - The channels hold only pin registers, hold cells and ties. The update arithmetic sits at the column's east end, about 4.5 ns at the slow corner for the round trip.
      - Layout: placed slow-corner timing of the read-modify-write paths, and placement utilization by region.
-     - open
+     - Placed slow-corner paths meet, except scan enable (WNS -0.116 ns). Channel utilization is not measured yet.
    * - R12
      - About 1,200 ungated flops and the clock trunk take 40 to 50 pJ a cycle against 160 to 250 pJ at full load. Idle power is then 18 to 30% of full load (limit 15%) and training-only power 33 to 55% (limit 40%).
      - medium
@@ -98,25 +99,25 @@ current design. It reads "open" until that run is recorded.
      - high
      - A correctly spaced block-start beat always abandons the open block and begins a new one, which is processed with a = 0. No pass starts until that block completes.
      - Bench run ingest: a block abandoned with a pass requested, then a new block start, checked against the model (restart with a = 0, no pass on mixed data).
-     - open
+     - passed, bench at 8efa53b
    * - S2
      - A request waits for a weight write of its bin, but the exponent was read at acceptance. The burst then returns the new weights with the old exponent.
      - high
      - The exponent is read when the burst issues, after any wait, and is held for all eight beats. It changes together with the protected weight write.
      - Bench run detector: requests that follow the bin being written, so that one is accepted as its write becomes pending, checked for the new weights with the new exponent. The run fails if no request met a pending write.
-     - open
+     - passed, bench at 8efa53b
    * - S3
      - A strong antenna near full scale makes a Gram diagonal, the sum of four product pairs of up to 2^31, overflow 32 bits.
      - high
      - Each product pair is shifted right by three bits with rounding before it is accumulated. sigma2 is on the same scale (sigma2 x 256 added to the diagonal), and the shift is part of the meaning of the weight exponent.
-     - Bench run workload: a bin with one transmit antenna near full scale, checked bit-exact. Model accuracy report, strong-antenna case.
-     - open
+     - Bench run ingest: a bin with one transmit antenna near full scale, checked bit-exact, where the unshifted sum would overflow 32 bits. Model accuracy report, strong-antenna case.
+     - passed, bench at 8efa53b
    * - S4
      - After a core reset or at power-up the synchronized pass toggle can differ from the core's reset reference. The core sees an edge and starts a pass that nobody requested.
      - medium
      - During clearing the settled pass toggle is copied into the core's reference without a pass. Pass requests that arrive before clearing ends are ignored.
      - Bench run resets: a core reset in mid-pass after one pass request, with no pass and ``pass_count`` 0 until the next request.
-     - open
+     - passed, bench at 8efa53b
 
 Two minor corrections were made at the same time. The largest estimate is
 32,760, not 32,752, which still does not saturate, and the paths from a bank
