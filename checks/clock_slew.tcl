@@ -42,19 +42,59 @@ foreach line [split [read $sdc] "\n"] {
 }
 close $sdc
 
-# Measure every pin of the clock network
+# Trace the clock network from the clock ports
+# The timer marks only the clock pins of registers and gates, so the tree is followed
+# through buffers, inverters and the clock pins of clock gates.
+set queue {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend queue {*}[get_nets -quiet -of_objects $source]
+  }
+}
+set tree_pins [dict create]
+set seen_nets [dict create]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set net_name [get_full_name $net]
+  if {[dict exists $seen_nets $net_name]} {
+    continue
+  }
+  dict set seen_nets $net_name 1
+  foreach pin [get_pins -quiet -of_objects $net] {
+    dict set tree_pins [get_full_name $pin] $pin
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_lib_cells -quiet -of_objects [get_property $pin instance]]
+    if {$cell eq ""} {
+      continue
+    }
+    set through [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+    if {[get_property $cell is_clock_gate] && [get_property [get_property $pin liberty_port] is_clock]} {
+      set through 1
+    }
+    if {$through} {
+      foreach output [get_pins -quiet -of_objects [get_property $pin instance] -filter "direction==output"] {
+        lappend queue {*}[get_nets -quiet -of_objects $output]
+      }
+    }
+  }
+}
+
+# Measure every pin of the tree
 set slews {}
-foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+dict for {name pin} $tree_pins {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  lappend slews [list $slew [get_full_name $pin] [get_property [get_property $pin instance] ref_name]]
+  lappend slews [list $slew $name [get_property [get_property $pin instance] ref_name]]
 }
 if {![llength $slews]} {
   puts "FAIL clock slew $corner/$mode: no clock pin found in $layout"
   exit 1
 }
 set slews [lsort -real -decreasing -index 0 $slews]
-puts [format "clock slew: %s/%s, %d clock-network pins, %s, clock tree built %d" \
-  $corner $mode [llength $slews] $basis $::clock_tree_built]
+puts [format "clock slew: %s/%s, %d pins on %d clock nets, %s, clock tree built %d" \
+  $corner $mode [llength $slews] [dict size $seen_nets] $basis $::clock_tree_built]
 
 # Show the worst pins
 foreach entry [lrange $slews 0 [expr {$shown - 1}]] {
