@@ -98,8 +98,12 @@ def cell_model(name, body):
         pins[pin_name] = (attribute(pin_body, "direction"), attribute(pin_body, "function"),
                           attribute(pin_body, "state_function"))
     ports = [pin for pin, (direction, _, _) in pins.items() if direction in ("input", "output")]
-    if not ports:
-        raise LibertyError(f"{name} has no pins")
+
+    # Keep fill, decap and antenna cells as empty shells
+    if not any(pins[pin][0] == "output" for pin in ports):
+        inputs = ", ".join(f"input {pin}" for pin in ports)
+        return f"module {name} ({inputs});\nendmodule\n"
+
     declarations = [f"  {pins[pin][0]} {pin}" for pin in ports]
     lines = [f"module {name} (", ",\n".join(declarations), ");", ""]
 
