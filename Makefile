@@ -52,9 +52,9 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets of the placed design
 check: check-floorplan
 
-# Design description and bench on the RTL
+# Design description, bench, coverage and mutants on the RTL
 test:
-	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-test
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-test
 
 # Flow through global placement, held to its constraints, macros and supplies
 ci-flow: $(PLACED_DB) $(PLACED_DEF)

@@ -6,6 +6,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 LAYOUT_ENV = BUILD=$(BUILD) SDC=$(SDC)
+# Scripts are stamped by content, so a stage reruns after a real edit and not after a touch
 LAYOUT_COMMON = flow/settings.tcl flow/stage.tcl $(SDC)
 
 # Run one stage script, keep its log and show its own progress lines
@@ -17,25 +18,25 @@ define layout_stage
 	@grep -E '^(floorplan|scan|power|place|stage|congestion):' $(BUILD)/$(2).log || true
 endef
 
-$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/synth.v flow/floorplan.tcl $(LAYOUT_COMMON)
+$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/synth.v $(call content_of,flow/floorplan.tcl $(LAYOUT_COMMON))
 	$(call layout_stage,floorplan,2_floorplan)
 
-$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_insert.tcl
+$(BUILD)/2_scan.odb: $(BUILD)/2_floorplan.odb $(call content_of,flow/scan_insert.tcl)
 	$(call layout_stage,scan_insert,2_scan)
 
-$(BUILD)/2_pdn.odb: $(BUILD)/2_scan.odb flow/power_grid.tcl
+$(BUILD)/2_pdn.odb: $(BUILD)/2_scan.odb $(call content_of,flow/power_grid.tcl)
 	$(call layout_stage,power_grid,2_pdn)
 
-$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/global_place.tcl
+$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb $(call content_of,flow/global_place.tcl)
 	$(call layout_stage,global_place,3_global)
 
-$(BUILD)/3_scan.odb $(BUILD)/3_scan.def &: $(BUILD)/3_global.odb flow/scan_stitch.tcl
+$(BUILD)/3_scan.odb $(BUILD)/3_scan.def &: $(BUILD)/3_global.odb $(call content_of,flow/scan_stitch.tcl)
 	$(call layout_stage,scan_stitch,3_scan)
 
-$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_scan.odb flow/place.tcl
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_scan.odb $(call content_of,flow/place.tcl)
 	$(call layout_stage,place,3_place)
 
-$(BUILD)/3_place_congestion.rpt: $(BUILD)/3_place.odb flow/congestion.tcl
+$(BUILD)/3_place_congestion.rpt: $(BUILD)/3_place.odb $(call content_of,flow/congestion.tcl)
 	$(call layout_stage,congestion,3_place_congestion)
 
 .PHONY: floorplan power-grid global-place place place-congestion check-floorplan check-global-place layout-picture
