@@ -9,8 +9,8 @@ build_dir = os.environ.get("BUILD", "build/chest")
 platform_dir = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 design = "chest"
 sram = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-def_file = os.path.join(build_dir, "6_final.def")
-gds_file = os.path.join(build_dir, "6_final.gds")
+def_file = os.environ.get("DEF", os.path.join(build_dir, "6_final.def"))
+gds_file = os.environ.get("GDS", os.path.join(build_dir, "6_final.gds"))
 
 # Read the DEF with the platform's layer map
 # The technology file names its LEF and map files relative to the DEF's folder, so
