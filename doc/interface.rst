@@ -5,9 +5,11 @@ frogmouth-chest interface
 The block has three interfaces. The FFT input stream and the detector port run
 on ``core_clk`` (7.14 ns), and the control ring runs on ``ring_clk`` (40 ns),
 which is asynchronous to the core. Every input is registered in the first
-flop after its pin, and every output comes straight from a flop. The function
-behind the ports and the bit-exact arithmetic are given in *frogmouth-chest
-specification*.
+flop after its pin, and every output comes straight from a flop. Two inputs
+pass through a little logic before that flop. ``fft_valid`` enables the clock
+gate of the FFT data register, and ``det_req_valid`` enters the logic of the
+``det_req_ready`` register. The function behind the ports and the bit-exact
+arithmetic are given in *frogmouth-chest specification*.
 
 
 Ports
@@ -440,8 +442,7 @@ edge the frame acts on them:
 ``ring_out`` is bit 0 of the frame. To write the block, you shift 48 bits
 with the first bit shifted being bit 0, then give one update. After the
 update, ``ring_out`` shows bit 0 of the readback, and each further shift
-brings out the next bit. The frame is zero after a ring reset until the first
-update.
+brings out the next bit. The frame is zero after a ring reset.
 
 .. list-table::
    :header-rows: 1
@@ -505,9 +506,10 @@ reset.
 Two updates must be at least 8 ``ring_clk`` cycles apart, so that the core has
 taken one configuration before the next arrives. A configuration is in force
 in the core no later than 200 ns after the ``ring_clk`` edge that takes
-``ring_update``. Two ``ring_clk`` cycles for the update and the toggle and
-about six ``core_clk`` cycles for the synchronizer and the capture make about
-125 ns, so the bound leaves margin for the asynchronous phase. The forgetting
+``ring_update``. In the block as built, the held word and its toggle change at
+the next ``ring_clk`` edge, and the core takes the word at the third
+``core_clk`` edge after the toggle reaches its synchronizer, which makes at
+most about 70 ns. The bound leaves margin for the asynchronous phase. The forgetting
 factor is latched at each block's first accepted beat and sigma2 at each pass
 start, so a ring write does not change a block or a pass already under way.
 
@@ -539,7 +541,7 @@ testbench must accept either, but only one of them happens.
    * - Pass request from the ring near a block start, no block open
      - Order free. Either the pass starts and the block is dropped whole, or the block is accepted and the pass starts when it completes. No pass reads the banks while a block is open.
    * - Block start near the end of a pass
-     - A block start after ``det_pass_done`` is accepted. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped.
+     - A block start after ``det_pass_done`` is accepted. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped. At ``LANES`` = 2 the pass stops reading the banks 258 cycles before ``det_pass_done``, inside the 272 cycles of that window.
    * - Pass request while a block is open
      - The pass is pending and starts after the block completes.
    * - Pass request while a restarted block runs
@@ -595,15 +597,18 @@ and released on the second edge of the domain's clock after the pin rises. In
      - 4 ``ring_clk`` cycles (160 ns)
      - both clocks running
 
-Every register with a reset is cleared at once by the assertion. The four
-edges inside the reset also flush the registers that have no reset, such as
-the port registers and the bank pin registers, so nothing from before the
-reset reaches the logic after the release. The deepest such pipeline (bank
-address register, SRAM, read-data register) is three stages, and no deeper
-pipeline without a reset is allowed. For the ring, four ``ring_clk`` cycles
-also let a configuration or pass toggle that changed just before the reset
-pass the core's synchronizer (3 ``core_clk`` cycles) before the default
-transfer toggles it again, so the core cannot miss a toggle edge.
+Every register with a reset is cleared at once by the assertion. This
+includes every control register, the port registers and the bank pin
+registers. The registers without a reset hold data only: the FFT data
+register, the ingest slices, the bank read-data registers, the inversion
+array, the exponent store and the detector's output data and burst exponent.
+Each is loaded before its contents are used after a reset, and the clearing
+walk writes the exponent store. The ring's held configuration and its toggles
+are kept off the asynchronous ring reset, so that a ring reset cannot change
+the word while the core takes it. For the ring, four ``ring_clk`` cycles let a configuration or pass toggle that changed
+just before the reset pass the core's synchronizer (3 ``core_clk`` cycles)
+before the default transfer toggles it again, so the core cannot miss a
+toggle edge.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``core_rst_n`` is low, ``det_req_ready``, ``det_rsp_valid``,
@@ -619,9 +624,10 @@ After ``core_rst_n`` rises, the core clears all eight banks and the exponents
 (256 cycles), reloads the configuration held in the ring and copies the pass
 toggle into its reference without starting a pass. Clearing ends, and
 ``det_req_ready`` rises, at least 256 and at most 300 ``core_clk`` cycles
-after ``core_rst_n`` rises. The 300 cycles cover the release on the second
-edge, the 256 clearing cycles and the few cycles that the held configuration
-needs to settle through its synchronizer. Then each bin reads zero with
+after ``core_rst_n`` rises. In the block as built, ``det_req_ready`` is 1
+after the 259th edge: two edges for the release, 256 for clearing and one
+for the ready register. The configuration held in the ring is loaded at the
+third edge after the release, inside clearing. Then each bin reads zero with
 exponent 0, no block is open, ``drop_count`` and ``pass_count`` are 0 and the
 block waits for a block start.
 
