@@ -9,9 +9,9 @@ pilot bins, inverts each bin's channel into MMSE weights and serves those
 weights to the detector. It is one flat IHP SG13G2 block, ``chest``, with a
 140 MHz core clock (four times the 35 MS/s sample rate) and a 25 MHz control
 ring on a separate clock. It contains eight RM_IHPSG13_1P_256x64_c2_bm_bist
-single-port SRAMs and about 31,000 standard cells.
-
-   Cell count: figure from the first synthesis run; see the runs record.
+single-port SRAMs and, with two lanes in its inversion array, 48,318 cells
+after synthesis (run synth-2, commit 29109c9). The plan had estimated about
+31,000.
 
 The behaviour at the ports and in the ring registers, including the outcome
 of requests that meet, is given in *frogmouth-chest interface*. The
@@ -32,7 +32,7 @@ Names and targets
    * - Level
      - ``chest``, one flat level, top module ``chest``
    * - Sizing parameter
-     - ``LANES``, 2 to 4, default 3, set in the RTL and not overridden from outside
+     - ``LANES``, 2 to 4, set to 2 in ``chest`` and not overridden from outside, with schedules for 2 and 3
    * - Clocks
      - ``core_clk`` at 7.14 ns (140 MHz) and ``ring_clk`` at 40 ns (25 MHz), asynchronous
    * - Modes
@@ -81,16 +81,92 @@ in and the status out.
      - FFT port registers, sequence checking and drop count, four slices (one per receive antenna) with the read-modify-write arithmetic
    * - Correlation banks
      - four SRAMs, bank r holding row r of each bin's estimate, with pin registers and the port multiplexer between ingest, the sequencer and clearing
+   * - Clearing
+     - address counter that writes zero to all eight banks and the exponents after core reset
    * - Sequencer
-     - pass control, pass schedule, register file selects, clock-gate enables, clearing after core reset
+     - pass control, pass schedule, register file selects, clock-gate enables
    * - Inversion array
-     - ``LANES`` multiply-accumulate lanes, reciprocal unit, working register file, normalize-and-write stage
+     - ``LANES`` multiply-accumulate lanes, reciprocal unit, working register file, channel store, normalize-and-write stage
    * - Weight banks and exponent store
      - four SRAMs with the weight pairs of all bins, and 128 x 4 exponent flops
    * - Detector port
      - request registers, burst control, beat multiplexer and output registers
    * - Ring
      - 48-bit shift register and configuration on ``ring_clk``, with the crossings to the core
+
+The two-lane synthesis (run synth-2, commit 29109c9, slow corner) gives the
+following sizes. Bank areas contain their SRAMs, which synthesis counts at
+93,405.5 um^2 each. Placement adds ties and repair buffers, and the placed
+design of the same commit has 61,168 cells, 8,079 of them ties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Cells
+     - Registers
+     - Area (um^2)
+   * - Ingest
+     - 2,450
+     - 544
+     - 44,004
+   * - Correlation banks (4)
+     - 5,480
+     - 556
+     - 447,604
+   * - Sequencer pass control
+     - 1,140
+     - 169
+     - 16,625
+   * - Array lanes 0 and 1
+     - 14,355
+     - 906
+     - 173,564
+   * - Array control and operand selection
+     - 5,522
+     - 0
+     - 54,009
+   * - Channel store
+     - 2,709
+     - 1,024
+     - 66,019
+   * - Register file
+     - 3,036
+     - 844
+     - 61,078
+   * - Reciprocal unit
+     - 3,993
+     - 340
+     - 50,891
+   * - Normalizer and weight buffer
+     - 4,319
+     - 1,749
+     - 110,926
+   * - Weight banks (4)
+     - 1,395
+     - 556
+     - 406,938
+   * - Exponent store
+     - 2,019
+     - 512
+     - 37,611
+   * - Detector port
+     - 976
+     - 130
+     - 14,647
+   * - Ring and its crossings
+     - 533
+     - 161
+     - 10,997
+   * - Clearing, reset synchronizers and top level
+     - 391
+     - 13
+     - 3,260
+   * - Total
+     - 48,318
+     - 7,504
+     - 1,498,172
 
 
 Ingest and correlation banks
@@ -144,14 +220,16 @@ words is complete within 6 cycles of the beat.
 Between the reads and the writes the read data is registered at the macro
 pins and updated.
 
-The SRAM's clock-to-output is about 5.2 ns at the slow corner, so only a
-register may follow its outputs. The update arithmetic is placed at the
-column's east end rather than in the pin channels. The path from the pin
-register through about 0.8 mm of wire, the update and another 0.8 mm to the
-write register is about 4.5 ns at the slow corner (estimate before
-placement).
-
-   Placed read-modify-write slack: figure from the first placed run; see the runs record.
+The SRAM's clock-to-output is about 5.6 ns at the slow corner in the views
+that sign-off reads, so only a register may follow its outputs. The update
+arithmetic is placed at the column's east end rather than in the pin
+channels. The path from the pin register through about 0.8 mm of wire, the
+update and another 0.8 mm to the write register is about 4.5 ns at the slow
+corner (estimate before placement). After placement (run place-2, commit
+29109c9, slow corner, ideal clocks) every register-to-register path meets the
+7.14 ns clock, these paths included. The only failing endpoints are scan
+enable pins (worst -0.116 ns), which sign-off holds low in the functional
+mode.
 
 
 Block hold-off and pass start
@@ -186,8 +264,9 @@ out of sequence leaves its block open, and the block then stays open until
 the next block start. The accept and drop rules are given in full in
 *frogmouth-chest interface*, section FFT input.
 
-After a core reset, power-up included, the sequencer writes zero to each
-word of all eight banks and clears the exponents, which takes 256 cycles.
+After a core reset, power-up included, the clearing counter writes zero to
+each word of all eight banks and clears the exponents, which takes 256
+cycles.
 While clearing is under way, FFT beats are dropped, the detector port accepts
 no request and no pass may start. During clearing the core copies the
 synchronized pass toggle into its reference without starting a pass, and a
@@ -197,22 +276,26 @@ pass request that arrives before clearing ends is ignored.
 Inversion array
 ---------------
 
-The array has ``LANES`` complex multiply-accumulate lanes, one reciprocal
-unit and a working register file of two 4x4 complex matrices. Each lane has
+The array has ``LANES`` complex multiply-accumulate lanes (two as built), one
+reciprocal unit, a working register file and a channel store. Each lane has
 four 16x16 multipliers pipelined over two stages and two 32-bit accumulators
 (I and Q). An accumulator closes in one cycle with an add and a saturation.
 Any rounding of an incoming term is done before the accumulator, and operand
 isolation holds the multiplier input registers of an idle lane, never the
-accumulator loop. The reciprocal unit takes a seed from a 32-entry table and
-applies one Newton step.
+accumulator loop. A term issued in one cycle is written to its register four
+cycles later. The reciprocal unit takes a seed from a 32-entry table and
+applies one Newton step, with its result written four cycles after issue.
+The register file holds the lower triangle of the Gram matrix (10 entries)
+and a factor matrix of 16 entries, with V in its lower triangle and L in its
+upper one.
 
 Per bin the array forms the Gram matrix with the noise term, normalizes it,
 factors it as L D L^H and solves for the weights column by column. That is
 about 130 complex multiply-accumulates and four reciprocals per bin. Bins
 flow through three stages:
 
-1. The Gram matrix of bin p+1 builds in one register file matrix.
-2. Bin p is factored and solved in the other matrix.
+1. The Gram matrix of bin p+1 builds in the Gram triangle.
+2. Bin p is factored in the factor matrix and solved in the solve registers.
 3. The 16 results of bin p-1 wait at accumulator width (32-bit I and Q) in
    the 16-entry weight buffer of the normalize-and-write stage, which finds
    their common exponent and writes the bin to the weight banks.
@@ -220,9 +303,12 @@ flow through three stages:
 The buffer is needed because the 16 results must all be known before their
 exponent is, and the register file has no room for them beside the Gram of
 the next bin and the factors of the current one. H is read from the
-correlation banks twice per bin, once for the Gram matrix and once for the
-solve, which the block hold-off makes safe. Bank read data is registered at
-the macro pins and again on arrival in the centre (the second register stage).
+correlation banks once per bin, at the start of the slot that builds its Gram
+matrix. Bank read data is registered at the macro pins and again in the
+channel store in the centre (the second register stage). At the slot
+boundary the channel store is copied into 16 solve registers, in which the
+solve replaces H step by step with y, z and x. The block hold-off keeps the
+banks unchanged for the whole pass.
 
 
 Weight banks and exponent store
@@ -247,9 +333,10 @@ Sequencer and ring
 ------------------
 
 The sequencer runs the pass schedule for the chosen ``LANES`` and issues bank
-addresses, register file selects and clock-gate enables. The gate enables
-fan out over most of the block, so they are computed a cycle early and
-registered near the gates.
+addresses, register file selects and clock-gate enables. The schedule is a
+table in the RTL (``chest_schedule_pkg``) written by the schedule generator.
+The gate enables fan out over most of the block, so they are computed a cycle
+early and registered near the gates.
 
 The ring is a 48-bit shift register on ``ring_clk``. An update moves the
 shifted frame into the configuration registers and loads the readback for the
@@ -454,18 +541,20 @@ The slot is limited by the factor-and-solve chain of one bin, which runs
 four dependent reciprocals and the two triangular solves. With four-cycle
 multiply links the plan put that chain at about 73 cycles at 4 lanes against
 a 71-cycle slot, and at 91 to 95 cycles at 3 lanes against 95, so it is
-scheduled cycle by cycle before trial synthesis. ``LANES`` = 4 is allowed
-only with a schedule that fits 71 cycles. If you change ``LANES``, the slot
-and the pass bound change with it as the table shows, and the throughput goal
-stays at 36,864 lane-cycles.
+scheduled cycle by cycle. ``LANES`` = 4 is allowed only with a schedule that
+fits 71 cycles. If you change ``LANES``, the slot and the pass bound change
+with it as the table shows, and the throughput goal stays at 36,864
+lane-cycles.
 
 The schedule generator of the inversion array (``scripts/gen_schedule.py``)
 makes a list schedule over the lanes and the reciprocal unit with the real
 pipeline latencies and register file ports, and it writes the schedule table
-into the RTL. Its estimate of a pass is the first slot (the Gram matrix of
-bin 0 alone), 127 full slots, the factor and solve of bin 127 alone, and the
-drain of 18 cycles of normalization, 24 cycles of weight write and 2 cycles
-to ``det_pass_done``. It printed the following.
+into the RTL. You check that the RTL holds its output with
+``python3 scripts/gen_schedule.py --check rtl/chest_schedule_pkg.sv``. Its
+estimate of a pass is the first slot (the Gram matrix of bin 0 alone), 127
+full slots, the factor and solve of bin 127 alone, and the drain of 20 cycles
+of normalization, 24 cycles of weight write and 2 cycles to
+``det_pass_done``. It prints the following.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +574,7 @@ to ``det_pass_done``. It printed the following.
      - 94
      - 162
      - 57%
-     - 18,352
+     - 18,354
      - fits
    * - 3
      - 95
@@ -493,7 +582,7 @@ to ``det_pass_done``. It printed the following.
      - 81
      - 162
      - 57%
-     - 12,243
+     - 12,245
      - fits
    * - 4
      - 71
@@ -501,21 +590,205 @@ to ``det_pass_done``. It printed the following.
      - 81
      - 162
      - 57%
-     - 9,195
+     - 9,197
      - does not fit
 
 At ``LANES`` = 4 the factor-and-solve chain takes 81 cycles against the
-71-cycle slot, so ``LANES`` = 4 is not allowed with this schedule. At the
-planned 3 lanes the chain leaves 14 cycles of the slot, and the pass estimate
-leaves 45 cycles of the bound for the block completion before the pass start
-and for a write that waits for a burst.
+71-cycle slot, so ``LANES`` = 4 is not allowed with this schedule and the RTL
+table holds no schedule for it. At the chosen 2 lanes the chain leaves 49
+cycles of the slot, and the pass estimate leaves 78 cycles of the bound for
+the block completion before the pass start and for a write that waits for a
+burst. At 3 lanes these margins are 14 and 43 cycles.
 
-   Schedule per ``LANES``: cycle-by-cycle table of the factor-and-solve chain
-   for ``LANES`` 2 and 3, from the schedule generator. Figure from the
-   schedule generator run that fixes the RTL schedule; see the runs record.
 
-   Measured pass length (``inversion_cycles``): figure from the workload run;
-   see the runs record.
+Factor-and-solve schedule
+-------------------------
+
+The table gives one full slot for both lane counts that the RTL holds. Rows
+are counted from the slot boundary (row 0). Start is the row of the first
+term of the group and End the row in which its last result is written, so the
+result can be read from the next row on. The Gram rows belong to the next bin
+and share lane 0 with the solve. The first and the last slot of a pass run
+only their own half, in 53 rows (Gram) and in 94 or 81 rows (factor and
+solve).
+
+The table below is generated by ``python3 doc/schedule_table.py`` from the
+schedule generator. ``python3 doc/schedule_table.py --full 2`` (or
+``--full 3``) prints every row of the slot with the term in each lane and the
+step of the reciprocal unit, and ``--check doc/specification.rst`` fails when
+this table differs from the generator's output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Operation group
+     - Start (2)
+     - End (2)
+     - Lane (2)
+     - Start (3)
+     - End (3)
+     - Lane (3)
+   * - Gram diagonal, next bin
+     - 4
+     - 23
+     - 0
+     - 4
+     - 23
+     - 0
+   * - Gram off-diagonal, next bin
+     - 20
+     - 47
+     - 0
+     - 20
+     - 47
+     - 0
+   * - Gram normalization, next bin
+     - 44
+     - 51
+     - 0
+     - 44
+     - 51
+     - 0
+   * - Reciprocal of D[0]
+     - 0
+     - 4
+     - reciprocal
+     - 0
+     - 4
+     - reciprocal
+   * - Factor column 0 (V, L)
+     - 5
+     - 11
+     - 1
+     - 5
+     - 11
+     - 1
+   * - Reciprocal of D[1]
+     - 15
+     - 19
+     - reciprocal
+     - 15
+     - 19
+     - reciprocal
+   * - Factor column 1 (V, L)
+     - 9
+     - 25
+     - 1
+     - 9
+     - 25
+     - 1
+   * - Reciprocal of D[2]
+     - 30
+     - 34
+     - reciprocal
+     - 30
+     - 34
+     - reciprocal
+   * - Factor column 2 (V, L)
+     - 23
+     - 39
+     - 1
+     - 23
+     - 39
+     - 1
+   * - Reciprocal of D[3]
+     - 45
+     - 49
+     - reciprocal
+     - 45
+     - 49
+     - reciprocal
+   * - Factor column 3 (V, L)
+     - 37
+     - 44
+     - 1
+     - 37
+     - 44
+     - 1
+   * - Common reciprocal scale
+     - 50
+     - 50
+     - reciprocal
+     - 50
+     - 50
+     - reciprocal
+   * - Forward y[0]
+     - 0
+     - 5
+     - 0, 1
+     - 0
+     - 5
+     - 0, 1
+   * - Forward y[1]
+     - 15
+     - 36
+     - 1
+     - 9
+     - 20
+     - 1, 2
+   * - Forward y[2]
+     - 41
+     - 54
+     - 0, 1
+     - 23
+     - 35
+     - 1, 2
+   * - Forward y[3]
+     - 50
+     - 62
+     - 0, 1
+     - 37
+     - 52
+     - 1, 2
+   * - Scale z
+     - 58
+     - 81
+     - 0, 1
+     - 51
+     - 64
+     - 0, 1, 2
+   * - Back x[3]
+     - 78
+     - 90
+     - 0, 1
+     - 62
+     - 73
+     - 1, 2
+   * - Back x[2]
+     - 65
+     - 73
+     - 0, 1
+     - 57
+     - 65
+     - 0, 1
+   * - Back x[1]
+     - 70
+     - 80
+     - 0, 1
+     - 62
+     - 71
+     - 0, 1, 2
+   * - Back x[0]
+     - 78
+     - 92
+     - 0, 1
+     - 68
+     - 79
+     - 0, 1, 2
+
+The reciprocals of D[0] to D[3] set the pace. Each waits for the diagonal
+entry V[j][j] of its column, and the common scale of the four mantissas in
+row 50 must come before the scale step z of the solve. The forward solve of
+the four receive antennas runs beside the factorization, and the back
+substitution fills both lanes at the end of the slot.
+
+The workload run measured ``inversion_cycles`` = 18,342 at ``LANES`` = 2
+(bench, commit 8efa53b), so ``inversion_cycles`` x ``lanes`` = 36,684 against
+the goal of 36,864. The bench counts from the cycle after the last beat of
+the block that starts the pass, so the count includes the pass start. The
+same run at 3 lanes measured 12,233 (commit 4413924, in the run record
+*Lane count from the trial synthesis*).
 
 
 Sizes and margins
@@ -544,14 +817,14 @@ Sizes and margins
      - 2^30 plus the noise term 65,535 x 256 < 2^24
      - below 2^31 - 1, no saturation
    * - Register file
-     - Gram of bin p+1 (10 entries) and L and D of bin p (10 entries) in two 4x4 matrices
+     - Gram of bin p+1 in a triangle of 10 entries, V and L of bin p in a factor matrix of 16 entries
      - 16 results of bin p-1 go to the separate weight buffer
    * - Weight buffer
      - 16 entries x (32 + 32) bits
      - 1,024 flops
    * - Exponent store
      - 128 bins x 4 bits, with the read multiplexer
-     - 512 flops, about 50,000 um^2
+     - 512 flops, 37,611 um^2 after synthesis
    * - Detector sweep
      - 128 bins x 8 beats
      - 1,024 cycles, one symbol (256 bins x 4 cycles)
@@ -565,17 +838,64 @@ Sizes and margins
      - 4 symbols x 256 bins x 4 cycles
      - 4,096 cycles, 512 pilot beats
    * - Blocks used with training back to back and ``auto_pass`` = 1
-     - a pass of 12,160 to 12,288 cycles (``LANES`` 3) or 9,088 to 9,216 (``LANES`` 4) outlasts the next three block starts, one of 18,304 to 18,432 (``LANES`` 2) the next five
-     - one block in four at ``LANES`` 3 and 4, one in six at ``LANES`` 2
+     - a pass of 18,304 to 18,432 cycles (``LANES`` 2) outlasts the next five block starts, one of 12,160 to 12,288 (``LANES`` 3) the next three
+     - one block in six at ``LANES`` 2, one in four at ``LANES`` 3
    * - Ring frame
      - 48 bits at 40 ns
      - 1.92 us a frame
    * - SRAM read
-     - clock-to-output about 5.2 ns of a 7.14 ns period
+     - clock-to-output about 5.6 ns of a 7.14 ns period
      - pin register only
-   * - Core sizing
-     - 31,000 cells at 0.45 to 0.65 mm^2 plus 0.745 mm^2 of macros, at 52%
-     - 2.30 to 2.68 mm^2 (see Floorplan)
+
+The outline is derived from the two-lane synthesis (run synth-2, commit
+29109c9), as the layout settings do. The standard-cell area is the one that
+OpenROAD counts, which is 330 um^2 more than the synthesis report. The die is
+exactly four times as wide as it is high, with core margins m_x = 7.68 um and
+m_y = 7.56 um, so a core height h needs 4 h^2 + (8 m_y - 2 m_x) h of core
+area. The outline follows the latest synthesis until the RTL is frozen, and
+it is fixed from then on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - Item
+     - Derivation
+     - Result
+   * - Standard-cell area
+     - two-lane netlist, as OpenROAD counts it
+     - 753,058 um^2
+   * - SRAM area
+     - 8 x 784.48 x 118.78 um
+     - 745,444 um^2
+   * - Core area at 52%
+     - (753,058 + 745,444) / 0.52
+     - 2,881,735 um^2
+   * - Core height
+     - 4 h^2 + 45.12 h = 2,881,735 gives h = 843.1 um, rounded to 223 rows of 3.78 um
+     - 842.94 um
+   * - Core width
+     - 4 x 858.06 - 2 x 7.68 = 3,416.88 um, rounded down to 7,118 sites of 0.48 um
+     - 3,416.64 um
+   * - Die
+     - core plus the margins on each side
+     - 3,432.00 x 858.06 um
+   * - Starting utilization
+     - (753,058 + 745,444) / (3,416.64 x 842.94)
+     - 52.0%
+   * - SRAM column height
+     - 2 x (2 x 118.78 + 100) + 30
+     - 705.12 um
+   * - North and south strips
+     - (842.94 - 705.12) / 2
+     - 68.9 um each
+   * - Centre width
+     - 3,416.64 - 200 - 2 x 784.48
+     - 1,647.7 um
+
+The 52% leaves out the ties that the floorplan adds to the netlist (8,079).
+With them the floorplan is at 54.0%, and after placement repair at 59.2%
+(run place-2, commit 29109c9).
 
 
 Clocking
@@ -591,16 +911,23 @@ of the mean clock arrival. The port-register offsets are measured after clock
 tree synthesis. The SRAM clock pins hang on the register tree after clock
 tree synthesis. ``ring_clk`` has a small local tree at the west end.
 
-   Port-register offsets and clock latency: figures from the first clock tree
-   run; see the runs record.
+No clock tree run is recorded yet, so the port-register offsets and the clock
+latency are not measured yet.
 
 Clock gates (sg13g2_slgcp_1 behind the clock gate wrapper, test enable on
 ``scan_en``) are placed on:
 
 - each ingest slice and the FFT data registers (enabled by ``fft_valid``),
-- each lane, each register file matrix, the reciprocal unit, the normalizer,
-  the sequencer's pass logic and the second register stage,
-- the exponent store, the weight write path and the detector output path.
+- the write-data and read-data registers of each bank,
+- each lane and its multiplier inputs, each register file entry, each word
+  of the second register stage, each solve register, the reciprocal unit,
+  the normalizer with each weight buffer entry, and the sequencer's pass
+  logic,
+- the exponent store and the detector output path.
+
+The gates of the lanes, the reciprocal unit, the normalizer and the pass
+logic stay open during reset, so that registers behind them see the reset in
+simulation even when it has no falling edge.
 
 A first estimate puts the ungated clock trunk and about 1,200 ungated flops
 at 18 to 30% of full load. This gating is what brings idle power under 15% and
@@ -611,43 +938,9 @@ Floorplan
 =========
 
 Utilization counts standard cells and macros over the core area. The eight
-SRAMs (784.48 x 118.78 um each) take 8 x 93,180.5 = 745,444 um^2. At 0.45 to
-0.65 mm^2 of standard cells and 52% utilization, the core is 2.30 to 2.68
-mm^2. With a width of four times the height this gives the following range.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Standard-cell area
-     - 0.45 mm^2
-     - 0.55 mm^2
-     - 0.65 mm^2
-   * - Core area at 52%
-     - 2.30 mm^2
-     - 2.49 mm^2
-     - 2.68 mm^2
-   * - Core height
-     - 758 um
-     - 789 um
-     - 819 um
-   * - Core width
-     - 3,032 um
-     - 3,157 um
-     - 3,276 um
-   * - Centre width (core width - 200 - 2 x 784.48)
-     - 1,263 um
-     - 1,388 um
-     - 1,507 um
-   * - North and south strip height ((height - 705.12) / 2)
-     - 26.5 um
-     - 42.0 um
-     - 57.0 um
-
-..
-
-   Core and die size: figure from the first synthesis run (standard-cell
-   area); see the runs record.
+SRAMs (784.48 x 118.78 um each) take 745,444 um^2. The die is 3,432.00 x
+858.06 um and the core 3,416.64 x 842.94 um, as section Sizes and margins
+derives them.
 
 A row of four banks along one long edge would need 4 x 784.48 = 3,138 um,
 which leaves almost no room, and no signal could cross it. The banks
@@ -677,9 +970,10 @@ height.
 The channels hold only pin registers, hold-fix delay cells and ties,
 because the SRAM's data and address hold times are up to 0.96 ns and an
 update lane with its shifters would fill most of a channel. The north strip
-(26.5 to 57 um high) is too small for the exponent store, which is why the
-store sits in the centre and the strip keeps only the port registers and the
-beat multiplexer. Bank read data is registered at the macro pins and a
+above the weight column (68.9 x 784.48 um, about 54,000 um^2) could hold the
+exponent store and the detector port (52,258 um^2 after synthesis) only at
+full density. The store therefore sits in the centre and the strip keeps only
+the port registers and the beat multiplexer. Bank read data is registered at the macro pins and a
 second register stage carries it between a channel and the centre, up to
 about 1.7 mm.
 
@@ -724,9 +1018,27 @@ workload run, in three windows.
      - training blocks, passes and back-to-back detector bursts
      - reference
 
-..
+The power of the final netlist is not measured yet. The power check has
+estimated the windows on the placed design (layout scripts of commit
+ab8c876), with ideal clocks and wires estimated from placement, as *Own
+checks*, section Results, records. These figures leave out the clock tree.
 
-   Power figures: from the power run on the final netlist; see the runs record.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Window
+     - Standard-cell power
+     - Share of full load
+   * - Idle
+     - 1.415 mW
+     - 8.0%
+   * - Training only
+     - 5.817 mW
+     - 33.1%
+   * - Full load
+     - 17.589 mW
+     -
 
 
 Test
@@ -741,7 +1053,22 @@ reset synchronizers are bypassed, so the reset pins act directly, and
 ``scan_en`` opens every clock gate through its test enable. In the RTL the
 scan outputs are tied low and the scan inputs are unused.
 
-   Chain lengths: figures from the first stitched layout; see the runs record.
+The stitched placement (run place-2, commit 29109c9) has the following
+chains. The scan check shifts a 256-bit pattern through each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Clock
+     - Length
+   * - ``scan_in`` [7:0] to ``scan_out`` [7:0]
+     - ``core_clk``
+     - 924 or 925 flops each
+   * - ``scan_in`` [8] to ``scan_out`` [8]
+     - ``ring_clk``
+     - 107 flops
 
 
 Verification
@@ -806,9 +1133,32 @@ saturates and the weights of the bin are far from the floating-point result,
 as the last row shows. The bit-exact checks still pass in that case, because
 the model saturates in the same way.
 
-So far only the model and its accuracy report have been run. The bench,
-synthesis, layout and sign-off figures are marked in this document where
-they will be entered.
+The bench and the equivalence checks gave the following results. The
+mutants that survive change nothing that the ports show, and they are listed
+with the reasons in *frogmouth-chest tests*, section Surviving mutants.
 
-   Bench results on the RTL and on the netlists: from the first bench run; see
-   the runs record.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Result
+     - Source
+   * - Bench, seven runs on the RTL
+     - all pass
+     - sign-off function checks, commit 8efa53b
+   * - Coverage of lines and branches
+     - passes
+     - sign-off function checks, commit 8efa53b
+   * - Mutants over all modules
+     - 28 of 30 caught
+     - sign-off function checks, commit 8efa53b
+   * - Mutants in control logic
+     - 16 of 20 caught
+     - sign-off function checks, commit 8efa53b
+   * - Synthesized and placed netlists against the RTL
+     - proved equivalent
+     - equivalence check, commit 29109c9
+   * - Bench on the netlists
+     - not run yet
+     -
