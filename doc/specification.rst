@@ -266,9 +266,8 @@ the next block start. The accept and drop rules are given in full in
 
 After a core reset, power-up included, the clearing counter writes zero to
 each word of all eight banks and clears the exponents, which takes 256
-cycles.
-While clearing is under way, FFT beats are dropped, the detector port accepts
-no request and no pass may start. During clearing the core copies the
+cycles. While clearing is under way, FFT beats are dropped, the detector port
+accepts no request and no pass may start. During clearing the core copies the
 synchronized pass toggle into its reference without starting a pass, and a
 pass request that arrives before clearing ends is ignored.
 
