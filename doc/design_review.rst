@@ -61,7 +61,7 @@ is recorded.
    * - R7
      - At 4 lanes the factor-and-solve chain (four reciprocals of 8 cycles, three L and D links of 8 cycles, four back-substitution steps of 4 cycles and one cycle for the exponent) is about 73 cycles against a 71-cycle slot. At 3 lanes it is 91 to 95 cycles against 95.
      - medium
-     - The chain is scheduled cycle by cycle before trial synthesis. ``LANES`` = 4 is allowed only with a schedule that fits 71 cycles. At 3 lanes the reciprocal and the bypasses are shortened first.
+     - The chain is scheduled cycle by cycle by the schedule generator before trial synthesis. ``LANES`` = 4 is allowed only with a schedule that fits 71 cycles, and the generator's takes 81. The chain fits in 81 of 95 cycles at 3 lanes and in 94 of 143 at the chosen 2 lanes.
      - The schedule table in the specification, and bench run workload at the chosen ``LANES``.
      - passed, bench at 8efa53b
    * - R8
