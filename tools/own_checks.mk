@@ -24,11 +24,13 @@ LATEST_DB = $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(s
 NETLIST_DIR = $(CHECKS_DIR)/netlist
 TYPICAL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+NETLIST_DB = $(LATEST_DB)
+
 own-netlist:
 	@mkdir -p $(NETLIST_DIR)
-	@test -n "$(LATEST_DB)" || { echo "FAIL netlist: no layout database in $(BUILD)"; exit 1; }
-	@LAYOUT_DB=$(LATEST_DB) NETLIST=$(NETLIST_DIR)/chest.v $(PNR) -exit -no_init checks/netlist.tcl > $(NETLIST_DIR)/netlist.log 2>&1 \
-	  || { tail -5 $(NETLIST_DIR)/netlist.log; echo "FAIL netlist: none written from $(LATEST_DB)"; exit 1; }
+	@test -n "$(NETLIST_DB)" && test -f "$(NETLIST_DB)" || { echo "FAIL netlist: no layout database '$(NETLIST_DB)' in $(BUILD)"; exit 1; }
+	@LAYOUT_DB=$(NETLIST_DB) NETLIST=$(NETLIST_DIR)/chest.v $(PNR) -exit -no_init checks/netlist.tcl > $(NETLIST_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(NETLIST_DIR)/netlist.log; echo "FAIL netlist: none written from $(NETLIST_DB)"; exit 1; }
 	@grep '^netlist:' $(NETLIST_DIR)/netlist.log
 
 # Scan shift through every chain of the latest netlist
@@ -50,23 +52,29 @@ check-scan: $(if $(filter $(NETLIST_DIR)/chest.v,$(SCAN_NETLIST)),own-netlist)
 # Standard-cell power in the workload's windows
 # The simulator's SAIF counts from time 0 and takes the time before $dumpvars as low
 # time, so each window is dumped from its start and then cut by saif_window.py.
+# Activity comes from the placed netlist even when a later layout is reported. With a
+# zero-delay clock tree the two-state run let clock gates open on the new enable of the
+# same edge, and the bench failed on the final netlist where the four-state run passed.
 POWER_DIR = $(CHECKS_DIR)/power
+ACTIVITY_DB ?= $(BUILD)/3_place.odb
+ACTIVITY_NETLIST = $(POWER_DIR)/netlist/chest.v
 POWER_WINDOWS := idle training full
 POWER_SCOPE := power_window/bench/dut
 PERIOD_NS := 7.14
 BENCH_ARGS := +test=workload +period_ns=$(PERIOD_NS)
 
-check-power: own-netlist
+check-power:
 	@mkdir -p $(POWER_DIR)
+	@$(MAKE) --no-print-directory own-netlist NETLIST_DB=$(ACTIVITY_DB) NETLIST_DIR=$(POWER_DIR)/netlist
 	@echo "power: workload run on the RTL for the window times"
 	@printf '%s\n' $(RTL) $(GATE_MODEL) $(SRAM_MODELS) tb/chest_tb.sv > $(POWER_DIR)/rtl.f
 	@$(SIM) sim -f $(POWER_DIR)/rtl.f -DFUNCTIONAL --top chest_tb --seed 1 $(BENCH_ARGS) > $(POWER_DIR)/rtl.log 2>&1 \
 	  && grep -q '^BENCH PASS' $(POWER_DIR)/rtl.log || { tail -5 $(POWER_DIR)/rtl.log; echo "FAIL power: workload run failed on the RTL"; exit 1; }
 	@grep '^FIGURE .*_ns' $(POWER_DIR)/rtl.log | awk '{print $$2, $$3}' > $(POWER_DIR)/windows.txt
 	@cat $(POWER_DIR)/windows.txt | tr '\n' ' '; echo
-	@python3 checks/cell_models.py $(TYPICAL_LIB) $(NETLIST_DIR)/chest.v $(POWER_DIR)/cells.v || { echo "FAIL power: no cell models"; exit 1; }
-	@printf '%s\n' $(POWER_DIR)/cells.v $(SRAM_MODELS) $(NETLIST_DIR)/chest.v tb/chest_tb.sv tb/power_window.sv > $(POWER_DIR)/netlist.f
-	@echo "power: building the workload bench on $(NETLIST_DIR)/chest.v"
+	@python3 checks/cell_models.py $(TYPICAL_LIB) $(ACTIVITY_NETLIST) $(POWER_DIR)/cells.v || { echo "FAIL power: no cell models"; exit 1; }
+	@printf '%s\n' $(POWER_DIR)/cells.v $(SRAM_MODELS) $(ACTIVITY_NETLIST) tb/chest_tb.sv tb/power_window.sv > $(POWER_DIR)/netlist.f
+	@echo "power: building the workload bench on $(ACTIVITY_NETLIST)"
 	@rm -rf $(POWER_DIR)/obj
 	@$(SIM) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module power_window -f $(POWER_DIR)/netlist.f -Mdir $(POWER_DIR)/obj -j $(THREADS) -O1 > $(POWER_DIR)/build.log 2>&1 \
@@ -80,6 +88,10 @@ check-power: own-netlist
 	    +activity=$(POWER_DIR)/$$window.dump.saif > $(POWER_DIR)/$$window.log 2>&1 || { tail -5 $(POWER_DIR)/$$window.log; echo "FAIL power: $$window run"; exit 1; }; \
 	  if grep -q -E '^(ERROR|BENCH FAIL)' $(POWER_DIR)/$$window.log; then \
 	    grep -m 3 -E '^(ERROR|BENCH FAIL)' $(POWER_DIR)/$$window.log; echo "FAIL power: bench errors on the netlist in the $$window run"; exit 1; fi; \
+	  start=$$(awk -v name=$${window}_start_ns '$$1 == "FIGURE" && $$2 == name {print $$3}' $(POWER_DIR)/$$window.log); \
+	  if [ -z "$$start" ] || [ $$(( (start - from) * (start - from) * 10000 )) -gt $$(( (to - from) * (to - from) )) ]; then \
+	    echo "FAIL power: the $$window window starts at '$$start' ns on the netlist, more than 1% of the window from $$from ns"; exit 1; fi; \
+	  echo "power: $$window window starts at $$start ns on the netlist"; \
 	  python3 checks/saif_window.py $(POWER_DIR)/$$window.dump.saif $$from $(POWER_DIR)/$$window.saif || exit 1; \
 	done
 	@$(MAKE) --no-print-directory power-report
