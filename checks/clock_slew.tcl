@@ -27,20 +27,28 @@ if {$parasitics ne "" && [file exists $parasitics]} {
   set basis "placement estimate"
 }
 
-# Find the clock-path slew limit in the constraints
+# Find the clock-path slew limit in the constraints and the files they source
 # The text is searched because the timer keeps the clock-path limit per clock and gives
 # no command that reads it back.
 set limit ""
-set sdc [open $sdc_file]
-foreach line [split [read $sdc] "\n"] {
-  if {[regexp {^\s*set_max_transition\s} $line] && [string match "*-clock_path*" $line]} {
-    if {![regexp {set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)} $line -> limit]} {
-      puts "FAIL clock slew $corner/$mode: cannot read the limit in '$line'"
-      exit 1
+set files [list $sdc_file]
+while {[llength $files]} {
+  set file_name [lindex $files 0]
+  set files [lrange $files 1 end]
+  set sdc [open $file_name]
+  foreach line [split [read $sdc] "\n"] {
+    if {[regexp {^\s*source\s+(\S+)} $line -> sourced] && [file exists $sourced]} {
+      lappend files $sourced
+    }
+    if {[regexp {^\s*set_max_transition\s} $line] && [string match "*-clock_path*" $line]} {
+      if {![regexp {set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)} $line -> limit]} {
+        puts "FAIL clock slew $corner/$mode: cannot read the limit in '$line'"
+        exit 1
+      }
     }
   }
+  close $sdc
 }
-close $sdc
 
 # Trace the clock network from the clock ports
 # The timer marks only the clock pins of registers and gates, so the tree is followed
