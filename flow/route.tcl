@@ -18,6 +18,14 @@ detailed_route {*}$route_options
 save_stage 5_route 1
 
 # Report timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction refuses a layout with shorts. With ALLOW_CONGESTION=1 the stage then
+# reports on global-route estimates, so a route that did not close still gets figures.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  if {!([info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION))} {
+    error "route: no extraction, $message"
+  }
+  puts "route: no extraction ($message), timing on global-route estimates"
+  estimate_parasitics -global_routing
+}
 report_corners 5_route
 check_antennas
