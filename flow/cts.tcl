@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm A_CLK]
   set net [$pin getNet]
   if {$net eq "NULL"} continue
-  lappend sram_clocks $pin
+  lappend sram_clocks [list $pin [$net getName]]
   $pin disconnect
 }
 puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
@@ -37,10 +37,32 @@ clock_tree_synthesis \
 
 # Hang each SRAM clock pin on the nearest leaf net with room left
 # A leaf net is one whose driver is a tree buffer and whose loads are all register
-# clock pins. Each SRAM takes the nearest one that still has fewer than 8 loads.
+# clock pins. Each SRAM takes the nearest one that still has fewer than 8 loads and
+# lies on the tree of its own clock net. Leaves behind a clock gate are never taken,
+# because the SRAM would then miss the edges that the gate holds back.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc tree_root {net buffers} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $buffers} {
+      return [$net getName]
+    }
+    set input_net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+    if {$input_net eq "NULL"} {
+      return [$net getName]
+    }
+    set net $input_net
+  }
 }
 
 set leaves {}
@@ -58,19 +80,20 @@ foreach net [$block getNets] {
     }
   }
   if {$driver ne "" && $registers && $loads < 8 && [[[$driver getInst] getMaster] getName] in $tree_buffers} {
-    lappend leaves [list $net $loads {*}[pin_centre $driver]]
+    lappend leaves [list $net $loads {*}[pin_centre $driver] [tree_root $net $tree_buffers]]
   }
 }
 
-foreach pin $sram_clocks {
+foreach entry $sram_clocks {
+  lassign $entry pin clock_net
   lassign [pin_centre $pin] x y
   set best ""
   set best_distance 1e12
   set index 0
   foreach leaf $leaves {
-    lassign $leaf net loads leaf_x leaf_y
+    lassign $leaf net loads leaf_x leaf_y root
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$loads < 8 && $distance < $best_distance} {
+    if {$root eq $clock_net && $loads < 8 && $distance < $best_distance} {
       set best $index
       set best_distance $distance
     }
@@ -79,7 +102,7 @@ foreach pin $sram_clocks {
   if {$best eq ""} {
     error "cts: no leaf net left for [[$pin getInst] getName]"
   }
-  lassign [lindex $leaves $best] net loads leaf_x leaf_y
+  lassign [lindex $leaves $best] net loads leaf_x leaf_y root
   $pin connect $net
   lset leaves $best 1 [expr {$loads + 1}]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
