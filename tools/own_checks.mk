@@ -52,11 +52,8 @@ check-scan: $(if $(filter $(NETLIST_DIR)/chest.v,$(SCAN_NETLIST)),own-netlist)
 # Standard-cell power in the workload's windows
 # The simulator's SAIF counts from time 0 and takes the time before $dumpvars as low
 # time, so each window is dumped from its start and then cut by saif_window.py.
-# Take activity from the placed netlist even when a later layout is reported. On a netlist
-# with its clock tree the two-state run failed the bench's weight checks, where the
-# four-state run of the same netlist passed, so the tree is left to the timer's propagation.
 POWER_DIR = $(CHECKS_DIR)/power
-ACTIVITY_DB ?= $(BUILD)/3_place.odb
+ACTIVITY_DB ?= $(LATEST_DB)
 ACTIVITY_NETLIST = $(POWER_DIR)/netlist/chest.v
 POWER_WINDOWS := idle training full
 POWER_SCOPE := power_window/bench/dut
