@@ -103,7 +103,9 @@ def utilization(def_path, masters, sites):
     for master in components:
         if master not in masters:
             raise InputError(f"{def_path}: master {master} is not in the LEF files")
-        area, kind, _ = masters[master]
+        area, kind, subclass = masters[master]
+        if kind == "CORE" and subclass == "SPACER":
+            continue
         if kind == "BLOCK":
             blocks += area
         else:
