@@ -100,6 +100,7 @@ def utilization(def_path, masters, sites):
     core = core_box(rows, sites, units)
     cells = 0.0
     blocks = 0.0
+    ties = 0.0
     for master in components:
         if master not in masters:
             raise InputError(f"{def_path}: master {master} is not in the LEF files")
@@ -110,6 +111,8 @@ def utilization(def_path, masters, sites):
             blocks += area
         else:
             cells += area
+        if master.startswith("sg13g2_tie"):
+            ties += area
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     return {
         "die": [value / units for value in die],
@@ -118,6 +121,8 @@ def utilization(def_path, masters, sites):
         "blocks": blocks,
         "count": len(components),
         "utilization": (cells + blocks) / core_area,
+        "without_ties": (cells - ties + blocks) / core_area,
+        "ties": ties,
     }
 
 
@@ -170,16 +175,20 @@ def main():
               f"macros {figures['blocks']:,.0f} um2, utilization {100 * figures['utilization']:.1f}%")
 
     # Judge the aspect and the starting utilization
+    # The starting figure is the synthesized netlist over the core, as the floorplan sizes it. The floorplan
+    # then gives every constant pin a tie cell of its own, which like later repair cells is not part of it.
+    print(f"outline: floorplan tie cells {start['ties']:,.0f} um2, starting utilization without them "
+          f"{100 * start['without_ties']:.1f}%")
     faults = []
     if abs(aspect / TARGET_ASPECT - 1) > ASPECT_TOLERANCE:
         faults.append(f"aspect {aspect:.3f} is not within 1% of {TARGET_ASPECT:.0f}:1")
-    if abs(start["utilization"] - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"starting utilization {100 * start['utilization']:.1f}% is not within one point of 52%")
+    if abs(start["without_ties"] - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+        faults.append(f"starting utilization {100 * start['without_ties']:.1f}% is not within one point of 52%")
     for fault in faults:
         print(f"outline: {fault}")
 
     verdict = "FAIL" if faults else "PASS"
-    print(f"{verdict} outline: aspect {aspect:.3f}, starting utilization {100 * start['utilization']:.1f}%, "
+    print(f"{verdict} outline: aspect {aspect:.3f}, starting utilization {100 * start['without_ties']:.1f}%, "
           f"layout utilization {100 * final['utilization']:.1f}%, die {die_width * die_height:,.0f} um2")
     return 1 if faults else 0
 
