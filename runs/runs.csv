@@ -3,3 +3,9 @@ synth-1,synthesis,4413924,-1.026,-282.27,,,,1599332,56746,synthesis.rst
 synth-2,synthesis,29109c9,-1.138,-480.46,,,,1498172,48318,synthesis.rst
 place-1,placement,4413924,-0.085,-0.634,,,,1815481,,placement.rst
 place-2,placement,29109c9,-0.116,-2.203,,5%,,1705026,61168,placement.rst
+route-1,clock tree,29109c9,-0.612,-45.14,0.048,,,1797283,,route.rst
+route-1,global route,29109c9,-0.354,-2.90,0.045,18%,,,,route.rst
+route-1,sign-off,29109c9,-1.405,-180.7,-0.291,,14935,1086080,68287,route.rst
+route-2,clock tree,29109c9,-0.562,-43.88,0.048,,,1796753,,route.rst
+route-2,global route,29109c9,-2.317,-350.8,-0.003,17%,,,,route.rst
+route-2,sign-off,29109c9,-3.588,-830.3,-0.075,,14067,1078253,67954,route.rst
