@@ -2,9 +2,9 @@ Clock tree, routing and the first whole sign-off
 ================================================
 
 These runs took the two-lane netlist (RTL 29109c9) from a legal placement through the clock
-tree, global and detailed routing, the final database and its GDS, and then through one whole
-sign-off. The placement came from the floorplan before the outline was resized (die 3,553.0 x 888.3 um), not from
-the smaller outline that ``place-2`` records. You rerun the stages with ``make cts``,
+tree, global and detailed routing, the final database and its GDS, and then through a whole
+sign-off, twice. The placement came from the floorplan before the outline was resized (die
+3,553.0 x 888.3 um), not from the smaller outline that ``place-2`` records. You rerun the stages with ``make cts``,
 ``make global-route``, ``make route`` and ``make final``, and check the port registers with
 ``make clock-offsets``. The tool lines behind the figures are in
 ``tools/logs/layout_29109c9.txt``.
