@@ -65,7 +65,7 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 # Whole sign-off from a clean build
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth place
+	$(MAKE) synth final
 	signoff run -j $(THREADS) $(CONFIG) --out $(BUILD)/signoff
 	$(MAKE) own-checks
 
