@@ -75,7 +75,7 @@ is recorded.
      - high
      - The clock is fed unloaded to the centre and a balanced tree starts there. Branches enter at the column ends and are padded to one latency. The detector pins and registers sit over the weight column's west half.
      - Layout: port-register offset script after clock tree synthesis, and the sign-off clock checks.
-     - open
+     - Partly met. After the clock tree of run route-1 the 189 functional port registers lie within 64 ps of their mean arrival (slow corner, estimated wires, window 214 ps). Sign-off of route-2 measured 0.908 ns at channel registers on detoured clock leaves, because scan enable made every register a port register, and the route does not close.
    * - R10
      - The north strip (27 to 57 um high, 21,500 to 45,000 um^2) cannot hold the exponent store and the detector logic, which need 48,000 to 53,000 um^2 at full density.
      - high
@@ -93,7 +93,7 @@ is recorded.
      - medium
      - The sequencer's pass logic, the reciprocal unit, the normalizer and the second register stage are gated with the array, and the FFT data registers on ``fft_valid``. The three power windows are defined in the specification.
      - Layout: power script on the final netlist at the typical corner, in the idle, training-only and full-load windows.
-     - open
+     - Failed. On the routed layout of route-2 (estimated wires) idle power is 30.5% and training-only power 60.9% of full load. Most of the idle power is in the clock tree above the clock gates.
    * - S1
      - A training block stops part way. The beats of the next block are dropped as out of sequence until one matches the beat that the open block expects, and from there on they complete the old block. The banks then hold a mixture of two blocks that counts as one complete block, and a pass runs on it.
      - high
