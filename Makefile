@@ -66,8 +66,8 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) synth final
-	signoff run -j $(THREADS) $(CONFIG) --out $(BUILD)/signoff
-	$(MAKE) own-checks
+	@status=0; signoff run -j $(THREADS) $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
