@@ -910,8 +910,14 @@ of the mean clock arrival. The port-register offsets are measured after clock
 tree synthesis. The SRAM clock pins hang on the register tree after clock
 tree synthesis. ``ring_clk`` has a small local tree at the west end.
 
-No clock tree run is recorded yet, so the port-register offsets and the clock
-latency are not measured yet.
+The clock tree of run route-1 (commit 29109c9, on the earlier outline of
+3,553.0 x 888.3 um) has a ``core_clk`` latency of 2.09 to 2.46 ns and 368 ps
+of skew as the tree builder reports them. On wires estimated from placement
+the 189 functional port registers lie within 64 ps of their mean arrival at
+the slow corner. Sign-off of route-2 measured 0.908 ns at 117 channel
+registers, whose clock leaves detour around the SRAM columns, and it counts
+every register as a port register because ``scan_en`` reaches them all. The
+figures are in *Clock tree, routing and the first whole sign-off*.
 
 Clock gates (sg13g2_slgcp_1 behind the clock gate wrapper, test enable on
 ``scan_en``) are placed on:
@@ -928,9 +934,10 @@ The gates of the lanes, the reciprocal unit, the normalizer and the pass
 logic stay open during reset, so that registers behind them see the reset in
 simulation even when it has no falling edge.
 
-A first estimate puts the ungated clock trunk and about 1,200 ungated flops
-at 18 to 30% of full load. This gating is what brings idle power under 15% and
-training-only power under 40%.
+A first estimate put the ungated clock trunk and about 1,200 ungated flops
+at 18 to 30% of full load, and the gating is meant to bring idle power under
+15% and training-only power under 40%. It does not do so yet on the routed
+layout, as section Power shows.
 
 
 Floorplan
@@ -1017,27 +1024,30 @@ workload run, in three windows.
      - training blocks, passes and back-to-back detector bursts
      - reference
 
-The power of the final netlist is not measured yet. The power check has
-estimated the windows on the placed design (layout scripts of commit
-ab8c876), with ideal clocks and wires estimated from placement, as *Own
-checks*, section Results, records. These figures leave out the clock tree.
+The power check has measured the windows on the placed design (run place-2,
+layout scripts of commit ab8c876) with ideal clocks, and on the routed layout
+of run route-2 (commit 29109c9) with its clock tree. Both use wires estimated
+from placement, because the route does not close and extraction refuses it.
+The routed layout misses both limits, mostly through the part of the clock
+tree in front of the clock gates, as *Power ratios on the first routed
+layout* records. Shares of full load are in brackets.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Window
-     - Standard-cell power
-     - Share of full load
+     - Placed, no clock tree
+     - Routed, with the tree
    * - Idle
-     - 1.415 mW
-     - 8.0%
+     - 1.415 mW (8.0%)
+     - 9.193 mW (30.5%)
    * - Training only
-     - 5.817 mW
-     - 33.1%
+     - 5.817 mW (33.1%)
+     - 18.361 mW (60.9%)
    * - Full load
      - 17.589 mW
-     -
+     - 30.150 mW
 
 
 Test
@@ -1155,9 +1165,12 @@ with the reasons in *frogmouth-chest tests*, section Surviving mutants.
    * - Mutants in control logic
      - 16 of 20 caught
      - sign-off function checks, commit 8efa53b
-   * - Synthesized and placed netlists against the RTL
+   * - Synthesized netlist against the RTL
      - proved equivalent
-     - equivalence check, commit 29109c9
-   * - Bench on the netlists
-     - not run yet
-     -
+     - equivalence check, commit 29109c9 (no run record kept)
+   * - Routed netlist against the RTL
+     - equivalent
+     - sign-off of route-2, commit 29109c9
+   * - Bench on the synthesized and routed netlists
+     - every run passes
+     - sign-off of route-2, commit 29109c9
