@@ -910,11 +910,11 @@ of the mean clock arrival. The port-register offsets are measured after clock
 tree synthesis. The SRAM clock pins hang on the register tree after clock
 tree synthesis. ``ring_clk`` has a small local tree at the west end.
 
-The clock tree of run route-1 (commit 29109c9, on the earlier outline of
+The clock tree of the routed runs (commit 29109c9, on the earlier outline of
 3,553.0 x 888.3 um) has a ``core_clk`` latency of 2.09 to 2.46 ns and 368 ps
 of skew as the tree builder reports them. On wires estimated from placement
-the 189 functional port registers lie within 64 ps of their mean arrival at
-the slow corner. Sign-off of route-2 measured 0.908 ns at 117 channel
+the 189 functional port registers of route-1 lie within 64 ps of their mean
+arrival at the slow corner. Sign-off of route-2 measured 0.908 ns at 117 channel
 registers, whose clock leaves detour around the SRAM columns, and it counts
 every register as a port register because ``scan_en`` reaches them all. The
 figures are in *Clock tree, routing and the first whole sign-off*.
