@@ -17,20 +17,20 @@ same RTL (commit 4413924 with the clearing fix) at the slow corner with ``constr
 ``inversion_cycles`` x ``lanes`` = 36,684 against the limit of 36,864, with 90 cycles of margin
 in the pass. The unit table of the two-lane run:
 
-================  ======  =========  ==========
-Unit              Cells   Registers  Area um2
-================  ======  =========  ==========
-u_sequencer       35,046  5,032      533,652
-u_ingest          2,452   544        44,057
-u_exponent_store  2,027   512        37,822
-u_corr_bank0..3   5,491   556        447,825
-u_weight_bank0..3 1,387   556        406,806
-u_detector        969     130        14,576
-u_ring            365     105        7,329
-u_ring_capture    165     56         3,662
-other             382     13         3,232
-total             48,284  7,504      1,498,960
-================  ======  =========  ==========
+=================  ======  =========  =========
+Unit               Cells   Registers  Area um2
+=================  ======  =========  =========
+u_sequencer        35,046  5,032      533,652
+u_ingest           2,452   544        44,057
+u_exponent_store   2,027   512        37,822
+u_corr_bank0..3    5,491   556        447,825
+u_weight_bank0..3  1,387   556        406,806
+u_detector         969     130        14,576
+u_ring             365     105        7,329
+u_ring_capture     165     56         3,662
+other              382     13         3,232
+total              48,284  7,504      1,498,960
+=================  ======  =========  =========
 
 Even with two lanes the design is 1.56 times the estimate. The lanes are about 7,100 cells each,
 and the normalizer, reciprocal, register file, channel store and the array's operand selection

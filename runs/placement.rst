@@ -15,16 +15,16 @@ The outline follows the cell area of the latest synthesis until the RTL is froze
 floorplan stage prints the area that OpenROAD counts and the rows and sites that 52% would
 need, so that you can carry a new netlist into ``flow/settings.tcl``.
 
-==================  ==============  ==============  ==============
-Netlist             4413924 (3)     29109c9 (2)     unit
-==================  ==============  ==============  ==============
-Standard cells      854,256         753,058         um2
-SRAMs               745,444         745,444         um2
-Core rows, sites    231, 7,370      223, 7,118
-Core                3,537.6 x 873.2 3,416.6 x 842.9 um
-Die                 3,553.0 x 888.3 3,432.0 x 858.1 um
-Utilization         51.8%           52.0%
-==================  ==============  ==============  ==============
+==================  ===============  ===============  ====
+Netlist             4413924 (3)      29109c9 (2)      Unit
+==================  ===============  ===============  ====
+Standard cells      854,256          753,058          um2
+SRAMs               745,444          745,444          um2
+Core rows, sites    231, 7,370       223, 7,118
+Core                3,537.6 x 873.2  3,416.6 x 842.9  um
+Die                 3,553.0 x 888.3  3,432.0 x 858.1  um
+Utilization         51.8%            52.0%
+==================  ===============  ===============  ====
 
 The number in brackets is ``LANES``. The ties that the floorplan gives each tie input (8,079
 on the two-lane netlist) raise the figure to 54.0%, and placement repair to 59.2%.

@@ -15,20 +15,20 @@ fan-out alone, before any repair, the worst slack is -1.026 ns and the total -28
 of those paths run in the reciprocal unit, from the stored leading-zero counts through the common
 scale shift into ``scaled``. Layout repair must close them, or the shift must be pipelined.
 
-================  ======  ======  =========  =======  ========
-Unit              Cells   Logic   Registers  Buffers  Area um2
-================  ======  ======  =========  =======  ========
-u_sequencer       43,537  41,511  5,496      2,026    633,854
-u_ingest          2,448   2,354   544        94       44,000
-u_exponent_store  2,026   1,865   512        161      37,744
-u_corr_bank0..3   5,398   5,269   556        129      447,574
-u_weight_bank0..3 1,388   1,187   556        201      406,874
-u_detector        976     865     130        111      14,652
-u_ring            365     332     105        33       7,336
-u_ring_capture    165     153     56         12       3,663
-other             443     390     13         51       3,635
-total             56,746  53,926  7,968      2,818    1,599,332
-================  ======  ======  =========  =======  ========
+=================  ======  ======  =========  =======  =========
+Unit               Cells   Logic   Registers  Buffers  Area um2
+=================  ======  ======  =========  =======  =========
+u_sequencer        43,537  41,511  5,496      2,026    633,854
+u_ingest           2,448   2,354   544        94       44,000
+u_exponent_store   2,026   1,865   512        161      37,744
+u_corr_bank0..3    5,398   5,269   556        129      447,574
+u_weight_bank0..3  1,388   1,187   556        201      406,874
+u_detector         976     865     130        111      14,652
+u_ring             365     332     105        33       7,336
+u_ring_capture     165     153     56         12       3,663
+other              443     390     13         51       3,635
+total              56,746  53,926  7,968      2,818    1,599,332
+=================  ======  ======  =========  =======  =========
 
 Logic counts every cell but buffers and ties. The bank units hold the eight SRAMs
 (745,444 um2). Inside the sequencer the inversion array takes almost all of it:
