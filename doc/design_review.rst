@@ -81,19 +81,19 @@ is recorded.
      - high
      - The exponent store is placed in the centre at the weight column's west end, beside the normalizer. The strip keeps only the port registers and the beat multiplexer.
      - Layout: floorplan check script and placement utilization by region.
-     - Floorplan check passed (42 of 42) on the placed design. Utilization by region is not measured yet.
+     - Floorplan check passed (42 of 42) on the placed design of run place-2 at commit 29109c9. Utilization by region is not measured yet.
    * - R11
      - Pin registers, eight update lanes with shifters, ties and 150 to 300 hold cells (data hold up to 0.96 ns) fill 71 to 84% of a 100 um correlation channel before routing.
      - medium
      - The channels hold only pin registers, hold cells and ties. The update arithmetic sits at the column's east end, about 4.5 ns at the slow corner for the round trip.
      - Layout: placed slow-corner timing of the read-modify-write paths, and placement utilization by region.
-     - Placed slow-corner paths meet, except scan enable (WNS -0.116 ns). Channel utilization is not measured yet.
+     - Placed slow-corner paths of run place-2 at commit 29109c9 meet, except scan enable (WNS -0.116 ns). Channel utilization is not measured yet.
    * - R12
      - About 1,200 ungated flops and the clock trunk take 40 to 50 pJ a cycle against 160 to 250 pJ at full load. Idle power is then 18 to 30% of full load (limit 15%) and training-only power 33 to 55% (limit 40%).
      - medium
      - The sequencer's pass logic, the reciprocal unit, the normalizer and the second register stage are gated with the array, and the FFT data registers on ``fft_valid``. The three power windows are defined in the specification.
      - Layout: power script on the final netlist at the typical corner, in the idle, training-only and full-load windows.
-     - Failed. On the routed layout of route-2 (estimated wires) idle power is 30.5% and training-only power 60.9% of full load. Most of the idle power is in the clock tree above the clock gates.
+     - Failed. On the routed layout of route-2 at commit 29109c9 (estimated wires) idle power is 30.5% and training-only power 60.9% of full load. Most of the idle power is in the clock tree above the clock gates.
    * - S1
      - A training block stops part way. The beats of the next block are dropped as out of sequence until one matches the beat that the open block expects, and from there on they complete the old block. The banks then hold a mixture of two blocks that counts as one complete block, and a pass runs on it.
      - high

@@ -92,7 +92,10 @@ Both whole runs used ``-j 8`` and the release rule set of the decks (``extra_rul
 since the extra rules run on one core and take over an hour on a die of 3.2 mm2. The second
 run, on the layout with the SRAM clocks mended, renewed ``runs/signoff.csv`` (``--record``).
 Its figures are those of a route that did not close, so they tell where the layout stands,
-not how it will time once routed.
+not how it will time once routed. The hold figure is sign-off's worst over hold and removal,
+and the -0.075 ns of the second run is removal at the core reset synchronizer in shift mode at
+the fast corner. The worst hold path proper is -0.071 ns, on two scan paths at the fast
+corner.
 
 ==========================  ===========  ===========
 Figure                      First run    Second run

@@ -60,7 +60,8 @@ scan outputs left out. The reference holds x where the RTL reads past the end of
 reciprocal unit and the array package. With x taken strictly (the netlist must agree whatever the
 x holds), the search found no relation between the registers, and with the resets named it still
 had none when its 1,800 s budget ran out. With an x allowed to take any value the proof closed
-in 15 seconds, so the job keeps that setting. A copy of a test netlist with one NAND2 turned
+in 15 seconds, so the job took that setting until the read past the end was fixed in commit
+29109c9. The job now takes an x strictly again. A copy of a test netlist with one NAND2 turned
 into a NOR2 was refused, with that gate named as the suspect.
 
 ======================  ==================  =========
