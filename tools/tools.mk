@@ -27,9 +27,9 @@ $(BUILD)/synth.done: $(call content_of,$(SYNTH_INPUTS))
 # Equivalence of a netlist with the RTL, scan outputs left out of both
 # eqcheck refuses paths through a link, so the job runs in the real folder behind the build link
 EQUIV_NETLIST ?= $(BUILD)/synth.v
-EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equivalence
 
-eqcheck: $(BUILD)/synth.done $(EQUIV_NETLIST)
+equivalence: $(BUILD)/synth.done $(EQUIV_NETLIST)
 	@echo "equivalence: $(EQUIV_NETLIST) against $(words $(RTL)) RTL files"
 	@test -d "$(dir $(EQUIV_DIR))" && rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
@@ -44,4 +44,4 @@ eqcheck: $(BUILD)/synth.done $(EQUIV_NETLIST)
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), see $(EQUIV_DIR)/run.log"; exit 1; fi
 	@echo "equivalence: PASS"
 
-.PHONY: eqcheck
+.PHONY: equivalence
