@@ -26,9 +26,9 @@ FORCE:
 all: synth
 
 include tools/tools.mk
--include flow/layout.mk
--include checks/checks.mk
--include flow/backend.mk
+include flow/layout.mk
+include checks/checks.mk
+include flow/backend.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
@@ -60,13 +60,13 @@ test:
 ci-flow: $(PLACED_DB) $(PLACED_DEF)
 	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$(PLACED_NETLIST) $(PNR) -exit -no_init .ci/placed_checks.tcl
-	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # Whole sign-off from a clean build
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) synth final
-	@status=0; signoff run -j $(THREADS) $(CONFIG) --out $(BUILD)/signoff || status=1; \
+	@status=0; signoff run -j $(THREADS) $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 clean:

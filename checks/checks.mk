@@ -21,4 +21,4 @@ own-checks:
 
 .PHONY: check-utilization own-checks
 
--include tools/own_checks.mk
+include tools/own_checks.mk
