@@ -541,7 +541,7 @@ testbench must accept either, but only one of them happens.
    * - Pass request from the ring near a block start, no block open
      - Order free. Either the pass starts and the block is dropped whole, or the block is accepted and the pass starts when it completes. No pass reads the banks while a block is open.
    * - Block start near the end of a pass
-     - A block start after ``det_pass_done`` is accepted. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped. At ``LANES`` = 2 the pass stops reading the banks 258 cycles before ``det_pass_done``, inside the 272 cycles of that window.
+     - A block start after ``det_pass_done`` is accepted. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped. At ``LANES`` = 2 the last bank read of a pass comes about 258 cycles before ``det_pass_done`` (the rest of the slot in which bin 127's Gram matrix builds, its factor and solve, the normalization and the weight write), inside the 272 cycles of that window. The figure was seen in a simulation of the workload and is not part of any recorded run.
    * - Pass request while a block is open
      - The pass is pending and starts after the block completes.
    * - Pass request while a restarted block runs

@@ -4,7 +4,7 @@ Lane count from the trial synthesis
 The specification accepts 2 to 4 lanes and asks for the count that comes nearest the planned
 31,000 placed cells. ``LANES`` = 4 was never a candidate, because the factor-and-solve chain
 needs 81 schedule rows against a 71-cycle slot. Both remaining counts were synthesized from the
-same RTL (commit 4413924 with the clearing fix) at the slow corner with ``constraints/func.sdc``.
+same RTL (commit 4413924) at the slow corner with ``constraints/func.sdc``.
 
 ==================  ========  ========  =========  ==========  ====================  =================
 ``LANES``           Cells     Logic     Registers  Area um2    Synthesis estimate    Pass (bench)
