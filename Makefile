@@ -29,6 +29,7 @@ include tools/tools.mk
 include flow/layout.mk
 include checks/checks.mk
 include flow/backend.mk
+include flow/handoff.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
