@@ -13,6 +13,7 @@ HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
 HANDOFF_LAYOUT := $(HANDOFF_STAMPS)/6_final.odb.sha
 
 $(HANDOFF_STAMPS)/%.sha: FORCE
+	@test -f $(BUILD)/$* || { echo "handoff: no $(BUILD)/$*, make final writes it"; exit 1; }
 	@mkdir -p $(@D)
 	@sha256sum $(BUILD)/$* | cmp -s - $@ || sha256sum $(BUILD)/$* > $@
 

@@ -55,7 +55,7 @@ set liberty $handoff_dir/${design_name}_$corner.lib
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $liberty
 puts "handoff: wrote $liberty"
 
-# Record the view in the manifest
+# Record the database and extraction of this corner
 set manifest [open $handoff_dir/${design_name}_$corner.status w]
 puts $manifest "corner $corner database $build_dir/$stage.odb extraction $extraction"
 close $manifest
