@@ -55,38 +55,97 @@ proc touches {inst kept} {
 }
 
 # Bring the buffers and ties of the pin registers into the channel fence
-# Buffers that repair puts between an SRAM pin and its register, and the ties of the
-# registers' reset pins, join no group. The fence would push them out of the channel
-# and across the SRAM, where no wire can reach back upright.
+# Buffers and hold cells that repair puts between an SRAM pin and its register, and the
+# ties of the registers' reset pins, join no group. The fence would push them out of
+# the channel and across the SRAM, where no wire can reach back upright. A hold chain
+# is taken whole, since its middle cells touch neither the SRAM nor the register.
+proc single_input_cell {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { incr inputs }
+  }
+  return [expr {$inputs == 1 && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]}]
+}
+
+proc region_group {inst} {
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+    return $group
+  }
+  return "NULL"
+}
+
 proc adopt_channel_buffers {} {
   set adopted 0
-  foreach pass {1 2 3} {
-    foreach sram [[ord::get_db_block] getInsts] {
-      if {![[$sram getMaster] isBlock]} continue
-      foreach pin [$sram getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$pin getSigType] in {POWER GROUND CLOCK}} continue
+  foreach sram [[ord::get_db_block] getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach pin [$sram getITerms] {
+      set start [$pin getNet]
+      if {$start eq "NULL" || [$pin getSigType] in {POWER GROUND CLOCK}} continue
+
+      # Collect the buffer chain on the pin and the groups it ends in
+      set chain {}
+      set groups {}
+      set seen [dict create $start 1]
+      set nets [list $start]
+      while {[llength $nets] && [llength $chain] <= 32} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
         foreach iterm [$net getITerms] {
-          set buffer [$iterm getInst]
-          if {$buffer eq $sram || [$buffer getGroup] ne "NULL" || [$buffer isFixed]} continue
-          set inputs 0
-          set group "NULL"
-          foreach other [$buffer getITerms] {
-            if {[$other isInputSignal]} { incr inputs }
-            set other_net [$other getNet]
-            if {$other_net eq "NULL" || $other_net eq $net || [$other getSigType] in {POWER GROUND}} continue
-            foreach neighbour [$other_net getITerms] {
-              set owner [[$neighbour getInst] getGroup]
-              if {$owner ne "NULL" && [$owner getRegion] ne "NULL"} {
-                set group $owner
+          set inst [$iterm getInst]
+          if {$inst eq $sram || [dict exists $chain $inst]} continue
+          set group [region_group $inst]
+          if {$group ne "NULL"} {
+            dict set groups $group 1
+          } elseif {[$inst getGroup] eq "NULL" && ![$inst isFixed] && [single_input_cell $inst]} {
+            dict set chain $inst 1
+            foreach other [$inst getITerms] {
+              set other_net [$other getNet]
+              if {$other_net eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+              if {![dict exists $seen $other_net]} {
+                dict set seen $other_net 1
+                lappend nets $other_net
               }
             }
           }
-          if {$inputs == 1 && $group ne "NULL"} {
-            $group addInst $buffer
-            incr adopted
-          }
         }
+      }
+      if {[dict size $groups] == 1 && [dict size $chain] <= 32} {
+        set group [lindex [dict keys $groups] 0]
+        foreach inst [dict keys $chain] {
+          $group addInst $inst
+          incr adopted
+        }
+      }
+    }
+  }
+
+  # Bring in the buffers whose loads all lie in one channel
+  # Clock leaves, reset tree leaves and repair buffers in front of the pin registers
+  # qualify. Passes repeat so that a buffer whose loads were adopted follows.
+  set flop_masters [concat [dict keys $::scan_twins] [dict values $::scan_twins]]
+  foreach pass {1 2 3} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[llength [$net getBTerms]]} continue
+      set driver "NULL"
+      set groups {}
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          set load [$iterm getInst]
+          dict set groups [region_group $load] 1
+          if {[[$load getMaster] getName] in $flop_masters} { incr registers }
+        }
+      }
+      if {$driver eq "NULL" || [$driver getGroup] ne "NULL" || [dict size $groups] != 1} continue
+      set group [lindex [dict keys $groups] 0]
+      if {$group ne "NULL" && ($registers || [$net getSigType] eq "CLOCK") \
+          && [single_input_cell $driver] && ![$driver isFixed]} {
+        $group addInst $driver
+        incr adopted
       }
     }
   }
