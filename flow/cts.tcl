@@ -5,6 +5,26 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners 3_place
 set block [ord::get_db_block]
 
+# Open the feedthrough rows to buffers
+# Each row carries a hard blockage through placement on top of its soft one. Lifting
+# the hard one lets the tree and the repairs put buffers into the row.
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set lifted 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $soft_boxes} {
+    odb::dbBlockage_destroy $blockage
+    incr lifted
+  }
+}
+puts "cts: lifted the hard blockages of $lifted feedthrough rows"
+
 # Take the SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own and clock them well
 # ahead of their pin registers. They join the register tree once it stands.

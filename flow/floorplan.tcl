@@ -94,16 +94,66 @@ set weight_left [expr {$core_margin_x + floor(($core_width - $macro_width) / $si
 set corr_bottoms [place_column $corr_banks $corr_left]
 set weight_bottoms [place_column $weight_banks $weight_left]
 
+# Close the west strip but for the ring and reset logic beside the west pins
+# Left open, the strip drew half of the correlation banks' update logic, which then
+# reached its registers through the channels' west mouths and its other half in the
+# centre across the whole column.
+set west_right [expr {$corr_left - $macro_halo_x}]
+set west_window_right [expr {$core_margin_x + $west_window_width}]
+set west_window_bottom [expr {$die_height / 2 - $west_pin_span / 2}]
+set west_window_top [expr {$die_height / 2 + $west_pin_span / 2}]
+odb::dbBlockage_create $block [um $core_margin_x] [um $core_margin_y] \
+  [um $west_right] [um $west_window_bottom]
+odb::dbBlockage_create $block [um $core_margin_x] [um $west_window_top] \
+  [um $west_right] [um [expr {$core_margin_y + $core_height}]]
+odb::dbBlockage_create $block [um $west_window_right] [um $west_window_bottom] \
+  [um $west_right] [um $west_window_top]
+puts [format "floorplan: west strip open only from y %.1f to %.1f um, %.1f um wide" \
+  $west_window_bottom $west_window_top $west_window_width]
+
 # Keep rows clear around the SRAMs
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # Leave the feedthrough rows to buffers
+# A hard blockage over each row keeps logic out through placement, since a cell there
+# reaches either channel only around the column end. The clock tree stage lifts it, and
+# the soft blockage beneath then leaves the row to the tree and repair buffers.
 foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_bottoms] {
   set lower_top [expr {[lindex $bottoms 1] + $macro_height}]
   set upper_bottom [lindex $bottoms 2]
   set blockage [odb::dbBlockage_create $block [um $left] [um $lower_top] \
     [um [expr {$left + $macro_width}]] [um $upper_bottom]]
   $blockage setSoft
+  odb::dbBlockage_create $block [um $left] [um $lower_top] \
+    [um [expr {$left + $macro_width}]] [um $upper_bottom]
+}
+
+# Close the strips beyond the column ends
+# No layer runs upright over an SRAM, so a cell in a strip that talks to the channel
+# beyond the SRAM is reached only around the column end. The strips stay open only
+# where the port registers stand: the FFT registers below the correlation column's
+# east half and the detector registers above the weight column's west half.
+set core_top [expr {$core_margin_y + $core_height}]
+set core_right [expr {$core_margin_x + $core_width}]
+foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_bottoms] column {corr weight} {
+  set strip_left [expr {$left - $macro_halo_x}]
+  set strip_right [expr {min($left + $macro_width + $macro_halo_x, $core_right)}]
+  set half [expr {$left + $macro_width / 2}]
+  set south_top [lindex $bottoms 0]
+  set north_bottom [expr {[lindex $bottoms 3] + $macro_height}]
+  if {$column eq "corr"} {
+    set south_span [list $strip_left $half]
+    set north_span [list $strip_left $strip_right]
+  } else {
+    set south_span [list $strip_left $strip_right]
+    set north_span [list $half $strip_right]
+  }
+  lassign $south_span x1 x2
+  odb::dbBlockage_create $block [um $x1] [um $core_margin_y] [um $x2] [um $south_top]
+  puts [format "floorplan: %s south strip closed from x %.1f to %.1f um" $column $x1 $x2]
+  lassign $north_span x1 x2
+  odb::dbBlockage_create $block [um $x1] [um $north_bottom] [um $x2] [um $core_top]
+  puts [format "floorplan: %s north strip closed from x %.1f to %.1f um" $column $x1 $x2]
 }
 
 # Report the starting utilization of the synthesized netlist

@@ -49,6 +49,8 @@ set signal_layers Metal2-Metal5
 set corr_bank_pattern {*corr*}
 set weight_bank_pattern {*weight*}
 set west_strip 200.0
+# Of the west strip only a window beside the west pins stays open for cells.
+set west_window_width 100.0
 set channel_height 100.0
 set feedthrough_height 30.0
 set macro_halo_x 10.0
