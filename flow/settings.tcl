@@ -96,6 +96,7 @@ set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set place_density 0.60
 set timing_driven 1
 set tie_separation 2.0
+set core_reset_stage {u_core_reset.stage2*}
 
 # Congestion estimate
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
