@@ -6,10 +6,8 @@ set ::clock_tree_built 1
 open_corners 4_cts
 
 # Set the layer adjustments
-# Reserves of 0.65 on Metal2 and 0.5 on Metal3 left 364 tracks into the mouth of a
-# weight channel that 985 nets must enter, so every layer keeps 0.3.
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0.30
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Route the guides

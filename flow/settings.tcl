@@ -98,5 +98,8 @@ set timing_driven 1
 set tie_separation 2.0
 set core_reset_stage {u_core_reset.stage2*}
 
-# Congestion estimate
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# Global route
+# Reserves of 0.65 on Metal2 and 0.5 on Metal3 left 364 tracks into the mouth of a
+# weight channel that 985 nets must enter, so the pin layers keep 0.3. Metal4 and
+# Metal5 hold no cell pins and keep 0.15, which widens the channel mouths on Metal5.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
