@@ -10,3 +10,9 @@ route-1,sign-off,29109c9,-1.405,-180.7,-0.291,,14935,1086080,68287,route.rst
 route-2,clock tree,29109c9,-0.562,-43.88,0.048,,,1796753,,route.rst
 route-2,global route,29109c9,-2.317,-350.8,-0.003,17%,,,,route.rst
 route-2,sign-off,29109c9,-3.588,-830.3,-0.075,,14067,1078253,67954,route.rst
+congestion-0,placement,29109c9,-0.116,-2.203,,,,1705026,,congestion.rst
+congestion-0,clock tree,29109c9,-0.782,-113.6,0.101,,,1806602,,congestion.rst
+congestion-0,global route,29109c9,-10.093,-634.1,-0.037,23%,,,,congestion.rst
+congestion-1,placement,29109c9,-1.110,-62.03,,,,1703036,,congestion.rst
+congestion-1,clock tree,29109c9,-1.751,-324.1,-0.075,,,1798433,,congestion.rst
+congestion-1,global route,29109c9,-1.428,-46.4,-0.167,13%,,,,congestion.rst
