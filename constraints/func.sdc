@@ -21,11 +21,9 @@ set_timing_derate -late 1.05 -net_delay
 # Test mode off: the reset synchronizers are in use and scan_mode is static in this mode
 set_case_analysis 0 [get_ports scan_mode]
 
-# Mission mode holds scan enable low, so sign-off's functional mode times no path through it. The layout
-# flow leaves it free, so that its repair also sees the scan inputs' paths, which only shift mode times.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Mission mode holds scan enable low, so functional timing has no path through it. The layout stages lift
+# this before their hold repair, so that the scan inputs' short paths are repaired too.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
 set clock_ports [get_ports {core_clk ring_clk}]
