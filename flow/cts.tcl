@@ -142,6 +142,8 @@ report_clock_latency -digits 3
 # estimate and the extracted wires.
 repair_design
 repair_timing -setup
+# Lift the functional hold on scan enable, so hold repair also covers the shift paths
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.10
 
 # Legalize the repairs

@@ -28,6 +28,8 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Lift the functional hold on scan enable, so hold repair also covers the shift paths
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.10
 adopt_channel_buffers
 prune_channel_groups
