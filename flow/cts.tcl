@@ -145,6 +145,7 @@ repair_timing -setup
 # Lift the functional hold on scan enable, so hold repair also covers the shift paths
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.10
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the repairs
 adopt_channel_buffers
@@ -156,4 +157,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners 4_cts
 report_design_area
+# Connect the supplies of the cells added in this stage
+global_connect
+
 save_stage 4_cts 1

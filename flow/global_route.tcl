@@ -31,6 +31,7 @@ repair_timing -setup
 # Lift the functional hold on scan enable, so hold repair also covers the shift paths
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.10
+set_case_analysis 0 [get_ports scan_en]
 adopt_channel_buffers
 prune_channel_groups
 detailed_placement

@@ -204,4 +204,7 @@ report_wns -digits 3
 report_tns -digits 3
 puts "place: timing report in $timing_report"
 
+# Connect the supplies of the cells added in this stage
+global_connect
+
 save_stage 3_place 1
