@@ -87,7 +87,7 @@ is recorded.
      - medium
      - The channels hold only pin registers, hold cells and ties. The update arithmetic sits at the column's east end, about 4.5 ns at the slow corner for the round trip.
      - Layout: placed slow-corner timing of the read-modify-write paths, and placement utilization by region.
-     - Placed slow-corner paths of run place-2 at commit 29109c9 meet, except scan enable (WNS -0.116 ns). Channel utilization is not measured yet.
+     - The read-modify-write paths meet at placement (WNS +0.127 ns, run congestion-2, commit 2ad9478) and are within 0.12 ns after repair on the global routes. Channel utilization is not measured yet.
    * - R12
      - About 1,200 ungated flops and the clock trunk take 40 to 50 pJ a cycle against 160 to 250 pJ at full load. Idle power is then 18 to 30% of full load (limit 15%) and training-only power 33 to 55% (limit 40%).
      - medium

@@ -158,3 +158,27 @@ correlation update paths now miss by up to 1.46 ns. Each SRAM clock pin still ha
 leaf 134 to 358 um away, so the SRAMs are clocked after their pin registers, and the
 repair after the clock tree still inserts 1,613 hold buffers (1,803 before). Detailed
 routing and sign-off were not run on these layouts.
+
+Setup repair with scan enable held
+----------------------------------
+
+On congestion-1 the only failing functional path at placement, with scan enable held low
+as in mission mode, was one read-modify-write path of ``u_corr_bank1`` (-1.03 ns, TNS
+-1.03 ns), where a ``sg13g2_nor2_1`` drove 0.137 pF. Repair had spent itself on the
+scan-enable paths, which the flow then timed at half a functional period. The functional
+constraints now hold ``scan_en`` at 0 for every reader, and the clock tree and global-route
+stages lift that hold only for their hold repair (commit 2ad9478). The same scan database,
+placed again as congestion-2:
+
+==============================  =========  =========  ========  ==================
+Stage (congestion-2)            WNS (ns)   TNS (ns)   Hold      Die over capacity
+==============================  =========  =========  ========  ==================
+Placement                       +0.127     0
+Clock tree                      -1.450     -12.65     -0.310
+Global route, first route                                       11%
+Global route, repaired          -0.119     -0.473     -0.060    16%
+==============================  =========  =========  ========  ==================
+
+Timing after repair on the global routes is now near closure, but the overflow is back at
+16% after repair (13% on congestion-1), so the route still would not close. Detailed
+routing was not run on this layout either.

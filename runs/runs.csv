@@ -16,3 +16,6 @@ congestion-0,global route,29109c9,-10.093,-634.1,-0.037,23%,,,,congestion.rst
 congestion-1,placement,29109c9,-1.110,-62.03,,,,1703036,,congestion.rst
 congestion-1,clock tree,29109c9,-1.751,-324.1,-0.075,,,1798433,,congestion.rst
 congestion-1,global route,29109c9,-1.428,-46.4,-0.167,13%,,,,congestion.rst
+congestion-2,placement,2ad9478,0.127,0.0,,,,1698431,,congestion.rst
+congestion-2,clock tree,2ad9478,-1.450,-12.65,-0.310,,,,,congestion.rst
+congestion-2,global route,2ad9478,-0.119,-0.473,-0.060,16%,,,,congestion.rst
