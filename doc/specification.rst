@@ -983,6 +983,16 @@ the port registers and the beat multiplexer. Bank read data is registered at the
 second register stage carries it between a channel and the centre, up to
 about 1.7 mm.
 
+No layer runs north-south over an SRAM, because the SRAMs block Metal1 to
+Metal4 and Metal5 runs east-west. A cell north or south of a column that
+talks to the channel on the other side is therefore reached only around the
+column's end. To keep such cells out, hard placement blockages close the
+strips north and south of each column, except where the port registers stand,
+and the west strip except a window 100 um wide beside the west pins. The
+feedthrough rows are closed to logic until the clock tree, which then puts its
+buffers there. The routing record "Routing around the SRAM columns" gives the
+effect of each of these.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
