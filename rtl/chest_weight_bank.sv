@@ -29,6 +29,7 @@ module chest_weight_bank (
   logic [63:0] sram_write_data;
   logic [63:0] sram_read_data;
   logic        read_arriving;
+  logic        bank_clk;
   logic        write_clk;
   logic        read_clk;
 
@@ -45,8 +46,18 @@ module chest_weight_bank (
     end
   end
 
+  // Stop the bank's clock while it is idle
+  // The pin control registers, the SRAM and both data gates run from this clock. It also
+  // ticks on the edges after an access, so that sram_enable and read_arriving fall again.
+  chest_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (enable_next | write_next | sram_enable | read_arriving),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   // Register the macro's control and address pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable   <= 1'b0;
       sram_write    <= 1'b0;
@@ -64,7 +75,7 @@ module chest_weight_bank (
   // Clearing writes zeros through the data register rather than its reset value, because a register
   // behind a closed gate need not see the reset at power-up in simulation.
   chest_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (write_next),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -81,7 +92,7 @@ module chest_weight_bank (
   end
 
   chest_sram u_sram (
-    .clk        (clk),
+    .clk        (bank_clk),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),
@@ -91,7 +102,7 @@ module chest_weight_bank (
 
   // Register the read data at the macro pins
   chest_clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (bank_clk),
     .enable      (read_arriving),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
