@@ -381,6 +381,28 @@ def main():
             for lower, upper in ((0, 1), (2, 3)):
                 channel_boxes.append((members[lower][0][0], members[lower][0][3], members[lower][0][2], members[upper][0][1]))
     allowed_nets = sram_nets | {net for (instance, pin), net in net_of.items() if instance in pin_registers}
+
+    def gate_sinks_in_channel(gate):
+        """Whether every clock sink behind a gate, through nested gates, serves an SRAM."""
+        queue = deque([net_of.get((gate, "GCLK"))])
+        seen = set()
+        while queue:
+            net = queue.popleft()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in placed["nets"].get(net, []):
+                if instance == "PIN" or direction(instance, pin) != "INPUT":
+                    continue
+                pins = macros[placed["components"][instance]["master"]]["pins"]
+                if "GCLK" in pins and pin == "CLK":
+                    queue.append(net_of.get((instance, "GCLK")))
+                elif single_input(instance) == pin and instance not in flops:
+                    queue.extend(net_of.get((instance, output)) for output, (kind, use) in pins.items() if kind == "OUTPUT")
+                elif instance not in pin_registers and instance not in srams:
+                    return False
+        return bool(seen)
+    accepted = set(pin_registers) | set(srams)
     strangers = []
     in_channels = 0
     for name, component in cells.items():
@@ -394,15 +416,37 @@ def main():
         master = component["master"]
         if name in pin_registers or master.startswith("sg13g2_tie") or master.startswith("sg13g2_fill") \
                 or master.startswith("sg13g2_decap") or master.startswith("sg13g2_antenna"):
+            accepted.add(name)
             continue
         pins = macros[master]["pins"]
         touched = {net_of.get((name, pin)) for pin in pins}
         if single_input(name) and (touched & allowed_nets or touched & clock_nets):
+            accepted.add(name)
+            continue
+        if "GCLK" in pins and gate_sinks_in_channel(name):
+            accepted.add(name)
             continue
         strangers.append(name)
-    report.check(not strangers, "channels hold pin registers, hold cells and ties",
+
+    # Accept buffers whose loads are all accepted, as along a hold chain into a pin register
+    def loads_accepted(instance):
+        outputs = [net_of.get((instance, pin)) for pin, (kind, use) in macros[placed["components"][instance]["master"]]["pins"].items()
+                   if kind == "OUTPUT"]
+        loads = [load for net in outputs if net for load, pin in placed["nets"].get(net, [])
+                 if load == "PIN" or direction(load, pin) == "INPUT"]
+        return bool(loads) and all(load in accepted for load in loads)
+
+    changed = True
+    while changed:
+        changed = False
+        for name in list(strangers):
+            if single_input(name) and loads_accepted(name):
+                accepted.add(name)
+                strangers.remove(name)
+                changed = True
+    report.check(not strangers, "channels hold pin registers, their clock gates, hold cells and ties",
                  f"{in_channels} cells, {len(strangers)} others" + (f", such as {strangers[0]}" if strangers else ""))
-    fences = [name for name, (numbers, kind) in placed["regions"].items() if kind == "FENCE"]
+    fences = [name for name, (numbers, kind) in placed["regions"].items() if kind == "FENCE" and "channel" in name]
     report.check(len(fences) == len(channel_boxes), "channel fences", f"{len(fences)} fences for {len(channel_boxes)} channels")
     soft = [blockage for blockage in floorplan["blockages"] if blockage[0] == "PLACEMENT" and blockage[1]]
     report.check(len(soft) == 2, "feedthrough rows held for buffers", f"{len(soft)} soft blockages")

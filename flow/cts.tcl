@@ -5,9 +5,18 @@ source [file join [file dirname [info script]] corners.tcl]
 open_corners 3_place
 set block [ord::get_db_block]
 
-# Open the feedthrough rows to buffers
+# Open the correlation column's feedthrough row to buffers
 # Each row carries a hard blockage through placement on top of its soft one. Lifting
-# the hard one lets the tree and the repairs put buffers into the row.
+# the hard one lets the tree and the repairs put buffers into the row. The weight
+# column's row keeps it, because that column stands flush with the east edge and a
+# buffer in its row reached the channels only around the column's west end.
+set weight_left {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match $weight_bank_pattern [$inst getName]]} {
+    lappend weight_left [[$inst getBBox] xMin]
+  }
+}
+set weight_left [tcl::mathfunc::min {*}$weight_left]
 set soft_boxes {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -18,23 +27,30 @@ foreach blockage [$block getBlockages] {
 set lifted 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $soft_boxes} {
+  if {![$blockage isSoft] && [$box xMin] < $weight_left \
+      && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $soft_boxes} {
     odb::dbBlockage_destroy $blockage
     incr lifted
   }
 }
-puts "cts: lifted the hard blockages of $lifted feedthrough rows"
+puts "cts: lifted the hard blockage over the correlation column's feedthrough row ($lifted)"
 
 # Take the SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own and clock them well
-# ahead of their pin registers. They join the register tree once it stands.
+# ahead of their pin registers. They join the register tree once it stands. The gate
+# that drives an SRAM's clock, if any, is noted here.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm A_CLK]
   set net [$pin getNet]
   if {$net eq "NULL"} continue
-  lappend sram_clocks [list $pin [$net getName]]
+  set gate "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} { set gate [$iterm getInst] }
+  }
+  lappend sram_clocks [list $pin [$net getName] $gate]
   $pin disconnect
 }
 puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
@@ -48,14 +64,68 @@ puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
 # 34 levels deep with 0.93 ns of skew, so the builder spaces the buffers itself.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
+
+# Lift the fences while the tree is built
+# The builder puts its cells only where they are legal, and a fence is no place for a
+# cell outside its group, whatever its type. Every tree cell of a channel's registers
+# then stood at the channel's mouth, and the branches ran the channel's length side by
+# side. The fences are taken down for the build and put back with their members, and
+# tree cells whose loads lie in one fence then join it.
+set fences {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} continue
+  set area [lindex [$region getBoundaries] 0]
+  set members [$group getInsts]
+  lappend fences [list [$group getName] [$region getRegionType] \
+    [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] $members]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 \
   -max_skew 0.15
+foreach fence $fences {
+  lassign $fence name type box members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+adopt_channel_buffers
 
-# Hang each SRAM clock pin on the nearest leaf net with room left
+# Drive each gated tree of the fences from a buffer beside its gate
+# The gate (sg13g2_slgcp_1) is a weak driver, and the builder left it up to three loads
+# across the channel at a slew of 1.2 ns. A sg13g2_buf_16 next to the gate now takes
+# those loads and becomes the root of the gated tree.
+set rooted 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[lsearch -exact -not [clock_sink_groups [$output getNet]] NULL] < 0} continue
+  set box [$inst getBBox]
+  set location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [[$output getNet] getName] -location $location \
+    -buffer_name gate_root -net_name gate_root
+  if {[region_group $inst] ne "NULL"} {
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { [region_group $inst] addInst [$iterm getInst] }
+    }
+  }
+  incr rooted
+}
+puts "cts: put a root buffer behind $rooted clock gates of the fences"
+
+# Hang each ungated SRAM clock pin on the nearest leaf net with room left
 # A leaf net is one whose driver is a tree buffer and whose loads are all register
 # clock pins. Each SRAM takes the nearest one that still has fewer than 8 loads and
 # lies on the tree of its own clock net. Leaves behind a clock gate are never taken,
@@ -104,8 +174,42 @@ foreach net [$block getNets] {
   }
 }
 
+# Hang each gated SRAM clock pin on the root of its gated tree
+# The root lies a few buffers ahead of the leaves, so the SRAM is clocked before its pin
+# registers. That eases hold on the data and address inputs and gives the read data
+# more time to the read registers. The root is the buffer beside the gate, and the
+# pin gets a buffer of its own at the pin: on the routed wire from the root, up to
+# 400 um long, the SRAM's hold time rose from 0.39 to 0.94 ns with the slew.
 foreach entry $sram_clocks {
-  lassign $entry pin clock_net
+  lassign $entry pin clock_net gate
+  if {$gate eq "NULL"} continue
+  set root [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getMaster] getName] in $tree_buffers} {
+    foreach iterm [[lindex $loads 0] getITerms] {
+      if {[$iterm isOutputSignal]} { set root [$iterm getNet] }
+    }
+  }
+  $pin connect $root
+  set sram [$pin getInst]
+  lassign [pin_centre $pin] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$sram getName]/A_CLK"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [sram_group $sram] ne "NULL"} {
+      [sram_group $sram] addInst [$iterm getInst]
+    }
+  }
+  puts [format "cts: %s/A_CLK on its own buffer from %s, the root behind %s" [$sram getName] [$root getName] [$gate getName]]
+}
+
+foreach entry $sram_clocks {
+  lassign $entry pin clock_net gate
+  if {$gate ne "NULL"} continue
   lassign [pin_centre $pin] x y
   set best ""
   set best_distance 1e12
@@ -125,7 +229,6 @@ foreach entry $sram_clocks {
   lassign [lindex $leaves $best] net loads leaf_x leaf_y root
   $pin connect $net
   lset leaves $best 1 [expr {$loads + 1}]
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   puts [format "cts: %s/A_CLK on %s, %.1f um from its driver" [[$pin getInst] getName] [$net getName] \
     [expr {double($best_distance) / $dbu}]]
 }

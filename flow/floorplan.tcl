@@ -116,8 +116,10 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # Leave the feedthrough rows to buffers
 # A hard blockage over each row keeps logic out through placement, since a cell there
-# reaches either channel only around the column end. The clock tree stage lifts it, and
-# the soft blockage beneath then leaves the row to the tree and repair buffers.
+# reaches either channel only around the column end. The clock tree stage lifts it in
+# the correlation column, and the soft blockage beneath then leaves the row to the tree
+# and repair buffers. The weight column stands flush with the east edge, so a cell in
+# its row reaches anything only around the column's west end, and its row stays closed.
 foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_bottoms] {
   set lower_top [expr {[lindex $bottoms 1] + $macro_height}]
   set upper_bottom [lindex $bottoms 2]
@@ -132,7 +134,8 @@ foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_
 # No layer runs upright over an SRAM, so a cell in a strip that talks to the channel
 # beyond the SRAM is reached only around the column end. The strips stay open only
 # where the port registers stand: the FFT registers below the correlation column's
-# east half and the detector registers above the weight column's west half.
+# east half and the detector registers above the weight column's west half, which
+# are fenced there below.
 set core_top [expr {$core_margin_y + $core_height}]
 set core_right [expr {$core_margin_x + $core_width}]
 foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_bottoms] column {corr weight} {
@@ -144,9 +147,11 @@ foreach left [list $corr_left $weight_left] bottoms [list $corr_bottoms $weight_
   if {$column eq "corr"} {
     set south_span [list $strip_left $half]
     set north_span [list $strip_left $strip_right]
+    set fft_box [list $half $core_margin_y $strip_right [expr {[lindex $bottoms 0] - $macro_halo_y}]]
   } else {
     set south_span [list $strip_left $strip_right]
     set north_span [list $half $strip_right]
+    set detector_box [list $strip_left [expr {[lindex $bottoms 3] + $macro_height + $macro_halo_y}] $half $core_top]
   }
   lassign $south_span x1 x2
   odb::dbBlockage_create $block [um $x1] [um $core_margin_y] [um $x2] [um $south_top]
@@ -309,6 +314,65 @@ dict for {channel box} $channel_boxes {
   puts [format "floorplan: %s holds %d pin registers and ties" $channel $count]
 }
 puts "floorplan: $shared cells serve SRAMs of more than one channel and stay outside"
+
+# Fence the port registers into the open strips
+# Only the registers on the FFT and detector pins, directly or behind one buffer, and
+# their port buffers may stand in the strips beyond the columns. The logic between them
+# and the banks then stands beside the channel mouths. Left open, the detector strip
+# drew the beat multiplexer, which reached the upper weight channel across an SRAM,
+# and the FFT strip drew update logic of the correlation banks.
+proc port_registers {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $::flop_masters} {
+      if {[[$iterm getMTerm] getName] in {D Q Q_N}} { lappend cells $inst }
+    }
+  }
+  return $cells
+}
+
+proc matches {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc fence_port_registers {name patterns box} {
+  set cells {}
+  foreach bterm [$::block getBTerms] {
+    if {![matches $patterns [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set net [$bterm getNet]
+    lappend cells {*}[port_registers $net]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![single_input_cell $buffer]} continue
+      foreach other [$buffer getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || $other_net eq $net || [$other getSigType] in {POWER GROUND}} continue
+        set registers [port_registers $other_net]
+        if {[llength $registers]} {
+          lappend cells $buffer {*}$registers
+        }
+      }
+    }
+  }
+  set cells [lsort -unique $cells]
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType EXCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [um $x1] [um $y1] [um $x2] [um $y2]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+  puts [format "floorplan: %s holds %d port registers and buffers, x %.1f to %.1f um" \
+    $name [llength $cells] $x1 $x2]
+}
+
+fence_port_registers fft_strip $south_pins $fft_box
+fence_port_registers detector_strip $north_pins $detector_box
 adopt_channel_buffers
 
 # Place the clock pin at the middle of the west edge
@@ -319,12 +383,6 @@ place_pin -pin_name $clock_pin -layer $horizontal_pin_layer -location [list 0 $m
 set south {}
 set north {}
 set west {}
-proc matches {patterns name} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} { return 1 }
-  }
-  return 0
-}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND} || $name eq $clock_pin} continue

@@ -35,11 +35,12 @@ proc save_stage {name {with_def 0}} {
   puts "stage: wrote $::build_dir/$name.odb"
 }
 
-# Keep the channel fences to pin registers, ties and the buffers beside them
+# Keep the channel fences to pin registers, clock gates, ties and the buffers beside them
 # Repair and timing-driven placement put new buffers into the group of the cell they
-# serve. A buffer stays in the fence if a chain of buffers joins it to an SRAM pin, or
-# if it drives or loads a pin register directly. Others are taken out of the group,
-# so the legalizer moves them out of the fence.
+# serve. A buffer stays in the fence if a chain of buffers joins it to an SRAM pin, if
+# it drives or loads a pin register directly, or if all of its loads stay in the
+# fence. Others are taken out of the group, so the legalizer moves them out of the
+# fence.
 proc touches {inst kept} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -75,8 +76,104 @@ proc region_group {inst} {
   return "NULL"
 }
 
-proc adopt_channel_buffers {} {
+# Find the group of the channel beside an SRAM
+proc sram_group {sram} {
+  set box [$sram getBBox]
+  set gap [expr {round(2 * $::macro_halo_y * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach area [$region getBoundaries] {
+      if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] \
+          && (abs([$area yMin] - [$box yMax]) <= $gap || abs([$box yMin] - [$area yMax]) <= $gap)} {
+        return $group
+      }
+    }
+  }
+  return "NULL"
+}
+
+# Collect the groups of the clock sinks behind a net, through buffers and nested gates
+proc clock_sink_groups {net} {
+  set groups {}
+  set nets [list $net]
+  set seen [dict create $net 1]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set next "NULL"
+      if {[[$inst getMaster] isBlock]} {
+        dict set groups [sram_group $inst] 1
+      } elseif {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set next [[$inst findITerm GCLK] getNet]
+      } elseif {[single_input_cell $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal]} { set next [$other getNet] }
+        }
+      } else {
+        dict set groups [region_group $inst] 1
+      }
+      if {$next ne "NULL" && ![dict exists $seen $next]} {
+        dict set seen $next 1
+        lappend nets $next
+      }
+    }
+  }
+  return [dict keys $groups]
+}
+
+# Bring each clock gate into the group that holds all of its sinks
+# A gate outside the channel sends every branch of its tree through the channel mouth,
+# and the branches then run the channel's length side by side. Inside, only the feed
+# to the gate crosses the mouth.
+proc adopt_clock_gates {} {
   set adopted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$inst getGroup] ne "NULL" || [$output getNet] eq "NULL"} continue
+    set groups [clock_sink_groups [$output getNet]]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $inst
+      incr adopted
+    }
+  }
+  return $adopted
+}
+
+# Bring the port buffers of fenced port registers into their fence
+proc adopt_port_buffers {} {
+  set adopted 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {[$buffer getGroup] ne "NULL" || [$buffer isFixed] || ![single_input_cell $buffer]} continue
+      set groups {}
+      foreach other [$buffer getITerms] {
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || $other_net eq $net || [$other getSigType] in {POWER GROUND}} continue
+        foreach neighbour [$other_net getITerms] {
+          if {[$neighbour getInst] ne $buffer} {
+            dict set groups [region_group [$neighbour getInst]] 1
+          }
+        }
+      }
+      if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne "NULL"} {
+        [lindex [dict keys $groups] 0] addInst $buffer
+        incr adopted
+      }
+    }
+  }
+  return $adopted
+}
+
+proc adopt_channel_buffers {} {
+  set adopted [adopt_clock_gates]
+  incr adopted [adopt_port_buffers]
   foreach sram [[ord::get_db_block] getInsts] {
     if {![[$sram getMaster] isBlock]} continue
     foreach pin [$sram getITerms] {
@@ -122,35 +219,77 @@ proc adopt_channel_buffers {} {
   }
 
   # Bring in the buffers whose loads all lie in one channel
-  # Clock leaves, reset tree leaves and repair buffers in front of the pin registers
-  # qualify. Passes repeat so that a buffer whose loads were adopted follows.
-  set flop_masters [concat [dict keys $::scan_twins] [dict values $::scan_twins]]
-  foreach pass {1 2 3} {
+  # Clock leaves, reset tree leaves, repair buffers in front of the pin registers and
+  # whole hold chains into them qualify. Passes repeat so that a buffer whose loads
+  # were adopted follows.
+  foreach pass {1 2 3 4 5 6} {
     foreach net [[ord::get_db_block] getNets] {
       if {[llength [$net getBTerms]]} continue
       set driver "NULL"
       set groups {}
-      set registers 0
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         } else {
-          set load [$iterm getInst]
-          dict set groups [region_group $load] 1
-          if {[[$load getMaster] getName] in $flop_masters} { incr registers }
+          dict set groups [region_group [$iterm getInst]] 1
         }
       }
       if {$driver eq "NULL" || [$driver getGroup] ne "NULL" || [dict size $groups] != 1} continue
       set group [lindex [dict keys $groups] 0]
-      if {$group ne "NULL" && ($registers || [$net getSigType] eq "CLOCK") \
-          && [single_input_cell $driver] && ![$driver isFixed]} {
+      if {$group ne "NULL" && [single_input_cell $driver] && ![$driver isFixed]} {
         $group addInst $driver
         incr adopted
       }
     }
   }
 
-  # Bring in the tie cells of the pin registers
+  # Bring in whole chains held between the cells of one group
+  # Hold repair strings cells between two registers of a channel, on the scan path among
+  # others, and only the last of them has a register among its loads.
+  set seen {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $seen $inst] || [$inst getGroup] ne "NULL" || [$inst isFixed] || ![single_input_cell $inst]} continue
+    set chain [dict create $inst 1]
+    set queue [list $inst]
+    set groups {}
+    set open 0
+    while {[llength $queue] && [dict size $chain] <= 32} {
+      set cell [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+          set open 1
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[dict exists $chain $neighbour]} continue
+          if {[$neighbour getGroup] eq "NULL" && ![$neighbour isFixed] && [single_input_cell $neighbour]} {
+            dict set chain $neighbour 1
+            lappend queue $neighbour
+          } elseif {[[$neighbour getMaster] isBlock]} {
+            dict set groups [sram_group $neighbour] 1
+          } else {
+            dict set groups [region_group $neighbour] 1
+          }
+        }
+      }
+    }
+    foreach cell [dict keys $chain] { dict set seen $cell 1 }
+    set group [lindex [dict keys $groups] 0]
+    if {!$open && ![llength $queue] && [dict size $groups] == 1 && $group ne "NULL"} {
+      foreach cell [dict keys $chain] {
+        $group addInst $cell
+        incr adopted
+      }
+    }
+  }
+
+  # Bring in the tie cells of the pin registers and SRAMs
+  # Repair on the global routes gives each constant SRAM pin a new tie cell, and the
+  # legalizer put these at the channel mouth, 100 wires through it for each channel.
   foreach tie [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_tie* [[$tie getMaster] getName]] || [$tie getGroup] ne "NULL"} continue
     set groups {}
@@ -158,8 +297,12 @@ proc adopt_channel_buffers {} {
       set net [$iterm getNet]
       if {![$iterm isOutputSignal] || $net eq "NULL"} continue
       foreach load [$net getITerms] {
-        if {[$load getInst] ne $tie} {
-          lappend groups [[$load getInst] getGroup]
+        set inst [$load getInst]
+        if {$inst eq $tie} continue
+        if {[[$inst getMaster] isBlock]} {
+          lappend groups [sram_group $inst]
+        } else {
+          lappend groups [$inst getGroup]
         }
       }
     }
@@ -169,7 +312,23 @@ proc adopt_channel_buffers {} {
       incr adopted
     }
   }
-  puts "stage: brought $adopted buffers and ties into the channel fences"
+  puts "stage: brought $adopted clock gates, buffers and ties into the fences"
+}
+
+# Whether every load of a cell is a member of the group
+proc loads_inside {inst members} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && ![dict exists $members $neighbour] && ![[$neighbour getMaster] isBlock]} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 proc prune_channel_groups {} {
@@ -178,6 +337,7 @@ proc prune_channel_groups {} {
   foreach group [[ord::get_db_block] getGroups] {
     if {[$group getRegion] eq "NULL"} continue
     set registers {}
+    set gates {}
     set buffers {}
     set pending {}
     foreach inst [$group getInsts] {
@@ -188,6 +348,8 @@ proc prune_channel_groups {} {
       }
       if {$master in $flop_masters || [string match sg13g2_tie* $master]} {
         dict set registers $inst 1
+      } elseif {[$inst findITerm GCLK] ne "NULL"} {
+        dict set gates $inst 1
       } elseif {$inputs == 1} {
         lappend pending $inst
       } else {
@@ -212,12 +374,26 @@ proc prune_channel_groups {} {
       set pending $waiting
     }
 
-    # Keep the buffers right beside a pin register
-    foreach inst $pending {
-      if {![touches $inst $registers]} {
-        $group removeInst $inst
-        incr removed
+    # Keep the buffers beside a pin register and the chains that lead into the group
+    # The middle cells of a hold chain into a register of the channel touch neither
+    # SRAM nor register. Taken out, they were legalized across an SRAM.
+    set members [dict merge $registers $gates $buffers]
+    foreach inst $pending { dict set members $inst 1 }
+    set changed 1
+    while {$changed} {
+      set changed 0
+      set waiting {}
+      foreach inst $pending {
+        if {[touches $inst $registers] || [loads_inside $inst $members]} {
+          lappend waiting $inst
+        } else {
+          dict unset members $inst
+          $group removeInst $inst
+          incr removed
+          set changed 1
+        }
       }
+      set pending $waiting
     }
   }
   puts "stage: took $removed cells out of the channel fences"
