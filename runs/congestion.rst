@@ -182,3 +182,149 @@ Global route, repaired          -0.119     -0.473     -0.060    16%
 Timing after repair on the global routes is now near closure, but the overflow is back at
 16% after repair (13% on congestion-1), so the route still would not close. Detailed
 routing was not run on this layout either.
+
+Clock trees and strips at the weight channels
+---------------------------------------------
+
+These runs took the netlist of RTL a3b34ef, in which a bank clock gate drives each
+bank's pin control registers, its SRAM clock and both data gates, from the floorplan
+to the global route. route3-0 is that netlist with the scripts of congestion-2, and
+route3-1 the scripts below. You rerun route3-1 with
+``make BUILD=build/route3 global-route ALLOW_CONGESTION=1``.
+
+The counts below are the nets whose Metal3 or Metal5 guides cross a vertical cut in
+the lower weight channel, at its mouth (x = 2645 um) and at x = 2800 and 3000 um,
+against about 322 tracks. On congestion-2 they were 400, 485 and 287 nets, of which
+94, 139 and 103 were clock nets. The tree builder puts its cells only on legal sites,
+and a fence is no legal site for a cell outside its group, so every buffer of a
+channel's gated trees stood at or west of the mouth. Each leaf then drove its cluster
+up to 750 um away, and the branches ran along the channel side by side. Repair on the
+global routes also gave every constant SRAM pin a new tie cell, and the legalizer put
+these 101 cells for each channel at the mouth. Hold chains into the pin registers lost
+their middle cells from the fence, which were then legalized across an SRAM, some
+into the correlation column's feedthrough row.
+
+Fixes
+~~~~~
+
+* The weight column's feedthrough row keeps its hard blockage in every stage. The
+  clock tree stage still opens the correlation column's row.
+* The open strips are exclusive fences for the port registers on the detector and
+  FFT pins, directly or behind one buffer, and their port buffers (79 and 108 cells).
+  The beat multiplexer now stands west of the weight column. The FFT strip was fenced
+  too, because update logic of the correlation banks stood there in an early run and
+  missed setup by 1.3 ns at placement.
+* A clock gate whose clock sinks, through buffers and nested gates, all lie in one
+  fence joins it. The write and read gates of every bank join their channel, and the
+  detector's output gate the detector strip. The bank gates stay outside, because
+  ``read_arriving`` is no pin register.
+* The clock tree stage takes the fences down while the tree is built and puts them
+  back with their members. Tree cells whose loads lie in one fence then join it.
+* A sg13g2_buf_16 beside each gate whose tree reaches a fence takes the gate's loads,
+  because the gate drove up to 0.19 pF at a slew of 1.2 ns.
+* A gated SRAM clock pin hangs on that root buffer through a sg13g2_buf_8 of its own
+  at the pin. Straight on the root's wire the slew at the pin raised the SRAM's hold
+  time from 0.39 to 0.94 ns. An ungated pin keeps the nearest leaf.
+* The fences also take buffers whose loads all lie in one fence, whole buffer chains
+  between cells of one fence, and the tie cells of the SRAM pins. The floorplan check
+  accepts clock gates whose sinks all serve SRAMs and buffers whose loads it accepts.
+  It failed, 41 of 42, on placements with a lane's clock gate or a sequencer buffer
+  moved into a weight channel.
+
+Results
+~~~~~~~
+
+Overflow is the share of the die over what detailed routing can fill. Tracks are the
+total overflow over all gcell edges, and after repair both come from routing the
+repaired layout again. Timing is at the slow corner for setup and the fast corner for
+hold. Hold cells are those in the layout after repair on the global routes.
+
+============================  ===============  ===============  ===============
+Stage                         congestion-2     route3-0         route3-1
+============================  ===============  ===============  ===============
+RTL                           29109c9          a3b34ef          a3b34ef
+Placement WNS / TNS (ns)      +0.127 / 0       -0.390 / -1.14   +0.294 / 0
+Clock tree WNS / TNS (ns)     -1.450 / -12.65  -1.024 / -5.59   +0.273 / 0
+Clock tree hold (ns)          -0.310           -0.606           +0.050
+First route overflow          11.5%            8.5%             1.8%
+First route tracks            21,196           17,099           3,310
+Repaired WNS / TNS (ns)       -0.119 / -0.47   -0.917 / -13.40  +0.454 / 0
+Repaired hold / TNS (ns)      -0.060 / -0.08   -0.254 / -1.33   +0.074 / 0
+Repaired overflow             16.8%            13.7%            1.8%
+Repaired tracks               26,769           24,092           3,329
+Hold buffers, tree and route  2,198 + 352      1,772 + 626      334 + 180
+Hold cells                    1,946            2,253            519
+============================  ===============  ===============  ===============
+
+===========================  ===============  ===============  ===============
+Nets across a weight cut     congestion-2     route3-0         route3-1
+===========================  ===============  ===============  ===============
+Lower channel, x = 2645 um   400 (94 clock)   437 (76 clock)   393 (4 clock)
+Lower channel, x = 2800 um   485 (139 clock)  432 (132 clock)  385 (14 clock)
+Lower channel, x = 3000 um   287 (103 clock)  296 (88 clock)   242 (16 clock)
+Upper channel, x = 2645 um   362 (65 clock)   426 (73 clock)   407 (4 clock)
+Upper channel, x = 2800 um   438 (158 clock)  413 (122 clock)  366 (11 clock)
+Upper channel, x = 3000 um   311 (117 clock)  313 (99 clock)   233 (15 clock)
+===========================  ===============  ===============  ===============
+
+Nets routed upright over the weight SRAMs, counted on a line through each SRAM, fell
+from 152 to 227 on congestion-2 to 25 to 32. With the gated trees inside the channels
+the builder reports 98 ps of skew at the slow corner, against 1.15 ns on route3-0. The
+trees were not reshaped further, since clock nets are now 4 to 16 of the nets at
+each cut.
+
+The SRAM pins were timed on wires estimated from placement of the repaired layouts:
+
+====================================  ============  ============  ============
+Worst slack (ns)                      congestion-2  route3-0      route3-1
+====================================  ============  ============  ============
+Hold into data and address inputs     -0.094        -0.224        +0.057
+Setup into the inputs                 +2.313        +4.400        +4.549
+Setup from read data to its register  +0.472        +0.393        +1.616
+====================================  ============  ============  ============
+
+Each gated SRAM clock is now one buffer behind the root, for example::
+
+    cts: u_weight_bank2.u_sram.u_macro/A_CLK on its own buffer from u_weight_bank2._066_, the root behind u_weight_bank2.u_bank_gate.u_gate
+
+Changes tried
+~~~~~~~~~~~~~
+
+Each row adds one change to the row before it, on RTL a3b34ef unless noted. The
+overflow is that of the first route, with the tracks over 115% of capacity where the
+router gave them.
+
+======================================================  =============  =========  =========
+Change                                                  Overflow       WNS (ns)   Hold (ns)
+======================================================  =============  =========  =========
+Row closed, detector strip and gates fenced (29109c9)   15%, 19,763    -0.774     -0.104
+Fences open to other cells during the tree (29109c9)    6%, 9,619      -0.768     -0.619
+The same on a3b34ef, SRAM clock on the gate's output    4%, 3,973      -5.238     -0.304
+Buffer behind each fenced gate, SRAM on it              4%, 4,041      -2.649     -0.302
+FFT strip fenced, buffer behind the bank gates too      4%, 4,632      -2.226     -0.317
+Hold chains and buffers feeding the fence kept in it    5%, 4,604      +0.055     +0.026
+Fences taken down during the tree                       3%, 3,181      -0.170     -0.576
+SRAM clock buffer at the pin                            4%, 3,302      -0.385     +0.027
+Tie cells of the SRAM pins in the channel (route3-1)    1.8%           +0.454     +0.074
+======================================================  =============  =========  =========
+
+The WNS and hold are those after repair on the global routes. Fences that only admitted
+other cells during the tree (the region type changed) left the tree cells at the
+mouth as before, and only taking them down placed the leaves at their clusters. One
+variant kept only single-load chains in the fences: 2% of the die over capacity, but
+-0.792 ns and -0.219 ns at global route, and 20 repair buffers of the reset tree in
+the channels that the floorplan check did not accept. The same scripts on RTL 29109c9
+gave 3.6% and 7,588 tracks at the first route, 3.8% after repair, and -0.329 ns with
+hold met.
+
+What remains
+~~~~~~~~~~~~
+
+The tightest area (155%) lies at the weight column's west mouth, where about 400 nets
+enter each channel against about 322 tracks, and 1.8% of the die is over capacity.
+The first route's congestion report puts 2,733 tracks in the weight channels, 555 at
+their mouths and 262 in the correlation column. The bank gates stay outside the
+channels. The read-modify-write paths of the correlation banks moved by up to 2 ns
+between variants that differed only in which buffers stayed in the fences, so their
+margin of 0.45 ns is not firm. The SRAM pin slacks are placement estimates. Detailed
+routing and sign-off were not run on route3-1.

@@ -19,3 +19,12 @@ congestion-1,global route,29109c9,-1.428,-46.4,-0.167,13%,,,,congestion.rst
 congestion-2,placement,2ad9478,0.127,0.0,,,,1698431,,congestion.rst
 congestion-2,clock tree,2ad9478,-1.450,-12.65,-0.310,,,,,congestion.rst
 congestion-2,global route,2ad9478,-0.119,-0.473,-0.060,16%,,,,congestion.rst
+route3-0,placement,a3b34ef,-0.390,-1.141,,,,1696331,,congestion.rst
+route3-0,clock tree,a3b34ef,-1.024,-5.588,-0.606,,,1793511,,congestion.rst
+route3-0,global route,a3b34ef,-0.917,-13.404,-0.254,13.7%,,,,congestion.rst
+route3-1,placement,a3b34ef,0.294,0.0,,,,1697061,,congestion.rst
+route3-1,clock tree,a3b34ef,0.273,0.0,0.050,,,1738895,,congestion.rst
+route3-1,global route,a3b34ef,0.454,0.0,0.074,1.8%,,,,congestion.rst
+route3-2,placement,29109c9,0.038,0.0,,,,1696834,,congestion.rst
+route3-2,clock tree,29109c9,-1.098,-1.098,0.023,,,1752970,,congestion.rst
+route3-2,global route,29109c9,-0.329,-0.329,0.093,3.8%,,,,congestion.rst
