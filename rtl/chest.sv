@@ -123,6 +123,7 @@ module chest #(
   chest_ring_capture u_ring_capture (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .clear_busy        (clear_busy),
     .held_alpha        (held_alpha),
     .held_auto_pass    (held_auto_pass),
@@ -146,6 +147,7 @@ module chest #(
   chest_clear u_clear (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .clear_busy    (clear_busy),
     .clear_address (clear_address)
   );

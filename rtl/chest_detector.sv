@@ -49,6 +49,9 @@ module chest_detector (
   logic [2:0]       beat_valid;
   logic [2:0][2:0]  beat_index;
   logic             output_clk;
+  logic             request_clk;
+  logic             issue_clk;
+  logic             words_clk;
   logic             write_busy;
   logic [7:0]       words_left;
   logic [7:0]       words_taken;
@@ -85,13 +88,26 @@ module chest_detector (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held     <= 1'b0;
-      held_bin <= 7'd0;
+      held <= 1'b0;
     end else if (request_taken) begin
-      held     <= 1'b1;
-      held_bin <= request_bin;
+      held <= 1'b1;
     end else if (issue) begin
       held <= 1'b0;
+    end
+  end
+
+  chest_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_taken),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_bin <= 7'd0;
+    end else begin
+      held_bin <= request_bin;
     end
   end
 
@@ -127,11 +143,9 @@ module chest_detector (
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_beat  <= 3'd0;
-      read_bin   <= 7'd0;
     end else if (issue) begin
       read_valid <= 1'b1;
       read_beat  <= 3'd0;
-      read_bin   <= held_bin;
     end else if (read_valid) begin
       read_beat <= read_beat + 3'd1;
       if (read_beat == 3'd7) begin
@@ -140,13 +154,26 @@ module chest_detector (
     end
   end
 
-  // Read the exponent when the burst issues
+  // Take the bin and read the exponent when the burst issues
   assign exponent_read_bin = held_bin;
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      burst_exponent <= exponent_read;
+  chest_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_bin <= 7'd0;
+    end else begin
+      read_bin <= held_bin;
     end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    burst_exponent <= exponent_read;
   end
 
   // Give each bank to the burst first, then to the write
@@ -175,15 +202,28 @@ module chest_detector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_busy <= 1'b0;
-      words_left <= 8'd0;
     end else if (write_start) begin
       write_busy <= 1'b1;
+    end else if (write_finishing) begin
+      write_busy <= 1'b0;
+    end
+  end
+
+  // Words are taken only while the write is busy
+  chest_clock_gate u_words_gate (
+    .clk         (clk),
+    .enable      (write_start | write_busy),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= 8'd0;
+    end else if (write_start) begin
       words_left <= 8'hff;
     end else begin
       words_left <= words_left & ~words_taken;
-      if (write_finishing) begin
-        write_busy <= 1'b0;
-      end
     end
   end
 

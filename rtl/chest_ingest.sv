@@ -58,6 +58,7 @@ module chest_ingest (
   logic        block_active_next;
   logic        block_finish;
   logic        clear_busy_q;
+  logic        drop_clk;
 
   // Register the FFT control ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -132,10 +133,17 @@ module chest_ingest (
   end
 
   // Count dropped pilot beats
-  always_ff @(posedge clk or negedge rst_n) begin
+  chest_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (pilot & ~take & (drop_count != 16'hffff)),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= 16'd0;
-    end else if (pilot & ~take & (drop_count != 16'hffff)) begin
+    end else begin
       drop_count <= drop_count + 16'd1;
     end
   end

@@ -55,6 +55,7 @@ module chest_normalizer
   logic [63:0] entry;
   logic [31:0] rounded;
   logic [31:0] rounded_held;
+  logic        offer_clk;
 
   // Gate the normalizer, open during reset as in the lanes
   always_ff @(posedge clk or negedge rst_n) begin
@@ -210,14 +211,27 @@ module chest_normalizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
-      wr_bin <= '0;
-      wr_exponent <= '0;
     end else if (state == ROUND && count == 5'd17) begin
       wr_valid <= 1'b1;
-      wr_bin <= bin_held;
-      wr_exponent <= exponent;
     end else if (wr_done) begin
       wr_valid <= 1'b0;
+    end
+  end
+
+  chest_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (state == ROUND && count == 5'd17),
+    .test_enable (scan_en),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_bin <= '0;
+      wr_exponent <= '0;
+    end else begin
+      wr_bin <= bin_held;
+      wr_exponent <= exponent;
     end
   end
 

@@ -28,6 +28,8 @@ module chest_regfile
   logic [31:0] factor [16];
   logic [5:0]  fewest_zeros;
   logic [5:0]  gram_exponent;
+  logic        capture_clk;
+  logic        boundary_clk;
 
   // Gram lower triangle, packed by rows, one clock gate per entry
   for (genvar row = 0; row < 4; row++) begin : g_gram_row
@@ -111,19 +113,29 @@ module chest_regfile
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_exponent) begin
-      gram_exponent <= fewest_zeros;
-    end
+  chest_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_exponent),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    gram_exponent <= fewest_zeros;
   end
 
   assign gram_shift = 6'sd17 - $signed(gram_exponent);
 
   // Hand the exponent to the factor side at the slot boundary
-  always_ff @(posedge clk) begin
-    if (boundary) begin
-      factor_exponent <= gram_exponent;
-    end
+  chest_clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (scan_en),
+    .gated_clk   (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk) begin
+    factor_exponent <= gram_exponent;
   end
 
   assign factor_channel_shift = solve_shift(factor_exponent);

@@ -3,6 +3,7 @@
 module chest_ring_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear_busy,
 
   // held configuration from the ring
@@ -36,6 +37,7 @@ module chest_ring_capture (
   logic       pass_arrived;
   logic       status_free;
   logic [2:0] alpha_limited;
+  logic       status_clk;
 
   // Synchronize the ring's toggles
   chest_sync #(
@@ -101,12 +103,19 @@ module chest_ring_capture (
   // Send the status whenever the ring has taken the last one
   assign status_free = ring_sync[2] == status_toggle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  chest_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_free),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_toggle     <= 1'b0;
       status_drop_count <= '0;
       status_pass_count <= '0;
-    end else if (status_free) begin
+    end else begin
       status_toggle     <= ~status_toggle;
       status_drop_count <= drop_count;
       status_pass_count <= pass_count;

@@ -48,6 +48,8 @@ module chest_sequencer
   logic [15:0]   sigma2;
   logic          pass_gate;
   logic          pass_clk;
+  logic          sigma2_clk;
+  logic          count_clk;
 
   logic [7:0]    row;
   logic [7:0]    slot;
@@ -87,10 +89,15 @@ module chest_sequencer
   end
 
   // Latch sigma2 at pass start
-  always_ff @(posedge clk) begin
-    if (start) begin
-      sigma2 <= cfg_sigma2;
-    end
+  chest_clock_gate u_sigma2_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (sigma2_clk)
+  );
+
+  always_ff @(posedge sigma2_clk) begin
+    sigma2 <= cfg_sigma2;
   end
 
   // Pass state
@@ -136,20 +143,32 @@ module chest_sequencer
       state <= IDLE;
       pass_gate <= 1'b1;
       pass_done <= 1'b0;
-      pass_count <= '0;
       pass_active <= 1'b0;
     end else begin
       state <= state_next;
       pass_gate <= state_next != IDLE;
       pass_done <= state == DRAIN && wr_done;
-      if (state == DRAIN && wr_done) begin
-        pass_count <= pass_count + 8'd1;
-      end
       if (start) begin
         pass_active <= 1'b1;
       end else if (last_read) begin
         pass_active <= 1'b0;
       end
+    end
+  end
+
+  // Count the completed passes
+  chest_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (state == DRAIN && wr_done),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count <= '0;
+    end else begin
+      pass_count <= pass_count + 8'd1;
     end
   end
 
