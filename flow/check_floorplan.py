@@ -402,7 +402,40 @@ def main():
                 elif instance not in pin_registers and instance not in srams:
                     return False
         return bool(seen)
+    # Map each pin register to its SRAM, through the same buffers and hold cells
+    sram_of_register = {}
+    for sram in srams:
+        nets = {net for (instance, pin), net in net_of.items() if instance == sram} - clock_nets
+        for _ in range(4):
+            grown = set(nets)
+            for net in nets:
+                for instance, pin in placed["nets"].get(net, []):
+                    if instance != "PIN" and instance not in srams and single_input(instance):
+                        grown.update(net_of[(instance, other)] for other in macros[placed["components"][instance]["master"]]["pins"]
+                                     if (instance, other) in net_of)
+            nets = grown - clock_nets
+        for register in pin_registers:
+            if any(net_of.get((register, pin)) in nets for pin in ("D", "Q", "Q_N")):
+                sram_of_register.setdefault(register, sram)
+
+    def merges_banks(instance):
+        """Whether a cell takes the registers of two SRAMs, as the beat multiplexer's first level does."""
+        pins = macros[placed["components"][instance]["master"]]["pins"]
+        banks = set()
+        for pin, (kind, use) in pins.items():
+            if kind != "INPUT" or use != "SIGNAL":
+                continue
+            source = driver.get(net_of.get((instance, pin)))
+            for _ in range(12):
+                if not source or source[0] == "PIN" or not single_input(source[0]):
+                    break
+                source = driver.get(net_of.get((source[0], single_input(source[0]))))
+            if source and source[0] in sram_of_register:
+                banks.add(sram_of_register[source[0]])
+        return len(banks) >= 2
+
     accepted = set(pin_registers) | set(srams)
+    merge_cells = set()
     strangers = []
     in_channels = 0
     for name, component in cells.items():
@@ -426,6 +459,10 @@ def main():
         if "GCLK" in pins and gate_sinks_in_channel(name):
             accepted.add(name)
             continue
+        if not single_input(name) and name not in flops and merges_banks(name):
+            accepted.add(name)
+            merge_cells.add(name)
+            continue
         strangers.append(name)
 
     # Accept buffers whose loads are all accepted, as along a hold chain into a pin register
@@ -436,15 +473,27 @@ def main():
                  if load == "PIN" or direction(load, pin) == "INPUT"]
         return bool(loads) and all(load in accepted for load in loads)
 
+    # Accept the buffers along a merge cell's wire and on its select inputs
+    def driven_by(instance, sources):
+        source = driver.get(net_of.get((instance, single_input(instance))))
+        return bool(source) and source[0] in sources
+
+    def drives_any(instance, sinks):
+        outputs = [net_of.get((instance, pin)) for pin, (kind, use) in macros[placed["components"][instance]["master"]]["pins"].items()
+                   if kind == "OUTPUT"]
+        return any(load in sinks for net in outputs if net for load, pin in placed["nets"].get(net, []))
+
     changed = True
     while changed:
         changed = False
         for name in list(strangers):
-            if single_input(name) and loads_accepted(name):
+            if single_input(name) and (loads_accepted(name) or driven_by(name, merge_cells) or drives_any(name, merge_cells)):
                 accepted.add(name)
+                if driven_by(name, merge_cells):
+                    merge_cells.add(name)
                 strangers.remove(name)
                 changed = True
-    report.check(not strangers, "channels hold pin registers, their clock gates, hold cells and ties",
+    report.check(not strangers, "channels hold pin registers, their clock gates, cells merging two banks, hold cells and ties",
                  f"{in_channels} cells, {len(strangers)} others" + (f", such as {strangers[0]}" if strangers else ""))
     fences = [name for name, (numbers, kind) in placed["regions"].items() if kind == "FENCE" and "channel" in name]
     report.check(len(fences) == len(channel_boxes), "channel fences", f"{len(fences)} fences for {len(channel_boxes)} channels")

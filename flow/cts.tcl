@@ -246,8 +246,12 @@ report_clock_latency -digits 3
 repair_design
 repair_timing -setup
 # Lift the functional hold on scan enable, so hold repair also covers the shift paths
+# Its own setup paths are left out meanwhile. Scan enable is constant in both modes, and
+# their false misses of 8 ns made hold repair take back every cell that cost setup.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin 0.10
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the repairs

@@ -98,6 +98,34 @@ foreach group [$block getGroups] {
 }
 puts "stage: pulled $pulled read registers and their buffers to the SRAM pins"
 
+# Pull each merge cell between the two read registers that it takes
+# Left where placement puts it, a merge cell sits at the channel mouth, and both of its
+# inputs then run the channel's length beside the wire that it was meant to save.
+set merged 0
+foreach group [$block getGroups] {
+  if {[$group getRegion] eq "NULL"} continue
+  foreach inst [$group getInsts] {
+    if {[merge_group $inst] eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set source [input_source [$iterm getNet]]
+      if {$source eq "NULL" || [register_sram $source] eq "NULL"} continue
+      lassign [$source getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {$count} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr merged
+    }
+  }
+}
+puts "stage: pulled $merged merge cells between their read registers"
+
 report_design_area
 
 save_stage 3_global

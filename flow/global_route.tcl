@@ -25,17 +25,32 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair on the global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup
-# Lift the functional hold on scan enable, so hold repair also covers the shift paths
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.10
-set_case_analysis 0 [get_ports scan_en]
-adopt_channel_buffers
-prune_channel_groups
-detailed_placement
-global_route -end_incremental
+# The second round repairs on the routes that the first round's cells changed, because
+# the channels' clock wires detour there and their registers then miss hold again.
+proc repair_round {} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup
+  # Lift the functional hold on scan enable, so hold repair also covers the shift paths
+  # Its own setup paths are left out meanwhile. Scan enable is constant in both modes, and
+  # their false misses of 8 ns made hold repair take back every cell that cost setup.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.10
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  adopt_channel_buffers
+  prune_channel_groups
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "route: repair round done"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+repair_round
+repair_round
 
 # Repair antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -125,6 +125,93 @@ proc clock_sink_groups {net} {
   return [dict keys $groups]
 }
 
+# Find the SRAM beside a pin register, through buffers and hold cells
+proc register_sram {inst} {
+  set data [$inst findITerm D]
+  if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+    set source [input_source [$data getNet]]
+    if {$source ne "NULL" && [[$source getMaster] isBlock]} { return $source }
+  }
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "NULL" }
+  set nets [list [$output getNet]]
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} { return $load }
+        if {[single_input_cell $load]} {
+          foreach other [$load getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend next [$other getNet] }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return "NULL"
+}
+
+# Find the cell that drives a net, behind the buffers and inverters that repair added
+proc input_source {net} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![single_input_cell $driver]} { return $driver }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL"} { return "NULL" }
+  }
+  return "NULL"
+}
+
+# Find the group of a cell that merges the pin registers of two SRAMs in one channel
+# The beat multiplexer's first level takes the read registers of both banks of a weight
+# channel. Placed in the channel, it sends one wire through the mouth for two.
+proc merge_group {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$inst findITerm GCLK] ne "NULL" || [single_input_cell $inst]} {
+    return "NULL"
+  }
+  set srams {}
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [input_source [$iterm getNet]]
+    if {$driver ne "NULL"} {
+      set group [region_group $driver]
+      if {$group eq "NULL" || ![[$driver getMaster] isSequential]} continue
+      set sram [register_sram $driver]
+      if {$sram eq "NULL"} continue
+      dict set srams $sram 1
+      dict set groups $group 1
+    }
+  }
+  if {[dict size $srams] >= 2 && [dict size $groups] == 1} {
+    return [lindex [dict keys $groups] 0]
+  }
+  return "NULL"
+}
+
+proc adopt_merge_cells {} {
+  set adopted 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    set group [merge_group $inst]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr adopted
+    }
+  }
+  return $adopted
+}
+
 # Bring each clock gate into the group that holds all of its sinks
 # A gate outside the channel sends every branch of its tree through the channel mouth,
 # and the branches then run the channel's length side by side. Inside, only the feed
@@ -173,6 +260,7 @@ proc adopt_port_buffers {} {
 
 proc adopt_channel_buffers {} {
   set adopted [adopt_clock_gates]
+  incr adopted [adopt_merge_cells]
   incr adopted [adopt_port_buffers]
   foreach sram [[ord::get_db_block] getInsts] {
     if {![[$sram getMaster] isBlock]} continue
@@ -312,7 +400,7 @@ proc adopt_channel_buffers {} {
       incr adopted
     }
   }
-  puts "stage: brought $adopted clock gates, buffers and ties into the fences"
+  puts "stage: brought $adopted clock gates, merge cells, buffers and ties into the fences"
 }
 
 # Whether every load of a cell is a member of the group
@@ -338,6 +426,7 @@ proc prune_channel_groups {} {
     if {[$group getRegion] eq "NULL"} continue
     set registers {}
     set gates {}
+    set merges {}
     set buffers {}
     set pending {}
     foreach inst [$group getInsts] {
@@ -350,6 +439,8 @@ proc prune_channel_groups {} {
         dict set registers $inst 1
       } elseif {[$inst findITerm GCLK] ne "NULL"} {
         dict set gates $inst 1
+      } elseif {[merge_group $inst] eq $group} {
+        dict set merges $inst 1
       } elseif {$inputs == 1} {
         lappend pending $inst
       } else {
@@ -358,7 +449,10 @@ proc prune_channel_groups {} {
       }
     }
 
-    # Follow buffer chains out from the SRAM pins
+    # Follow buffer chains out from the SRAM pins and the merge cells
+    # A merge cell drives its wire to the channel mouth, and the buffers along it stay
+    # with the cell, or the first of them would stand beyond the mouth.
+    set buffers $merges
     set changed 1
     while {$changed} {
       set changed 0
