@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 open_corners 5_1_grt
 
+# Route on eight threads
+# Detailed routing is the longest stage and runs alone, and the count stays fixed so
+# that a rerun gives the same wires.
+set_thread_count 8
+set rules $platform_dir/rcx_patterns.rules
+
 # Route the signals up to Metal5
 # A time limit stops a route that does not converge with its violations written out.
 set time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 0}]
@@ -14,13 +20,36 @@ if {$time_limit > 0} {
 }
 detailed_route {*}$route_options
 
+# Mend the markers that the route left
+set left [finish_route]
+puts "route: $left violations left after the detailed route"
+
+# Repair timing on extracted wires
+# Only a clean route can be extracted. Each round repairs setup and hold at both corners,
+# routes the touched nets again and keeps the round only if it gained. Scan enable is
+# freed so that hold repair also covers the shift paths, and its own setup paths are
+# left out, because in mission mode it is constant and shift is timed at 40 ns.
+if {$left == 0} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  repair_routed_timing \
+    -rounds 3 \
+    -hold_margin 0.05 \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -top_routing_layer Metal5]
+  unset_path_exceptions -setup -from [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_en]
+  set left [finish_route]
+  puts "route: $left violations left after the repair on extracted wires"
+}
+
 # Save before extraction, which drops the router's patches
 save_stage 5_route 1
 
 # Report timing on extracted wires
 # Extraction refuses a layout with shorts. With ALLOW_CONGESTION=1 the stage then
 # reports on global-route estimates, so a route that did not close still gets figures.
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
   if {!([info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION))} {
     error "route: no extraction, $message"
   }
