@@ -7,6 +7,7 @@ BACKEND_ENV = $(LAYOUT_ENV) ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_TIME_LIMI
 BACKEND_COMMON = flow/corners.tcl $(LAYOUT_COMMON)
 
 # Run one stage from the database before it, keep its log and show its progress lines
+# Scripts are stamped by content, as in the layout stages
 define backend_stage
 	@mkdir -p $(BUILD)
 	@echo "layout: flow/$(1).tcl -> $(BUILD)/$(2).odb"
@@ -15,19 +16,19 @@ define backend_stage
 	@grep -E '^(cts|route|finish|stage|[0-9]_[a-z0-9_]*):|^(worst slack|tns)' $(BUILD)/$(2).log || true
 endef
 
-$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/3_place.odb flow/cts.tcl $(BACKEND_COMMON)
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/3_place.odb $(call content_of,flow/cts.tcl $(BACKEND_COMMON))
 	$(call backend_stage,cts,4_cts)
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call content_of,flow/global_route.tcl $(BACKEND_COMMON))
 	$(call backend_stage,global_route,5_1_grt)
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_1_grt.odb flow/route.tcl $(BACKEND_COMMON)
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_1_grt.odb $(call content_of,flow/route.tcl $(BACKEND_COMMON))
 	$(call backend_stage,route,5_route)
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb $(call content_of,flow/finish.tcl $(LAYOUT_COMMON))
 	$(call backend_stage,finish,6_final)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/stream.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call content_of,flow/stream.py)
 	BUILD=$(BUILD) $(KLAYOUT) -b -r flow/stream.py > $(BUILD)/6_final_gds.log 2>&1 || \
 	  { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
 	@grep '^stream:' $(BUILD)/6_final_gds.log

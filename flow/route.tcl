@@ -30,6 +30,25 @@ puts "route: $left violations left after the detailed route"
 # freed so that hold repair also covers the shift paths, and its own setup paths are
 # left out, because in mission mode it is constant and shift is timed at 40 ns.
 if {$left == 0} {
+  # Keep the tied SRAM pins as routed
+  # Each repair gives tied SRAM pins new tie cells and puts them in any free row. Here
+  # that was the correlation column's feedthrough row, across an SRAM from the pins.
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          $net setDoNotTouch 1
+          [$other getInst] setDoNotTouch 1
+          incr held
+        }
+      }
+    }
+  }
+  puts "route: held $held tied SRAM pins as routed"
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   repair_routed_timing \
