@@ -54,3 +54,12 @@ route-picture: $(BUILD)/6_final.def flow/picture.tcl
 	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
 
 .PHONY: cts global-route route final clock-offsets route-picture
+
+# Utilization of each fence and of the centre
+UTILIZATION_STAGE ?= 6_final
+region-utilization: $(BUILD)/$(UTILIZATION_STAGE).odb flow/region_utilization.tcl
+	@BUILD=$(BUILD) STAGE=$(UTILIZATION_STAGE) $(PNR) -exit -no_init flow/region_utilization.tcl \
+	  > $(BUILD)/$(UTILIZATION_STAGE)_regions.log 2>&1 || { tail -5 $(BUILD)/$(UTILIZATION_STAGE)_regions.log; exit 1; }
+	@grep '^region:' $(BUILD)/$(UTILIZATION_STAGE)_regions.log
+
+.PHONY: region-utilization
