@@ -10,9 +10,11 @@ straps, and TopMetal2 is left to the top level. The ports and their behaviour
 are described in *frogmouth-chest interface*. This note covers what you need
 to place, connect and time the macro.
 
-The views below were written from the trial routed layout of run ``route-2``,
-whose detailed route does not close. Read the section on open items before you
-use any timing or parasitic figure.
+The views below were written from the final layout of run route-4, which
+takes the RTL frozen at commit b600c07 through the layout scripts of commit
+ef145ac. Its detailed route closes with no violation, extraction of it is
+clean at every corner, and the whole sign-off run of it passes. The layout
+figures in this note belong to it.
 
 
 Views
@@ -27,7 +29,7 @@ final database, found by its content, makes them again. The output folder is
 .. code-block:: sh
 
    make final
-   make handoff ALLOW_CONGESTION=1
+   make handoff
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,8 @@ final database, found by its content, makes them again. The output folder is
      - ``write_abstract_lef -bloat_occupied_layers``
    * - Netlist
      - ``chest.v``
-     - copy of the final netlist, without fill cells
+     - copy of the final netlist, without fill cells but for one unconnected
+       ``sg13g2_decap_4`` (``FILLER_ANT_1``)
    * - Constraints
      - ``chest.sdc``
      - ``write_sdc`` after the clock tree, from the functional constraints
@@ -66,11 +69,10 @@ final database, found by its content, makes them again. The output folder is
 
 Each timing view is written in a session that loads that corner's libraries
 alone. With several corners loaded, the fast view would take the slow
-corner's clock-to-output (2.70 ns where its own is 1.18 ns on
-``det_rsp_valid``) and hide hold misses at the top. The views read ``func.sdc`` without its
-``set_driving_cell`` lines, because the model would otherwise count the clock
-port's driver into every arc. ``chest.sdc`` keeps the drivers, since it is
-meant for timing the block's own netlist.
+corner's clock-to-output and hide hold misses at the top. The views read
+``func.sdc`` without its ``set_driving_cell`` lines, because the model would
+otherwise count the clock port's driver into every arc. ``chest.sdc`` keeps
+the drivers, since it is meant for timing the block's own netlist.
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +99,51 @@ reads its own file.
 ``make handoff`` checks that every view is present and not empty, that each
 Liberty file names its own corner's library, that each SPEF holds nets and that
 the abstract has both supply pins. It then prints the status of each corner.
-While the route has shorts, extraction refuses the layout and the rule stops,
-unless you give ``ALLOW_CONGESTION=1``. The faults are then kept, and the last
-line reads ``handoff: OPEN``. A layout that extracts cleanly ends with
-``handoff: views complete``.
+A layout that extracts cleanly ends with ``handoff: views complete``. A route
+with shorts is refused by extraction, and the rule stops there. With
+``ALLOW_CONGESTION=1`` the faults are kept instead, and the last line reads
+``handoff: OPEN``. Route-4 needs no such option.
+
+The views of route-4 give the following figures. The slack is the worst
+setup and hold slack in each corner's session, on the extracted wires and
+with the view constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 24 24
+
+   * - Corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - SPEF nets
+     - Extraction
+   * - slow
+     - +0.552
+     - +0.113
+     - 64,423
+     - clean
+   * - typ
+     - +2.015
+     - +0.019
+     - 64,423
+     - clean
+   * - fast
+     - +2.562
+     - +0.036
+     - 64,423
+     - clean
+
+The abstract is a ``CLASS BLOCK`` macro of 3,432 by 858.06 um with 218 pins,
+the 216 signal pins and ``VDD`` and ``VSS``.
 
 
 Outline and pins
 ================
 
-The trial layout measures 3,552.96 um by 888.30 um. The outline follows the
-floorplan, whose settings now derive a die of 3,432.00 um by 858.06 um, so
-always take the size from ``chest.lef``.
-Signal pins stand on the die edge, and the pin list gives the centre of each.
+The block measures 3,432.00 um by 858.06 um (2,944,862 um^2), with a core of
+3,416.64 um by 842.94 um. The outline is fixed with the RTL freeze at commit
+b600c07, and ``chest.lef`` gives the same size. Signal pins stand on the die
+edge, and the pin list gives the centre of each.
 
 .. list-table::
    :header-rows: 1
@@ -119,27 +153,27 @@ Signal pins stand on the die edge, and the pin list gives the centre of each.
      - Pins
      - Layer
      - Count
-     - Span on the trial layout
+     - Span
    * - west
      - ``core_clk``, ``core_rst_n``, ``ring_*``, ``scan_*``
      - Metal3
      - 28
-     - y = 284.3 to 603.5 um
+     - y = 269.2 to 588.4 um
    * - south
      - ``fft_*``
      - Metal2
      - 108
-     - x = 600.5 to 954.7 um
+     - x = 717.6 to 992.2 um
    * - north
      - ``det_*``
      - Metal2
      - 80
-     - x = 2,761.4 to 3,150.2 um
+     - x = 2,640.5 to 3,031.2 um
 
-``core_clk`` is placed at the middle of the west edge (y = 444.36 um on the
-trial layout). The FFT pins face the correlation column and the detector pins
-face the weight column, so the top should bring those buses to these spans and
-not across the block.
+``core_clk`` is placed at the middle of the west edge (y = 429.24 um). The
+FFT pins face the correlation column and the detector pins face the weight
+column, so the top should bring those buses to these spans and not across the
+block.
 
 
 Supplies
@@ -148,7 +182,7 @@ Supplies
 ``VDD`` and ``VSS`` are upright TopMetal1 straps, 2.2 um wide, that run over
 the whole core height. Each net has a strap every 75.6 um, and the two nets
 alternate 37.8 um apart, starting with ``VSS`` at x = 21.28 um. The abstract
-lists all 47 straps of each net as pin shapes.
+lists all 46 straps of ``VSS`` and 45 of ``VDD`` as pin shapes.
 
 The abstract blocks Metal1 to TopMetal1 over the whole die and has nothing on
 TopMetal2. You can route signals and the top grid freely over the block on
@@ -161,9 +195,9 @@ has only a connection rule, for example:
    define_pdn_grid -name chest -macro -cells chest -voltage_domains CORE
    add_pdn_connect -grid chest -layers {TopMetal1 TopMetal2}
 
-Each TopMetal2 strap that crosses the block joins all 94 straps below it. The
-drop inside the block (0.19% at sign-off) comes on top of the drop in the
-top's grid.
+Each TopMetal2 strap that crosses the block joins all 91 straps below it. The
+static drop inside the block (0.085% on ``VDD`` and 0.080% on ``VSS`` at
+sign-off of route-4) comes on top of the drop in the top's grid.
 
 
 Clocks
@@ -186,40 +220,41 @@ between early and late, as the port budgets use it.
      - Longest tree path (ns)
    * - slow
      - ``core_clk``
-     - 2.033
-     - 1.272
-     - 2.746
+     - 1.759
+     - 1.268
+     - 2.165
    * - slow
      - ``ring_clk``
-     - 0.750
-     - 0.743
-     - 0.801
+     - 0.935
+     - 0.932
+     - 0.960
    * - typ
      - ``core_clk``
-     - 1.325
-     - 0.838
-     - 1.781
+     - 1.152
+     - 0.846
+     - 1.417
    * - typ
      - ``ring_clk``
-     - 0.515
-     - 0.510
-     - 0.566
+     - 0.617
+     - 0.613
+     - 0.635
    * - fast
      - ``core_clk``
-     - 0.915
-     - 0.594
-     - 1.230
+     - 0.796
+     - 0.593
+     - 0.975
    * - fast
      - ``ring_clk``
-     - 0.379
-     - 0.376
-     - 0.426
+     - 0.440
+     - 0.435
+     - 0.455
 
-The spread of ``core_clk`` comes from the bank clock gates and from leaves
-that detour around the SRAM columns on the unclosed route. Your top tree
-must allow for the mean arrival, that is, it must reach the block's clock pin
-earlier than its own registers by that amount, so that the port registers
-inside line up with the top's registers. Every figure here changes with the
+The shortest ``core_clk`` path ends at the SRAM clock pins, which are clocked
+a few buffers ahead of their pin registers, and the longest at the address
+registers of the correlation banks. Your top tree must allow for the mean
+arrival, that is, it must reach the block's clock pin earlier than its own
+registers by that amount, so that the port registers inside line up with the
+top's registers. Every figure here changes with the
 layout, so take it again from the new views after each hand-off.
 
 
@@ -262,9 +297,14 @@ this layout. The block keeps the rest of the period for itself.
 
 The minimum delay is 0 ns on every port. Each input is budgeted with an
 ``sg13g2_buf_2`` driver and each output with a 20 fF load, so a longer wire at
-the top uses up part of its own budget. The limits keep every port register
-within 0.5 ns of the mean arrival. On the trial layout the 189 registers of
-the functional ports lie within 62 ps of it at the slow corner.
+the top uses up part of its own budget. Sign-off holds every ``core_clk``
+port register within 0.5 ns of the mean arrival, and every ``ring_clk`` one
+within 1.2 ns. On route-4 it finds the 203 ``core_clk`` port registers within
+0.349 ns of it at the slow corner, 0.227 ns at the typical one and 0.165 ns at
+the fast one, and the 5 ``ring_clk`` port registers within 18 ps. The own
+offset check (``make clock-offsets``) holds the 189 registers of the
+functional ports to a narrower window of 0.214 ns, 3% of the period, at the
+slow corner. On route-4 it finds 8 FFT port registers up to 0.226 ns late.
 
 
 Ring and resets
@@ -322,10 +362,11 @@ paths to ``core_clk`` registers are modelled. The shift constraints
 Power
 =====
 
-The sign-off figure below covers the whole workload bench on the trial routed
-layout. The windows are those of the own power check, which reports
-standard-cell power at the typical corner on the same layout with estimated
-wires, since extraction refuses its shorts.
+The sign-off figure below covers the whole workload bench at the typical
+corner. The windows are those of the own power check, which measures
+standard-cell power at the typical corner in three windows of the same bench.
+Both are taken on the final layout of route-4 with its extracted parasitics.
+Both ratios are met, the training-only one with little margin.
 
 .. list-table::
    :header-rows: 1
@@ -335,36 +376,37 @@ wires, since extraction refuses its shorts.
      - Value
      - Limit
    * - Sign-off power, whole workload
-     - 43.6 mW
+     - 26.62 mW
      -
    * - Idle window
-     - 9.193 mW
+     - 2.765 mW
      -
    * - Training window
-     - 18.361 mW
+     - 8.380 mW
      -
    * - Full-load window
-     - 30.150 mW
+     - 21.279 mW
      -
    * - Idle over full load
-     - 30.5%
+     - 13.0%
      - 15%
    * - Training over full load
-     - 60.9%
+     - 39.4%
      - 40%
 
-The ratios miss their limits because the clock trunk in front of the clock
-gates toggles in every window. The cause and the planned fix are given in
-*Power ratios on the first routed layout*.
+The bank clock gates, the gates of the registers that load only on an event
+and the gated trees kept inside the channels brought both ratios under their
+limits. The changes and the earlier figures are given in *Closing the layout
+of the frozen RTL*.
 
 
 Open items
 ==========
 
-Nothing in the hand-off is signed off yet. The detailed route does not close
-at the SRAM columns, as *Clock tree, routing and the first whole sign-off*
-explains, and every failing sign-off item is listed in the sign-off pending
-list. The following concerns the views themselves.
+The whole sign-off run of route-4 ends in SIGNOFF PASS. It was not run with
+the release bars. The sign-off pending list keeps one item, the own
+port-register offset window below. The following concerns the views and their
+use at the top.
 
 .. list-table::
    :header-rows: 1
@@ -372,24 +414,13 @@ list. The following concerns the views themselves.
 
    * - Item
      - State
-   * - GDS and netlist
-     - The GDS holds the shorts of the unfinished route and fails DRC, LVS and
-       antenna checks.
-   * - SPEF
-     - Extraction found 4,303 connection faults and was kept with them. Shorted
-       nets have wrong parasitics.
-   * - Liberty
-     - Built on that SPEF. The block misses setup by 2.780 ns at the slow
-       corner and 0.487 ns at the typical one, and hold by 0.009 ns at the fast
-       one, so the arcs are not final.
-   * - Clock latency
-     - Detoured leaves lengthen the longest ``core_clk`` path, and the port
-       register skew fails sign-off (0.908 ns against 0.5 ns at the slow
-       corner).
-   * - Core reset
-     - Misses recovery at the slow corner through a chain of slew buffers, and
-       needs a buffer tree of its own.
    * - Abstract
      - Not read back into a top, and not compared with the GDS.
-   * - Outline
-     - Taken from the trial layout before the outline was resized.
+   * - Port-register offsets
+     - 8 FFT port registers (``u_ingest`` ``bin_q``, ``symbol_q``,
+       ``valid_q``, ``start_q``) arrive up to 0.226 ns after the mean at the
+       slow corner, outside the own window of 0.214 ns and inside the 0.5 ns
+       that sign-off allows.
+   * - GDS
+     - Sign-off ran the kit's DRC deck without its extra rules. Those rules
+       and the density rules have not been run on the GDS.
