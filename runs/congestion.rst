@@ -328,3 +328,11 @@ channels. The read-modify-write paths of the correlation banks moved by up to 2 
 between variants that differed only in which buffers stayed in the fences, so their
 margin of 0.45 ns is not firm. The SRAM pin slacks are placement estimates. Detailed
 routing and sign-off were not run on route3-1.
+
+Closure
+~~~~~~~
+
+On the frozen RTL the merge cells of the beat multiplexer joined the weight channels, hold
+repair stopped seeing the false scan-enable misses, and the global route repairs twice. The
+first route then leaves 1.5% of the die over capacity at the weight mouths, and the detailed
+router clears it to 0 violations (run route-4, *Closing the layout of the frozen RTL*).

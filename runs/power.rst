@@ -41,3 +41,22 @@ bank is accessed, and to place the unit gates close to the root in the centre, s
 short trunk and the few registers that must see every cycle (the FFT valid register, the
 detector request registers, the ring crossings) stay on the free-running clock. The figures
 above are the best so far and stand in ``signoff/pending``.
+
+Ratios met
+----------
+
+The next step above was taken. Each bank got a gate of its own for its pin control registers,
+its SRAM clock and its data gates (commit a3b34ef), the registers that load only on an event got
+gates on their load conditions (commit b600c07), and the layout keeps each gated tree inside its
+channel. On the final layout of run route-4, with its extracted SPEF, the power check gives:
+
+==============  ===========  ==========  ==========
+Window          Route-2      Route-4     Limit
+==============  ===========  ==========  ==========
+Idle            30.5%        13.0%       15%
+Training only   60.9%        39.4%       40%
+Full load       30.150 mW    21.279 mW
+==============  ===========  ==========  ==========
+
+The training-only ratio is met with 0.6 points to spare. *Closing the layout of the frozen RTL*
+gives the intermediate steps.

@@ -28,3 +28,7 @@ route3-1,global route,a3b34ef,0.454,0.0,0.074,1.8%,,,,congestion.rst
 route3-2,placement,29109c9,0.038,0.0,,,,1696834,,congestion.rst
 route3-2,clock tree,29109c9,-1.098,-1.098,0.023,,,1752970,,congestion.rst
 route3-2,global route,29109c9,-0.329,-0.329,0.093,3.8%,,,,congestion.rst
+route-4,placement,b600c07,0.437,0.0,,,,1696932,,closure.rst
+route-4,clock tree,b600c07,-0.330,-0.330,0.018,,,1740590,,closure.rst
+route-4,global route,b600c07,0.317,0.0,0.097,1.5%,,,,closure.rst
+route-4,detailed route,b600c07,0.552,0.0,0.090,,0,,63782,closure.rst
