@@ -75,25 +75,25 @@ is recorded.
      - high
      - The clock is fed unloaded to the centre and a balanced tree starts there. Branches enter at the column ends and are padded to one latency. The detector pins and registers sit over the weight column's west half.
      - Layout: port-register offset script after clock tree synthesis, and the sign-off clock checks.
-     - Partly met. After the clock tree of run route-1 the 189 functional port registers lie within 64 ps of their mean arrival (slow corner, estimated wires, window 214 ps). Sign-off of route-2 measured 0.908 ns at channel registers on detoured clock leaves, because scan enable made every register a port register, and the route does not close.
+     - Met. On the final layout of run route-4 (RTL b600c07) sign-off measures the port registers within 0.349 ns of their mean arrival at the slow corner, 0.227 ns at typical and 0.165 ns at fast, against 0.5 ns. The own offset check after the clock tree, with its tighter window of 0.214 ns (3% of the period), finds 8 of 189 FFT port registers up to 0.226 ns late, and stays open.
    * - R10
      - The north strip (27 to 57 um high, 21,500 to 45,000 um^2) cannot hold the exponent store and the detector logic, which need 48,000 to 53,000 um^2 at full density.
      - high
      - The exponent store is placed in the centre at the weight column's west end, beside the normalizer. The strip keeps only the port registers and the beat multiplexer.
      - Layout: floorplan check script and placement utilization by region.
-     - Floorplan check passed (42 of 42) on the placed design of run place-2 at commit 29109c9. Utilization by region is not measured yet.
+     - Met. The floorplan check passes 42 of 42 on route-4. The detector strip is a fence that holds only the port registers and their buffers, at 25.6% of its rows on the final layout. The beat multiplexer stands in the weight channels (first level) and the centre.
    * - R11
      - Pin registers, eight update lanes with shifters, ties and 150 to 300 hold cells (data hold up to 0.96 ns) fill 71 to 84% of a 100 um correlation channel before routing.
      - medium
      - The channels hold only pin registers, hold cells and ties. The update arithmetic sits at the column's east end, about 4.5 ns at the slow corner for the round trip.
      - Layout: placed slow-corner timing of the read-modify-write paths, and placement utilization by region.
-     - The read-modify-write paths meet at placement (WNS +0.127 ns, run congestion-2, commit 2ad9478) and are within 0.12 ns after repair on the global routes. Channel utilization is not measured yet.
+     - Met. The channels are at 35 to 36% of their rows after placement and 39 to 42% on the final layout of route-4, with 565 hold cells in the whole layout. Sign-off of route-4 gives the read-modify-write paths of the correlation banks at least +0.391 ns at the slow corner.
    * - R12
      - About 1,200 ungated flops and the clock trunk take 40 to 50 pJ a cycle against 160 to 250 pJ at full load. Idle power is then 18 to 30% of full load (limit 15%) and training-only power 33 to 55% (limit 40%).
      - medium
      - The sequencer's pass logic, the reciprocal unit, the normalizer and the second register stage are gated with the array, and the FFT data registers on ``fft_valid``. The three power windows are defined in the specification.
      - Layout: power script on the final netlist at the typical corner, in the idle, training-only and full-load windows.
-     - Failed. On the routed layout of route-2 at commit 29109c9 (estimated wires) idle power is 30.5% and training-only power 60.9% of full load. Most of the idle power is in the clock tree above the clock gates.
+     - Met. The own power check on the final layout of route-4 with extracted parasitics gives idle power 13.0% and training-only power 39.4% of full load (2.765, 8.380 and 21.279 mW). Each bank and the registers that load only on an event got their own gates, and the gated trees stay in their channels.
    * - S1
      - A training block stops part way. The beats of the next block are dropped as out of sequence until one matches the beat that the open block expects, and from there on they complete the old block. The banks then hold a mixture of two blocks that counts as one complete block, and a pass runs on it.
      - high

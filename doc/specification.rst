@@ -851,8 +851,10 @@ The outline is derived from the two-lane synthesis (run synth-2, commit
 OpenROAD counts, which is 330 um^2 more than the synthesis report. The die is
 exactly four times as wide as it is high, with core margins m_x = 7.68 um and
 m_y = 7.56 um, so a core height h needs 4 h^2 + (8 m_y - 2 m_x) h of core
-area. The outline follows the latest synthesis until the RTL is frozen, and
-it is fixed from then on.
+area. The RTL is frozen at commit b600c07, and the outline is fixed from then
+on. With the frozen netlist the same outline starts at 52.0% (run route-4,
+own outline check), and a fresh derivation gives the same 223 rows of 7,118
+sites.
 
 .. list-table::
    :header-rows: 1
@@ -894,7 +896,7 @@ it is fixed from then on.
 
 The 52% leaves out the ties that the floorplan adds to the netlist (8,079).
 With them the floorplan is at 54.0%, and after placement repair at 59.2%
-(run place-2, commit 29109c9).
+(run place-2, commit 29109c9). The final layout of run route-4 is at 60.6%.
 
 
 Clocking
@@ -907,37 +909,50 @@ SRAMs block Metal1 to Metal4 and Metal5 runs east-west. The branches
 therefore enter the channels and the strips at the column ends. Each branch
 is padded to one latency, because each port register must lie within 0.5 ns
 of the mean clock arrival. The port-register offsets are measured after clock
-tree synthesis. The SRAM clock pins hang on the register tree after clock
-tree synthesis. ``ring_clk`` has a small local tree at the west end.
+tree synthesis. The SRAM clock pins are taken off before clock tree
+synthesis and joined to the tree afterwards, as the gate list below
+describes. ``ring_clk`` has a small local tree at the west end.
 
-The clock tree of the routed runs (commit 29109c9, on the earlier outline of
-3,553.0 x 888.3 um) has a ``core_clk`` latency of 2.09 to 2.46 ns and 368 ps
-of skew as the tree builder reports them. On wires estimated from placement
-the 189 functional port registers of route-1 lie within 64 ps of their mean
-arrival at the slow corner. Sign-off of route-2 measured 0.908 ns at 117 channel
-registers, whose clock leaves detour around the SRAM columns, and it counts
-every register as a port register because ``scan_en`` reaches them all. The
-figures are in *Clock tree, routing and the first whole sign-off*.
+On the final layout of run route-4 (RTL b600c07) the ``core_clk`` tree reaches
+its registers 1.27 to 2.17 ns after the port at the slow corner, with a mean of
+1.76 ns, as the hand-off views give them. Sign-off measures the port registers
+within 0.349 ns of their mean arrival at the slow corner, 0.227 ns at typical
+and 0.165 ns at fast, and a clock-pin slew of at most 52.8 ps at typical. The
+own offset check after the clock tree keeps a tighter window of 0.214 ns (3% of
+the period), which 8 of the 189 FFT port registers miss by up to 12 ps. The
+figures are in *Closing the layout of the frozen RTL*.
 
 Clock gates (sg13g2_slgcp_1 behind the clock gate wrapper, test enable on
 ``scan_en``) are placed on:
 
 - each ingest slice and the FFT data registers (enabled by ``fft_valid``),
-- the write-data and read-data registers of each bank,
+- each bank as a whole, enabled for an access and the two edges after it,
+  with the bank's pin control registers and its SRAM clock pin behind it,
+- the write-data and read-data registers of each bank, nested behind the
+  bank's gate,
 - each lane and its multiplier inputs, each register file entry, each word
   of the second register stage, each solve register, the reciprocal unit,
   the normalizer with each weight buffer entry, and the sequencer's pass
   logic,
-- the exponent store and the detector output path.
+- the exponent store and the detector output path,
+- registers that load only on an event: the ring status word, the latched
+  sigma2, the pass and drop counts, the detector's held bin, burst bin,
+  burst exponent and word mask, the normalizer's write bin and exponent,
+  the register file's exponents and the clearing address.
+
+The SRAM clock pin hangs on its own buffer at the root of the bank's gated
+tree, so the SRAM is clocked a few buffers ahead of its pin registers. That
+adds hold margin at its data and address inputs and setup time on its read
+path. Each gate whose registers all stand in one channel or strip is placed
+there, so only its ungated feed crosses the channel mouth.
 
 The gates of the lanes, the reciprocal unit, the normalizer and the pass
 logic stay open during reset, so that registers behind them see the reset in
 simulation even when it has no falling edge.
 
 A first estimate put the ungated clock trunk and about 1,200 ungated flops
-at 18 to 30% of full load, and the gating is meant to bring idle power under
-15% and training-only power under 40%. It does not do so yet on the routed
-layout, as section Power shows.
+at 18 to 30% of full load, and the gating brings idle power under 15% and
+training-only power under 40%, as section Power shows.
 
 
 Floorplan
@@ -971,27 +986,35 @@ height.
    * - Centre
      - ingest update arithmetic at the correlation column's east end, sequencer, register file with the lanes on both sides, reciprocal unit, normalizer and exponent store at the weight column's west end
    * - Weight column, flush with the east edge
-     - banks 0 to 3 with their pin registers in the channels, and the detector port registers and beat multiplexer in the north strip above the column's west half
+     - banks 0 to 3 with their pin registers in the channels, the first level of the beat multiplexer in the channels, and the detector port registers in the north strip above the column's west half
 
-The channels hold only pin registers, hold-fix delay cells and ties,
-because the SRAM's data and address hold times are up to 0.96 ns and an
-update lane with its shifters would fill most of a channel. The north strip
-above the weight column (68.9 x 784.48 um, about 54,000 um^2) could hold the
-exponent store and the detector port (52,258 um^2 after synthesis) only at
-full density. The store therefore sits in the centre and the strip keeps only
-the port registers and the beat multiplexer. Bank read data is registered at the macro pins and a
-second register stage carries it between a channel and the centre, up to
-about 1.7 mm.
+The channels hold pin registers, the clock gates of their registers,
+hold-fix delay cells and ties, because the SRAM's data and address hold
+times are up to 0.96 ns and an update lane with its shifters would fill most
+of a channel. Each weight channel also holds the first level of the beat
+multiplexer, the cells that merge the read registers of its two banks, so
+that one wire leaves the channel for two registers. The weight column's
+channels open only to the west, and about 300 nets had to pass each mouth
+before this change. The north strip above the weight column (68.9 x 784.48
+um, about 54,000 um^2) could hold the exponent store and the detector port
+(52,258 um^2 after synthesis) only at full density. The store therefore sits
+in the centre, and the strip keeps only the port registers. Bank read data
+is registered at the macro pins and a second register stage carries it
+between a channel and the centre, up to about 1.7 mm.
 
 No layer runs north-south over an SRAM, because the SRAMs block Metal1 to
 Metal4 and Metal5 runs east-west. A cell north or south of a column that
 talks to the channel on the other side is therefore reached only around the
 column's end. To keep such cells out, hard placement blockages close the
 strips north and south of each column, except where the port registers stand,
-and the west strip except a window 100 um wide beside the west pins. The
-feedthrough rows are closed to logic until the clock tree, which then puts its
-buffers there. The routing record "Routing around the SRAM columns" gives the
-effect of each of these.
+and the west strip except a window 100 um wide beside the west pins. The two
+open strips are fences that hold only the FFT and detector port registers and
+their port buffers, and each channel is a fence for the cells listed above.
+The correlation column's feedthrough row is closed to logic until the clock
+tree, which then puts its buffers there. The weight column's row stays closed,
+because the column stands flush with the east edge and a cell there reaches
+anything only around the column's west end. The routing record "Routing
+around the SRAM columns" gives the effect of each of these.
 
 .. list-table::
    :header-rows: 1
@@ -1034,30 +1057,28 @@ workload run, in three windows.
      - training blocks, passes and back-to-back detector bursts
      - reference
 
-The power check has measured the windows on the placed design (run place-2,
-layout scripts of commit ab8c876) with ideal clocks, and on the routed layout
-of run route-2 (commit 29109c9) with its clock tree. Both use wires estimated
-from placement, because the route does not close and extraction refuses it.
-The routed layout misses both limits, mostly through the part of the clock
-tree in front of the clock gates, as *Power ratios on the first routed
-layout* records. Shares of full load are in brackets.
+The power check measures the windows on the final layout of run route-4 (RTL
+b600c07) with its extracted parasitics. Both ratios are met, the training-only
+one with little margin, as *Closing the layout of the frozen RTL* records.
+The first routed layout (route-2, RTL 29109c9, estimated wires) missed both,
+because the clock tree in front of the gates toggled in every window.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Window
-     - Placed, no clock tree
-     - Routed, with the tree
+     - Route-2, estimated wires
+     - Route-4, extracted
    * - Idle
-     - 1.415 mW (8.0%)
      - 9.193 mW (30.5%)
+     - 2.765 mW (13.0%)
    * - Training only
-     - 5.817 mW (33.1%)
      - 18.361 mW (60.9%)
+     - 8.380 mW (39.4%)
    * - Full load
-     - 17.589 mW
      - 30.150 mW
+     - 21.279 mW
 
 
 Test
