@@ -172,3 +172,9 @@ a tree buffer input at typical). The port-register offset check after the clock 
 189 FFT port registers up to +0.226 ns from the mean at the slow corner, against its own window
 of 0.214 ns (3% of the period). That item stays open in ``signoff/pending``. The specification's
 window of 0.5 ns and sign-off's port-skew check are met.
+
+The FFT registers' clock runs ten buffers deep and twice across the correlation column's
+east end. One tree buffer stood in that column's feedthrough row and drove the FFT strip's
+leaf around the column. Moving such buffers just beyond the column's east end after the tree
+(one buffer here) left the worst offset at +0.223 ns with 6 registers outside the window, and
+cut the routed setup slack from +0.552 to +0.147 ns, so the change was not kept.
