@@ -165,6 +165,12 @@ design of over 10,000 cells) and the density rules were not run, the SRAMs are b
 DRC and LVS, the IR drop is static with ideal supplies on the TopMetal1 pins, and equivalence
 compares with ``scan_en`` at 0. It was not run with the release bars.
 
+Sign-off's antenna check does not see nets whose gates lie inside the SRAMs, since the SRAM
+abstract has no antenna values. A stricter run of the kit's antenna deck on the final GDS,
+which credits no diode to a gate, ran for 14 minutes over 2,352,311 gate polygons and reported
+no marker in any of its 31 rules. It was run by hand from a copy outside the project and was
+not seen to fail on a bad input, so it stands as a reading, not as a check.
+
 The own checks on the same layout (``make own-checks``) pass but one: utilization, scan flush
 through all nine chains, the four-state reset run and the power ratios pass, and the clock-slew
 check is not applicable, because the constraints set no clock-path slew limit (worst 150 ps at
