@@ -104,3 +104,8 @@ load_ff = 20.0
 figure = "inversion_lane_cycles"
 value = "bench_inversion_cycles * bench_lanes"
 max = 36864
+
+# outline, fixed at RTL freeze: die 3,432.00 x 858.06 um, 4:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2944862
