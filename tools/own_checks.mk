@@ -133,3 +133,22 @@ check-clock-slew:
 	    printf "PASS clock slew: %d corner and mode runs, worst %d ps (%s)\n", runs, worst, where }'
 
 .PHONY: own-netlist check-scan check-power power-report check-clock-slew
+
+# Scan enable tree at each corner, in the shift constraints
+SCAN_ENABLE_DIR = $(CHECKS_DIR)/scan_enable
+SCAN_ENABLE_CORNERS := slow typical fast
+
+scan-enable:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@test -n "$(LATEST_DB)" || { echo "FAIL scan enable: no layout database in $(BUILD)"; exit 1; }
+	@rm -f $(SCAN_ENABLE_DIR)/*.log
+	@for corner in $(SCAN_ENABLE_CORNERS); do \
+	  LAYOUT_DB=$(LATEST_DB) CORNER=$$corner SPEF=$(LATEST_DB:.odb=.spef) \
+	    $(PNR) -exit -no_init checks/scan_enable.tcl > $(SCAN_ENABLE_DIR)/$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(scan enable|PASS|FAIL)' $(SCAN_ENABLE_DIR)/$$corner.log | grep -v 'sinks by cell'; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS scan enable $$corner" $(SCAN_ENABLE_DIR)/$$corner.log; then \
+	    grep -q "^FAIL" $(SCAN_ENABLE_DIR)/$$corner.log || tail -5 $(SCAN_ENABLE_DIR)/$$corner.log; \
+	    echo "FAIL scan enable: $$corner run, see $(SCAN_ENABLE_DIR)/$$corner.log"; exit 1; fi; \
+	done
+
+.PHONY: scan-enable

@@ -6,6 +6,9 @@ SIM := poppy
 EQUIV := eqcheck
 THREADS := 4
 
+# Router's own steps, sourced by the route stage
+ROUTE_HOOKS := tools/route_hooks.tcl
+
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
