@@ -43,12 +43,3 @@ foreach {from_clock to_clock} {ring_clk core_clk core_clk ring_clk} {
     set_false_path -hold -from [get_clocks $from_clock] -to $words
   }
 }
-
-# Scan enable into the ring clock
-set ring_scan_loads [captured_by [get_ports scan_en] ring_clk]
-if {[llength $ring_scan_loads]} {
-  # Scan enable is timed to core_clk and changes only between patterns, so its ring_clk loads get an asynchronous bound
-  set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports scan_en] -to $ring_scan_loads
-  # Scan enable has no hold relation to ring_clk
-  set_false_path -hold -from [get_ports scan_en] -to $ring_scan_loads
-}

@@ -12,6 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock network slew
+# One figure holds at every corner, so it is the slow corner's equal of 150 ps at typical.
+set_max_transition -clock_path 0.24 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

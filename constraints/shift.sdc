@@ -12,16 +12,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock network slew
+# One figure holds at every corner, so it is the slow corner's equal of 150 ps at typical.
+set_max_transition -clock_path 0.24 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Shift: the tester drives every reset pin directly and each chain shifts on every edge
+# Test mode: the tester drives every reset pin directly
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: scan enable is held high for the whole load and unload of the chains
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set clock_ports [get_ports {core_clk ring_clk}]
@@ -47,6 +49,8 @@ set_output_delay {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_out[
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
 
 # Scan enable and test mode
+# The tester drives both clocks from one 40 ns edge and switches scan_en between load and
+# capture, so scan_en is timed against core_clk into the SE pins of both clocks' registers.
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max [expr {0.5 * $core_period}] $scan_controls
 set_input_delay {*}$core -min 0.0 $scan_controls
