@@ -3,7 +3,7 @@
 ALLOW_CONGESTION ?= 0
 ROUTE_TIME_LIMIT ?= 0
 KLAYOUT ?= klayout
-BACKEND_ENV = $(LAYOUT_ENV) ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+BACKEND_ENV = $(LAYOUT_ENV) ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) ROUTE_HOOKS=$(ROUTE_HOOKS)
 BACKEND_COMMON = flow/corners.tcl $(LAYOUT_COMMON)
 
 # Run one stage from the database before it, keep its log and show its progress lines
@@ -22,7 +22,7 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/3_place.odb $(call content_of,
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call content_of,flow/global_route.tcl $(BACKEND_COMMON))
 	$(call backend_stage,global_route,5_1_grt)
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_1_grt.odb $(call content_of,flow/route.tcl $(BACKEND_COMMON))
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_1_grt.odb $(call content_of,flow/route.tcl $(ROUTE_HOOKS) $(BACKEND_COMMON))
 	$(call backend_stage,route,5_route)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb $(call content_of,flow/finish.tcl $(LAYOUT_COMMON))

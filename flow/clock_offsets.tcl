@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] stage.tcl]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_cts"}]
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set clock_name core_clk
-set period 7.14
 
 # Read one corner only
 # With both corners loaded the timer gives the extremes of the two, not one corner's arrivals.
@@ -61,8 +60,8 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $o
   }
 }
 
-# Report the offsets against the window
-set window [expr {[info exists ::env(WINDOW_NS)] ? $::env(WINDOW_NS) : 0.03 * $period}]
+# Report the offsets against the specification's window of 0.5 ns
+set window [expr {[info exists ::env(WINDOW_NS)] ? $::env(WINDOW_NS) : 0.5}]
 set outside 0
 set worst 0.0
 dict for {pin offset} $port_registers {

@@ -40,3 +40,41 @@ proc report_corners {stage} {
   report_tns -min -digits 3
   puts "$stage: timing report in $report"
 }
+
+# Size up clock tree drivers whose loads see a slow edge
+# The constraints bound the clock network at 0.24 ns at every corner, and the slow one
+# binds. The estimates read lower than the extracted wires, so drivers are sized against
+# 0.19 ns. Each pass takes a driver one size up, and its own driver is judged again next.
+proc size_clock_drivers {basis} {
+  set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set target 0.19
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set sized 0
+    set over_at_largest 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+      set output [$inst findITerm X]
+      if {$size < 0 || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst <= $target} continue
+      if {$size == [llength $sizes] - 1} {
+        incr over_at_largest
+        puts [format "stage: %s drives loads at %.3f ns at the largest size" [$inst getName] $worst]
+        continue
+      }
+      replace_cell [$inst getName] [lindex $sizes [expr {$size + 1}]]
+      incr sized
+    }
+    puts "stage: clock drivers on the $basis estimate, pass $pass, $sized sized up, $over_at_largest over $target ns at the largest size"
+    if {!$sized} break
+    if {$basis eq "placement"} {
+      estimate_parasitics -placement
+    } else {
+      estimate_parasitics -global_routing
+    }
+  }
+}

@@ -240,14 +240,19 @@ estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3
 
+# Size up the tree's drivers whose loads see a slow edge
+estimate_parasitics -placement
+size_clock_drivers placement
+
 # Repair slew and load, then setup and hold at both corners
 # The hold margin covers the SRAM inputs, whose hold checks move most between the
 # estimate and the extracted wires.
 repair_design
 repair_timing -setup
 # Lift the functional hold on scan enable, so hold repair also covers the shift paths
-# Its own setup paths are left out meanwhile. Scan enable is constant in both modes, and
-# their false misses of 8 ns made hold repair take back every cell that cost setup.
+# Its own setup paths are left out meanwhile, because they are timed at 40 ns in shift,
+# and their misses at the functional period made hold repair take back every cell that
+# cost setup.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin 0.10

@@ -27,14 +27,19 @@ report_worst_slack -min -digits 3
 # Repair on the global routes
 # The second round repairs on the routes that the first round's cells changed, because
 # the channels' clock wires detour there and their registers then miss hold again.
+# Setup is repaired to a margin, since repair to zero left the route stage 0.03 ns.
+# Slew and load keep a fifth in hand, because sign-off's slow extraction read a net
+# that detours round the weight channel mouth at 2.62 ns against the limit of 2.51.
 proc repair_round {} {
   global_route -start_incremental
   estimate_parasitics -global_routing
-  repair_design
-  repair_timing -setup
+  size_clock_drivers global-route
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.3
   # Lift the functional hold on scan enable, so hold repair also covers the shift paths
-  # Its own setup paths are left out meanwhile. Scan enable is constant in both modes, and
-  # their false misses of 8 ns made hold repair take back every cell that cost setup.
+  # Its own setup paths are left out meanwhile, because they are timed at 40 ns in shift,
+  # and their misses at the functional period made hold repair take back every cell that
+  # cost setup.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   repair_timing -hold -hold_margin 0.10

@@ -34,11 +34,11 @@ proc split_sinks {sinks size} {
     [split_sinks [lrange $sorted $cut end] $size]
 }
 
-proc grow_tree {net sinks prefix} {
+proc grow_tree {net sinks prefix {roots 8} {upper sg13g2_buf_8}} {
   set count 0
   set level 0
-  while {[llength $sinks] > 8} {
-    set master [$::db findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+  while {[llength $sinks] > $roots} {
+    set master [$::db findMaster [lindex [list sg13g2_buf_4 sg13g2_buf_8 $upper] [expr {min($level, 2)}]]]
     set by_group {}
     foreach sink $sinks {
       dict lappend by_group [expr {$level == 0 ? [lindex $sink 3] : "NULL"}] $sink
@@ -78,7 +78,7 @@ proc grow_tree {net sinks prefix} {
   puts "place: [$net getName] reaches its sinks through $count buffers on $level levels"
 }
 
-proc build_buffer_tree {net prefix} {
+proc build_buffer_tree {net prefix {roots 8} {upper sg13g2_buf_8}} {
   # Take out the buffers and inverters already on the net
   set sinks {0 {} 1 {}}
   set old_cells {}
@@ -118,7 +118,7 @@ proc build_buffer_tree {net prefix} {
   puts "place: took [llength $old_cells] buffers and inverters off [$net getName]"
 
   # Grow a tree for each polarity, the inverted one behind an inverter at the root
-  grow_tree $net [dict get $sinks 0] $prefix
+  grow_tree $net [dict get $sinks 0] $prefix $roots $upper
   set inverted [dict get $sinks 1]
   if {[llength $inverted]} {
     set inverter [odb::dbInst_create $::block [$::db findMaster sg13g2_inv_8] ${prefix}_invert]
@@ -129,8 +129,39 @@ proc build_buffer_tree {net prefix} {
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $inverted {lindex $sink 2}]] / double([llength $inverted]))}]
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
-    grow_tree $output $inverted ${prefix}_inverted
+    grow_tree $output $inverted ${prefix}_inverted $roots $upper
   }
+}
+
+# Repeat a wire from its driver to its one load along an L
+proc repeat_wire {net step prefix} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] != 1} {
+    error "place: [$net getName] needs one driver and one load to be repeated"
+  }
+  lassign [item_centre $driver] x0 y0
+  lassign [item_centre [lindex $loads 0]] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int($length / ($step * [[$::db getTech] getDbUnitsPerMicron]))}]
+  [lindex $loads 0] disconnect
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    set x [expr {$along <= abs($x1 - $x0) ? $x0 + ($x1 > $x0 ? 1 : -1) * $along : $x1}]
+    set y [expr {$along <= abs($x1 - $x0) ? $y0 : $y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+    set repeater [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_16] ${prefix}_$index]
+    set output [odb::dbNet_create $::block ${prefix}_${index}_net]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $output
+    $repeater setLocation [expr {round($x)}] [expr {round($y)}]
+    $repeater setPlacementStatus PLACED
+    set net $output
+  }
+  [lindex $loads 0] connect $net
+  puts [format "place: %s repeated by %d buffers over %.0f um" $prefix $count [expr {$length / [[$::db getTech] getDbUnitsPerMicron]}]]
 }
 
 set reset_stage [lindex [lsearch -inline -all -glob [lmap inst [$block getInsts] {$inst getName}] $core_reset_stage] 0]
@@ -143,34 +174,68 @@ foreach iterm [$reset_net getITerms] {
 }
 build_buffer_tree $reset_net reset_tree
 
-# Buffer the ports and repair slew, load and fanout
-# Repair also builds the buffer tree of scan_en, which now reaches every scan flop.
+# Build a placed buffer tree for scan enable
+# Timing repair had strung the net into chains up to 38 cells deep, with hold cells
+# in them and a slew of 1.3 ns at the SE pins. The tree has one root, and its upper
+# levels span the die, so they are built of the largest buffer.
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+build_buffer_tree $scan_enable_net scan_enable_tree 1 sg13g2_buf_16
+
+# Buffer the ports
 estimate_parasitics -placement
 buffer_ports
-repair_design
 
-# Hold the reset tree as it now stands
-# Repair on the global routes had strung its branches into chains of up to 50
-# buffers again, so its cells and nets are marked dont_touch once repair has sized
-# them here.
+# Buffer the scan enable port
+# The port buffering passes over an input held by case analysis, so scan_en gets its
+# buffer by hand.
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_buf_8 -net scan_en \
+  -location [list [expr {double([$port_box xMax]) / $dbu + 5}] [expr {double([$port_box yMin]) / $dbu}]] \
+  -buffer_name scan_enable_port -net_name scan_enable_port
+set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+if {[llength $port_loads] != 1} {
+  error "place: scan_en drives [llength $port_loads] pins after its port buffer"
+}
+
+# Repeat the wire from the port buffer to the root of the tree
+# The root stands at the centre of the flops, about 1.7 mm from the west pin.
+repeat_wire [[[[lindex $port_loads 0] getInst] findITerm X] getNet] 400 scan_enable_repeater
+
+# Repair slew, load and fanout
+# Scan enable is held at 0 in the functional constraints, and repair leaves a constant
+# net alone, so the case is lifted meanwhile.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Hold the reset and scan enable trees as they now stand
+# Repair on the global routes had strung their branches into chains of up to 50
+# buffers again, so their cells and nets are marked dont_touch once repair has sized
+# them here. The leaf nets of scan enable stay free, because repair does not resize a
+# flop on a dont_touch net, and scan enable reaches every flop.
 set held 0
-set nets [list $reset_net]
+set nets [list $reset_net 1 [[$block findBTerm scan_en] getNet] 0]
 while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  $net setDoNotTouch 1
+  lassign $nets net hold_leaves
+  set nets [lrange $nets 2 end]
+  set leaf 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      set leaf 0
       $inst setDoNotTouch 1
       incr held
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        if {[$output isOutputSignal]} { lappend nets [$output getNet] $hold_leaves }
       }
     }
   }
+  if {!$leaf || $hold_leaves} {
+    $net setDoNotTouch 1
+  }
 }
-puts "place: held $held buffers of the reset tree"
+puts "place: held $held buffers of the reset and scan enable trees"
 
 # Legalize
 adopt_channel_buffers
@@ -178,9 +243,8 @@ prune_channel_groups
 detailed_placement
 
 # Repair setup with ideal clocks
-# The trees of scan_en and the core reset reach every flop, and only timing repair
-# gives them the drive that their budgets need before the clock tree is built. It
-# runs on legal places, because cells taken out of a fence move far in legalization.
+# Repair runs on legal places, because cells taken out of a fence move far in
+# legalization.
 estimate_parasitics -placement
 repair_timing -setup
 

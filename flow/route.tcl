@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 open_corners 5_1_grt
+source $::env(ROUTE_HOOKS)
 
 # Route on eight threads
 # Detailed routing is the longest stage and runs alone, and the count stays fixed so
@@ -16,19 +17,19 @@ set rules $platform_dir/rcx_patterns.rules
 set time_limit [expr {[info exists ::env(ROUTE_TIME_LIMIT)] ? $::env(ROUTE_TIME_LIMIT) : 0}]
 set route_options [list -output_drc $build_dir/5_route_drc.rpt -top_routing_layer Metal5 -verbose 1]
 if {$time_limit > 0} {
-  lappend route_options -droute_time_limit $time_limit
+  lappend route_options {*}[route_time_limit $time_limit]
 }
 detailed_route {*}$route_options
 
 # Mend the markers that the route left
-set left [finish_route]
+set left [mend_route]
 puts "route: $left violations left after the detailed route"
 
 # Repair timing on extracted wires
-# Only a clean route can be extracted. Each round repairs setup and hold at both corners,
-# routes the touched nets again and keeps the round only if it gained. Scan enable is
-# freed so that hold repair also covers the shift paths, and its own setup paths are
-# left out, because in mission mode it is constant and shift is timed at 40 ns.
+# Only a clean route can be extracted. Scan enable is freed so that hold repair also
+# covers the shift paths, and its own setup paths are left out, because in mission mode
+# it is constant and shift times them at 40 ns. The setup margin covers the distance
+# between this stage's extraction and sign-off's, about 0.16 ns in run route-4.
 if {$left == 0} {
   # Keep the tied SRAM pins as routed
   # Each repair gives tied SRAM pins new tie cells and puts them in any free row. Here
@@ -51,14 +52,10 @@ if {$left == 0} {
   puts "route: held $held tied SRAM pins as routed"
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  repair_routed_timing \
-    -rounds 3 \
-    -hold_margin 0.05 \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -top_routing_layer Metal5]
+  repair_on_extracted_wires $rules 0.55 0.08
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
-  set left [finish_route]
+  set left [mend_route]
   puts "route: $left violations left after the repair on extracted wires"
 }
 
