@@ -78,7 +78,7 @@ while {[llength $queue]} {
     if {$cell eq ""} {
       continue
     }
-    set through [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
+    set through [expr {![get_property $cell is_sequential] && ![get_property $cell is_macro]}]
     if {[get_property $cell is_clock_gate] && [get_property [get_property $pin liberty_port] is_clock]} {
       set through 1
     }
