@@ -9,6 +9,13 @@ OUTLINE_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.le
 check-utilization:
 	python3 checks/outline.py --build $(BUILD) $(addprefix --lef ,$(OUTLINE_LEF))
 
+# Abstract against the final DEF and the interface
+ABSTRACT_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+ABSTRACT_DEF ?= $(BUILD)/6_final.def
+
+check-abstract:
+	python3 checks/abstract.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --interface doc/interface.rst
+
 # Every own check, each run even when an earlier one fails
 OWN_CHECKS := check-utilization clock-offsets check-clock-slew check-scan check-reset-x check-power
 
@@ -19,6 +26,6 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
 
-.PHONY: check-utilization own-checks
+.PHONY: check-utilization check-abstract own-checks
 
 include tools/own_checks.mk
