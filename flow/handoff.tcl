@@ -1,4 +1,4 @@
-# Block abstract and top constraints
+# Block abstract and pin list
 
 source [file join [file dirname [info script]] stage.tcl]
 
@@ -15,12 +15,6 @@ set block [ord::get_db_block]
 # Occupied layers are blocked whole, so the top can route over the block only on TopMetal2.
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
 puts "handoff: wrote $handoff_dir/$design_name.lef"
-
-# Write the constraints as the top reads them
-# The port budgets name this layout's register at the mean clock arrival, which only a
-# propagated tree gives, so the constraints are written out here rather than copied.
-write_sdc -no_timestamp $handoff_dir/$design_name.sdc
-puts "handoff: wrote $handoff_dir/$design_name.sdc"
 
 # List the pins with their layer and side
 set die [$block getDieArea]

@@ -9,14 +9,8 @@ file mkdir $handoff_dir
 
 # Load this corner's libraries alone
 # With several corners in one session the fast view takes the slow clock-to-output.
-set corner_libs [dict create \
-  slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C] \
-  typ  [list sg13g2_stdcell_typ_1p20V_25C ${sram_master}_typ_1p20V_25C] \
-  fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_master}_fast_1p32V_m55C]]
-if {![dict exists $corner_libs $corner]} {
-  error "handoff: no libraries for corner $corner"
-}
-set slow_libs [lmap name [dict get $corner_libs $corner] { file join $platform_dir lib $name.lib }]
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+set slow_libs [corner_liberty_files $corner]
 
 # Open the final database with the view constraints
 # The view SDC has no set_driving_cell, because a driver on the clock port would be
