@@ -113,6 +113,13 @@ $(READBACK_DIR)/gds.log: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(H
 	  $(KLAYOUT) -b -r flow/handoff_gds.py > $@.tmp 2>&1; status=$$?; \
 	  grep -E '^(gds|PASS|FAIL)' $@.tmp || tail -n 5 $@.tmp; [ $$status -eq 0 ] && grep -q '^PASS gds' $@.tmp && mv $@.tmp $@
 
+# Shift through the listed chains of the hand-off netlist
+$(READBACK_DIR)/scan.log: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_scan_chains.txt tools/own_checks.mk
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory check-scan CHECKS_DIR=$(HANDOFF_CHECKS_DIR) \
+	  CHAIN_LIST=$(HANDOFF_DIR)/$(TOP)_scan_chains.txt SCAN_NETLIST=$(HANDOFF_DIR)/$(TOP).v > $@.tmp 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)' $@.tmp || tail -n 5 $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
+
 # Read each mode's written constraints on the netlist, which must give no warning
 $(foreach mode,$(HANDOFF_MODES),$(READBACK_DIR)/sdc_$(mode).log): $(READBACK_DIR)/sdc_%.log: \
     $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v flow/handoff_readback.tcl flow/handoff_libraries.tcl
@@ -144,7 +151,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _pins.tsv _scan_
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP)_$(corner),.lib .spef .status)) \
   $(HANDOFF_DIR)/constraints/func.sdc $(HANDOFF_DIR)/constraints/shift.sdc $(HANDOFF_DIR)/constraints/crossings.sdc
-HANDOFF_CHECKS := $(HANDOFF_DIR)/abstract_check.log $(READBACK_DIR)/gds.log \
+HANDOFF_CHECKS := $(HANDOFF_DIR)/abstract_check.log $(READBACK_DIR)/gds.log $(READBACK_DIR)/scan.log \
   $(foreach mode,$(HANDOFF_MODES),$(READBACK_DIR)/sdc_$(mode).log) $(HANDOFF_FIGURES)
 
 # Check that every view is there, read back and say which are open
@@ -158,7 +165,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	  grep -q '^\*D_NET' $(HANDOFF_DIR)/$(TOP)_$$corner.spef || \
 	    { echo "handoff: $(TOP)_$$corner.spef has no nets"; exit 1; }; \
 	done
-	@grep '^PASS' $(HANDOFF_DIR)/abstract_check.log $(READBACK_DIR)/gds.log | sed 's/^[^:]*:/handoff: /'
+	@grep '^PASS' $(HANDOFF_DIR)/abstract_check.log $(READBACK_DIR)/gds.log $(READBACK_DIR)/scan.log | sed 's/^[^:]*:/handoff: /'
 	@cat $(HANDOFF_DIR)/$(TOP)_*.status | sed 's/^/handoff: /'
 	@if grep -q faults_kept $(HANDOFF_DIR)/$(TOP)_*.status; then \
 	  echo "handoff: OPEN, the SPEF and Liberty views keep connection faults of a route that does not close"; \

@@ -111,12 +111,18 @@ def main():
         figure("width", size.group(1), "um", "chest.lef")
         figure("height", size.group(2), "um", "chest.lef")
         sides = {}
+        spans = {}
         for row in read_table(os.path.join(handoff_dir, "chest_pins.tsv")):
             key = (row["side"], row["layer"]) if row["use"] == "SIGNAL" else (row["pin"], row["layer"])
             sides.setdefault(key, set()).add(row["pin"] if row["use"] == "SIGNAL" else (row["x_um"], row["y_um"]))
+            if row["use"] == "SIGNAL":
+                along = float(row["y_um"] if row["side"] in ("west", "east") else row["x_um"])
+                spans.setdefault(row["side"], []).append(along)
         for (side, layer), members in sorted(sides.items()):
             kind = "pins" if side in ("west", "east", "north", "south") else "shapes"
             figure(f"{side}_{kind}_{layer}", len(members), "", "chest_pins.tsv")
+        for side, places in sorted(spans.items()):
+            figure(f"{side}_span", f"{min(places):.1f} to {max(places):.1f}", "um", "chest_pins.tsv")
 
         # Clocks and slack of each corner
         for corner in arguments.corners:
