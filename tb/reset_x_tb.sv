@@ -42,8 +42,19 @@ module reset_x_tb;
   always #(RING_HALF_NS) ring_clk = ~ring_clk;
 
   // Control outputs under watch
+  // On a netlist with stitched chains scan_out shows the last flop of each
+  // chain, which may hold data without a reset, so +chains_stitched leaves it out.
+  bit          chains_stitched;
+  int          control_bits;
   logic [13:0] controls;
-  assign controls = {det_req_ready, det_rsp_valid, det_rsp_last, det_pass_done, ring_out, scan_out};
+
+  initial begin
+    chains_stitched = $test$plusargs("chains_stitched");
+    control_bits = chains_stitched ? 5 : 14;
+  end
+
+  assign controls = {det_req_ready, det_rsp_valid, det_rsp_last, det_pass_done, ring_out,
+                     chains_stitched ? 9'd0 : scan_out};
 
   bit   watching = 1'b0;
   int   samples = 0;
@@ -116,9 +127,9 @@ module reset_x_tb;
       faults++;
     end
     if (unknowns == 0 && faults == 0) begin
-      $display("PASS reset x: 0 unknown in %0d samples of 14 control bits", samples);
+      $display("PASS reset x: 0 unknown in %0d samples of %0d control bits", samples, control_bits);
     end else begin
-      $display("FAIL reset x: %0d unknown in %0d samples of 14 control bits", unknowns, samples);
+      $display("FAIL reset x: %0d unknown in %0d samples of %0d control bits", unknowns, samples, control_bits);
       $error("control outputs unknown after reset");
     end
     $finish;
