@@ -33,6 +33,22 @@ own-netlist:
 	  || { tail -5 $(NETLIST_DIR)/netlist.log; echo "FAIL netlist: none written from $(NETLIST_DB)"; exit 1; }
 	@grep '^netlist:' $(NETLIST_DIR)/netlist.log
 
+# Four-state reset check on the latest netlist, with cells from Liberty
+RESET_NETLIST ?= $(NETLIST_DIR)/chest.v
+RESET_NETLIST_DIR = $(RESET_X_DIR)/netlist
+
+check-reset-x-netlist: $(if $(filter $(NETLIST_DIR)/chest.v,$(RESET_NETLIST)),own-netlist)
+	@mkdir -p $(RESET_NETLIST_DIR)
+	@python3 checks/cell_models.py $(TYPICAL_LIB) $(RESET_NETLIST) $(RESET_NETLIST_DIR)/cells.v || { echo "FAIL reset x netlist: no cell models"; exit 1; }
+	@printf '%s\n' $(RESET_NETLIST_DIR)/cells.v $(SRAM_MODELS) $(RESET_NETLIST) tb/reset_x_tb.sv > $(RESET_NETLIST_DIR)/files.f
+	@echo "reset x netlist: $(SIM) sim of $(RESET_NETLIST), four states"
+	@$(SIM) sim -f $(RESET_NETLIST_DIR)/files.f -DFUNCTIONAL --top reset_x_tb --seed 1 --threads $(THREADS) +chains_stitched \
+	  > $(RESET_NETLIST_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E '^(reset x|PASS|FAIL)' $(RESET_NETLIST_DIR)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS reset x' $(RESET_NETLIST_DIR)/run.log; then \
+	    grep -q "^FAIL" $(RESET_NETLIST_DIR)/run.log || tail -5 $(RESET_NETLIST_DIR)/run.log; \
+	    echo "FAIL reset x netlist: simulator exit $$status, see $(RESET_NETLIST_DIR)/run.log"; exit 1; fi
+
 # Scan shift through every chain of the latest netlist
 SCAN_DIR = $(CHECKS_DIR)/scan
 CHAIN_LIST ?= $(BUILD)/3_scan_chains.txt
@@ -132,4 +148,4 @@ check-clock-slew:
 	    if (verdicts["N/A"]) { printf "N/A clock slew: the constraints set no clock-path limit, worst %d ps (%s) in %d runs\n", worst, where, runs; exit 0 } \
 	    printf "PASS clock slew: %d corner and mode runs, worst %d ps (%s)\n", runs, worst, where }'
 
-.PHONY: own-netlist check-scan check-power power-report check-clock-slew
+.PHONY: own-netlist check-reset-x-netlist check-scan check-power power-report check-clock-slew
