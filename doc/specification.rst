@@ -267,9 +267,14 @@ the next block start. The accept and drop rules are given in full in
 After a core reset, power-up included, the clearing counter writes zero to
 each word of all eight banks and clears the exponents, which takes 256
 cycles. While clearing is under way, FFT beats are dropped, the detector port
-accepts no request and no pass may start. During clearing the core copies the
-synchronized pass toggle into its reference without starting a pass, and a
-pass request that arrives before clearing ends is ignored.
+accepts no request and no pass may start. In the last cycle of clearing the
+core copies the synchronized pass toggle into its reference without starting
+a pass, and a pass request that arrives before clearing ends is ignored.
+Until then the reference keeps its reset value. The ring's default transfer
+reloads the pass toggle, which has no reset, from this reference, so after
+both resets the toggle takes a known value rather than a copy of its own
+unknown power-up value. This holds when ``ring_rst_n`` rises no later than
+1.5 us after ``core_rst_n``.
 
 
 Inversion array

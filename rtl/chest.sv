@@ -125,6 +125,7 @@ module chest #(
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
     .clear_busy        (clear_busy),
+    .clear_address     (clear_address),
     .held_alpha        (held_alpha),
     .held_auto_pass    (held_auto_pass),
     .held_sigma2       (held_sigma2),

@@ -5,6 +5,7 @@ module chest_ring_capture (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        clear_busy,
+  input  logic [7:0]  clear_address,
 
   // held configuration from the ring
   input  logic [2:0]  held_alpha,
@@ -35,6 +36,7 @@ module chest_ring_capture (
   logic       first_load;
   logic       config_arrived;
   logic       pass_arrived;
+  logic       clear_last;
   logic       status_free;
   logic [2:0] alpha_limited;
   logic       status_clk;
@@ -84,8 +86,12 @@ module chest_ring_capture (
   end
 
   // Turn a pass toggle edge into a request
-  // Edges seen during clearing only move the reference.
+  // During clearing the reference keeps its reset value and takes the toggle
+  // only in the last cycle, without a request. The ring's default transfer
+  // after power-up reloads the toggle from this reference, which must not yet
+  // hold the toggle's own unknown power-up value.
   assign pass_arrived = ring_sync[1] != pass_seen;
+  assign clear_last   = clear_busy & (clear_address == 8'd255);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,9 +99,13 @@ module chest_ring_capture (
       pass_request <= 1'b0;
     end else begin
       pass_request <= 1'b0;
-      if (pass_arrived) begin
+      if (clear_busy) begin
+        if (clear_last) begin
+          pass_seen <= ring_sync[1];
+        end
+      end else if (pass_arrived) begin
         pass_seen    <= ring_sync[1];
-        pass_request <= ~clear_busy;
+        pass_request <= 1'b1;
       end
     end
   end
