@@ -10,7 +10,7 @@ check-utilization:
 	python3 checks/outline.py --build $(BUILD) $(addprefix --lef ,$(OUTLINE_LEF))
 
 # Every own check, each run even when an earlier one fails
-OWN_CHECKS := check-utilization clock-offsets check-clock-slew check-scan check-reset-x check-power
+OWN_CHECKS := check-utilization clock-offsets check-clock-slew check-scan check-reset-x check-reset-x-netlist check-power
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
