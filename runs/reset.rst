@@ -55,11 +55,12 @@ Time (ns)   Net of the route-4 netlist
 
 The RTL hides this. There ``if (pass_arrived)`` takes an unknown condition as false, so the
 reference keeps its reset value, the acknowledge stays 0 and the default transfer loads 0 into
-the toggle. The netlist selects the next reference with a multiplexer on ``pass_arrived`` and
-has no such optimism. When ``u_ring.pass_toggle`` was set to 0 by hand just before the release
-(a debug run, not a check), the route-4 netlist showed no unknown on the five control outputs,
-so this loop is the only source in the bench. It is not a fault of the cell models, which give a
-known output wherever an input controls the cell.
+the toggle. In the netlist the reference's load enable is logic on ``pass_arrived``, and an
+unknown enable gives an unknown next state. When ``u_ring.pass_toggle`` was set to 0 by hand
+just before the release (a debug run, not a check), the route-4 netlist showed no unknown on the
+five control outputs, so this loop is the only source in the bench. The cell models are not the
+cause either, because the RTL's own ``ring_sync[1] != pass_seen`` is just as unknown when both
+sides are.
 
 Fix
 ---
@@ -83,6 +84,8 @@ coverage, lines and branches              pass         98.6% and 95.9%
 mutants, all modules                      28 of 30     28 of 30
 mutants, control logic                    17 of 20     16 of 20
 equivalence, synthesized netlist          pass         pass
+power check at the clock tree (estimate)  PASS, 13.0%  FAIL, 15.5% idle/full and 41.0%
+                                          and 39.6%    training/full
 synthesis                                 48,246       47,984 cells, ``u_ring_capture`` 115
                                           cells        (110 before)
 ========================================  ===========  ==========================================
@@ -101,12 +104,23 @@ check still passes when the ring reset is released 1.5 us after the core reset, 
 unknown samples) when it is released 2 us after. That limit is now stated in *frogmouth-chest
 specification*, section Block hold-off and pass start.
 
+The layout of the fixed RTL is not the layout of route-4 with one small change. Synthesis moved
+262 cells, mostly buffers in ``u_sequencer``, so placement and the clock tree came out
+different. With the layout scripts of this branch the old netlist gives route-4's clock-tree
+stage again (-0.330 ns and +0.018 ns) and passes the power check at that stage, while the new
+one fails it. The difference is all in the clock group (2.85 mW against 2.23 mW in the idle
+window): 162 clock nets toggle at the full rate in the idle window against 120, and no other net
+but ``core_clk`` toggles there in either layout. The tree builder made a larger ungated trunk,
+and the clock gates are unchanged.
+
 Not checked
 -----------
 
-No layout of the fixed RTL was routed, so neither timing nor the final netlist of the fixed RTL
-was checked. A ring reset released more than 1.5 us after the core reset still leaves the toggle
-unknown in four states, and the reset check does not apply one. The check starts watching 120 ns
-after the resets are asserted, so a register whose reset is cut but whose input is reset
+No layout of the fixed RTL was routed, so neither timing nor power nor the final netlist of the
+fixed RTL was checked. The power check at the clock tree fails by 0.5 and 1.0 points, so the
+routed layout of the fixed RTL must be checked for power before it replaces route-4. A ring
+reset released more than 1.5 us after the core reset still leaves the toggle unknown in four
+states, and the reset check does not apply one. The check starts watching 120 ns after the
+resets are asserted, so a register whose reset is cut but whose input is reset
 (``det_rsp_valid`` in a scratch netlist) passes it. The testbench checks that output on the RTL
 half a nanosecond after the assertion.
