@@ -17,7 +17,7 @@ check-abstract:
 	python3 checks/abstract.py --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --interface doc/interface.rst
 
 # Every own check, each run even when an earlier one fails
-OWN_CHECKS := check-utilization clock-offsets check-clock-slew check-scan check-reset-x check-power
+OWN_CHECKS := check-utilization clock-offsets check-clock-slew scan-enable check-scan check-reset-x check-reset-x-netlist check-power
 
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
