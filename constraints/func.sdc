@@ -16,6 +16,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # One figure holds at every corner, so it is the slow corner's equal of 150 ps at typical.
 set_max_transition -clock_path 0.24 [all_clocks]
 
+# Data slew
+# Nets that detour round the weight channel mouths reached 2.36 ns on the flow's
+# extraction and 2.64 ns on sign-off's, against the library's 2.51 ns. A design limit
+# of 1.5 ns keeps repair well inside the library's tables.
+set_max_transition 1.5 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
