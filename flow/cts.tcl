@@ -235,7 +235,7 @@ foreach entry $sram_clocks {
 
 # Time the port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_timing
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3

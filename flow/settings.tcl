@@ -19,6 +19,11 @@ set slow_libs [list \
   $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Data slew that repair aims at
+# Sign-off's slow extraction read 1.57 ns on a net that the flow had kept under the
+# constraints' 1.5 ns (run r7a), so repair aims 0.2 ns lower.
+set repair_slew_limit 1.3
+
 # Floorplan outline
 # The outline follows the latest synthesis of the full design until the RTL is frozen,
 # and the floorplan stage prints the rows and sites that its netlist would need.

@@ -14,6 +14,7 @@ proc read_libraries {} {
 
 proc read_timing {} {
   read_sdc $::sdc_file
+  set_max_transition $::repair_slew_limit [current_design]
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
