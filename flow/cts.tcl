@@ -257,6 +257,7 @@ set_case_analysis 0 [get_ports scan_en]
 # Legalize the repairs
 adopt_channel_buffers
 prune_channel_groups
+pull_channel_cells
 detailed_placement
 check_placement -verbose
 

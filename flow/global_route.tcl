@@ -42,6 +42,7 @@ proc repair_round {} {
   set_case_analysis 0 [get_ports scan_en]
   adopt_channel_buffers
   prune_channel_groups
+  pull_channel_cells
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -175,6 +175,7 @@ puts "place: held $held buffers of the reset tree"
 # Legalize
 adopt_channel_buffers
 prune_channel_groups
+pull_channel_cells
 detailed_placement
 
 # Repair setup with ideal clocks
@@ -187,6 +188,7 @@ repair_timing -setup
 # Legalize the repairs
 adopt_channel_buffers
 prune_channel_groups
+pull_channel_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -492,3 +492,66 @@ proc prune_channel_groups {} {
   }
   puts "stage: took $removed cells out of the channel fences"
 }
+
+# Pull the ties and buffers of each fence back to their own pins
+# Repair puts each new tie, buffer and hold cell on the nearest free site outside the
+# fences and SRAMs, which for a weight channel pin is the column's west end. Once such a
+# cell joined the fence, the legalizer put it at the channel mouth, up to 780 um from its
+# pins, and its wires ran back through the mouth: 1.5% of the die was over capacity
+# there. A tie, buffer or delay cell that stands more than 20 um outside the box of its
+# own pins is moved to their centre before legalization. Clock cells keep their places.
+proc pull_channel_cells {} {
+  set block [ord::get_db_block]
+  set margin [expr {round(20 * [$block getDbUnitsPerMicron])}]
+  set pulled 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set area [lindex [$region getBoundaries] 0]
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      if {[$inst isFixed] || !([single_input_cell $inst] || [string match sg13g2_tie* [$master getName]])} continue
+
+      # Collect the pins that the cell reaches
+      set xs {}
+      set ys {}
+      set skip 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+          set skip 1
+          break
+        }
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} continue
+          if {[[[$other getInst] getMaster] isBlock]} {
+            set box [$other getBBox]
+          } else {
+            set box [[$other getInst] getBBox]
+          }
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      if {$skip || ![llength $xs]} continue
+
+      # Move a cell that stands outside that box to the pins' centre, inside the fence
+      set box [$inst getBBox]
+      set width [expr {[$box xMax] - [$box xMin]}]
+      set height [expr {[$box yMax] - [$box yMin]}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x >= [tcl::mathfunc::min {*}$xs] - $margin && $x <= [tcl::mathfunc::max {*}$xs] + $margin \
+          && $y >= [tcl::mathfunc::min {*}$ys] - $margin && $y <= [tcl::mathfunc::max {*}$ys] + $margin} continue
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - $width / 2}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - $height / 2}]
+      set x [expr {max([$area xMin], min($x, [$area xMax] - $width))}]
+      set y [expr {max([$area yMin], min($y, [$area yMax] - $height))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr pulled
+    }
+  }
+  puts "stage: pulled $pulled ties and buffers of the fences back to their pins"
+}
