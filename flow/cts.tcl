@@ -71,36 +71,14 @@ estimate_parasitics -placement
 # then stood at the channel's mouth, and the branches ran the channel's length side by
 # side. The fences are taken down for the build and put back with their members, and
 # tree cells whose loads lie in one fence then join it.
-set fences {}
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} continue
-  set area [lindex [$region getBoundaries] 0]
-  set members [$group getInsts]
-  lappend fences [list [$group getName] [$region getRegionType] \
-    [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] $members]
-  foreach inst $members {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-}
+set fences [lift_fences]
 clock_tree_synthesis \
   -buf_list $tree_buffers \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 100 \
   -max_skew 0.15
-foreach fence $fences {
-  lassign $fence name type box members
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-}
+restore_fences $fences
 adopt_channel_buffers
 
 # Drive each gated tree of the fences from a buffer beside its gate

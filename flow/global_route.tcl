@@ -27,9 +27,12 @@ report_worst_slack -min -digits 3
 # Repair on the global routes
 # The second round repairs on the routes that the first round's cells changed, because
 # the channels' clock wires detour there and their registers then miss hold again.
+# The fences are down during repair, so that new cells stand beside the pins they serve
+# and are timed where they stay.
 proc repair_round {} {
   global_route -start_incremental
   estimate_parasitics -global_routing
+  set fences [lift_fences]
   repair_design
   repair_timing -setup
   # Lift the functional hold on scan enable, so hold repair also covers the shift paths
@@ -40,6 +43,7 @@ proc repair_round {} {
   repair_timing -hold -hold_margin 0.10
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
+  restore_fences $fences
   adopt_channel_buffers
   prune_channel_groups
   pull_channel_cells

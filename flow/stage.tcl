@@ -493,6 +493,49 @@ proc prune_channel_groups {} {
   puts "stage: took $removed cells out of the channel fences"
 }
 
+# Take the fences down, and put them back with their members
+# The tree builder and the repairs put a new cell only on a legal site, and a fence is
+# no legal site for a cell outside its group. Members are kept by name, because repair
+# removes buffers.
+proc lift_fences {} {
+  set fences {}
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set area [lindex [$region getBoundaries] 0]
+    set members [lmap inst [$group getInsts] {$inst getName}]
+    lappend fences [list [$group getName] [$region getRegionType] \
+      [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] $members]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc restore_fences {fences} {
+  set block [ord::get_db_block]
+  set outside 0
+  foreach fence $fences {
+    lassign $fence name type box members
+    lassign $box x1 y1 x2 y2
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $name]
+    foreach member $members {
+      set inst [$block findInst $member]
+      if {$inst eq "NULL"} continue
+      $group addInst $inst
+      lassign [$inst getLocation] x y
+      if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} { incr outside }
+    }
+  }
+  puts "stage: put the fences back, $outside members outside them"
+}
+
 # Pull the ties and buffers of each fence back to their own pins
 # Repair puts each new tie, buffer and hold cell on the nearest free site outside the
 # fences and SRAMs, which for a weight channel pin is the column's west end. Once such a
