@@ -28,19 +28,22 @@ report_worst_slack -min -digits 3
 # The second round repairs on the routes that the first round's cells changed, because
 # the channels' clock wires detour there and their registers then miss hold again.
 # The fences are down during repair, so that new cells stand beside the pins they serve
-# and are timed where they stay.
+# and are timed where they stay. Setup is repaired to 0.35 ns and hold to 0.13 ns.
+# Without a setup margin the worst slack lay wherever the unrepaired paths landed (0.31
+# to 0.51 ns), and the SRAM data inputs lose up to 0.04 ns of hold from these estimates
+# to the extracted wires.
 proc repair_round {} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   set fences [lift_fences]
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin 0.35
   # Lift the functional hold on scan enable, so hold repair also covers the shift paths
   # Its own setup paths are left out meanwhile. Scan enable is constant in both modes, and
   # their false misses of 8 ns made hold repair take back every cell that cost setup.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.10
+  repair_timing -hold -hold_margin 0.13
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   restore_fences $fences
