@@ -336,3 +336,134 @@ On the frozen RTL the merge cells of the beat multiplexer joined the weight chan
 repair stopped seeing the false scan-enable misses, and the global route repairs twice. The
 first route then leaves 1.5% of the die over capacity at the weight mouths, and the detailed
 router clears it to 0 violations (run route-4, *Closing the layout of the frozen RTL*).
+
+Repair cells at the weight channel mouths
+-----------------------------------------
+
+These runs took the frozen netlist (RTL b600c07) through the whole flow with the scripts
+of route-4 and the changes below, and judged each change at the global route. The final
+layout rebuilds from an empty folder without the congestion allowance::
+
+    make BUILD=build/grt-j synth final
+
+Two builds of the same scripts gave the same final DEF.
+
+Cause
+~~~~~
+
+On route-4 the global route ended with 3,473 tracks over capacity (10,790 at the first
+route), and the router put 1.5% of the die above what detailed routing can fill, at
+most 144% at the lower weight channel's mouth. Of the 3,098 tracks in its congestion
+report, 2,445 lay on horizontal gcell edges in the first 200 um of the two weight
+channels and 238 at the east mouths of the correlation channels. Another 272 lay
+upright in the 7.8 um between the weight column's east end and the die edge, which the
+router used to reach the feedthrough row and the south strip.
+
+The placement after the clock tree shows why. The first 40 um of the lower weight channel
+held 339 cells, against about 65 in each 40 um further east: 119 ties, 88 delay cells
+and 111 inverters and buffers. 152 of them had every pin more than 100 um further east,
+so each ran its wires from the mouth along the channel and back. After placement the
+same strip held 423 cells, 278 of them ties, and 442 of the 824 ties of the weight SRAM
+pins stood more than 40 um west of their pins.
+
+Repair gives each constant SRAM pin a new tie cell, and hold repair puts delay cells into
+the SRAM data and address paths. It places each new cell on the nearest free site outside
+the fences and the SRAMs. For a weight channel pin that site lies just west of the column,
+at x = 2626 to 2638 um, wherever the pin stands along the 784 um (seen in a copy of the
+global route's repair). The cell then joins the channel's group, and the legalizer moves
+it to the nearest site inside the fence, the mouth. In the correlation channels such
+cells went to whichever end was nearer. The supply via stacks under the TopMetal1 straps
+(every 37.8 um) take about three tracks from each gcell that holds one (capacity 20 to
+23 against 24 to 27), which sets where the hot gcells fall but was not changed.
+
+Fix
+~~~
+
+* Before each legalization after a repair (placement, clock tree, both repair rounds of
+  the global route), a tie, buffer or delay cell of a fence that stands more than 20 um
+  outside the box of its own pins goes to the centre of those pins. Clock cells stay.
+* The global route takes the fences down while it repairs, as the clock tree stage
+  already did for the tree, so that new cells stand beside their pins and are timed
+  there. The rounds then move 2 and 1 cells instead of 365 and 251.
+* The global route repairs setup to 0.35 ns and hold to 0.13 ns, and the route stage
+  setup to 0.55 ns. Without a setup margin the slack after repair was wherever the
+  unrepaired paths landed, and the SRAM data inputs lose up to 0.04 ns of hold from the
+  estimate to the extracted wires. Their hold chains used to run through the mouth and
+  back, which covered that loss.
+
+Changes tried
+~~~~~~~~~~~~~
+
+Each run adds its change to the run named. Tracks are those over capacity at the first
+route and at the end of the global route. Timing is setup / hold in ns, after repair on
+the global routes, on the extracted wires of the route stage, and from sign-off's slack
+check.
+
+=====  =====================================================  ======  ======  ===============  ===============  ===============
+Run    Change                                                 First   End     Global route     Route            Sign-off
+=====  =====================================================  ======  ======  ===============  ===============  ===============
+4      route-4                                                10,790  3,473   +0.317 / +0.097  +0.552 / +0.090  +0.391 / +0.034
+a      cells of the fences pulled to their pins               3,505   0       +0.307 / +0.097  +0.465 / +0.062  +0.223 / +0.015
+b      a, SRAM ties held from the floorplan on                3,462   17      +0.510 / +0.093  +0.160 / +0.071  not run
+c      a, setup margin 0.35, route hold margin 0.10           3,505   0       +0.542 / +0.091  +0.502 / +0.100  +0.355 / +0.005
+d      a, fences down in the repairs of the tree and routes   3,970   1       +0.626 / +0.100  +0.170 / +0.078  not run
+e      c, fences down in the global route's repairs only      3,505   0       +0.607 / +0.100  +0.346 / +0.100  not run
+f      e, route setup margin 0.55                             3,505   0       +0.607 / +0.100  +0.559 / +0.100  +0.311 / +0.006
+j      f, hold margin 0.13 at global route, 0.05 at route     3,505   0       +0.607 / +0.130  +0.564 / +0.094  +0.359 / +0.006
+=====  =====================================================  ======  ======  ===============  ===============  ===============
+
+Run b kept the floorplan's tie beside each SRAM pin with dont_touch, and 17 tracks stayed
+over at the east mouth of the lower correlation channel. In run d the clock tree stage's
+repair moved 71 members out of their fences, which the legalizer put back at the
+nearest edge, and the tree stage ended at -0.890 / -0.154 ns. In runs c, e and f the
+route stage's hold margin of 0.10 ns inserted 781 to 807 hold cells, 19 of them outside
+the weight fences just west of the mouths. In f ten data pins of ``u_weight_bank2`` then broke their slew limit at sign-off (1.38 ns
+against 0.60 ns on ``A_DIN[57]``), and the electrical check failed. The same margin with
+the fences down during the route stage's repair inserted 1,189 hold cells and left 11
+cells on the wrong side of a fence, so the final stage stopped.
+
+Results
+~~~~~~~
+
+Route-4 against run j, timing at the slow corner for setup and the fast corner for hold:
+
+=============================================  ======================  ======================
+Figure                                         route-4                 j
+=============================================  ======================  ======================
+Tracks over capacity, first route              10,790                  3,505
+Tracks over capacity, end of global route      3,473                   0
+Die above what detailed routing can fill       1.5% (144%, weight      0.2% (111%, centre at
+                                               mouth)                  x = 1354, y = 432 um)
+Global-route wire length                       5.22 m                  4.82 m
+Cells in the mouth strip after the tree        339                     168
+Nets routed across x = 2700 um, lower/upper    468 / 415               258 / 249
+Detailed route, first pass / time              3,569 / 78 s            580 / 6 s
+Placement WNS                                  +0.437                  +0.392
+Clock tree WNS / hold                          -0.330 / +0.018         -0.181 / +0.040
+Global route, first                            -0.333 / -0.124         +0.619 / -0.012
+Global route, repaired                         +0.317 / +0.097         +0.607 / +0.130
+Route, extracted                               +0.552 / +0.090         +0.564 / +0.094
+Hold cells, final layout                       565                     705
+Sign-off setup / hold                          +0.391 / +0.034         +0.359 / +0.006
+Sign-off routed wire length                    4.05 m                  3.67 m
+=============================================  ======================  ======================
+
+The sign-off figures of run j come from ``--only slack,electrical,routing``, which passed
+all three checks. Its worst setup path is again a read-modify-write path of a
+correlation bank (``u_corr_bank1.read_data[16]`` to ``sram_write_data[22]``, +0.359 ns),
+which sign-off reads about 0.2 ns worse than the route stage does.
+
+What remains
+~~~~~~~~~~~~
+
+Sign-off's worst hold figure, on route-4 as here, is the removal check of ``ring_rst_n``
+at the ring reset synchronizer in shift mode. The flow never times it, because the
+functional constraints give the reset ports no input delay and no hold relation. Its
+slack is the mean ``ring_clk`` arrival plus one input buffer, less the synchronizer's own
+clock arrival: 0.034 ns on route-4 and 0.006 ns here (at the fast corner 0.496 ns
+against 0.564 ns). It moves with every change to the ring's tree and needs a repair of
+its own, for example a hold repair in the flow under the shift constraints.
+
+The router still rates 0.2% of the die above what detailed routing can fill, in the
+centre, although no gcell edge is over capacity. Sign-off's other checks and the own
+checks were not run on run j, and runs b, d and e had no sign-off.
