@@ -43,7 +43,14 @@ proc repair_round {} {
   # their false misses of 8 ns made hold repair take back every cell that cost setup.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  # Time the removal of the reset ports at their synchronizers as the shift mode does
+  # The functional constraints give the reset ports no hold relation, so these checks,
+  # sign-off's worst hold in shift mode, were never repaired.
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports core_rst_n]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports ring_rst_n]
+  unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
   repair_timing -hold -hold_margin 0.13
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   restore_fences $fences
