@@ -29,8 +29,9 @@ puts "route: $left violations left after the detailed route"
 # routes the touched nets again and keeps the round only if it gained. Scan enable is
 # freed so that hold repair also covers the shift paths, and its own setup paths are
 # left out, because in mission mode it is constant and shift is timed at 40 ns.
-# Setup is repaired to 0.55 ns, because the read-modify-write paths of the correlation
-# banks lost up to 0.28 ns from the global-route estimate to the extracted wires.
+# Setup is repaired to 0.65 ns. The read-modify-write paths of the correlation banks
+# lost up to 0.28 ns from the global-route estimate to these wires, and sign-off reads
+# them another 0.15 to 0.25 ns lower.
 if {$left == 0} {
   # Keep the tied SRAM pins as routed
   # Each repair gives tied SRAM pins new tie cells and puts them in any free row. Here
@@ -55,7 +56,7 @@ if {$left == 0} {
   set_false_path -setup -from [get_ports scan_en]
   repair_routed_timing \
     -rounds 3 \
-    -setup_margin 0.55 \
+    -setup_margin 0.65 \
     -hold_margin 0.05 \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -top_routing_layer Metal5]
