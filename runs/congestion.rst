@@ -344,9 +344,9 @@ These runs took the frozen netlist (RTL b600c07) through the whole flow with the
 of route-4 and the changes below, and judged each change at the global route. The final
 layout rebuilds from an empty folder without the congestion allowance::
 
-    make BUILD=build/grt-j synth final
+    make BUILD=build/grt-n synth final
 
-Two builds of the same scripts gave the same final DEF.
+Run n is run m rebuilt from an empty folder, and both gave the same final DEF.
 
 Cause
 ~~~~~
@@ -386,10 +386,16 @@ Fix
   already did for the tree, so that new cells stand beside their pins and are timed
   there. The rounds then move 2 and 1 cells instead of 365 and 251.
 * The global route repairs setup to 0.35 ns and hold to 0.13 ns, and the route stage
-  setup to 0.55 ns. Without a setup margin the slack after repair was wherever the
-  unrepaired paths landed, and the SRAM data inputs lose up to 0.04 ns of hold from the
-  estimate to the extracted wires. Their hold chains used to run through the mouth and
-  back, which covered that loss.
+  setup to 0.65 ns. Without a setup margin the slack after repair was wherever the
+  unrepaired paths landed. The SRAM data inputs lose up to 0.04 ns of hold from the
+  estimate to the extracted wires, which their hold chains through the mouth and back
+  used to cover. Sign-off reads the read-modify-write paths of the correlation banks
+  0.15 to 0.25 ns below the route stage.
+* The global route's hold repair also times the removal of ``core_rst_n`` and
+  ``ring_rst_n`` at their synchronizers, against the mean arrival of their clock as the
+  shift constraints do. The functional constraints give the reset ports no hold
+  relation, so no stage had repaired these checks, and the one of ``ring_rst_n`` was
+  sign-off's worst hold: 0.034 ns on route-4 and 0.006 ns after the channel fix.
 
 Changes tried
 ~~~~~~~~~~~~~
@@ -410,6 +416,9 @@ d      a, fences down in the repairs of the tree and routes   3,970   1       +0
 e      c, fences down in the global route's repairs only      3,505   0       +0.607 / +0.100  +0.346 / +0.100  not run
 f      e, route setup margin 0.55                             3,505   0       +0.607 / +0.100  +0.559 / +0.100  +0.311 / +0.006
 j      f, hold margin 0.13 at global route, 0.05 at route     3,505   0       +0.607 / +0.130  +0.564 / +0.094  +0.359 / +0.006
+k      j, removal of ``ring_rst_n`` repaired                  3,505   0       +0.607 / +0.130  +0.595 / +0.096  +0.335 / +0.011
+l      k, removal of ``core_rst_n`` repaired too              3,505   0       +0.607 / +0.130  +0.585 / +0.096  +0.335 / +0.085
+m      l, route setup margin 0.65                             3,505   0       +0.607 / +0.130  +0.661 / +0.096  +0.437 / +0.085
 =====  =====================================================  ======  ======  ===============  ===============  ===============
 
 Run b kept the floorplan's tie beside each SRAM pin with dont_touch, and 17 tracks stayed
@@ -417,18 +426,20 @@ over at the east mouth of the lower correlation channel. In run d the clock tree
 repair moved 71 members out of their fences, which the legalizer put back at the
 nearest edge, and the tree stage ended at -0.890 / -0.154 ns. In runs c, e and f the
 route stage's hold margin of 0.10 ns inserted 781 to 807 hold cells, 19 of them outside
-the weight fences just west of the mouths. In f ten data pins of ``u_weight_bank2`` then broke their slew limit at sign-off (1.38 ns
-against 0.60 ns on ``A_DIN[57]``), and the electrical check failed. The same margin with
-the fences down during the route stage's repair inserted 1,189 hold cells and left 11
-cells on the wrong side of a fence, so the final stage stopped.
+the weight fences just west of the mouths. In f ten data pins of ``u_weight_bank2``
+then broke their slew limit at sign-off (1.38 ns against 0.60 ns on ``A_DIN[57]``), and
+the electrical check failed. The same margin with the fences down during the route
+stage's repair inserted 1,189 hold cells and left 11 cells on the wrong side of a fence,
+so the final stage stopped. In run k the worst hold at sign-off moved to the removal of
+``core_rst_n`` at its synchronizer (0.011 ns).
 
 Results
 ~~~~~~~
 
-Route-4 against run j, timing at the slow corner for setup and the fast corner for hold:
+Route-4 against run n, timing at the slow corner for setup and the fast corner for hold:
 
 =============================================  ======================  ======================
-Figure                                         route-4                 j
+Figure                                         route-4                 n
 =============================================  ======================  ======================
 Tracks over capacity, first route              10,790                  3,505
 Tracks over capacity, end of global route      3,473                   0
@@ -436,34 +447,28 @@ Die above what detailed routing can fill       1.5% (144%, weight      0.2% (111
                                                mouth)                  x = 1354, y = 432 um)
 Global-route wire length                       5.22 m                  4.82 m
 Cells in the mouth strip after the tree        339                     168
-Nets routed across x = 2700 um, lower/upper    468 / 415               258 / 249
-Detailed route, first pass / time              3,569 / 78 s            580 / 6 s
+Nets routed across x = 2700 um, lower/upper    468 / 415               259 / 252
+Detailed route, first pass / time              3,569 / 78 s            572 / 9 s
 Placement WNS                                  +0.437                  +0.392
 Clock tree WNS / hold                          -0.330 / +0.018         -0.181 / +0.040
 Global route, first                            -0.333 / -0.124         +0.619 / -0.012
 Global route, repaired                         +0.317 / +0.097         +0.607 / +0.130
-Route, extracted                               +0.552 / +0.090         +0.564 / +0.094
-Hold cells, final layout                       565                     705
-Sign-off setup / hold                          +0.391 / +0.034         +0.359 / +0.006
+Route, extracted                               +0.552 / +0.090         +0.661 / +0.096
+Hold cells, final layout                       565                     709
+Sign-off setup / hold                          +0.391 / +0.034         +0.437 / +0.085
 Sign-off routed wire length                    4.05 m                  3.67 m
 =============================================  ======================  ======================
 
-The sign-off figures of run j come from ``--only slack,electrical,routing``, which passed
+The sign-off figures of run n come from ``--only slack,electrical,routing``, which passed
 all three checks. Its worst setup path is again a read-modify-write path of a
-correlation bank (``u_corr_bank1.read_data[16]`` to ``sram_write_data[22]``, +0.359 ns),
-which sign-off reads about 0.2 ns worse than the route stage does.
+correlation bank (``u_corr_bank1.read_data[2]`` to ``sram_write_data[6]``, +0.437 ns),
+and its worst hold an SRAM data input (``u_corr_bank2`` ``A_DIN[17]``, +0.085 ns). The
+removal checks of both resets lie above 0.12 ns.
 
 What remains
 ~~~~~~~~~~~~
 
-Sign-off's worst hold figure, on route-4 as here, is the removal check of ``ring_rst_n``
-at the ring reset synchronizer in shift mode. The flow never times it, because the
-functional constraints give the reset ports no input delay and no hold relation. Its
-slack is the mean ``ring_clk`` arrival plus one input buffer, less the synchronizer's own
-clock arrival: 0.034 ns on route-4 and 0.006 ns here (at the fast corner 0.496 ns
-against 0.564 ns). It moves with every change to the ring's tree and needs a repair of
-its own, for example a hold repair in the flow under the shift constraints.
-
 The router still rates 0.2% of the die above what detailed routing can fill, in the
 centre, although no gcell edge is over capacity. Sign-off's other checks and the own
-checks were not run on run j, and runs b, d and e had no sign-off.
+checks were not run on run n, and runs b, d and e had no sign-off. The whole sign-off
+build still passes the congestion allowance to the flow, which it no longer needs.
