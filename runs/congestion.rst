@@ -455,6 +455,7 @@ Global route, first                            -0.333 / -0.124         +0.619 / 
 Global route, repaired                         +0.317 / +0.097         +0.607 / +0.130
 Route, extracted                               +0.552 / +0.090         +0.661 / +0.096
 Hold cells, final layout                       565                     709
+Port registers outside 0.214 ns, tree stage    8 of 189 (+0.226)       0 of 189 (-0.134)
 Sign-off setup / hold                          +0.391 / +0.034         +0.437 / +0.085
 Sign-off routed wire length                    4.05 m                  3.67 m
 =============================================  ======================  ======================
@@ -463,7 +464,9 @@ The sign-off figures of run n come from ``--only slack,electrical,routing``, whi
 all three checks. Its worst setup path is again a read-modify-write path of a
 correlation bank (``u_corr_bank1.read_data[2]`` to ``sram_write_data[6]``, +0.437 ns),
 and its worst hold an SRAM data input (``u_corr_bank2`` ``A_DIN[17]``, +0.085 ns). The
-removal checks of both resets lie above 0.12 ns.
+removal checks of both resets lie above 0.12 ns. The own offset check after the clock
+tree (``make clock-offsets``) passes on run n at both corners, which no change here aimed
+at. Its pending row can be closed once the whole sign-off has run on this layout.
 
 What remains
 ~~~~~~~~~~~~
