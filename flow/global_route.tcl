@@ -27,26 +27,38 @@ report_worst_slack -min -digits 3
 # Repair on the global routes
 # The second round repairs on the routes that the first round's cells changed, because
 # the channels' clock wires detour there and their registers then miss hold again.
-# Setup is repaired to a margin, since repair to zero left the route stage 0.03 ns.
-# Slew and load keep a fifth in hand, because sign-off's slow extraction read a net
-# that detours round the weight channel mouth at 2.62 ns against the limit of 2.51.
+# The fences are down during repair, so that new cells stand beside the pins they serve
+# and are timed where they stay. Setup is repaired to 0.35 ns and hold to 0.13 ns.
+# Without a setup margin the worst slack lay wherever the unrepaired paths landed (0.31
+# to 0.51 ns), and the SRAM data inputs lose up to 0.04 ns of hold from these estimates
+# to the extracted wires. Clock drivers are sized on the routed detours first.
 proc repair_round {} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   size_clock_drivers global-route
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.3
+  set fences [lift_fences]
+  repair_design
+  repair_timing -setup -setup_margin 0.35
   # Lift the functional hold on scan enable, so hold repair also covers the shift paths
   # Its own setup paths are left out meanwhile, because they are timed at 40 ns in shift,
   # and their misses at the functional period made hold repair take back every cell that
   # cost setup.
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.10
+  # Time the removal of the reset ports at their synchronizers as the shift mode does
+  # The functional constraints give the reset ports no hold relation, so these checks,
+  # sign-off's worst hold in shift mode, were never repaired.
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports core_rst_n]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports ring_rst_n]
+  unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
+  repair_timing -hold -hold_margin 0.13
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
+  restore_fences $fences
   adopt_channel_buffers
   prune_channel_groups
+  pull_channel_cells
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

@@ -240,6 +240,7 @@ puts "place: held $held buffers of the reset and scan enable trees"
 # Legalize
 adopt_channel_buffers
 prune_channel_groups
+pull_channel_cells
 detailed_placement
 
 # Repair setup with ideal clocks
@@ -251,6 +252,7 @@ repair_timing -setup
 # Legalize the repairs
 adopt_channel_buffers
 prune_channel_groups
+pull_channel_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
