@@ -64,12 +64,10 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # Whole sign-off from a clean build
-# The global route leaves some overflow at the weight channels' mouths, which the detailed
-# router clears, so the build goes on past it and the sign-off judges the routed layout.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth final ALLOW_CONGESTION=1
+	$(MAKE) synth final
 	@status=0; signoff run -j $(THREADS) $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=1; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
