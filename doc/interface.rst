@@ -223,7 +223,7 @@ and output delay is 0 ns on all ports.
      - 20 ns
    * - ``scan_*``
      - func, shift
-     - chain clock
+     - chain clock (``scan_en``: ``core_clk``)
      - 50% of the period
      - 50% of the period
    * - all other ports
@@ -702,7 +702,10 @@ reset ends.
 Test mode
 =========
 
-In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1) both clocks run at
-40 ns, the reset synchronizers are bypassed and every clock gate is open.
+In test mode (``scan_mode`` = 1) both clocks run at 40 ns from one tester
+edge and the reset synchronizers are bypassed. ``scan_en`` = 1 shifts the
+chains and opens every clock gate, and ``scan_en`` = 0 captures. ``scan_en``
+is timed against ``core_clk`` with half the period as its outside budget
+(the ``shift`` mode of the constraints).
 ``scan_in`` [7:0] feed the eight ``core_clk`` chains and ``scan_in`` [8] the
 ``ring_clk`` chain, which leave on the same bits of ``scan_out``.

@@ -36,7 +36,7 @@ Names and targets
    * - Clocks
      - ``core_clk`` at 7.14 ns (140 MHz) and ``ring_clk`` at 40 ns (25 MHz), asynchronous
    * - Modes
-     - ``func``, and ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1, both clocks at 40 ns)
+     - ``func``, and ``shift`` (``scan_mode`` = 1, ``scan_en`` timed, both clocks at 40 ns)
    * - Corners
      - slow 1.08 V 125 C and fast 1.32 V -40 C for timing, typical 1.20 V 25 C for power
    * - Uncertainty and derate
@@ -859,7 +859,8 @@ m_y = 7.56 um, so a core height h needs 4 h^2 + (8 m_y - 2 m_x) h of core
 area. The RTL is frozen at commit b600c07, and the outline is fixed from then
 on. With the frozen netlist the same outline starts at 52.0% (run route-4,
 own outline check), and a fresh derivation gives the same 223 rows of 7,118
-sites.
+sites. The one RTL change after the freeze (the pass reference during
+clearing, commit 7728596) leaves 262 cells fewer and the same 52.0%.
 
 .. list-table::
    :header-rows: 1
@@ -901,7 +902,7 @@ sites.
 
 The 52% leaves out the ties that the floorplan adds to the netlist (8,079).
 With them the floorplan is at 54.0%, and after placement repair at 59.2%
-(run place-2, commit 29109c9). The final layout of run route-4 is at 60.6%.
+(run place-2, commit 29109c9). The final layout of run release-1 is at 60.8%.
 
 
 Clocking
@@ -918,14 +919,73 @@ tree synthesis. The SRAM clock pins are taken off before clock tree
 synthesis and joined to the tree afterwards, as the gate list below
 describes. ``ring_clk`` has a small local tree at the west end.
 
-On the final layout of run route-4 (RTL b600c07) the ``core_clk`` tree reaches
-its registers 1.27 to 2.17 ns after the port at the slow corner, with a mean of
-1.76 ns, as the hand-off views give them. Sign-off measures the port registers
-within 0.349 ns of their mean arrival at the slow corner, 0.227 ns at typical
-and 0.165 ns at fast, and a clock-pin slew of at most 52.8 ps at typical. The
-own offset check after the clock tree keeps a tighter window of 0.214 ns (3% of
-the period), which 8 of the 189 FFT port registers miss by up to 12 ps. The
-figures are in *Closing the layout of the frozen RTL*.
+Port-register window
+--------------------
+
+The port budgets count from the mean clock arrival at the registers, and
+*frogmouth-chest integration* gives the top level that mean for each corner,
+so that the top balances its clock to it. A port register that is clocked a
+time d away from the mean moves its port path by d. A capturing register that
+is early, or a launching one that is late, loses d of the block's share of
+the cycle. Every minimum delay is 0, so a capturing register that is late, or
+a launching one that is early, needs d of extra hold delay inside the block.
+The block's share is the period less the outside budget and the setup
+uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - Share at the slow corner
+     - Least setup slack, offset included (run release-1)
+   * - FFT inputs
+     - 7.14 - 2.9 - 0.21 = 4.03 ns
+     - 1.834 ns
+   * - Detector inputs
+     - 7.14 - 3.2 - 0.21 = 3.73 ns
+     - 2.282 ns
+   * - Detector outputs
+     - 7.14 - 3.2 - 0.21 = 3.73 ns
+     - 2.085 ns
+
+The port registers stand at their pins, so each port path keeps well over
+1 ns of its share, and the budgets would allow a window of over a nanosecond.
+Hold repair adds the hold delay, and sign-off times both sides at every
+corner. The window is therefore sign-off's bar for a block with macros:
+every port register within 0.5 ns of the mean arrival, at every corner. No
+tighter window is needed, and the FFT strip's branch is left as the tree
+builder makes it. The own offset check (``make clock-offsets``) holds the
+port registers to the same 0.5 ns after clock tree synthesis, at the slow
+and fast corners, where sign-off judges only the final layout.
+
+Clock network slew
+------------------
+
+The constraints of both modes bound the slew on every pin of the clock
+network with ``set_max_transition -clock_path``: tree buffers, clock gates,
+the clock pins of registers and the clock pins of the SRAMs. Sign-off's bar
+is 150 ps at the registers' clock pins at the typical corner. One figure in
+the constraints holds at every corner, so it is the slow corner's equal of
+that bar. At their working loads (0.19 to 0.86 pF) the kit's clock buffers
+(``sg13g2_buf_4`` to ``sg13g2_buf_16``) switch 1.53 to 1.64 times slower at
+the slow corner than at the typical one, and 150 ps x 1.6 gives 240 ps. The
+flow sizes tree drivers to 0.19 ns on the placement and global-route
+estimates, which read lower than the extracted wires.
+
+Clock figures
+-------------
+
+On the final layout of run release-1 the ``core_clk`` tree reaches its
+registers at a mean of 1.956 ns after the port at the slow corner, 1.296 ns
+at typical and 0.907 ns at fast, and ``ring_clk`` at 0.695, 0.458 and 0.323 ns.
+Sign-off finds the port registers within 0.397 ns of their mean arrival at
+the slow corner, a clock skew of 0.635 ns and a clock-pin slew of at most
+96 ps at typical. The own clock-slew check reads every pin of the network
+at each corner and mode and finds at most 212 ps at slow, 146 ps at typical
+and 124 ps at fast, against 240 ps. The worst pin is a buffer input behind a
+normalizer clock gate, which drives it from its own output. The figures and
+the record are in *Release 1.0 of chest*.
 
 Clock gates (sg13g2_slgcp_1 behind the clock gate wrapper, test enable on
 ``scan_en``) are placed on:
@@ -1062,28 +1122,38 @@ workload run, in three windows.
      - training blocks, passes and back-to-back detector bursts
      - reference
 
-The power check measures the windows on the final layout of run route-4 (RTL
-b600c07) with its extracted parasitics. Both ratios are met, the training-only
-one with little margin, as *Closing the layout of the frozen RTL* records.
-The first routed layout (route-2, RTL 29109c9, estimated wires) missed both,
-because the clock tree in front of the gates toggled in every window.
+The power check measures the windows on the final layout with its extracted
+parasitics. Both ratios are met on the release layout, the training-only one
+with 1.0 point to spare. The first routed layout (route-2, RTL 29109c9,
+estimated wires) missed both, because the clock tree in front of the gates
+toggled in every window.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Window
      - Route-2, estimated wires
      - Route-4, extracted
+     - Release-1, extracted
    * - Idle
      - 9.193 mW (30.5%)
      - 2.765 mW (13.0%)
+     - 2.488 mW (12.1%)
    * - Training only
      - 18.361 mW (60.9%)
      - 8.380 mW (39.4%)
+     - 8.012 mW (39.0%)
    * - Full load
      - 30.150 mW
      - 21.279 mW
+     - 20.542 mW
+
+The training-only ratio moves with the shape of the ungated clock tree, which
+changes from one layout to the next. Layouts of the same RTL and constraints
+with other repair settings gave 38.4% to 41.3% (runs r6a and v2 in
+*Release 1.0 of chest*), so a change to placement or the tree must be followed
+by the power check.
 
 
 Test
@@ -1097,6 +1167,39 @@ and does not end on the first stage of a synchronizer. In ``scan_mode`` the
 reset synchronizers are bypassed, so the reset pins act directly, and
 ``scan_en`` opens every clock gate through its test enable. In the RTL the
 scan outputs are tied low and the scan inputs are unused.
+
+The ``shift`` mode holds only ``scan_mode`` at 1 and leaves ``scan_en`` free,
+so the timer checks the shift paths, the capture paths and the scan-enable
+tree into every SE pin at 40 ns, at the slow and fast corners. The tester
+drives both clocks from one 40 ns edge and switches ``scan_en`` between load
+and capture, so ``scan_en`` is timed against ``core_clk`` into the flops of
+both clocks, with half the period as its outside budget. ``scan_en`` reaches
+7,630 pins (7,504 flops and 126 clock gates) through a placed tree of its own
+with one root at the centre of the flops. A buffer at the west pin feeds the
+root over five repeaters. Timing repair leaves the tree alone above its leaf
+nets, because it had strung the net into chains 38 cells deep, with a slew
+of 1.3 ns at the SE pins. ``make scan-enable`` reports the tree at each
+corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Corner (run release-1)
+     - Insertion delay from the port
+     - Worst slew
+   * - slow
+     - 1.590 to 2.725 ns
+     - 0.533 ns
+   * - typical
+     - 1.037 to 1.848 ns
+     - 0.363 ns
+   * - fast
+     - 0.718 to 1.323 ns
+     - 0.252 ns
+
+Sign-off times the tree in ``shift`` at the slow and fast corners with the
+rest of the design, and both modes pass.
 
 The stitched placement (run place-2, commit 29109c9) has the following
 chains. The scan check shifts a 256-bit pattern through each of them.
