@@ -475,3 +475,15 @@ The router still rates 0.2% of the die above what detailed routing can fill, in 
 centre, although no gcell edge is over capacity. Sign-off's other checks and the own
 checks were not run on run n, and runs b, d and e had no sign-off. The whole sign-off
 build still passes the congestion allowance to the flow, which it no longer needs.
+
+With the closure changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix above was then merged with the scan-enable tree, the clock-driver sizing, the data
+slew limit and the RTL change of the release (*Release 1.0 of chest*). On that layout (run
+r8a, the same as release-1) repair of data slew to 1.3 ns put buffers into the correlation
+column's feedthrough row, and the first route ends 448 tracks over the reserve-adjusted
+capacity there, on 270 gcell edges, with no edge short of tracks. The stage and the detailed
+route need no allowance. Repair to the constraints' 1.5 ns instead (run v2) left 2 tracks
+over, but missed the training-only power limit (41.3%) and the setup margin (+0.374 ns), so
+the release keeps r8a's scripts and the residual stays listed.

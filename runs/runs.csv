@@ -32,3 +32,15 @@ route-4,placement,b600c07,0.437,0.0,,,,1696932,,closure.rst
 route-4,clock tree,b600c07,-0.330,-0.330,0.018,,,1740590,,closure.rst
 route-4,global route,b600c07,0.317,0.0,0.097,1.5%,,,,closure.rst
 route-4,detailed route,b600c07,0.552,0.0,0.090,,0,,63782,closure.rst
+r5a,sign-off slack,b600c07,0.106,0.0,0.029,,,,,release.rst
+r5e,sign-off slack,b600c07,0.400,0.0,0.043,,,,,release.rst
+r6a,sign-off slack,7728596,0.225,0.0,0.022,,,,,release.rst
+r6c,sign-off slack,7728596,0.256,0.0,-0.037,,,,,release.rst
+r7a,sign-off slack,7728596,0.355,0.0,0.062,,,,,release.rst
+n,sign-off slack,b600c07,0.437,0.0,0.085,0,0,,,congestion.rst
+v2,sign-off slack,7728596,0.374,0.0,0.080,2 tracks,0,,,release.rst
+release-1,placement,7728596,0.229,0.0,,,,1710974,,release.rst
+release-1,clock tree,7728596,0.173,0.0,0.027,,,1750188,,release.rst
+release-1,global route,7728596,0.234,0.0,0.122,448 tracks,,,,release.rst
+release-1,detailed route,7728596,0.653,0.0,0.100,,0,,63980,release.rst
+release-1,sign-off,7728596,0.457,0.0,0.088,,0,1011833,63980,release.rst
