@@ -2,6 +2,7 @@
 
 SRAM_MODEL_DIR := $(KIT)/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+TB_DIR ?= tb
 GATE_MODEL := tb/models/sg13g2_slgcp_1.v
 
 # Four-state reset check on the RTL
@@ -9,7 +10,7 @@ RESET_X_DIR = $(CHECKS_DIR)/reset_x
 
 check-reset-x:
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RTL) $(GATE_MODEL) $(SRAM_MODELS) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RTL) $(GATE_MODEL) $(SRAM_MODELS) $(TB_DIR)/reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	@echo "reset x: $(SIM) sim, four states, $(words $(RTL)) RTL files"
 	@$(SIM) sim -f $(RESET_X_DIR)/files.f -DFUNCTIONAL --top reset_x_tb --seed 1 > $(RESET_X_DIR)/run.log 2>&1; \
 	  status=$$?; grep -E '^(reset x|PASS|FAIL)' $(RESET_X_DIR)/run.log; \
@@ -40,7 +41,7 @@ RESET_NETLIST_DIR = $(RESET_X_DIR)/netlist
 check-reset-x-netlist: $(if $(filter $(NETLIST_DIR)/chest.v,$(RESET_NETLIST)),own-netlist)
 	@mkdir -p $(RESET_NETLIST_DIR)
 	@python3 checks/cell_models.py $(TYPICAL_LIB) $(RESET_NETLIST) $(RESET_NETLIST_DIR)/cells.v || { echo "FAIL reset x netlist: no cell models"; exit 1; }
-	@printf '%s\n' $(RESET_NETLIST_DIR)/cells.v $(SRAM_MODELS) $(RESET_NETLIST) tb/reset_x_tb.sv > $(RESET_NETLIST_DIR)/files.f
+	@printf '%s\n' $(RESET_NETLIST_DIR)/cells.v $(SRAM_MODELS) $(RESET_NETLIST) $(TB_DIR)/reset_x_tb.sv > $(RESET_NETLIST_DIR)/files.f
 	@echo "reset x netlist: $(SIM) sim of $(RESET_NETLIST), four states"
 	@$(SIM) sim -f $(RESET_NETLIST_DIR)/files.f -DFUNCTIONAL --top reset_x_tb --seed 1 --threads $(THREADS) +chains_stitched \
 	  > $(RESET_NETLIST_DIR)/run.log 2>&1; \
@@ -58,7 +59,7 @@ check-scan: $(if $(filter $(NETLIST_DIR)/chest.v,$(SCAN_NETLIST)),own-netlist)
 	@mkdir -p $(SCAN_DIR)
 	@test -f $(CHAIN_LIST) || { echo "FAIL scan: no chain list $(CHAIN_LIST)"; exit 1; }
 	@python3 checks/cell_models.py $(TYPICAL_LIB) $(SCAN_NETLIST) $(SCAN_DIR)/cells.v || { echo "FAIL scan: no cell models"; exit 1; }
-	@printf '%s\n' $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_flush_tb.sv > $(SCAN_DIR)/files.f
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SRAM_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_flush_tb.sv > $(SCAN_DIR)/files.f
 	@echo "scan: $(SIM) sim of $(SCAN_NETLIST) with chains from $(CHAIN_LIST)"
 	@$(SIM) sim -f $(SCAN_DIR)/files.f -DFUNCTIONAL --top scan_flush_tb --seed 1 +chains=$(CHAIN_LIST) > $(SCAN_DIR)/run.log 2>&1; \
 	  status=$$?; grep -E '^(scan|PASS|FAIL)' $(SCAN_DIR)/run.log | grep -v '^scan: cycle'; \
@@ -80,13 +81,13 @@ check-power:
 	@mkdir -p $(POWER_DIR)
 	@$(MAKE) --no-print-directory own-netlist NETLIST_DB=$(ACTIVITY_DB) NETLIST_DIR=$(POWER_DIR)/netlist
 	@echo "power: workload run on the RTL for the window times"
-	@printf '%s\n' $(RTL) $(GATE_MODEL) $(SRAM_MODELS) tb/chest_tb.sv > $(POWER_DIR)/rtl.f
+	@printf '%s\n' $(RTL) $(GATE_MODEL) $(SRAM_MODELS) $(TB_DIR)/chest_tb.sv > $(POWER_DIR)/rtl.f
 	@$(SIM) sim -f $(POWER_DIR)/rtl.f -DFUNCTIONAL --top chest_tb --seed 1 $(BENCH_ARGS) > $(POWER_DIR)/rtl.log 2>&1 \
 	  && grep -q '^BENCH PASS' $(POWER_DIR)/rtl.log || { tail -5 $(POWER_DIR)/rtl.log; echo "FAIL power: workload run failed on the RTL"; exit 1; }
 	@grep '^FIGURE .*_ns' $(POWER_DIR)/rtl.log | awk '{print $$2, $$3}' > $(POWER_DIR)/windows.txt
 	@cat $(POWER_DIR)/windows.txt | tr '\n' ' '; echo
 	@python3 checks/cell_models.py $(TYPICAL_LIB) $(ACTIVITY_NETLIST) $(POWER_DIR)/cells.v || { echo "FAIL power: no cell models"; exit 1; }
-	@printf '%s\n' $(POWER_DIR)/cells.v $(SRAM_MODELS) $(ACTIVITY_NETLIST) tb/chest_tb.sv tb/power_window.sv > $(POWER_DIR)/netlist.f
+	@printf '%s\n' $(POWER_DIR)/cells.v $(SRAM_MODELS) $(ACTIVITY_NETLIST) $(TB_DIR)/chest_tb.sv $(TB_DIR)/power_window.sv > $(POWER_DIR)/netlist.f
 	@echo "power: building the workload bench on $(ACTIVITY_NETLIST)"
 	@rm -rf $(POWER_DIR)/obj
 	@$(SIM) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
