@@ -30,6 +30,7 @@ include flow/layout.mk
 include checks/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
@@ -65,13 +66,19 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 
 # Whole sign-off from a clean build
 # RECORD=1 writes the run's figures to runs/signoff.csv.
+# The release level chest is built and signed off first, then the ECO level chest_eco1 on top of
+# it, each followed by the own checks on its layout.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) synth final
 	@status=0; signoff run -j $(THREADS) $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff $(if $(RECORD),--record) || status=1; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco || exit 1; \
+	  signoff run -j $(THREADS) $(ECO_CONFIG) -D build=$(ECO_BUILD) -D start=$(BUILD) --out $(ECO_BUILD)/signoff \
+	    $(if $(RECORD),--record) || status=1; \
+	  $(MAKE) eco-own-checks || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 .PHONY: all synth floorplan place picture early check test ci-flow signoff clean FORCE
