@@ -380,10 +380,12 @@ keeps the held data settled before the synchronized toggle that qualifies it.
 Arithmetic
 ==========
 
-All results are bit-exact against the reference model. To get the expected
-weights of a bin, you call ``invert_bin(channel, sigma2)`` in the model, which
-returns W and the exponent, and ``burst_words(W)`` gives the eight beats as
-the detector port delivers them. Two's complement with
+All results are bit-exact against the reference model. Release 1.1 holds L
+in Q11, and its model is ``model/chest_model.py`` with ``eco/model.patch``
+applied (``make eco-src`` places it in ``build/chest_eco1/src/model``). To
+get the expected weights of a bin, you call ``invert_bin(channel, sigma2)``
+in the model, which returns W and the exponent, and ``burst_words(W)`` gives
+the eight beats as the detector port delivers them. Two's complement with
 saturation is used throughout. rnd(x, k) is x / 2^k rounded half to even for
 k > 0, x itself for k = 0, and x shifted left by -k (exact) for k < 0.
 sat(x, n) clamps x to [-2^(n-1), 2^(n-1) - 1]. Complex operations apply to I
@@ -458,12 +460,16 @@ Factorization
 
 For j = 0 to 3, and k ascending in each sum:
 
-1. For i >= j, acc = Gn[i][j] << 12, then for each k < j
+1. For i >= j, acc = Gn[i][j] << 11, then for each k < j
    acc = sat(acc - V[i][k] conj(L[j][k]), 32), with each component of the
-   product formed exactly before it is subtracted. V[i][j] = sat(rnd(acc, 12), 16).
+   product formed exactly before it is subtracted. V[i][j] = sat(rnd(acc, 11), 16).
 2. D[j] = V[j][j].re and (mant_j, lz_j) = recip(D[j]).
-3. For i > j, L[i][j] = sat(rnd(V[i][j] x mant_j, 17 - lz_j), 16), a real
-   times a complex value. L is in Q12.
+3. For i > j, L[i][j] = sat(rnd(V[i][j] x mant_j, 18 - lz_j), 16), a real
+   times a complex value.
+
+L is in Q11, so its magnitude can come up to 16 (8 in release 1.0, which held
+L in Q12). The rounding shift of step 3 runs from 4 to 18. The accumulations that take L (step 1 above and the
+forward and back steps of the solve) run at the same scale, 2^11.
 
 
 Solve
@@ -473,22 +479,22 @@ Let sh = max(0, (e - 5) >> 1) be the channel shift. It shifts H^H left in the
 solve so that a weak bin keeps its precision, and it is taken out again in
 the exponent. For each receive antenna (column) r, with h_i = conj(H[r][i]):
 
-1. Forward, i = 0 to 3: acc = h_i << (10 + sh), then for k < i
+1. Forward, i = 0 to 3: acc = h_i << (9 + sh), then for k < i
    acc = sat(acc - L[i][k] y_k, 32) with the full complex product, and
-   y_i = sat(rnd(acc, 12), 16).
+   y_i = sat(rnd(acc, 11), 16).
 2. Scale: with lzmax = max lz_j and R_j = rnd(mant_j, lzmax - lz_j),
    z_i = sat(rnd(y_i x R_i, 16), 16).
-3. Back, i = 3 down to 0: acc = z_i << 12, then for k = i+1 to 3 ascending
+3. Back, i = 3 down to 0: acc = z_i << 11, then for k = i+1 to 3 ascending
    acc = sat(acc - conj(L[k][i]) x_k, 32). The accumulator value is kept as
    xacc[i][r] (32-bit I and Q, in the weight buffer), and
-   x_i = sat(rnd(acc, 12), 16) is the operand for lower i.
+   x_i = sat(rnd(acc, 11), 16) is the operand for lower i.
 
 
 Weight normalization
 --------------------
 
 With B the largest bits(v) over the 32 components v of xacc and
-s_min = max(0, B - 16), the offset is o = lzmax + e - sh - 12, the exponent is
+s_min = max(0, B - 16), the offset is o = lzmax + e - sh - 11, the exponent is
 ex = min(max(s_min + o, 0), 15) and the shift is s = ex - o (equal to s_min
 unless the exponent was clamped). Each weight is
 W[t][r] = sat(rnd(xacc[t][r], s), 16), a left shift with saturation for
@@ -1230,60 +1236,177 @@ run prints ``FIGURE lanes`` and ``FIGURE inversion_cycles``, checks each
 weight set read after ``det_pass_done`` against the model and marks the three
 power windows.
 
-The model's weight error against floating point was measured with its
-accuracy report (``python3 model/accuracy.py``, 200 random bins a case,
-seed 1). The error is the relative
-Frobenius norm of the weight matrix.
+Release 1.1 changes the expected weights, so its vectors stand in a folder of
+their own, ``tests/cases/eco1``. They are written by ``tests/gen_cases.py``
+with the patches of ``eco/`` applied. You run the patched copy from the
+root of the checkout:
+
+.. code-block:: sh
+
+   make eco-src
+   python3 build/chest_eco1/src/tests/gen_cases.py --out tests/cases/eco1
+
+The training blocks of the first seven runs are drawn as in release 1.0, but
+the generator chooses the bin gains again from the new exponents. The patched
+bench reads this folder and has two more runs, each of which trains one block
+with a = 0 and automatic passes from cleared banks, so the estimates are 16
+times the gains. Bursts run over all bins during the pass, every bin is read
+after ``det_pass_done``, and every weight and exponent must match the vectors
+exactly. The transmit antenna that differs is the pilot index modulo 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 18 58 24
+
+   * - Run
+     - Bins
+     - sigma2
+   * - ``weak_antenna``
+     - One transmit antenna 20 dB below the others, which have a gain of
+       about 4000 in the estimates. 22 of the 128 bins have an L entry of 8
+       or more, and the generator stops if fewer than 16 have one.
+     - 16
+   * - ``strong_antenna``
+     - One transmit antenna at 19,200 on I and Q in the estimates, turned by
+       a random multiple of 90 degrees, the others at about 3000. The
+       largest estimate is 19,348.
+     - 64
+
+In the weak run sigma2 is 16 because the estimates are half as large as in
+the accuracy report, and the noise term then takes the same share of the
+channel power.
+
+The model's weight error against floating point was measured with its
+accuracy report over 1,000 random bins a case (200 bins for each of seeds 1
+to 5). The error is the relative Frobenius norm of the weight matrix. You get
+the release 1.1 rows from the patched report and the release 1.0 rows by
+pointing it at the release 1.0 model:
+
+.. code-block:: sh
+
+   python3 build/chest_eco1/src/model/accuracy.py --seeds 1 2 3 4 5
+   python3 build/chest_eco1/src/model/accuracy.py --seeds 1 2 3 4 5 --model model/chest_model.py
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 11 11 11 11 16
 
    * - Case
+     - Release
      - Median
      - 95th percentile
      - Largest
+     - Above 0.5
      - Exponents
    * - Typical, \|H\| about 8000, sigma2 = 64
-     - 2.3e-3
-     - 1.6e-2
-     - 9.1e-2
-     - 2 to 6
+     - 1.0
+     - 2.24e-3
+     - 1.91e-2
+     - 1.85e-1
+     - 0%
+     - 2 to 7
+   * -
+     - 1.1
+     - 2.68e-3
+     - 2.45e-2
+     - 1.95e-1
+     - 0%
+     - 2 to 7
    * - Faded 24 dB, sigma2 = 64
-     - 1.9e-3
-     - 5.4e-3
-     - 1.0e-2
+     - 1.0
+     - 1.94e-3
+     - 5.05e-3
+     - 1.34e-2
+     - 0%
+     - 5 to 7
+   * -
+     - 1.1
+     - 2.13e-3
+     - 5.42e-3
+     - 1.50e-2
+     - 0%
      - 5 to 7
    * - Faded 38 dB, sigma2 = 0
-     - 2.7e-3
-     - 1.8e-2
-     - 3.0e-1
+     - 1.0
+     - 2.87e-3
+     - 2.47e-2
+     - 3.67
+     - 0.2%
+     - 8 to 15
+   * -
+     - 1.1
+     - 3.25e-3
+     - 3.14e-2
+     - 6.47e-1
+     - 0.1%
      - 8 to 13
    * - Low sigma2 (1), \|H\| about 8000
-     - 2.3e-3
-     - 1.0e-2
-     - 6.2e-2
-     - 2 to 6
+     - 1.0
+     - 2.31e-3
+     - 1.50e-2
+     - 1.76e-1
+     - 0%
+     - 2 to 7
+   * -
+     - 1.1
+     - 2.76e-3
+     - 2.11e-2
+     - 3.36e-1
+     - 0%
+     - 2 to 7
    * - One transmit antenna near full scale
-     - 1.6e-2
-     - 1.4e-1
-     - 3.2e-1
-     - 3 to 7
+     - 1.0
+     - 1.48e-2
+     - 1.40e-1
+     - 1.62
+     - 0.8%
+     - 3 to 8
+   * -
+     - 1.1
+     - 1.69e-2
+     - 1.65e-1
+     - 8.81
+     - 0.8%
+     - 3 to 9
    * - One transmit antenna 20 dB down
-     - 3.7e-2
-     - 7.2e-1
-     - 2.1e2
-     - 4 to 14
+     - 1.0
+     - 3.63e-2
+     - 7.00e-1
+     - 6.33e2
+     - 10.9%
+     - 4 to 15
+   * -
+     - 1.1
+     - 3.62e-2
+     - 1.46e-1
+     - 9.98e-1
+     - 1.0%
+     - 2 to 7
 
-Note that L is held in Q12, so it cannot exceed 8 in magnitude. When one
-transmit antenna is about 20 dB below the others, L[i][j] for that column
-saturates and the weights of the bin are far from the floating-point result,
-as the last row shows. The bit-exact checks still pass in that case, because
-the model saturates in the same way.
+When one transmit antenna is about 20 dB below the others, L[i][j] for that
+column is about 10. Release 1.0 held L in Q12, where it saturated at 8, and
+the weights of such a bin were then far from the floating-point result.
+Release 1.1 holds L in Q11 and must bring that case to a 95th percentile of
+0.2 or less with at most 2% of the bins above 0.5, while the 95th percentile
+of every other case stays within 1.5 times that of release 1.0. It gives 0.146
+and 1.0%, and the other 95th percentiles rise by 1.07 to 1.41 times (low
+sigma2 the most), because V, y and x now carry one fractional bit less. Note
+that the largest error of the strong antenna case rose from 1.62 to 8.81 in
+one bin, while its share above 0.5 stayed at 0.8%.
 
-The bench and the equivalence checks gave the following results. The
-mutants that survive change nothing that the ports show, and they are listed
-with the reasons in *frogmouth-chest tests*, section Surviving mutants.
+The bench and the equivalence checks gave the following results. Release
+1.1 was checked on the patched sources that ``make eco-src`` builds, by the
+function checks of ``signoff/chest_eco1.toml``. The nine runs take 4 to 6 s
+of wall time in Verilator together (0.18 ms to 1.02 ms of simulated time
+each), and the bench check about 45 s with the build. The mutants that survive
+change nothing that the ports show, and they are listed with the reasons in
+*frogmouth-chest tests*, section Surviving mutants. Release 1.1 leaves five,
+all of them survivors of release 1.0 as well: correlation bank
+``sram_enable`` stuck at 1, lane ``OP_LOAD_AB`` arm, ``config_seen``,
+``first_load`` and normalizer ``writing``. Sign-off now sets aside the
+constant of the exponent store's clearing loop, which survived in release
+1.0, and draws another mutant in its place. The lines and branches that no
+run reaches are the same as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -1292,24 +1415,39 @@ with the reasons in *frogmouth-chest tests*, section Surviving mutants.
    * - Check
      - Result
      - Source
-   * - Bench, seven runs on the RTL
+   * - Bench, nine runs on the RTL of release 1.1
+     - all pass
+     - sign-off function checks of ECO 1
+   * - Coverage of lines and branches, release 1.1
+     - 98.6% of lines, 95.9% of branches
+     - sign-off function checks of ECO 1
+   * - Mutants over all modules, release 1.1
+     - 28 of 30 caught
+     - sign-off function checks of ECO 1
+   * - Mutants in control logic, release 1.1
+     - 17 of 20 caught
+     - sign-off function checks of ECO 1
+   * - Bench, seven runs on the RTL of release 1.0
      - all pass
      - sign-off function checks, commit 8efa53b
-   * - Coverage of lines and branches
+   * - Coverage of lines and branches, release 1.0
      - passes
      - sign-off function checks, commit 8efa53b
-   * - Mutants over all modules
+   * - Mutants over all modules, release 1.0
      - 28 of 30 caught
      - sign-off function checks, commit 8efa53b
-   * - Mutants in control logic
+   * - Mutants in control logic, release 1.0
      - 16 of 20 caught
      - sign-off function checks, commit 8efa53b
-   * - Synthesized netlist against the RTL
+   * - Synthesized netlist against the RTL, release 1.0
      - proved equivalent
      - equivalence check, commit 29109c9 (no run record kept)
-   * - Routed netlist against the RTL
+   * - Routed netlist against the RTL, release 1.0
      - equivalent
      - sign-off of route-2, commit 29109c9
-   * - Bench on the synthesized and routed netlists
+   * - Bench on the synthesized and routed netlists, release 1.0
      - every run passes
      - sign-off of route-2, commit 29109c9
+
+The netlist checks of release 1.1 belong to the ECO layout and have not been
+run on it yet.
