@@ -122,3 +122,115 @@ is recorded.
 Two minor corrections were made at the same time. The largest estimate is
 32,760, not 32,752, which still does not saturate, and the paths from a bank
 channel to the centre are up to about 1.7 mm long.
+
+
+Wider range of L (ECO 1)
+========================
+
+ECO 1 holds L in Q11 instead of Q12, so that it reaches 16 in magnitude
+instead of 8, and every accumulation that consumes L runs one bit lower. The
+factorization starts from Gn << 11 and rounds V by 11 bits, L is rounded by
+18 - lz, the forward solve starts from h << (9 + sh) and rounds y by 11 bits,
+the back substitution starts from z << 11 and rounds x by 11 bits, and the
+weight offset becomes o = lzmax + e - sh - 11. In the RTL the change is
+five constants in the lane, the reciprocal unit and the normalizer. No port,
+register, burst format, exponent width, schedule row or latency changes.
+
+Each value that the change touches was worked through with the release model,
+the changed model and floating point. ``eco/worked_cases.py`` runs the cases
+through both models, prints the ranges below and exits non-zero when a range
+or the error bound of a clean case is broken. You run it on the patched model
+that ``make eco-src`` writes:
+
+.. code-block:: sh
+
+   make eco-src
+   python3 eco/worked_cases.py build/chest_eco1/src/model/chest_model.py \
+       --package build/chest_eco1/src/rtl/chest_arith_pkg.sv --weak-positions
+
+The figures below come from that command, run on the model and the package
+with the patches of ``eco/`` applied. Without ``--weak-positions`` the script
+passes. Given the release model in place of the patched one, it fails, as it
+should, on the number formats and on the case with transmit antenna 1 20 dB
+down, where L saturates at 8 and the weight error is 0.262 against a bound
+of 0.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Value
+     - Range with the change
+     - Width and worked case
+   * - L
+     - ideal up to 8.97 with one antenna 20 dB down, 22 and 59.6 with one antenna 40 dB down
+     - 16 bits in Q11, saturating at 16. The 40 dB cases still saturate.
+   * - Rounding shift of L
+     - 18 - lz = 4 to 18, biased 19 to 33
+     - round_saturate takes a 6-bit biased shift. At 33 the kept mask is 0, the half bit is bit 17 and the sticky bits are 16 to 0. 199,000 values at amounts 0 to 33 (100,000 at 33) give the model's sat(rnd(v, amount - 15), 16), both in a Python copy of the function and compiled from the patched package.
+   * - Other lane shifts
+     - 11 for V, y and x (biased 26), 16 for z (31), 17 - e for the Gram (0 to 32)
+     - every worked case stays within 0 to 33
+   * - Factor accumulator
+     - from Gn << 11, below 2^26. Largest 67,078,144 (release 134,156,288).
+     - 32 bits, saturating. Full scale with orthogonal columns.
+   * - Forward accumulator
+     - from h << (9 + sh), below 2^24. Largest 16,773,120.
+     - 32 bits. Same case.
+   * - Back accumulator and xacc
+     - from z << 11. Largest 8,261,632, half the release value, so B and s_min are one less.
+     - 32 bits. Full scale at sigma2 65535.
+   * - Products V conj(L), L y, conj(L) x
+     - operands are still 16 x 16 bits, so the 34-bit term and the saturation at 32 bits are as in the release. The accumulators start at half the release value, which adds one bit of headroom.
+     - no accumulator saturates in any worked case
+   * - V, y, z, x
+     - same scales as the release. Largest 32,753, 8,190, 4,034 and 4,034.
+     - 16 bits. Full scale with orthogonal columns.
+   * - Offset o
+     - -10 (e = 1, lzmax = 0, full scale at sigma2 65535) to 22 (e = 32, lzmax = 14, all-zero bin)
+     - 8-bit signed in the normalizer
+   * - Exponent and weight shift
+     - ex 0 to 15. s from -7 (all-zero bin, ex clamped at 15) to 10 (e = 1, ex clamped at 0), biased 8 to 25.
+     - 4-bit exponent field, 6-bit shift. In every clean case the exponent equals the release's. Where s_min is 0 (small weights) it is one higher with W at half the release value, which is the same true weight, so W x 2^(ex - 31) keeps its meaning.
+
+Two bench runs at the ECO level check these ranges bit-exactly on the RTL.
+The workload run exercises the rounding shift of 18, provided its vectors keep
+the release's channels, because a pivot with lz = 0 occurs in 94 of the 128
+bins of the first workload set and in 76 of the second. The weak_antenna run
+holds L entries of 8 or more in at least 16 bins, with the weak antenna at
+every position. Neither run measures accuracy, which only the model cases
+below do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 26 22 8
+
+   * - ID
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The accuracy target of the change (one transmit antenna 20 dB down, sigma2 64, 95th percentile at most 0.2 and at most 2% of bins above 0.5) was measured with the weak antenna at position 1 only. With the weak antenna moved to position 2 the accuracy report's own draw gives 0.182 and 1.1%, and the script's draw of 1,000 bins gives 0.225 and 1.8%. Positions 0 and 3 give 0.105 and 0.129.
+     - low
+     - State and measure the target at every position of the weak antenna, over more than one draw, and add those rows to the specification's accuracy table. The margin at position 2 is too small for one draw of 1,000 bins to decide.
+     - ``eco/worked_cases.py --weak-positions``, which fails at position 2
+     - open, fails
+   * - E2
+     - sigma2 = 0 with transmit antenna 1 20 dB down (the negative pivot case, channel typed into the script). L[2][1] and L[3][1] now follow their ideal values of 12.25 and 11.88 instead of saturating at 8, and D[3], ideally 74 Gn units, comes out at -35. The reciprocal clamps it to 1 (lz = 14), the exponent becomes 15 instead of 7 and the weight error is 66.7 (release 0.925). Over 1,000 such bins the error exceeds 2 in 1.3% (release 0.3%), while the 95th percentile falls from 0.868 to 0.425. sigma2 = 1 adds only 1/16 of a Gn unit at e = 5, so it gives such a bin almost no noise term either.
+     - medium
+     - Proposed: treat a pivot at or below zero as a zero pivot (zero weights for that antenna) rather than as D = 1, or give the specification a smallest sigma2 that survives the Gram normalization. Until then the accuracy table needs a weak-antenna row at sigma2 0. Not part of the change as planned.
+     - ``eco/worked_cases.py``, negative pivot case (printed, no bound), and the sigma2 0 rows of ``--weak-positions``
+     - open
+   * - E3
+     - One silent transmit antenna at sigma2 64. Its pivot is D = 4, so lzmax = 12 and every other antenna's scale R_j = rnd(mant_j, 12 - lz_j) is 5 to 18. Their z are then 0 or 1 and the weight error is 0.922 in both models. Full-scale columns of rank one give D = 1 (lz = 14) and all-zero weights (error 1), and two equal columns at sigma2 64 give 0.73. An antenna's z loses lzmax - lz_j bits. In the 20 dB cases lzmax is 8 to 10, so the strong antennas lose that many bits there as well. Bin 100 of the bench vectors has a silent antenna and is checked only bit-exactly.
+     - high
+     - None in ECO 1, which leaves the solve's common scale as it is. The scaling of z and the back substitution needs a change of its own.
+     - ``eco/worked_cases.py``, silent antenna, rank one and equal column cases (printed, no bound)
+     - open
+
+Not run for this section: the bench at the ECO level, the equivalence check
+of the patched RTL and the patched accuracy report. The limit of L at 16 still
+saturates with one antenna 40 dB down (errors of 1.8 and 2.97, as in the
+release), so that case stays outside the change.
