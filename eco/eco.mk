@@ -39,13 +39,19 @@ eco-gates: $(BUILD)/6_final.v
 ifneq ($(BUILD),$(ECO_BUILD))
 ECO_ENV = BUILD=$(ECO_BUILD) START=$(BUILD) SDC=$(SDC) ECO_GATES=$(ECO_GATES) ROUTE_HOOKS=$(ROUTE_HOOKS)
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef &: \
-    $(BUILD)/6_final.odb $(call content_of,flow/eco.tcl $(ECO_GATES) $(BACKEND_COMMON) $(ROUTE_HOOKS))
+$(ECO_BUILD)/6_eco_route.odb: $(BUILD)/6_final.odb $(call content_of,flow/eco.tcl $(ECO_GATES) $(BACKEND_COMMON) $(ROUTE_HOOKS))
 	@mkdir -p $(ECO_BUILD)
-	@echo "layout: flow/eco.tcl -> $(ECO_BUILD)/6_final.odb"
+	@echo "layout: flow/eco.tcl -> $(ECO_BUILD)/6_eco_route.odb"
 	@$(ECO_ENV) $(PNR) -exit -no_init flow/eco.tcl > $(ECO_BUILD)/6_eco.log 2>&1 || \
 	  { tail -n 30 $(ECO_BUILD)/6_eco.log; echo "layout: eco failed, see $(ECO_BUILD)/6_eco.log"; exit 1; }
-	@grep -E '^(eco|stage):|^(worst slack|tns)' $(ECO_BUILD)/6_eco.log || true
+	@grep -E '^(eco|stage):' $(ECO_BUILD)/6_eco.log || true
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef &: \
+    $(ECO_BUILD)/6_eco_route.odb $(call content_of,flow/eco_repair.tcl $(BACKEND_COMMON) $(ROUTE_HOOKS))
+	@echo "layout: flow/eco_repair.tcl -> $(ECO_BUILD)/6_final.odb"
+	@$(ECO_ENV) $(PNR) -exit -no_init flow/eco_repair.tcl > $(ECO_BUILD)/6_eco_repair.log 2>&1 || \
+	  { tail -n 30 $(ECO_BUILD)/6_eco_repair.log; echo "layout: eco repair failed, see $(ECO_BUILD)/6_eco_repair.log"; exit 1; }
+	@grep -E '^(eco|stage):|^(worst slack|tns)' $(ECO_BUILD)/6_eco_repair.log || true
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(call content_of,flow/stream.py)
 	BUILD=$(ECO_BUILD) $(KLAYOUT) -b -r flow/stream.py > $(ECO_BUILD)/6_final_gds.log 2>&1 || \

@@ -243,9 +243,35 @@ def parse_netlist(path):
 
 # Simulation
 
-def random_word(key):
-    seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
+SALT = ""
+
+
+def random_bits(key):
+    seed = int.from_bytes(hashlib.blake2b((SALT + key).encode(), digest_size=8).digest(), "little")
     return np.random.default_rng(seed).integers(0, 2**64, WORDS, dtype=np.uint64)
+
+
+def random_word(key):
+    """Values of one cut point bit
+
+    Half of the patterns are plain random bits. In the other half each register vector holds a
+    sign-extended value of random width, so that logic which looks at magnitudes (leading bits,
+    clamps, saturation) sees small and large values as well."""
+    found = re.match(r"(.*)\[(\d+)\](.*)/(\w+)/(\d+)$", key)
+    plain = random_bits(key)
+    if not found:
+        return plain
+    vector = found.group(1) + found.group(3)
+    bit = int(found.group(2))
+    widths = (random_bits(vector + "/width") % np.uint64(40)).astype(np.int64)
+    lanes = np.arange(64, dtype=np.uint64)
+    lane_widths = (widths[None, :] + 7 * lanes.astype(np.int64)[:, None]) % 40
+    inside = ((bit < lane_widths).astype(np.uint64) << lanes[:, None]).sum(axis=0, dtype=np.uint64)
+    data = random_bits(f"{vector}/data/{bit}")
+    sign = random_bits(f"{vector}/sign")
+    width_bits = (data & inside) | (sign & ~inside)
+    half = np.uint64(0x5555555555555555)
+    return (plain & half) | (width_bits & ~half)
 
 
 def constant(value):
@@ -284,6 +310,7 @@ class Design:
         return None
 
     def simulate(self):
+        self.values = {}
         values = self.values
         values["1'b0"] = constant(0)
         values["1'b1"] = constant(1)
@@ -411,6 +438,8 @@ def main():
     parser.add_argument("--out", required=True, help="patch as JSON")
     parser.add_argument("--shift-mux", help="register vectors (regular expression) whose bits may take the next bit")
     parser.add_argument("--mux-cell", default="sg13g2_mux2_1")
+    parser.add_argument("--buffer-cell", default="sg13g2_buf_2")
+    parser.add_argument("--max-new-loads", type=int, default=6)
     parser.add_argument("--tcl", help="gate changes as a script of eco_* commands")
     arguments = parser.parse_args()
 
@@ -443,89 +472,155 @@ def main():
                if key in old_ends and not np.array_equal(new.values[net], old.values[old_ends[key]])]
     print(f"logic_diff: {len(new_ends)} endpoints compared, {len(changed)} changed")
 
-    # Build each changed endpoint's net from old nets where they match, else from new cells
-    built = {}
-    new_cells = []
-
-    def pick(candidates, near):
-        prefix = near.rsplit(".", 1)[0]
-        return max(candidates, key=lambda net: (old.driver.get(net, ("",))[0].startswith(prefix),
-                                                 not net.startswith("1'b")))
-
-    def build(net):
-        if net in built:
-            return built[net]
-        value = new.values[net]
-        if net in ("1'b0", "1'b1"):
-            built[net] = ("old", net)
-            return built[net]
-        driver = new.driver.get(net)
-        candidates = by_value.get(value.tobytes())
-        constant_value = not value.any() or not (~value).any()
-        if candidates and not (constant_value and driver and not new.instances[driver[0]][0].startswith("sg13g2_tie")):
-            built[net] = ("old", pick(candidates, driver[0] if driver else net))
-            return built[net]
-        if driver is None:
-            raise SystemExit(f"logic_diff: net {net} has no driver and no match")
-        name, pin, _ = driver
-        cell, pins = new.instances[name]
-        if cells[cell]["sequential"]:
-            raise SystemExit(f"logic_diff: register output {name}/{pin} has no match in the old netlist")
-        connections = {}
-        for input_pin in cells[cell]["inputs"]:
-            if input_pin in pins:
-                connections[input_pin] = build(pins[input_pin][0])
-        index = len(new_cells)
-        module = name.rsplit(".", 1)[0] if "." in name else ""
-        cell_name = f"{module}.eco1_{index}" if module else f"eco1_{index}"
-        new_cells.append({"name": cell_name, "master": cell, "inputs": connections, "output": pin,
-                          "source": name})
-        built[net] = ("new", cell_name)
-        return built[net]
-
-    # Endpoints of a register vector that now take the next bit in some cases are a mux of two old
-    # endpoint nets, with a select that an old net already gives
-    matrix = np.array([old.values[net] for net in old.values])
-    matrix_nets = list(old.values)
+    # Build the patch, then test every match that it rests on with fresh random values; a match
+    # that fails is barred and the patch is built again
+    banned = set()
     endpoint_bits = {}
     for key in old_ends:
         found = re.match(r"(.*)\[(\d+)\](\$.*)$", str(key[0]))
         if found:
             endpoint_bits[found.group(1), int(found.group(2)), found.group(3), key[1]] = key
-    shifted = {}
-    if arguments.shift_mux:
-        for key in changed:
-            found = re.match(r"(.*)\[(\d+)\](\$.*)$", str(key[0]))
-            if not found or not re.fullmatch(arguments.shift_mux, found.group(1)):
-                continue
-            upper = endpoint_bits.get((found.group(1), int(found.group(2)) + 1, found.group(3), key[1]))
-            if upper is None:
-                continue
-            low, high, target = old.values[old_ends[key]], old.values[old_ends[upper]], new.values[new_ends[key]]
-            differ = low ^ high
-            if ((target ^ low) & ~differ).any():
-                continue
-            wanted = (target ^ low) & differ
-            rows = np.flatnonzero(((matrix & differ) == wanted).all(axis=1))
-            rows = [row for row in rows if not matrix_nets[row].startswith("1'b")]
-            if not rows:
-                continue
-            select = pick([matrix_nets[row] for row in rows], str(key[0]))
-            index = len(new_cells)
-            module = found.group(1).rsplit(".", 1)[0]
-            cell_name = f"{module}.eco1_{index}"
-            new_cells.append({"name": cell_name, "master": arguments.mux_cell,
-                              "inputs": {"A0": ("old", old_ends[key]), "A1": ("old", old_ends[upper]),
-                                         "S": ("old", select)},
-                              "output": "X", "source": "shift mux"})
-            shifted[key] = ("new", cell_name)
-        print(f"logic_diff: {len(shifted)} endpoints take a mux of their own and the next bit")
 
-    rewires = []
-    for key in sorted(changed):
-        source = shifted[key] if key in shifted else build(new_ends[key])
-        rewires.append({"instance": key[0], "pin": key[1], "bit": key[2], "net": source,
-                        "old_net": old_ends[key]})
+    def make_patch():
+        matches = []
+        # Build each changed endpoint's net from old nets where they match, else from new cells
+        built = {}
+        new_cells = []
+
+        def pick(candidates, near):
+            prefix = near.rsplit(".", 1)[0]
+            return max(candidates, key=lambda net: (old.driver.get(net, ("",))[0].startswith(prefix),
+                                                     not net.startswith("1'b")))
+
+        def build(net):
+            if net in built:
+                return built[net]
+            value = new.values[net]
+            if net in ("1'b0", "1'b1"):
+                built[net] = ("old", net)
+                return built[net]
+            driver = new.driver.get(net)
+            candidates = [old_net for old_net in by_value.get(value.tobytes(), [])
+                          if ("net", net, old_net) not in banned]
+            constant_value = not value.any() or not (~value).any()
+            if candidates and not (constant_value and driver and not new.instances[driver[0]][0].startswith("sg13g2_tie")):
+                chosen = pick(candidates, driver[0] if driver else net)
+                matches.append(("net", net, chosen, None))
+                built[net] = ("old", chosen)
+                return built[net]
+            if driver is None:
+                raise SystemExit(f"logic_diff: net {net} has no driver and no match")
+            name, pin, _ = driver
+            cell, pins = new.instances[name]
+            if cells[cell]["sequential"]:
+                raise SystemExit(f"logic_diff: register output {name}/{pin} has no match in the old netlist")
+            connections = {}
+            for input_pin in cells[cell]["inputs"]:
+                if input_pin in pins:
+                    connections[input_pin] = build(pins[input_pin][0])
+            index = len(new_cells)
+            module = name.rsplit(".", 1)[0] if "." in name else ""
+            cell_name = f"{module}.eco1_{index}" if module else f"eco1_{index}"
+            new_cells.append({"name": cell_name, "master": cell, "inputs": connections, "output": pin,
+                              "source": name})
+            built[net] = ("new", cell_name)
+            return built[net]
+
+        # Endpoints of a register vector that now take the next bit in some cases are a mux of two old
+        # endpoint nets, with a select that an old net already gives
+        shifted = {}
+        if arguments.shift_mux:
+            for key in changed:
+                found = re.match(r"(.*)\[(\d+)\](\$.*)$", str(key[0]))
+                if not found or not re.fullmatch(arguments.shift_mux, found.group(1)):
+                    continue
+                upper = endpoint_bits.get((found.group(1), int(found.group(2)) + 1, found.group(3), key[1]))
+                if upper is None:
+                    continue
+                low, high, target = old.values[old_ends[key]], old.values[old_ends[upper]], new.values[new_ends[key]]
+                differ = low ^ high
+                if ((target ^ low) & ~differ).any():
+                    continue
+                wanted = (target ^ low) & differ
+                rows = np.flatnonzero(((matrix & differ) == wanted).all(axis=1))
+                rows = [row for row in rows if not matrix_nets[row].startswith("1'b")
+                        and ("mux", key, matrix_nets[row]) not in banned]
+                if not rows:
+                    continue
+                select = pick([matrix_nets[row] for row in rows], str(key[0]))
+                matches.append(("mux", key, select, upper))
+                index = len(new_cells)
+                module = found.group(1).rsplit(".", 1)[0]
+                cell_name = f"{module}.eco1_{index}"
+                new_cells.append({"name": cell_name, "master": arguments.mux_cell,
+                                  "inputs": {"A0": ("old", old_ends[key]), "A1": ("old", old_ends[upper]),
+                                             "S": ("old", select)},
+                                  "output": "X", "source": "shift mux"})
+                shifted[key] = ("new", cell_name)
+            print(f"logic_diff: {len(shifted)} endpoints take a mux of their own and the next bit")
+
+        rewires = []
+        for key in sorted(changed):
+            source = shifted[key] if key in shifted else build(new_ends[key])
+            rewires.append({"instance": key[0], "pin": key[1], "bit": key[2], "net": source,
+                            "old_net": old_ends[key]})
+
+        return new_cells, rewires, matches
+
+    matrix = np.array([old.values[net] for net in old.values])
+    matrix_nets = list(old.values)
+    first_values = (dict(old.values), dict(new.values))
+    for attempt in range(20):
+        old.values, new.values = dict(first_values[0]), dict(first_values[1])
+        new_cells, rewires, matches = make_patch()
+        failed = set()
+        for check in range(1, 4):
+            global SALT
+            SALT = f"check {check}/"
+            old.simulate()
+            new.simulate()
+            for kind, first, second, third in matches:
+                if kind == "net" and not np.array_equal(new.values[first], old.values[second]):
+                    failed.add((kind, first, second))
+                if kind == "mux":
+                    low, high = old.values[old_ends[first]], old.values[old_ends[third]]
+                    if not np.array_equal(((old.values[second] & high) | (~old.values[second] & low)), new.values[new_ends[first]]):
+                        failed.add((kind, first, second))
+            for key, net in new_ends.items():
+                if key in old_ends and key not in changed and not np.array_equal(new.values[net], old.values[old_ends[key]]):
+                    changed.append(key)
+                    failed.add(("endpoint", key, None))
+            SALT = ""
+        if not failed:
+            print(f"logic_diff: every match held on three further sets of random values (attempt {attempt + 1})")
+            break
+        print(f"logic_diff: {len(failed)} matches or endpoints failed on further random values, building again")
+        banned |= failed
+    else:
+        raise SystemExit("logic_diff: the matches did not settle")
+    old.values, new.values = dict(first_values[0]), dict(first_values[1])
+
+    # Give an old net that gains many loads buffers of its own, a few loads each
+    # Without them a select net of the shifted muxes drove 48 new loads through one gate.
+    gained = defaultdict(list)
+    for cell in new_cells:
+        for pin, ref in sorted(cell["inputs"].items()):
+            if ref[0] == "old":
+                gained[ref[1]].append((cell, pin))
+    buffers = 0
+    for net, loads in sorted(gained.items()):
+        if len(loads) <= arguments.max_new_loads:
+            continue
+        for start in range(0, len(loads), arguments.max_new_loads):
+            group = loads[start:start + arguments.max_new_loads]
+            module = group[0][0]["name"].rsplit(".", 1)[0]
+            cell_name = f"{module}.eco1_buffer_{buffers}"
+            buffers += 1
+            new_cells.append({"name": cell_name, "master": arguments.buffer_cell, "inputs": {"A": ("old", net)},
+                              "output": "X", "source": "fanout buffer"})
+            for cell, pin in group:
+                cell["inputs"][pin] = ("new", cell_name)
+    print(f"logic_diff: {buffers} buffers added on old nets with more than {arguments.max_new_loads} new loads")
 
     # Old cells that no endpoint reaches any more
     cut = {(item["instance"], item["pin"], item["bit"]) for item in rewires}

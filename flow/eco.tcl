@@ -78,6 +78,7 @@ set eco_nets [dict create]
 set touched [dict create]
 set added {}
 set is_added [dict create]
+set anchored [dict create]
 set removed 0
 
 proc eco_cell {name master output} {
@@ -141,10 +142,25 @@ foreach name [dict keys $touched] {
 puts "eco: dropped $dropped empty nets, [dict size $touched] nets touched"
 
 # Start each new cell at the mean of the cells it connects to
-# Cells that only reach other new cells take their places in later rounds.
+# A cell that feeds a register starts on that register, because the changed inputs arrive
+# late and a wire from the middle of the cone to the register cost 0.3 ns. Cells that only
+# reach other new cells take their places in later rounds.
 set position [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set neighbour [$other getInst]
+      if {![dict exists $is_added $neighbour] && [[$neighbour getMaster] isSequential]} {
+        dict set position $inst [$neighbour getLocation]
+        dict set anchored $inst 1
+      }
+    }
+  }
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $added {
+    if {[dict exists $anchored $inst]} continue
     set x 0
     set y 0
     set count 0
@@ -226,16 +242,9 @@ if {$left != 0} {
 }
 set_thread_count $thread_count
 
-# Write the database, DEF and netlist
+# Save the routed change
+# Timing is judged in the repair stage, which reads this database afresh. In this session the
+# timer did not follow the edits (it read +1.41 ns where a fresh read gave -0.14 ns).
 check_placement -verbose
-write_db $build_dir/6_final.odb
-write_def $build_dir/6_final.def
-write_verilog -remove_cells $fill_cells $build_dir/6_final.v
-puts "eco: wrote $build_dir/6_final.odb, .def and .v"
-
-# Extract and report timing at both corners
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/6_final.spef
-report_corners 6_eco
-check_antennas
-puts "eco: wrote $build_dir/6_final.spef"
+write_db $build_dir/6_eco_route.odb
+puts "eco: wrote $build_dir/6_eco_route.odb"
