@@ -22,7 +22,7 @@ extra_rules = false
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the cells under except are the old logic of the changed registers, which the ECO removes because nothing reads it any more (the eco_remove lines of eco/eco1_gates.tcl)"
+reason = "the first 224 cells under except are the old logic of the changed registers, which the ECO removes because nothing reads it any more (the eco_remove lines of eco/eco1_gates.tcl); the last 28 were moved by at most 1.5 um when the timing repair on extracted wires resized cells beside them or resized them (build/chest_eco1/6_eco_repair_cells.txt lists the repair's changes)"
 except = [
   "rebuffer10469",
   "rebuffer10981",
@@ -248,6 +248,34 @@ except = [
   "u_sequencer.u_array.u_normalizer._5072_",
   "u_sequencer.u_array.u_normalizer._5215_",
   "u_sequencer.u_array.u_normalizer._5216_",
+  "fanout19061",
+  "rebuffer14238",
+  "rebuffer16641",
+  "rebuffer23034",
+  "u_corr_bank2._1834_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10050_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10695_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10733_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10852_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10868_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10872_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10873_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11292_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11294_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11296_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11303_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11304_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08610_",
+  "u_sequencer.u_array.u_normalizer._3580_",
+  "u_sequencer.u_array.u_normalizer._3594_",
+  "u_sequencer.u_array.u_normalizer._3603_",
+  "u_sequencer.u_array.u_normalizer._3618_",
+  "u_sequencer.u_array.u_normalizer._5035_",
+  "u_sequencer.u_array.u_normalizer._5037_",
+  "u_sequencer.u_array.u_normalizer.exponent_held\\[1\\]$_DFFE_PP_",
+  "u_sequencer.u_array.u_normalizer.g_buffer\\[11\\].value\\[44\\]$_DFF_P__3781",
+  "u_sequencer.u_array.u_normalizer.magnitude_held\\[29\\]$_DFFE_PP__5176",
+  "u_sequencer.u_array.u_regfile.factor_exponent\\[3\\]$_DFF_P_",
 ]
 
 [[macro]]
