@@ -6,8 +6,10 @@ OUTLINE_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.le
   $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # Outline and utilization
+OUTLINE_FLOORPLAN ?= $(BUILD)/2_floorplan.def
+
 check-utilization:
-	python3 checks/outline.py --build $(BUILD) $(addprefix --lef ,$(OUTLINE_LEF))
+	python3 checks/outline.py --build $(BUILD) --floorplan $(OUTLINE_FLOORPLAN) $(addprefix --lef ,$(OUTLINE_LEF))
 
 # Abstract against the final DEF and the interface
 ABSTRACT_LEF ?= $(HANDOFF_DIR)/$(TOP).lef

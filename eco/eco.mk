@@ -62,9 +62,10 @@ eco: eco-synth $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
 endif
 
 # Own checks on the ECO layout, with the patched RTL and bench and the release's scan chains
+# and floorplan. No layout stage is named as a prerequisite, so none is built in the ECO's folder.
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks BUILD=$(ECO_BUILD) CHECKS_DIR=$(ECO_BUILD)/ownchecks \
-	  RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" TB_DIR=$(ECO_SRC)/tb OFFSET_STAGE=6_final \
-	  CHAIN_LIST=$(BUILD)/3_scan_chains.txt -o $(ECO_BUILD)/6_final.odb
+	  RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" TB_DIR=$(ECO_SRC)/tb OFFSET_STAGE=6_final OFFSET_DB= \
+	  CHAIN_LIST=$(BUILD)/3_scan_chains.txt OUTLINE_FLOORPLAN=$(BUILD)/2_floorplan.def
 
 .PHONY: eco-gates eco eco-own-checks

@@ -40,7 +40,8 @@ final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
 # Port register offsets from the mean clock arrival, at both corners
 OFFSET_STAGE ?= 4_cts
-clock-offsets: $(BUILD)/$(OFFSET_STAGE).odb flow/clock_offsets.tcl
+OFFSET_DB ?= $(BUILD)/$(OFFSET_STAGE).odb
+clock-offsets: $(OFFSET_DB) flow/clock_offsets.tcl
 	@for corner in slow fast; do \
 	  BUILD=$(BUILD) SDC=$(SDC) STAGE=$(OFFSET_STAGE) CORNER=$$corner $(PNR) -exit -no_init flow/clock_offsets.tcl \
 	    > $(BUILD)/$(OFFSET_STAGE)_offsets_$$corner.log 2>&1; status=$$?; \
