@@ -69,3 +69,10 @@ eco-own-checks:
 	  CHAIN_LIST=$(BUILD)/3_scan_chains.txt OUTLINE_FLOORPLAN=$(BUILD)/2_floorplan.def
 
 .PHONY: eco-gates eco eco-own-checks
+
+# Design description, bench, coverage and mutants of the ECO level on the patched RTL
+eco-test: $(ECO_SRC)/done
+	signoff run -j $(THREADS) $(ECO_CONFIG) -D build=$(ECO_BUILD) --only lock,design,bench,coverage,mutants \
+	  --out $(ECO_BUILD)/signoff-test
+
+.PHONY: eco-test
