@@ -58,7 +58,21 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def $(call content_of,flow/stream
 	  { tail -n 20 $(ECO_BUILD)/6_final_gds.log; exit 1; }
 	@grep '^stream:' $(ECO_BUILD)/6_final_gds.log
 
-eco: eco-synth $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds
+# The ECO keeps every register and chain, so the release's chain list holds
+$(ECO_BUILD)/3_scan_chains.txt: $(BUILD)/3_scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco: eco-synth $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/3_scan_chains.txt
+
+# Hand-off views of the ECO layout
+ECO_RUN ?= $(notdir $(ECO_BUILD))
+
+eco-handoff: $(ECO_BUILD)/3_scan_chains.txt
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) HANDOFF_RUN=$(ECO_RUN) \
+	  RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" TB_DIR=$(ECO_SRC)/tb
+
+.PHONY: eco-handoff
 endif
 
 # Own checks on the ECO layout, with the patched RTL and bench and the release's scan chains
