@@ -72,7 +72,12 @@ eco-handoff: $(ECO_BUILD)/3_scan_chains.txt
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) HANDOFF_RUN=$(ECO_RUN) \
 	  RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" TB_DIR=$(ECO_SRC)/tb
 
-.PHONY: eco-handoff
+# Picture of the ECO layout
+eco-picture: $(ECO_BUILD)/6_final.def flow/picture.tcl
+	BUILD=$(ECO_BUILD) DEF=$(ECO_BUILD)/6_final.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
+
+.PHONY: eco-handoff eco-picture
 endif
 
 # Own checks on the ECO layout, with the patched RTL and bench and the release's scan chains

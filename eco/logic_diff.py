@@ -254,7 +254,7 @@ def random_bits(key):
 def random_word(key):
     """Values of one cut point bit
 
-    Half of the patterns are plain random bits. In the other half each register vector holds a
+    A third of the patterns are plain random bits. In another third each register vector holds a
     sign-extended value of random width, so that logic which looks at magnitudes (leading bits,
     clamps, saturation) sees small and large values as well."""
     found = re.match(r"(.*)\[(\d+)\](.*)/(\w+)/(\d+)$", key)
@@ -270,8 +270,17 @@ def random_word(key):
     data = random_bits(f"{vector}/data/{bit}")
     sign = random_bits(f"{vector}/sign")
     width_bits = (data & inside) | (sign & ~inside)
-    half = np.uint64(0x5555555555555555)
-    return (plain & half) | (width_bits & ~half)
+    # A third of the patterns hold extreme values: every vector of a pattern takes the same sign
+    # and width, so that sums of several registers overflow as only full-scale values make them
+    global_sign = random_bits("extreme/sign")
+    global_widths = (random_bits("extreme/width") % np.uint64(40)).astype(np.int64)
+    extreme_widths = (global_widths[None, :] + 7 * lanes.astype(np.int64)[:, None]) % 40
+    below = ((bit < extreme_widths).astype(np.uint64) << lanes[:, None]).sum(axis=0, dtype=np.uint64)
+    extreme_bits = (~global_sign & below) | (global_sign & ~below)
+    first = np.uint64(0x9249249249249249)
+    second = np.uint64(0x2492492492492492)
+    third = ~(first | second)
+    return (plain & first) | (width_bits & second) | (extreme_bits & third)
 
 
 def constant(value):
@@ -439,6 +448,8 @@ def main():
     parser.add_argument("--shift-mux", help="register vectors (regular expression) whose bits may take the next bit")
     parser.add_argument("--mux-cell", default="sg13g2_mux2_1")
     parser.add_argument("--buffer-cell", default="sg13g2_buf_2")
+    parser.add_argument("--checks", type=int, default=3, help="further sets of random values that test the matches")
+    parser.add_argument("--exact", help="endpoints (regular expression) whose cones are copied whole back to registers")
     parser.add_argument("--max-new-loads", type=int, default=6)
     parser.add_argument("--tcl", help="gate changes as a script of eco_* commands")
     arguments = parser.parse_args()
@@ -492,22 +503,26 @@ def main():
             return max(candidates, key=lambda net: (old.driver.get(net, ("",))[0].startswith(prefix),
                                                      not net.startswith("1'b")))
 
-        def build(net):
-            if net in built:
-                return built[net]
+        def build(net, exact=False):
+            if (net, exact) in built:
+                return built[net, exact]
             value = new.values[net]
             if net in ("1'b0", "1'b1"):
-                built[net] = ("old", net)
-                return built[net]
+                built[net, exact] = ("old", net)
+                return built[net, exact]
             driver = new.driver.get(net)
             candidates = [old_net for old_net in by_value.get(value.tobytes(), [])
                           if ("net", net, old_net) not in banned]
+            # An exact cone takes only ports and register and macro outputs from the old netlist
+            if exact and driver is not None and cells.get(new.instances[driver[0]][0]) is not None \
+                    and not cells[new.instances[driver[0]][0]]["sequential"]:
+                candidates = []
             constant_value = not value.any() or not (~value).any()
             if candidates and not (constant_value and driver and not new.instances[driver[0]][0].startswith("sg13g2_tie")):
                 chosen = pick(candidates, driver[0] if driver else net)
                 matches.append(("net", net, chosen, None))
-                built[net] = ("old", chosen)
-                return built[net]
+                built[net, exact] = ("old", chosen)
+                return built[net, exact]
             if driver is None:
                 raise SystemExit(f"logic_diff: net {net} has no driver and no match")
             name, pin, _ = driver
@@ -517,19 +532,24 @@ def main():
             connections = {}
             for input_pin in cells[cell]["inputs"]:
                 if input_pin in pins:
-                    connections[input_pin] = build(pins[input_pin][0])
+                    connections[input_pin] = build(pins[input_pin][0], exact)
             index = len(new_cells)
             module = name.rsplit(".", 1)[0] if "." in name else ""
             cell_name = f"{module}.eco1_{index}" if module else f"eco1_{index}"
             new_cells.append({"name": cell_name, "master": cell, "inputs": connections, "output": pin,
                               "source": name})
-            built[net] = ("new", cell_name)
-            return built[net]
+            built[net, exact] = ("new", cell_name)
+            return built[net, exact]
 
         # Endpoints of a register vector that now take the next bit in some cases are a mux of two old
         # endpoint nets, with a select that an old net already gives
         shifted = {}
         if arguments.shift_mux:
+            # Find the selects that fit each endpoint, then give every endpoint of a module the
+            # select that fits the most of them. A select that fits one bit alone can agree with
+            # the shift only on reachable states, as the load decode's neighbour opcode2[0] did
+            # for bit 32, which the equivalence check refuted.
+            fitting = {}
             for key in changed:
                 found = re.match(r"(.*)\[(\d+)\](\$.*)$", str(key[0]))
                 if not found or not re.fullmatch(arguments.shift_mux, found.group(1)):
@@ -543,14 +563,19 @@ def main():
                     continue
                 wanted = (target ^ low) & differ
                 rows = np.flatnonzero(((matrix & differ) == wanted).all(axis=1))
-                rows = [row for row in rows if not matrix_nets[row].startswith("1'b")
-                        and ("mux", key, matrix_nets[row]) not in banned]
-                if not rows:
-                    continue
-                select = pick([matrix_nets[row] for row in rows], str(key[0]))
+                nets = {matrix_nets[row] for row in rows if not matrix_nets[row].startswith("1'b")
+                        and ("mux", key, matrix_nets[row]) not in banned}
+                if nets:
+                    fitting[key] = (found, upper, nets)
+            votes = defaultdict(lambda: defaultdict(int))
+            for key, (found, upper, nets) in fitting.items():
+                for net in nets:
+                    votes[found.group(1).rsplit(".", 1)[0]][net] += 1
+            for key, (found, upper, nets) in sorted(fitting.items()):
+                module = found.group(1).rsplit(".", 1)[0]
+                select = max(nets, key=lambda net: (votes[module][net], net))
                 matches.append(("mux", key, select, upper))
                 index = len(new_cells)
-                module = found.group(1).rsplit(".", 1)[0]
                 cell_name = f"{module}.eco1_{index}"
                 new_cells.append({"name": cell_name, "master": arguments.mux_cell,
                                   "inputs": {"A0": ("old", old_ends[key]), "A1": ("old", old_ends[upper]),
@@ -561,7 +586,8 @@ def main():
 
         rewires = []
         for key in sorted(changed):
-            source = shifted[key] if key in shifted else build(new_ends[key])
+            exact = bool(arguments.exact and re.fullmatch(arguments.exact, str(key[0])))
+            source = shifted[key] if key in shifted else build(new_ends[key], exact)
             rewires.append({"instance": key[0], "pin": key[1], "bit": key[2], "net": source,
                             "old_net": old_ends[key]})
 
@@ -574,7 +600,7 @@ def main():
         old.values, new.values = dict(first_values[0]), dict(first_values[1])
         new_cells, rewires, matches = make_patch()
         failed = set()
-        for check in range(1, 4):
+        for check in range(1, arguments.checks + 1):
             global SALT
             SALT = f"check {check}/"
             old.simulate()
@@ -592,7 +618,7 @@ def main():
                     failed.add(("endpoint", key, None))
             SALT = ""
         if not failed:
-            print(f"logic_diff: every match held on three further sets of random values (attempt {attempt + 1})")
+            print(f"logic_diff: every match held on {arguments.checks} further sets of random values (attempt {attempt + 1})")
             break
         print(f"logic_diff: {len(failed)} matches or endpoints failed on further random values, building again")
         banned |= failed

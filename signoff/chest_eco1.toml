@@ -22,7 +22,7 @@ extra_rules = false
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the first 224 cells under except are the old logic of the changed registers, which the ECO removes because nothing reads it any more (the eco_remove lines of eco/eco1_gates.tcl); the last 28 were moved by at most 1.5 um when the timing repair on extracted wires resized cells beside them or resized them (build/chest_eco1/6_eco_repair_cells.txt lists the repair's changes)"
+reason = "the first 224 cells under except are the old logic of the changed registers, which the ECO removes because nothing reads it any more (the eco_remove lines of eco/eco1_gates.tcl); the last 187 were moved by at most 5.28 um when the timing repair on extracted wires resized or added cells beside them or resized them"
 except = [
   "rebuffer10469",
   "rebuffer10981",
@@ -248,34 +248,193 @@ except = [
   "u_sequencer.u_array.u_normalizer._5072_",
   "u_sequencer.u_array.u_normalizer._5215_",
   "u_sequencer.u_array.u_normalizer._5216_",
-  "fanout19061",
-  "rebuffer14238",
-  "rebuffer16641",
-  "rebuffer23034",
+  "fanout18555",
+  "fanout18889",
+  "rebuffer10890",
+  "rebuffer12183",
+  "rebuffer15077",
+  "rebuffer17340",
+  "rebuffer20773",
+  "rebuffer20829",
+  "rebuffer23063",
+  "rebuffer25746",
+  "rebuffer25748",
+  "rebuffer25749",
+  "rebuffer25751",
+  "rebuffer25996",
+  "rebuffer25997",
+  "remap21391",
+  "remap21392",
+  "remap21402",
+  "remap21514",
+  "remap21788",
+  "remap21830",
+  "remap25309",
+  "remap25877",
+  "remap26032",
+  "u_corr_bank0._2128_",
   "u_corr_bank2._1834_",
+  "u_corr_bank3._2255_",
+  "u_sequencer.u_array._07580_",
+  "u_sequencer.u_array._07587_",
+  "u_sequencer.u_array._10655_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09521_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09522_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09549_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09551_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09552_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09558_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09788_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09798_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09799_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09800_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09801_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09950_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09951_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09961_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._09962_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10023_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10038_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._10050_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10082_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10385_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10386_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10404_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10405_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10438_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10439_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10440_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10442_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10446_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10460_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10472_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10476_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10482_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10483_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10487_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10491_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10494_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10496_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10503_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10508_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10510_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10513_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10514_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10515_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10519_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10533_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10536_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10542_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10544_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10546_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10591_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10644_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10648_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10674_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10675_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10680_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10690_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._10695_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10700_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._10733_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10738_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10748_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10759_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._10852_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._10868_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._10872_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._10873_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10986_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10987_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._10993_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11012_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11013_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11109_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11133_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11135_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._11136_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._11292_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._11294_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._11296_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._11303_",
   "u_sequencer.u_array.g_lane\\[0\\].u_lane._11304_",
-  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08610_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._12053_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._12089_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane._12718_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.high\\[2\\]\\[10\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.high\\[2\\]\\[10\\]$_DFF_P__1773",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.high\\[2\\]\\[9\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.high\\[2\\]\\[9\\]$_DFF_P__1795",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.low\\[2\\]\\[1\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.low\\[2\\]\\[23\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.low\\[3\\]\\[1\\]$_DFF_P__1903",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.low\\[3\\]\\[22\\]$_DFF_P__1906",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.opcode2\\[3\\]$_DFF_PP0_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_im\\[5\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_im\\[5\\]$_DFF_P__2030",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[15\\]$_DFF_P__2041",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[16\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[1\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[22\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[22\\]$_DFF_P__2049",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[23\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[27\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[0\\].u_lane.term_re\\[27\\]$_DFF_P__2054",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._07949_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08001_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08007_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08009_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08010_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08011_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08012_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08052_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08274_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08285_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._08292_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._10505_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._10506_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._10511_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._10512_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._10527_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._10528_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._10534_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11063_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11065_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11067_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11075_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11076_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11077_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11080_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11081_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11087_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11093_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11106_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11153_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11157_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11160_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._11161_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._13269_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._13279_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane._13280_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.carried_a\\[12\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.carried_a\\[15\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.carried_a\\[15\\]$_DFF_P__2139",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.high\\[3\\]\\[9\\]$_DFF_P__2260",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.low\\[3\\]\\[14\\]$_DFF_P__2338",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.low\\[3\\]\\[21\\]$_DFF_P__2346",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.low\\[3\\]\\[22\\]$_DFF_P_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.result_shift\\[2\\]$_DFFE_PP_",
+  "u_sequencer.u_array.g_lane\\[1\\].u_lane.term_im\\[30\\]$_DFF_P__2465",
   "u_sequencer.u_array.u_normalizer._3580_",
-  "u_sequencer.u_array.u_normalizer._3594_",
-  "u_sequencer.u_array.u_normalizer._3603_",
-  "u_sequencer.u_array.u_normalizer._3618_",
+  "u_sequencer.u_array.u_normalizer._3582_",
+  "u_sequencer.u_array.u_normalizer._3583_",
   "u_sequencer.u_array.u_normalizer._5035_",
   "u_sequencer.u_array.u_normalizer._5037_",
-  "u_sequencer.u_array.u_normalizer.exponent_held\\[1\\]$_DFFE_PP_",
   "u_sequencer.u_array.u_normalizer.g_buffer\\[11\\].value\\[44\\]$_DFF_P__3781",
-  "u_sequencer.u_array.u_normalizer.magnitude_held\\[29\\]$_DFFE_PP__5176",
-  "u_sequencer.u_array.u_regfile.factor_exponent\\[3\\]$_DFF_P_",
+  "u_sequencer.u_array.u_reciprocal._5531_",
+  "u_sequencer.u_array.u_reciprocal._7227_",
+  "u_sequencer.u_array.u_reciprocal.lz\\[2\\]\\[3\\]$_DFF_P_",
+  "u_sequencer.u_array.u_regfile.factor_exponent\\[4\\]$_DFF_P__5573",
 ]
 
 [[macro]]
