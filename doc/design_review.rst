@@ -230,7 +230,9 @@ below do.
      - ``eco/worked_cases.py``, silent antenna, rank one and equal column cases (printed, no bound)
      - open
 
-Not run for this section: the bench at the ECO level, the equivalence check
-of the patched RTL and the patched accuracy report. The limit of L at 16 still
+The worked cases above were run before the bench existed at the ECO level.
+Since then the ECO level's bench, coverage and mutant checks have passed on
+the patched RTL, and the patched accuracy report gives the table of the
+specification, section Verification. E1, E2 and E3 stay open in release 1.1. The limit of L at 16 still
 saturates with one antenna 40 dB down (errors of 1.8 and 2.97, as in the
 release), so that case stays outside the change.

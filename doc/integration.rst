@@ -10,6 +10,15 @@ straps, and TopMetal2 is left to the top level. The ports and their behaviour
 are described in *frogmouth-chest interface*. This note covers what you need
 to place, connect, supply and time the macro.
 
+Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
+release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
+latency are those of release 1.0, which sign-off's ``[frozen]`` table checks against the
+release database, so every section below holds for both releases. The figures in the tables
+are release-1's unless a table says otherwise. You build the views of release 1.1 from the ECO
+layout with ``make eco-handoff ECO_RUN=release-1.1``, which runs the hand-off rules on
+``build/chest_eco1`` with the patched RTL and bench. Its figures that differ from release-1's
+are given in section Release 1.1 views below.
+
 The views of release 1.0 were built from the final layout of run release-1,
 which takes the RTL of commit 7728596 (the freeze at b600c07 with one change)
 through the layout scripts of commit 67d4df9, from a clean checkout. Its
@@ -603,6 +612,16 @@ Both ratios are met, the training-only one with 1.0 point to spare. The
 changes that brought them under their limits are given in *Closing the layout
 of the frozen RTL*, and the ratio's spread between layouts in *Release 1.0 of
 chest*.
+
+
+Release 1.1 views
+=================
+
+The release 1.1 views are built with ``make eco-handoff ECO_RUN=release-1.1`` from the ECO
+layout of run release-1.1. At the time of writing they had not been built; the sign-off of
+that layout gives setup +0.438 ns at slow, hold +0.088 ns, port skew 0.397 ns at slow
+(at most 0.5), static IR drop of 0.053% at the worst rail and 26.56 mW for the whole
+workload, against +0.457 ns, +0.088 ns, 0.390 ns, 0.053% and 26.00 mW for release-1.
 
 
 What the top level provides

@@ -1449,5 +1449,8 @@ run reaches are the same as in release 1.0.
      - every run passes
      - sign-off of route-2, commit 29109c9
 
-The netlist checks of release 1.1 belong to the ECO layout and have not been
-run on it yet.
+On the ECO layout of release 1.1 (run release-1.1, commit 7260a1d), sign-off
+proved the final netlist equal to the synthesis of the patched RTL (equiv, 6
+of 6) and to the patched RTL (rtl, 7 of 7, with 513 of 24,849 compare points
+resting on 20,000 random cycles and no difference), and every bench run
+passed on the synthesized and the final netlist (gatesim, 18 of 18).

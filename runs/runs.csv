@@ -44,3 +44,5 @@ release-1,clock tree,7728596,0.173,0.0,0.027,,,1750188,,release.rst
 release-1,global route,7728596,0.234,0.0,0.122,448 tracks,,,,release.rst
 release-1,detailed route,7728596,0.653,0.0,0.100,,0,,63980,release.rst
 release-1,sign-off,7728596,0.457,0.0,0.088,,0,1011833,63980,release.rst
+release-1.1,eco route,7728596+eco1,0.677,0.0,0.100,,0,,,eco1.rst
+release-1.1,sign-off,7728596+eco1,0.438,0.0,0.088,,0,1029086,65646,eco1.rst

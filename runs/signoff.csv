@@ -21,3 +21,25 @@ chest,setup_slack_ns,0.456653
 chest,synth_cells,47976
 chest,timed_endpoints,41428
 chest,wire_length_um,3.64098e+06
+chest_eco1,bench_full_end_ns,400747
+chest_eco1,bench_full_start_ns,73042
+chest_eco1,bench_idle_end_ns,11945
+chest_eco1,bench_idle_start_ns,4805
+chest_eco1,bench_inversion_cycles,18342
+chest_eco1,bench_lanes,2
+chest_eco1,bench_training_end_ns,70450
+chest_eco1,bench_training_start_ns,11945
+chest_eco1,cell_area_um2,1.02909e+06
+chest_eco1,core_area_um2,2.88002e+06
+chest_eco1,die_area_um2,2.94486e+06
+chest_eco1,excepted_endpoints,208
+chest_eco1,exceptions,9
+chest_eco1,hold_slack_ns,0.087517
+chest_eco1,inversion_lane_cycles,36684
+chest_eco1,max_delays_ns,7.14
+chest_eco1,period_ns,7.14
+chest_eco1,power_mw,26.5589
+chest_eco1,setup_slack_ns,0.438305
+chest_eco1,synth_cells,48136
+chest_eco1,timed_endpoints,41428
+chest_eco1,wire_length_um,3.73795e+06
