@@ -89,7 +89,7 @@ the development run eco-h of the same commit.
    SIGNOFF PASS chest: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    own checks: PASS
    chest_eco1: SIGNOFF PASS chest_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-   own checks on the ECO layout: running when this record was written
+   own checks on the ECO layout: PASS
 
 Lines from the ECO level's report:
 
@@ -122,8 +122,20 @@ Cells added / removed / resized         -              1,890 / 224 / 85
 Cells moved (by at most)                -              187 (5.28 um)
 Nets routed again                       -              5,271
 Weight error, one antenna 20 dB down    0.700, 10.9%   0.146, 1.0%
+Idle / training-only power (of full)    12.1%, 39.0%   11.7%, 37.7%
+Full-load power, standard cells         20.542 mW      21.240 mW
+Port-register offsets, slow (own)       -0.230 ns      -0.319 ns
+Clock-network slew, slow (own)          212 ps         212 ps
+Layout utilization                      61.0%          61.6%
+Placed cells                            63,980         65,646
 ======================================  =============  =============
 
+
+The own checks on the ECO layout all pass: outline (61.6% final utilization), port-register
+offsets (worst -0.319 ns at slow, measured on the final database where release-1's -0.230 ns was
+measured after the clock tree), clock slew (212 ps), scan enable, the scan flush of all nine
+chains, the four-state reset check on the patched RTL and on the final netlist (0 unknown), and
+the power windows on the final netlist with the patched bench.
 
 Not run or open
 ---------------
