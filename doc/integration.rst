@@ -617,11 +617,48 @@ chest*.
 Release 1.1 views
 =================
 
-The release 1.1 views are built with ``make eco-handoff ECO_RUN=release-1.1`` from the ECO
-layout of run release-1.1. At the time of writing they had not been built; the sign-off of
-that layout gives setup +0.438 ns at slow, hold +0.088 ns, port skew 0.397 ns at slow
-(at most 0.5), static IR drop of 0.053% at the worst rail and 26.56 mW for the whole
-workload, against +0.457 ns, +0.088 ns, 0.390 ns, 0.053% and 26.00 mW for release-1.
+The release 1.1 views were built with ``make eco-handoff ECO_RUN=release-1.1`` from the
+ECO layout of run release-1.1 (commit 7260a1d), in a clean checkout, and every check of
+section Checks of the views passed on them: the abstract check, the GDS read-back, the scan
+flush of all nine chains, both written SDC files on the netlist (no warning), and the 84 arcs
+of the Liberty models against the block, within 2 ps. The netlist links 65,654 cells. The
+abstract equals release-1's but for the antenna metal area of one pin on Metal5 (8.779 um2
+for 8.947), the written SDC files equal release-1's, and the pins, outline and chains are
+those of release-1.
+
+.. list-table:: Figures of the release 1.1 views (release-1.1, ``chest_figures.tsv``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release-1.1
+     - release-1
+   * - Setup / hold slack, slow session
+     - +0.677 / +0.236 ns
+     - +0.653 / +0.236 ns
+   * - Setup / hold slack, typ session
+     - +2.167 / +0.162 ns
+     - +2.166 / +0.162 ns
+   * - Setup / hold slack, fast session
+     - +2.580 / +0.096 ns
+     - +2.579 / +0.096 ns
+   * - ``core_clk`` mean arrival, slow / typ / fast
+     - 1.654 / 1.113 / 0.790 ns
+     - 1.650 / 1.110 / 0.788 ns
+   * - SPEF nets
+     - 66,289
+     - 64,623
+   * - Power, idle / training only / full load (standard cells)
+     - 2.494 / 8.018 / 21.240 mW (11.7%, 37.7%)
+     - 2.488 / 8.012 / 20.542 mW (12.1%, 39.0%)
+   * - Static IR drop, VDD / VSS
+     - 0.047% / 0.052%
+     - 0.047% / 0.053%
+
+Sign-off of the same layout gives setup +0.438 ns at slow, hold +0.088 ns and port skew
+0.397 ns at slow (at most 0.5), against +0.457 ns, +0.088 ns and 0.390 ns for release-1. Use
+the release 1.1 views with release 1.1. The clock arrivals for top-level balancing (mean,
+shortest and longest tree path of both clocks at the three corners) moved by at most 4 ps.
 
 
 What the top level provides

@@ -26,12 +26,14 @@ checks ports, pins, pin order, outline, clock tree and placement against the rel
    * - View
      - Release 1.1 against 1.0
    * - LEF abstract, pin list, SDC of both modes
-     - unchanged in content; rebuild them with the other views
+     - the same pins, outline and constraints; the abstract differs only in the antenna
+       metal area of one pin on Metal5 (8.779 um2 for 8.947)
    * - GDS, netlist, SPEF
      - differ: 1,890 cells added, 224 removed, 85 resized and 187 moved by up to 5.28 um, and
        5,271 nets routed again, all inside the die
    * - Liberty, three corners
-     - differ within the arcs' noise; the same pins and arcs
+     - the same pins and arcs; ``core_clk`` mean arrival 1.654 ns at slow (1.650 in release-1),
+       and each model within 2 ps of the block on all 84 compared arcs
    * - Weights at the detector port
      - differ wherever L or the rounding of V, y and x differ; they are bit-exact against the
        model of release 1.1, which ``make eco-src`` writes to ``build/chest_eco1/src/model``
