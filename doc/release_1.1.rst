@@ -46,8 +46,14 @@ Sign-off
 
 The ECO is the level ``chest_eco1``. ``make signoff`` from a clean checkout rebuilds release
 1.0's layout, signs it off as ``chest``, applies the ECO to it and signs off ``chest_eco1``, each
-followed by the own checks on its layout. The record *ECO 1 of chest* gives the commands, the
-report lines and a table of the figures before and after.
+followed by the own checks on its layout. Run release-1.1 is that run, from a clean checkout of
+commit 7260a1d: SIGNOFF PASS chest (29 passed), SIGNOFF PASS chest_eco1 (30 passed), and the
+own checks pass on both layouts. ``signoff run signoff/chest_eco1.toml --release`` on the same
+build ends in SIGNOFF PASS chest_eco1: 31 passed (rebuilt, levels and faults not
+applicable), with nothing pending. The kit's extra DRC rules were not run on the ECO's GDS.
+``make eco-handoff ECO_RUN=release-1.1`` builds the views, each read back as for release 1.0
+(*frogmouth-chest integration*, section Release 1.1 views). The record *ECO 1 of chest* gives
+the commands, the report lines and a table of the figures before and after.
 
 Known weaknesses
 ================

@@ -91,6 +91,15 @@ the development run eco-h of the same commit.
    chest_eco1: SIGNOFF PASS chest_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
    own checks on the ECO layout: PASS
 
+   signoff run signoff/chest_eco1.toml --release (same build, same clone)
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  frozen       7 of 7 items passed, 270 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS chest_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+   make eco-handoff ECO_RUN=release-1.1 (same build)
+   handoff: views complete in build/chest_eco1/handoff
+
 Lines from the ECO level's report:
 
 ========================  ===============================================================
@@ -140,8 +149,6 @@ the power windows on the final netlist with the patched bench.
 Not run or open
 ---------------
 
-* The ECO level was not yet run with the release bars (``--release``) when this record was
-  written, and the hand-off views of release 1.1 were not yet built.
 * ``term_im[33]`` of each lane takes 696 cells of copied cone. A smaller exact patch of that
   bit was not written, so the patch is larger than the change needs.
 * The project's own equivalence job (``make equivalence``) did not decide the routed netlist
