@@ -149,6 +149,8 @@ the power windows on the final netlist with the patched bench.
 Not run or open
 ---------------
 
+* The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells,
+  were not run on the ECO's GDS (release-1's GDS passed them).
 * ``term_im[33]`` of each lane takes 696 cells of copied cone. A smaller exact patch of that
   bit was not written, so the patch is larger than the change needs.
 * The project's own equivalence job (``make equivalence``) did not decide the routed netlist
