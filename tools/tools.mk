@@ -48,3 +48,26 @@ equivalence: $(BUILD)/synth.done $(EQUIV_NETLIST)
 	@echo "equivalence: PASS"
 
 .PHONY: equivalence
+
+# Equivalence of the ECO's final netlist with the patched RTL
+# The rule names no layout file as a prerequisite, so it never builds one in the ECO's folder.
+ECO_EQUIV_DIR = $(shell mkdir -p $(ECO_BUILD) && realpath $(ECO_BUILD))/equivalence
+
+eco-equivalence:
+	@test -f $(ECO_BUILD)/6_final.v && test -d $(ECO_BUILD)/synthesis/stages || \
+	  { echo "equivalence: make eco first"; exit 1; }
+	@echo "equivalence: $(ECO_BUILD)/6_final.v against the patched RTL"
+	@rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/in
+	@$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	  --findings $(ECO_EQUIV_DIR)/in/findings.txt -o $(ECO_EQUIV_DIR)/in/ref.v $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) \
+	  > $(ECO_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(ECO_EQUIV_DIR)/ref.log; exit 1; }
+	@python3 tools/without_port.py $(ECO_BUILD)/6_final.v scan_out $(ECO_EQUIV_DIR)/in/net.v
+	@cp $(SLOW_LIB) $(ECO_EQUIV_DIR)/in/stdcell.lib
+	@cp $(SRAM_SLOW_LIB) $(ECO_EQUIV_DIR)/in/sram.lib
+	@cp -r $(ECO_BUILD)/synthesis/stages $(ECO_EQUIV_DIR)/in/stages
+	@cp tools/eqcheck.yaml $(ECO_EQUIV_DIR)/job.yaml
+	@cd $(ECO_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(ECO_EQUIV_DIR)/run.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), see $(ECO_EQUIV_DIR)/run.log"; exit 1; fi
+	@echo "equivalence: PASS"
+
+.PHONY: eco-equivalence
