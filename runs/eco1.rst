@@ -109,7 +109,8 @@ frozen                    7 of 7: ports, pins, pin order, outline, clock tree 0 
                           placement changes only the 411 listed cells
 slack                     setup +0.438 ns (func, slow, ``g_lane[1].result_shift[2]`` to
                           ``u_channel_store.g_solve[14].value[30]``), hold +0.088 ns (fast)
-equiv                     6 of 6 against the synthesis of the patched RTL
+equiv                     6 of 6 against the synthesis of the patched RTL; the own
+                          equivalence job also proves it (``make eco-equivalence``)
 rtl, gatesim, bench       rtl 7 of 7 (513 of 24,849 compare points rest on 20,000 random cycles, 0 differences in 64 runs); gatesim 18 of 18; the nine bench runs pass on the RTL, the synthesized
                           and the final netlist
 routing, drc, lvs         0 violations, 0 markers (590 rules), LVS clean, 0 antenna faults
@@ -153,10 +154,11 @@ Not run or open
   were not run on the ECO's GDS (release-1's GDS passed them).
 * ``term_im[33]`` of each lane takes 696 cells of copied cone. A smaller exact patch of that
   bit was not written, so the patch is larger than the change needs.
-* The project's own equivalence job (``make equivalence``) did not decide the routed netlist
-  of the second patch: it ran out of its budget with no relation between the registers found,
-  once with and once without the reset named. It was not run on the final patch, which the
-  sign-off checks equiv and rtl proved.
+* The project's own equivalence job refuted the first patch and did not decide the routed
+  netlist of the second, which was not equivalent, running out of its budget once with and
+  once without the reset named. On the final netlist ``make eco-equivalence`` proves it equal
+  to the patched RTL in about 40 s (EQUIVALENT, exit 0, the certificate accepted by its
+  checker), beside the sign-off checks equiv and rtl.
 * The accuracy findings E1, E2 and E3 of *frogmouth-chest design review* stay open.
 * The first clean run (commit 1405068) failed the ECO level on equiv and rtl (seven
   registers' next states differ), which is how the bit-32 select and the sign bit were found.
