@@ -8,7 +8,10 @@ weights. L is held in Q11 instead of Q12 and every accumulation that consumes it
 bit lower (*frogmouth-chest specification*, section Arithmetic). The change was made as a
 functional ECO on the routed layout of release 1.0: the gates of the changed logic were
 edited on the release database, placed with every other cell locked and routed net by net.
-The release is the commit tagged ``release-1.1``.
+The release is the commit tagged ``release-1.1``. Its design files are those of commit
+7260a1d, from which run release-1.1 was built; the later commits add the records, the
+sign-off figures and two make targets that build nothing in the layout (``eco-picture`` and
+``eco-equivalence``).
 
 What changes for the integrator
 ===============================
