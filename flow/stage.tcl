@@ -13,7 +13,9 @@ proc read_libraries {} {
 }
 
 proc read_timing {} {
-  read_sdc $::sdc_file
+  foreach file $::sdc_file {
+    read_sdc $file
+  }
   set_max_transition $::repair_slew_limit [current_design]
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
