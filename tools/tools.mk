@@ -71,3 +71,25 @@ eco-equivalence:
 	@echo "equivalence: PASS"
 
 .PHONY: eco-equivalence
+
+# Equivalence of ECO 2's final netlist with its patched RTL
+ECO2_EQUIV_DIR = $(shell mkdir -p $(ECO2_BUILD) && realpath $(ECO2_BUILD))/equivalence
+
+eco2-equivalence:
+	@test -f $(ECO2_BUILD)/6_final.v && test -d $(ECO2_BUILD)/synthesis/stages || \
+	  { echo "equivalence: make eco2 first"; exit 1; }
+	@echo "equivalence: $(ECO2_BUILD)/6_final.v against the patched RTL of ECO 2"
+	@rm -rf $(ECO2_EQUIV_DIR) && mkdir -p $(ECO2_EQUIV_DIR)/in
+	@$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	  --findings $(ECO2_EQUIV_DIR)/in/findings.txt -o $(ECO2_EQUIV_DIR)/in/ref.v $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)) \
+	  > $(ECO2_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(ECO2_EQUIV_DIR)/ref.log; exit 1; }
+	@python3 tools/without_port.py $(ECO2_BUILD)/6_final.v scan_out $(ECO2_EQUIV_DIR)/in/net.v
+	@cp $(SLOW_LIB) $(ECO2_EQUIV_DIR)/in/stdcell.lib
+	@cp $(SRAM_SLOW_LIB) $(ECO2_EQUIV_DIR)/in/sram.lib
+	@cp -r $(ECO2_BUILD)/synthesis/stages $(ECO2_EQUIV_DIR)/in/stages
+	@cp tools/eqcheck.yaml $(ECO2_EQUIV_DIR)/job.yaml
+	@cd $(ECO2_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(ECO2_EQUIV_DIR)/run.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), see $(ECO2_EQUIV_DIR)/run.log"; exit 1; fi
+	@echo "equivalence: PASS"
+
+.PHONY: eco2-equivalence
