@@ -69,7 +69,7 @@ eco: eco-synth $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/3_
 ECO_RUN ?= $(notdir $(ECO_BUILD))
 
 eco-handoff: $(ECO_BUILD)/3_scan_chains.txt
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) HANDOFF_RUN=$(ECO_RUN) \
+	$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD) HANDOFF_RUN=$(ECO_RUN) \
 	  RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" TB_DIR=$(ECO_SRC)/tb
 
 # Picture of the ECO layout

@@ -81,8 +81,8 @@ eco2: eco2-synth $(ECO2_BUILD)/6_final.odb $(ECO2_BUILD)/6_final.gds $(ECO2_BUIL
 ECO2_RUN ?= $(notdir $(ECO2_BUILD))
 
 eco2-handoff: $(ECO2_BUILD)/3_scan_chains.txt
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO2_BUILD) HANDOFF_RUN=$(ECO2_RUN) \
-	  RTL="$(ECO2_RTL)" TB_DIR=$(ECO2_SRC)/tb
+	$(MAKE) --no-print-directory views BUILD=$(ECO2_BUILD) HANDOFF_RUN=$(ECO2_RUN) \
+	  RTL="$(ECO2_RTL)" TB_DIR=$(ECO2_SRC)/tb HANDOFF_EXTRA_SDC=constraints/scale_step.sdc
 
 # Picture of the ECO 2 layout
 eco2-picture: $(ECO2_BUILD)/6_final.def flow/picture.tcl
