@@ -93,3 +93,13 @@ eco2-equivalence:
 	@echo "equivalence: PASS"
 
 .PHONY: eco2-equivalence
+
+# Worked cases of ECO 2's scale step, with the reciprocal unit simulated through the simulator's
+# Verilator interface
+eco2-worked-cases:
+	@$(MAKE) --no-print-directory eco2-src
+	python3 eco2/worked_cases.py $(ECO2_SRC)/model/chest_model.py --release $(ECO_SRC)/model/chest_model.py \
+	  --package $(ECO2_SRC)/rtl/chest_arith_pkg.sv --rtl $(ECO2_SRC)/rtl --schedule $(ECO2_SRC)/scripts/gen_schedule.py \
+	  --verilate "$(SIM) verilate" $(WORKED_CASES_FLAGS)
+
+.PHONY: eco2-worked-cases
