@@ -53,7 +53,9 @@ followed by the own checks on its layout. Run release-1.1 is that run, from a cl
 commit 7260a1d: SIGNOFF PASS chest (29 passed), SIGNOFF PASS chest_eco1 (30 passed), and the
 own checks pass on both layouts. ``signoff run signoff/chest_eco1.toml --release`` on the same
 build ends in SIGNOFF PASS chest_eco1: 31 passed (rebuilt, levels and faults not
-applicable), with nothing pending. The kit's extra DRC rules were not run on the ECO's GDS.
+applicable), with nothing pending. The kit's extra DRC rules were not run on the ECO's GDS
+for the release. They ran afterwards, in a run of their own, on the GDS of the release 1.1
+views and found no marker in 862 rules (*ECO 1 of chest*, section Not run or open).
 ``make eco-handoff ECO_RUN=release-1.1`` builds the views, each read back as for release 1.0
 (*frogmouth-chest integration*, section Release 1.1 views). The record *ECO 1 of chest* gives
 the commands, the report lines and a table of the figures before and after.

@@ -151,7 +151,14 @@ Not run or open
 ---------------
 
 * The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells,
-  were not run on the ECO's GDS (release-1's GDS passed them).
+  were not run on the ECO's GDS at the release (release-1's GDS passed them). They ran later in
+  a run of their own on the GDS that the release 1.1 views hold (``handoff/chest.gds`` of run
+  release-1.1), with ``signoff run signoff/chest_extra.toml --only drc`` on one core, and found
+  no marker::
+
+     PASS  drc          3 of 3 items passed, 6141 s
+     deck: ran 862 KLayout rules (0 markers)
+     SIGNOFF PARTIAL chest (not signed off): 1 passed
 * ``term_im[33]`` of each lane takes 696 cells of copied cone. A smaller exact patch of that
   bit was not written, so the patch is larger than the change needs.
 * The project's own equivalence job refuted the first patch and did not decide the routed
