@@ -216,7 +216,7 @@ below do.
      - low
      - State and measure the target at every position of the weak antenna, over more than one draw, and add those rows to the specification's accuracy table. The margin at position 2 is too small for one draw of 1,000 bins to decide.
      - ``eco/worked_cases.py --weak-positions``, which fails at position 2
-     - open, fails
+     - open, fails; closed in release 1.2 (S6)
    * - E2
      - sigma2 = 0 with transmit antenna 1 20 dB down (the negative pivot case, channel typed into the script). L[2][1] and L[3][1] now follow their ideal values of 12.25 and 11.88 instead of saturating at 8, and D[3], ideally 74 Gn units, comes out at -35. The reciprocal clamps it to 1 (lz = 14), the exponent becomes 15 instead of 7 and the weight error is 66.7 (release 0.925). Over 1,000 such bins the error exceeds 2 in 1.3% (release 0.3%), while the 95th percentile falls from 0.868 to 0.425. sigma2 = 1 adds only 1/16 of a Gn unit at e = 5, so it gives such a bin almost no noise term either.
      - medium
@@ -228,7 +228,7 @@ below do.
      - high
      - None in ECO 1, which leaves the solve's common scale as it is. The scaling of z and the back substitution needs a change of its own.
      - ``eco/worked_cases.py``, silent antenna, rank one and equal column cases (printed, no bound)
-     - open
+     - open; closed in release 1.2 (see below)
 
 The worked cases above were run before the bench existed at the ECO level.
 Since then the ECO level's bench, coverage and mutant checks have passed on
@@ -236,3 +236,140 @@ the patched RTL, and the patched accuracy report gives the table of the
 specification, section Verification. E1, E2 and E3 stay open in release 1.1. The limit of L at 16 still
 saturates with one antenna 40 dB down (errors of 1.8 and 2.97, as in the
 release), so that case stays outside the change.
+
+
+Reference shift of the solve (ECO 2)
+====================================
+
+ECO 2 scales the solve to the rounded mean of the largest and the smallest
+reciprocal shift of the bin instead of the largest (*frogmouth-chest
+specification*, section Solve). A column below the reference keeps its
+mantissa whole and rounds z by up to 7 bits less, and the weight offset takes
+the reference in place of lzmax. In the RTL the reciprocal unit forms the
+reference at the scale step, rewrites the stored shifts that the z terms then
+read through the result shift codes 4 to 7, and the schedule issues the step
+four rows after the last reciprocal result so that its logic has four cycles.
+
+The plan was given, with the requirements and the specification, to a
+reviewer who had not written it, and broken with worked cases. The script
+``eco2/worked_cases.py`` runs them through the release 1.1 and 1.2 models.
+It checks every combination of the four shifts against the widths of the
+scale step and the normalizer, compares the lane's rounding with the model,
+checks the schedule rows in which the shifts are read and simulates the
+reciprocal unit against the model in 546 bins. You run it with:
+
+.. code-block:: sh
+
+   make eco2-worked-cases
+   make eco2-worked-cases WORKED_CASES_FLAGS=--accuracy
+
+It passes on the patched copy (about 5 s, and 70 s with ``--accuracy``,
+which adds 24 rows of 1,000 bins). Given the release 1.1 model it fails on
+every silent-antenna case (errors 0.46 to 1 against 0.1) and on the bound
+lzref - lzmin <= 7. With the overwrite of the stored shifts taken out of a
+copy of the reciprocal unit, 545 of its 546 bins differ from the model, and
+with the scale step in its old row the unit's new assertion stops the
+simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Value
+     - Range with the change
+     - Width and worked case
+   * - lzref, up and down scale
+     - lzref 0 to 14; lzmax - lzref and lzref - lzmin 0 to 7, over every combination of four shifts
+     - 4 bits. The largest spread (0 and 14) gives 7 both ways.
+   * - Rewritten shift and z rounding
+     - stored shift 2 to 9, so the lane rounds z by 16 to 9 bits (biased 31 to 24)
+     - fits the 4-bit stored shift and the 6-bit biased result shift. round_saturate equals the model on 108,000 values, ties at the z shifts included.
+   * - z
+     - below 2^14 whenever every pivot is at least half its floating-point value; largest 4,034 in the clean cases
+     - 16 bits, saturating. z, x and xacc saturate only in bins with a wrong pivot (finding E2).
+   * - Offset, exponent and weight shift
+     - o -10 to 22, ex 0 to 15, s -7 to 16 (biased 8 to 31), over lzref 0 to 14, e 1 to 32 and every xacc width
+     - the normalizer's 8-bit offset and 6-bit shift. s reaches 16 only with a saturated xacc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 25 20 8
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+     - Status
+   * - S1
+     - z at its new scale. With sound pivots, \|z\| stays below 2^14, at most 4,034 in the worked cases. A transmit antenna 40 dB down at sigma2 = 64 gives z = 628 (release 1.1: 20) without saturation, and full-scale orthogonal columns (lzref 0) behave exactly as in release 1.1.
+     - none
+     - none
+     - ``make eco2-worked-cases`` (bound checked in every case with sound pivots)
+     - closed
+   * - S2
+     - z, x and xacc now saturate, but only in bins whose pivot is at most 0.38 of its floating-point value, where the error is already 1.7 or more in both releases. The negative-pivot bin of E2 reaches x = 159,895 before saturation and its error stays 66.7. A saturated xacc makes s_min = 16 reachable, which the normalizer takes.
+     - low
+     - none in ECO 2; the specification states where z saturates
+     - worked cases, negative-pivot row and the sigma2 = 0 rows of ``--accuracy``
+     - accepted
+   * - S3
+     - The stored-shift overwrite gives 2 to 9, the factor terms read the shifts in rows 8 to 38 and the z terms in rows 61 to 80 (two lanes), and the next bin's first result comes in row 147. A reciprocal result in the scale step's row would take priority and skip the overwrite without a message.
+     - low
+     - the schedule generator checks that the step comes four rows after the last result, the reciprocal unit asserts that no stored value changes in the three cycles before it, and the worked cases check the read rows
+     - worked cases, schedule and reciprocal unit lines; the bench's assertion
+     - closed
+   * - S4
+     - The scale step moved from row 50 to row 53. At three lanes the factor-and-solve half of the slot grows from 81 to 84 rows (pass estimate 12,245 to 12,248); at two lanes no other row changes. The four-cycle exception of ``constraints/scale_step.sdc`` finds the rewrite path through the ECO's cell names, which only the ECO layout has, so on a netlist synthesized from the patched RTL it would find no path and time the rewrite in one cycle.
+     - low
+     - stated in the specification. The exception belongs to the ECO level, whose netlist has the names; a new synthesis of release 1.2 would need it written by register names.
+     - ``build/chest_eco2/src/schedule.log``; sign-off's exceptions check on the ECO layout
+     - accepted
+   * - S5
+     - A silent antenna at sigma2 = 0 keeps about 5 bits for the strong antennas, because its clamped pivot gives lz 14 and lzref 7 or 8: 95th percentile 0.064 to 0.067 at the four positions, none above 0.5 (release 1.1: 1.00, 99.6 to 100% above 0.5). At sigma2 = 64 it is 0.031 to 0.032.
+     - low
+     - none; the rows are here, and the report's cases at sigma2 = 64 are in the specification
+     - ``--accuracy`` rows "transmit N silent, sigma2 0"
+     - accepted
+   * - S6 (E1)
+     - One antenna 20 dB down meets the target at every position: 0.052, 0.087, 0.112 and 0.084 on the report's draw of seeds 1 to 5, 0.051 to 0.104 on seeds 6 to 10, and 0.055 to 0.128 with at most 0.9% above 0.5 on the script's own draw. Position 2, the marginal one in release 1.1, now has a margin of 1.56 times or more.
+     - none
+     - the specification's table lists all four positions on both draws
+     - accuracy report; ``--accuracy``
+     - E1 closed
+   * - S7 (E2)
+     - The negative-pivot bin still gives 66.7 in both releases, and at sigma2 = 0 the share above 2 is 0.3, 1.3, 0.7 and 0% by position in both. With one antenna 40 dB down, L saturates at 16 and can turn a pivot negative even at sigma2 = 64.
+     - medium
+     - not touched by ECO 2
+     - worked cases, negative-pivot row; ``--accuracy``
+     - E2 open
+   * - S8
+     - One antenna 40 dB down depends on its position: 95th percentile 1.35, 0.68, 0.44 and 0.28 (18.8, 8.1, 3.4 and 0.3% above 0.5) at positions 0 to 3, against 4.99, 4.01, 2.44 and 0.54 in release 1.1. At position 0 L saturated at 16 in 445 of 1,000 bins of one run, which is the limit of ECO 1, not the scale step.
+     - low
+     - none in ECO 2; the report's 40 dB row (position 1) is in the specification
+     - ``--accuracy`` 40 dB rows
+     - accepted
+   * - S9
+     - Full-scale columns of rank one give 1.73 against 1.0 in release 1.1: release 1.2 gives antenna 0 the whole weight and zeros to the others, where release 1.1 gave all-zero weights. Otherwise the script counts at most 2 bins a row worse than release 1.1 in the 24 rows of 1,000 bins of ``--accuracy``.
+     - low
+     - none
+     - worked cases, "worse than release 1.1" lines
+     - accepted
+   * - S10
+     - No schedule row uses the fixed result shift of 16 any more, so the lane's arm for that code cannot be reached, and a mutant drawn there would survive. The reciprocal unit's port ``lz_max`` keeps its name although it now carries lzref.
+     - low
+     - left as they are, since removing the arm would change the lanes' logic for no function; the port's meaning is stated in the RTL and the specification
+     - ``grep -o "shift = 3'd[0-9]" build/chest_eco2/src/rtl/chest_schedule_pkg.sv``
+     - accepted
+   * - E3
+     - (release 1.1) A silent transmit antenna costs the other antennas their precision through the common reciprocal scale.
+     - high
+     - ECO 2: the reference shift. The target (95th percentile at most 0.1, at most 1% above 0.5, for a silent antenna at every position and for antennas 1 and 3 silent) is met: 0.031 to 0.032 and 0.034, with no bin above 0.5.
+     - accuracy report, ``silent_antenna`` bench run
+     - closed in release 1.2
+
+The bench at the ECO 2 level checks the change bit for bit on the RTL with a
+run of its own (``silent_antenna``), which reaches spreads of 4 to 11 and the
+up scales 2 to 5. Up scales of 6 and 7 occur in three bins each of the other
+runs, and the reciprocal unit's simulation in the worked cases covers them
+all.

@@ -482,19 +482,47 @@ the exponent. For each receive antenna (column) r, with h_i = conj(H[r][i]):
 1. Forward, i = 0 to 3: acc = h_i << (9 + sh), then for k < i
    acc = sat(acc - L[i][k] y_k, 32) with the full complex product, and
    y_i = sat(rnd(acc, 11), 16).
-2. Scale: with lzmax = max lz_j and R_j = rnd(mant_j, lzmax - lz_j),
-   z_i = sat(rnd(y_i x R_i, 16), 16).
+2. Scale: with lzmax and lzmin the largest and smallest lz_j, the reference
+   shift is lzref = (lzmax + lzmin + 1) >> 1. A column with lz_j <= lzref
+   takes R_j = rnd(mant_j, lzref - lz_j) and z_j = sat(rnd(y_j x R_j, 16), 16).
+   A column with lz_j > lzref takes z_j = sat(rnd(y_j x mant_j, 16 - u_j), 16)
+   with u_j = lz_j - lzref, which is at most 7.
 3. Back, i = 3 down to 0: acc = z_i << 11, then for k = i+1 to 3 ascending
    acc = sat(acc - conj(L[k][i]) x_k, 32). The accumulator value is kept as
    xacc[i][r] (32-bit I and Q, in the weight buffer), and
    x_i = sat(rnd(acc, 11), 16) is the operand for lower i.
 
 
+Up to release 1.1 the scale step took lzref = lzmax, so that every z was
+rounded by 16 bits. A silent transmit antenna's pivot then holds only the
+noise term, its lz sets lzmax, and every other column lost lzmax - lz_j bits
+of R_j, so that its z was 0 or 1. Release 1.2 takes the mean of the largest
+and the smallest shift. The weakest columns then keep their mantissa whole
+and round z by up to 7 bits less, which saturates z only when a column is
+far weaker than the others (a transmit antenna 40 dB down, for example).
+
+In the RTL the reciprocal unit forms lzref at the scale step from its
+largest shift and the four stored shifts. It writes lzref to its offset
+register (``lz_max``), rounds each stored mantissa by max(0, lzref - lz_j)
+into its scaled mantissa, and rewrites each stored shift as 2 + max(0,
+lz_j - lzref). The z terms of the solve take the result shift codes 4 + j,
+whose shift 18 - lz_store then is 16 - max(0, lz_j - lzref). The factor terms
+of the bin read the stored shifts before the scale step, and the next bin's
+reciprocals write them again before its factor terms. The scale step is
+issued four rows after the last reciprocal result of the bin (row 53), and
+nothing writes a mantissa or a shift in between, so
+its logic from the stored values to the scaled mantissas, the offset register
+and the rewritten shifts has four cycles. An assertion in the reciprocal unit
+checks in every bench run that the stored values are unchanged in the three
+cycles before each scale step, and ``constraints/scale_step.sdc`` gives these
+paths four cycles.
+
+
 Weight normalization
 --------------------
 
 With B the largest bits(v) over the 32 components v of xacc and
-s_min = max(0, B - 16), the offset is o = lzmax + e - sh - 11, the exponent is
+s_min = max(0, B - 16), the offset is o = lzref + e - sh - 11, the exponent is
 ex = min(max(s_min + o, 0), 15) and the shift is s = ex - o (equal to s_min
 unless the exponent was clamped). Each weight is
 W[t][r] = sat(rnd(xacc[t][r], s), 16), a left shift with saturation for
@@ -792,6 +820,14 @@ entry V[j][j] of its column, and the common scale of the four mantissas in
 row 50 must come before the scale step z of the solve. The forward solve of
 the four receive antennas runs beside the factorization, and the back
 substitution fills both lanes at the end of the slot.
+
+The table above is that of releases 1.0 and 1.1. Release 1.2 issues the
+common scale in row 53, which the generator of its patched copy checks, and
+the z terms take the result shift codes of the reciprocals. At two lanes no
+other row changes, because the first z term waits for y until row 58. At
+three lanes the scale step now sets the pace of the z terms, which run in
+rows 54 to 67, and the factor-and-solve half of the slot takes 84 rows in
+place of 81, still within the slot of 95 rows.
 
 The workload run measured ``inversion_cycles`` = 18,342 at ``LANES`` = 2
 (bench, commit 8efa53b), so ``inversion_cycles`` x ``lanes`` = 36,684 against
@@ -1236,60 +1272,80 @@ run prints ``FIGURE lanes`` and ``FIGURE inversion_cycles``, checks each
 weight set read after ``det_pass_done`` against the model and marks the three
 power windows.
 
-Release 1.1 changes the expected weights, so its vectors stand in a folder of
-their own, ``tests/cases/eco1``. They are written by ``tests/gen_cases.py``
-with the patches of ``eco/`` applied. You run the patched copy from the
-root of the checkout:
+Releases 1.1 and 1.2 change the expected weights, so their vectors stand in
+folders of their own, ``tests/cases/eco1`` and ``tests/cases/eco2``. They are
+written by ``tests/gen_cases.py`` with the patches of ``eco/`` applied, and
+for release 1.2 with those of ``eco2/`` on top. You run the patched copies
+from the root of the checkout:
 
 .. code-block:: sh
 
-   make eco-src
+   make eco2-src
    python3 build/chest_eco1/src/tests/gen_cases.py --out tests/cases/eco1
+   python3 build/chest_eco2/src/tests/gen_cases.py --out tests/cases/eco2
 
-The training blocks of the first seven runs are drawn as in release 1.0, but
-the generator chooses the bin gains again from the new exponents. The patched
-bench reads this folder and has two more runs, each of which trains one block
-with a = 0 and automatic passes from cleared banks, so the estimates are 16
-times the gains. Bursts run over all bins during the pass, every bin is read
-after ``det_pass_done``, and every weight and exponent must match the vectors
-exactly. The transmit antenna that differs is the pilot index modulo 4.
+In release 1.1 the training blocks of the first seven runs are drawn as in
+release 1.0, but the generator chooses the bin gains again from the new
+exponents. Release 1.2 keeps every block of release 1.1: its generator
+chooses the gains with release 1.1's scale step and stops unless its blocks,
+its fault stream and the table entries of the older runs equal those of
+``tests/cases/eco1``. Only the expected weights change. The patched benches
+read these folders and have more runs, each of which trains one block with
+a = 0 and automatic passes from cleared banks, so the estimates are 16 times
+the gains. Bursts run over all bins during the pass, every bin is read after
+``det_pass_done``, and every weight and exponent must match the vectors
+exactly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 58 24
+   :widths: 18 10 50 22
 
    * - Run
+     - Releases
      - Bins
      - sigma2
    * - ``weak_antenna``
-     - One transmit antenna 20 dB below the others, which have a gain of
-       about 4000 in the estimates. 22 of the 128 bins have an L entry of 8
-       or more, and the generator stops if fewer than 16 have one.
+     - 1.1, 1.2
+     - One transmit antenna (the pilot index modulo 4) 20 dB below the
+       others, which have a gain of about 4000 in the estimates. 22 of the
+       128 bins have an L entry of 8 or more, and the generator stops if
+       fewer than 16 have one.
      - 16
    * - ``strong_antenna``
-     - One transmit antenna at 19,200 on I and Q in the estimates, turned by
-       a random multiple of 90 degrees, the others at about 3000. The
-       largest estimate is 19,348.
+     - 1.1, 1.2
+     - One transmit antenna (the pilot index modulo 4) at 19,200 on I and Q
+       in the estimates, turned by a random multiple of 90 degrees, the
+       others at about 3000. The largest estimate is 19,348.
      - 64
+   * - ``silent_antenna``
+     - 1.2
+     - Bins 0 to 95 have transmit antenna (pilot index modulo 4) silent, 24
+       at each position. Bins 96 to 127 have two silent antennas, the six
+       pairs in turn. The others have a gain of about 4000 in the estimates,
+       faded by 0 to 20 dB at random. A silent antenna's estimates hold only
+       the receive noise (about 48). The generator stops if any bin gives
+       the weights of release 1.1.
+     - 16
 
-In the weak run sigma2 is 16 because the estimates are half as large as in
-the accuracy report, and the noise term then takes the same share of the
-channel power.
+In the weak and silent runs sigma2 is 16 because the estimates are half as
+large as in the accuracy report, and the noise term then takes the same share
+of the channel power.
 
 The model's weight error against floating point was measured with its
 accuracy report over 1,000 random bins a case (200 bins for each of seeds 1
 to 5). The error is the relative Frobenius norm of the weight matrix. You get
-the release 1.1 rows from the patched report and the release 1.0 rows by
-pointing it at the release 1.0 model:
+the release 1.2 rows from the report of the release 1.2 copy, and the other
+rows by pointing it at the older models:
 
 .. code-block:: sh
 
-   python3 build/chest_eco1/src/model/accuracy.py --seeds 1 2 3 4 5
-   python3 build/chest_eco1/src/model/accuracy.py --seeds 1 2 3 4 5 --model model/chest_model.py
+   python3 build/chest_eco2/src/model/accuracy.py --seeds 1 2 3 4 5
+   python3 build/chest_eco2/src/model/accuracy.py --seeds 1 2 3 4 5 --model build/chest_eco1/src/model/chest_model.py
+   python3 build/chest_eco2/src/model/accuracy.py --seeds 1 2 3 4 5 --model model/chest_model.py
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 11 11 11 11 16
+   :widths: 30 9 10 10 10 9 9 13
 
    * - Case
      - Release
@@ -1297,12 +1353,14 @@ pointing it at the release 1.0 model:
      - 95th percentile
      - Largest
      - Above 0.5
+     - Above 2
      - Exponents
    * - Typical, \|H\| about 8000, sigma2 = 64
      - 1.0
      - 2.24e-3
      - 1.91e-2
      - 1.85e-1
+     - 0%
      - 0%
      - 2 to 7
    * -
@@ -1311,12 +1369,22 @@ pointing it at the release 1.0 model:
      - 2.45e-2
      - 1.95e-1
      - 0%
+     - 0%
+     - 2 to 7
+   * -
+     - 1.2
+     - 2.06e-3
+     - 2.26e-2
+     - 1.72e-1
+     - 0%
+     - 0%
      - 2 to 7
    * - Faded 24 dB, sigma2 = 64
      - 1.0
      - 1.94e-3
      - 5.05e-3
      - 1.34e-2
+     - 0%
      - 0%
      - 5 to 7
    * -
@@ -1325,6 +1393,15 @@ pointing it at the release 1.0 model:
      - 5.42e-3
      - 1.50e-2
      - 0%
+     - 0%
+     - 5 to 7
+   * -
+     - 1.2
+     - 1.54e-3
+     - 3.29e-3
+     - 6.92e-3
+     - 0%
+     - 0%
      - 5 to 7
    * - Faded 38 dB, sigma2 = 0
      - 1.0
@@ -1332,6 +1409,7 @@ pointing it at the release 1.0 model:
      - 2.47e-2
      - 3.67
      - 0.2%
+     - 0.1%
      - 8 to 15
    * -
      - 1.1
@@ -1339,12 +1417,22 @@ pointing it at the release 1.0 model:
      - 3.14e-2
      - 6.47e-1
      - 0.1%
+     - 0%
+     - 8 to 13
+   * -
+     - 1.2
+     - 2.64e-3
+     - 2.99e-2
+     - 6.45e-1
+     - 0.1%
+     - 0%
      - 8 to 13
    * - Low sigma2 (1), \|H\| about 8000
      - 1.0
      - 2.31e-3
      - 1.50e-2
      - 1.76e-1
+     - 0%
      - 0%
      - 2 to 7
    * -
@@ -1353,6 +1441,15 @@ pointing it at the release 1.0 model:
      - 2.11e-2
      - 3.36e-1
      - 0%
+     - 0%
+     - 2 to 7
+   * -
+     - 1.2
+     - 2.09e-3
+     - 1.88e-2
+     - 3.34e-1
+     - 0%
+     - 0%
      - 2 to 7
    * - One transmit antenna near full scale
      - 1.0
@@ -1360,6 +1457,7 @@ pointing it at the release 1.0 model:
      - 1.40e-1
      - 1.62
      - 0.8%
+     - 0%
      - 3 to 8
    * -
      - 1.1
@@ -1367,36 +1465,367 @@ pointing it at the release 1.0 model:
      - 1.65e-1
      - 8.81
      - 0.8%
+     - 0.1%
+     - 3 to 9
+   * -
+     - 1.2
+     - 1.58e-2
+     - 1.60e-1
+     - 8.84
+     - 0.8%
+     - 0.1%
      - 3 to 9
    * - One transmit antenna 20 dB down
      - 1.0
      - 3.63e-2
      - 7.00e-1
-     - 6.33e2
+     - 633
      - 10.9%
+     - 0.4%
      - 4 to 15
    * -
      - 1.1
      - 3.62e-2
      - 1.46e-1
      - 9.98e-1
-     - 1.0%
+     - 1%
+     - 0%
+     - 2 to 7
+   * -
+     - 1.2
+     - 1.46e-2
+     - 9.25e-2
+     - 1.01
+     - 0.7%
+     - 0%
+     - 2 to 7
+   * - Transmit antenna 0 silent
+     - 1.0
+     - 7.42e-1
+     - 1.01
+     - 1.31
+     - 88.6%
+     - 0%
+     - 4 to 5
+   * -
+     - 1.1
+     - 7.42e-1
+     - 1.01
+     - 1.31
+     - 88.4%
+     - 0%
+     - 5 to 6
+   * -
+     - 1.2
+     - 1.64e-2
+     - 3.12e-2
+     - 4.55e-2
+     - 0%
+     - 0%
+     - 1 to 5
+   * - Transmit antenna 1 silent
+     - 1.0
+     - 7.65e-1
+     - 1
+     - 1.19
+     - 91.1%
+     - 0%
+     - 4 to 6
+   * -
+     - 1.1
+     - 7.65e-1
+     - 1
+     - 1.19
+     - 91.2%
+     - 0%
+     - 5 to 6
+   * -
+     - 1.2
+     - 1.68e-2
+     - 3.22e-2
+     - 1.39e-1
+     - 0%
+     - 0%
+     - 1 to 6
+   * - Transmit antenna 2 silent
+     - 1.0
+     - 7.61e-1
+     - 1.02
+     - 1.24
+     - 90.2%
+     - 0%
+     - 4 to 6
+   * -
+     - 1.1
+     - 7.61e-1
+     - 1.02
+     - 1.24
+     - 90.2%
+     - 0%
+     - 5 to 6
+   * -
+     - 1.2
+     - 1.68e-2
+     - 3.21e-2
+     - 4.11e-2
+     - 0%
+     - 0%
+     - 1 to 5
+   * - Transmit antenna 3 silent
+     - 1.0
+     - 7.40e-1
+     - 1
+     - 1.23
+     - 88.4%
+     - 0%
+     - 4 to 6
+   * -
+     - 1.1
+     - 7.40e-1
+     - 1
+     - 1.23
+     - 88.4%
+     - 0%
+     - 5 to 6
+   * -
+     - 1.2
+     - 1.64e-2
+     - 3.09e-2
+     - 1.57e-1
+     - 0%
+     - 0%
+     - 1 to 6
+   * - Transmit antennas 1 and 3 silent
+     - 1.0
+     - 8.49e-1
+     - 1
+     - 1.2
+     - 94.4%
+     - 0%
+     - 4 to 5
+   * -
+     - 1.1
+     - 8.49e-1
+     - 1
+     - 1.2
+     - 94.4%
+     - 0%
+     - 5 to 6
+   * -
+     - 1.2
+     - 1.93e-2
+     - 3.43e-2
+     - 4.69e-2
+     - 0%
+     - 0%
+     - 1 to 4
+   * - Antenna 0 20 dB down
+     - 1.0
+     - 2.99e-2
+     - 6.37e-1
+     - 2.03e3
+     - 7.9%
+     - 1.1%
+     - 4 to 15
+   * -
+     - 1.1
+     - 2.89e-2
+     - 1.18e-1
+     - 1.18
+     - 0.5%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.2
+     - 8.87e-3
+     - 5.06e-2
+     - 9.63e-1
+     - 0.3%
+     - 0%
+     - 4 to 7
+   * - Antenna 1 20 dB down
+     - 1.0
+     - 3.81e-2
+     - 6.75e-1
+     - 763
+     - 9.7%
+     - 0.9%
+     - 4 to 15
+   * -
+     - 1.1
+     - 3.69e-2
+     - 1.43e-1
+     - 318
+     - 0.7%
+     - 0.2%
+     - 4 to 15
+   * -
+     - 1.2
+     - 1.37e-2
+     - 8.65e-2
+     - 316
+     - 0.6%
+     - 0.1%
+     - 4 to 15
+   * - Antenna 2 20 dB down
+     - 1.0
+     - 3.38e-2
+     - 6.83e-1
+     - 1.69
+     - 9.3%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.1
+     - 3.47e-2
+     - 2.31e-1
+     - 1.09
+     - 1.7%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.2
+     - 1.44e-2
+     - 1.12e-1
+     - 9.94e-1
+     - 1%
+     - 0%
+     - 4 to 7
+   * - Antenna 3 20 dB down
+     - 1.0
+     - 2.83e-2
+     - 1.23e-1
+     - 4.20e-1
+     - 0%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.1
+     - 2.92e-2
+     - 1.28e-1
+     - 4.40e-1
+     - 0%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.2
+     - 1.35e-2
+     - 8.43e-2
+     - 3.57e-1
+     - 0%
+     - 0%
+     - 4 to 7
+   * - Antenna 1 20 dB down, sigma2 = 0
+     - 1.0
+     - 3.86e-2
+     - 8.58e-1
+     - 456
+     - 15%
+     - 1.1%
+     - 3 to 15
+   * -
+     - 1.1
+     - 3.66e-2
+     - 3.91e-1
+     - 99.6
+     - 4%
+     - 1%
+     - 4 to 15
+   * -
+     - 1.2
+     - 1.59e-2
+     - 3.58e-1
+     - 99.7
+     - 3.9%
+     - 1%
+     - 4 to 15
+   * - Antenna 1 40 dB down
+     - 1.0
+     - 1.02
+     - 3.37
+     - 8.32
+     - 86.4%
+     - 16.2%
+     - 5 to 8
+   * -
+     - 1.1
+     - 1.09
+     - 3.61
+     - 10.6
+     - 88.3%
+     - 19.1%
+     - 5 to 7
+   * -
+     - 1.2
+     - 1.32e-1
+     - 6.93e-1
+     - 3.89
+     - 8.4%
+     - 0.6%
      - 2 to 7
 
 When one transmit antenna is about 20 dB below the others, L[i][j] for that
 column is about 10. Release 1.0 held L in Q12, where it saturated at 8, and
 the weights of such a bin were then far from the floating-point result.
-Release 1.1 holds L in Q11 and must bring that case to a 95th percentile of
+Release 1.1 holds L in Q11 and had to bring that case to a 95th percentile of
 0.2 or less with at most 2% of the bins above 0.5, while the 95th percentile
-of every other case stays within 1.5 times that of release 1.0. It gives 0.146
-and 1.0%, and the other 95th percentiles rise by 1.07 to 1.41 times (low
-sigma2 the most), because V, y and x now carry one fractional bit less. Note
-that the largest error of the strong antenna case rose from 1.62 to 8.81 in
-one bin, while its share above 0.5 stayed at 0.8%.
+of every other case stayed within 1.5 times that of release 1.0. It gives 0.146
+and 1.0%, and the other 95th percentiles rose by 1.07 to 1.41 times (low
+sigma2 the most), because V, y and x carry one fractional bit less.
+
+Release 1.2 must bring a silent transmit antenna at any position, and
+transmit antennas 1 and 3 silent together, to a 95th percentile of 0.1 or
+less with at most 1% of the bins above 0.5. One antenna 20 dB down at any
+position must stay at 0.2 or less with at most 2% above 0.5 on seeds 1 to 5
+and on seeds 6 to 10, every case of release 1.1 must stay within 1.1 times
+its 95th percentile, and the 40 dB case and the 20 dB case at sigma2 = 0 must
+be no worse than release 1.1 at the 95th percentile and in the share above 2.
+The table shows all of them met. The silent cases fall from 1.00 to about
+0.032 and no bin lies above 0.5, and every case of release 1.1 improves or
+stays level (the strong antenna 0.160 against 0.165). The 40 dB case falls
+from 3.61 to 0.693 with 0.6% above 2 against 19.1%, because its weak column
+keeps its mantissa, although its z now saturates in some bins. At sigma2 = 0
+with antenna 1 20 dB down, 1.0% of the bins stay above 2 in both releases,
+the share that finding E2 of *frogmouth-chest design review* traces to a
+negative pivot clamped to 1, which release 1.2 leaves as it is. With seeds 6
+to 10 the 20 dB rows are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - 95th percentile, above 0.5
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Antenna 0 20 dB down
+     - 0.668, 7.5%
+     - 0.098, 0.2%
+     - 0.051, 0.2%
+   * - Antenna 1 20 dB down
+     - 0.709, 10.3%
+     - 0.155, 0.8%
+     - 0.104, 0.4%
+   * - Antenna 2 20 dB down
+     - 0.662, 8.6%
+     - 0.193, 0.8%
+     - 0.099, 0.7%
+   * - Antenna 3 20 dB down
+     - 0.115, 0%
+     - 0.127, 0%
+     - 0.083, 0%
+   * - Antenna 1 20 dB down, sigma2 = 0
+     - 0.851, 14.8% (0.4% above 2)
+     - 0.360, 3.6% (0.9% above 2)
+     - 0.353, 3.6% (0.9% above 2)
 
 The bench and the equivalence checks gave the following results. Release
-1.1 was checked on the patched sources that ``make eco-src`` builds, by the
-function checks of ``signoff/chest_eco1.toml``. The nine runs take 4 to 6 s
+1.2 was checked on the patched sources that ``make eco2-src`` builds, by the
+function checks of ``signoff/chest_eco2.toml``, and release 1.1 on those of
+``make eco-src`` by the function checks of ``signoff/chest_eco1.toml``.
+Release 1.2 leaves the five surviving mutants of release 1.1. Its z terms no
+longer use the fixed result shift of 16, so the lane's arm for that code is a
+line and a branch that no run reaches. The nine runs take 4 to 6 s
 of wall time in Verilator together (0.18 ms to 1.02 ms of simulated time
 each), and the bench check about 45 s with the build. The mutants that survive
 change nothing that the ports show, and they are listed with the reasons in
@@ -1415,6 +1844,18 @@ run reaches are the same as in release 1.0.
    * - Check
      - Result
      - Source
+   * - Bench, ten runs on the RTL of release 1.2
+     - all pass
+     - sign-off function checks of ECO 2
+   * - Coverage of lines and branches, release 1.2
+     - 98.5% of lines, 95.7% of branches
+     - sign-off function checks of ECO 2
+   * - Mutants over all modules, release 1.2
+     - 28 of 30 caught
+     - sign-off function checks of ECO 2
+   * - Mutants in control logic, release 1.2
+     - 17 of 20 caught
+     - sign-off function checks of ECO 2
    * - Bench, nine runs on the RTL of release 1.1
      - all pass
      - sign-off function checks of ECO 1
@@ -1454,3 +1895,11 @@ proved the final netlist equal to the synthesis of the patched RTL (equiv, 6
 of 6) and to the patched RTL (rtl, 7 of 7, with 513 of 24,849 compare points
 resting on 20,000 random cycles and no difference), and every bench run
 passed on the synthesized and the final netlist (gatesim, 18 of 18).
+
+On the ECO 2 layout of release 1.2 (run release-1.2, commit facc407), sign-off
+proved the final netlist equal to the synthesis of the patched RTL (equiv, 6
+of 6) and to the patched RTL (rtl, 7 of 7, with 513 of 24,849 compare points
+resting on 20,000 random cycles and no difference in 64 runs), and every
+bench run passed on the synthesized and the final netlist (gatesim, 20 of
+20). The project's equivalence job (``make eco2-equivalence``) proves the
+final netlist equal to the patched RTL as well.
