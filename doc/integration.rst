@@ -10,6 +10,13 @@ straps, and TopMetal2 is left to the top level. The ports and their behaviour
 are described in *frogmouth-chest interface*. This note covers what you need
 to place, connect, supply and time the macro.
 
+Releases 1.1 and 1.2 change only the arithmetic inside the block (L in Q11 and the
+solve's reference shift, *frogmouth-chest release 1.1* and *frogmouth-chest release 1.2*).
+Release 1.2 also adds four multicycle lines for its scale step to the functional constraints,
+which name internal cells only (section Release 1.2 views). You build the views of release 1.2,
+the current release, with ``make handoff``, which runs the hand-off rules on
+``build/chest_eco2`` with the RTL and bench of its patched copy.
+
 Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
 release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
 latency are those of release 1.0, which sign-off's ``[frozen]`` table checks against the
@@ -34,8 +41,9 @@ sign-off lines.
 Views
 =====
 
-You build every view with ``make handoff`` once ``make final`` has written the
-final database, DEF, netlist, SPEF and GDS. The rule reads whatever final
+You build every view of a build folder with ``make views`` (``make handoff`` in
+any folder but the default one, where it builds the views of release 1.2) once
+``make final`` has written the final database, DEF, netlist, SPEF and GDS. The rule reads whatever final
 layout exists in ``$(BUILD)`` and never rebuilds it or writes into it. A new
 final database, found by its content, makes the views again. The output
 folder is ``$(BUILD)/handoff`` unless you set ``HANDOFF_DIR``, and the power
@@ -44,7 +52,7 @@ file names the run ``HANDOFF_RUN`` (by default the name of the build folder).
 .. code-block:: sh
 
    make final
-   make handoff HANDOFF_RUN=release-1
+   make views HANDOFF_RUN=release-1
 
 The release-1 views were built with
 ``make handoff BUILD=build/release HANDOFF_RUN=release-1`` in about five
@@ -661,6 +669,58 @@ the release 1.1 views with release 1.1. The clock arrivals for top-level balanci
 shortest and longest tree path of both clocks at the three corners) moved by at most 4 ps.
 
 
+Release 1.2 views
+=================
+
+The release 1.2 views were built with ``make handoff ECO2_RUN=release-1.2`` from the ECO 2
+layout of run release-1.2 (commit facc407), in a clean checkout, and every check of section
+Checks of the views passed on them: the abstract check, the GDS read-back, the scan flush of
+all nine chains, both written SDC files on the netlist (no warning), and the 84 arcs of the
+Liberty models against the block, within 2 ps. The abstract, the pin list and the shift-mode
+SDC equal release 1.1's, and the port arcs of the Liberty models differ from release 1.1's by
+at most 1 ps.
+
+The functional SDC (``chest_func.sdc``, and ``views.sdc`` for the models) carries the four
+multicycle lines of ``constraints/scale_step.sdc``: the paths of the reciprocal unit's scale
+step, from its stored mantissas and shifts to its scaled mantissas, its offset register and
+the rewrite of its stored shifts, have four cycles. They are internal to the block, so the
+Liberty models are not affected, but a top that times the block flat must read them, or it
+will see those paths miss by about 6.6 ns.
+
+.. list-table:: Figures of the release 1.2 views (release-1.2, ``chest_figures.tsv``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release-1.2
+     - release-1.1
+   * - Setup / hold slack, slow session
+     - +0.684 / +0.236 ns
+     - +0.677 / +0.236 ns
+   * - Setup / hold slack, typ session
+     - +2.167 / +0.162 ns
+     - +2.167 / +0.162 ns
+   * - Setup / hold slack, fast session
+     - +2.580 / +0.096 ns
+     - +2.580 / +0.096 ns
+   * - ``core_clk`` mean arrival, slow / typ / fast
+     - 1.654 / 1.113 / 0.790 ns
+     - 1.654 / 1.113 / 0.790 ns
+   * - SPEF nets
+     - 66,599
+     - 66,289
+   * - Power, idle / training only / full load (standard cells)
+     - 2.495 / 8.019 / 21.310 mW (11.7%, 37.6%)
+     - 2.494 / 8.018 / 21.240 mW (11.7%, 37.7%)
+   * - Static IR drop, VDD / VSS
+     - 0.047% / 0.053%
+     - 0.047% / 0.052%
+
+Sign-off of the same layout gives setup +0.439 ns at slow, hold +0.088 ns and port skew
+0.397 ns at slow (at most 0.5), against +0.438 ns, +0.088 ns and 0.397 ns for release-1.1.
+The clock arrivals for top-level balancing are release 1.1's. Use the release 1.2 views with release 1.2.
+
+
 What the top level provides
 ===========================
 
@@ -701,7 +761,8 @@ Open items
 The whole sign-off run of release-1 ends in SIGNOFF PASS, and so does the run
 with the release bars, with nothing pending. The kit's extra DRC rules ran
 once on the release GDS in a run of their own and found no marker (4,817 s,
-``signoff/chest_extra.toml``). The following concerns the views and their use
+``signoff/chest_extra.toml``), and so they did on the release 1.1 GDS (862
+rules, 6,141 s) and on the release 1.2 GDS (862 rules, 6,573 s). The following concerns the views and their use
 at the top.
 
 .. list-table::

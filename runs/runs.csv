@@ -46,3 +46,7 @@ release-1,detailed route,7728596,0.653,0.0,0.100,,0,,63980,release.rst
 release-1,sign-off,7728596,0.457,0.0,0.088,,0,1011833,63980,release.rst
 release-1.1,eco route,7728596+eco1,0.677,0.0,0.100,,0,,,eco1.rst
 release-1.1,sign-off,7728596+eco1,0.438,0.0,0.088,,0,1029086,65646,eco1.rst
+eco2-a,eco route,7728596+eco1+eco2,-6.621,-371.173,0.100,,0,,,eco2.rst
+eco2-dev,eco route,7728596+eco1+eco2,0.684,0.0,0.100,,0,,,eco2.rst
+release-1.2,eco route,7728596+eco1+eco2,0.684,0.0,0.100,,0,,,eco2.rst
+release-1.2,sign-off,7728596+eco1+eco2,0.439,0.0,0.088,,0,1032749,65961,eco2.rst

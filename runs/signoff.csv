@@ -43,3 +43,26 @@ chest_eco1,setup_slack_ns,0.438305
 chest_eco1,synth_cells,48136
 chest_eco1,timed_endpoints,41428
 chest_eco1,wire_length_um,3.73795e+06
+chest_eco2,bench_full_end_ns,400747
+chest_eco2,bench_full_start_ns,73042
+chest_eco2,bench_idle_end_ns,11945
+chest_eco2,bench_idle_start_ns,4805
+chest_eco2,bench_inversion_cycles,18342
+chest_eco2,bench_lanes,2
+chest_eco2,bench_training_end_ns,70450
+chest_eco2,bench_training_start_ns,11945
+chest_eco2,cell_area_um2,1.03275e+06
+chest_eco2,core_area_um2,2.88002e+06
+chest_eco2,die_area_um2,2.94486e+06
+chest_eco2,excepted_endpoints,372
+chest_eco2,exceptions,13
+chest_eco2,hold_slack_ns,0.087517
+chest_eco2,inversion_lane_cycles,36684
+chest_eco2,max_delays_ns,7.14
+chest_eco2,multicycles,7
+chest_eco2,period_ns,7.14
+chest_eco2,power_mw,26.6153
+chest_eco2,setup_slack_ns,0.43887
+chest_eco2,synth_cells,48454
+chest_eco2,timed_endpoints,41430
+chest_eco2,wire_length_um,3.7603e+06
