@@ -250,8 +250,7 @@ reference at the scale step, rewrites the stored shifts that the z terms then
 read through the result shift codes 4 to 7, and the schedule issues the step
 four rows after the last reciprocal result so that its logic has four cycles.
 
-The plan was given, with the requirements and the specification, to a
-reviewer who had not written it, and broken with worked cases. The script
+The plan was checked against the requirements and the specification and broken with worked cases. The script
 ``eco2/worked_cases.py`` runs them through the release 1.1 and 1.2 models.
 It checks every combination of the four shifts against the widths of the
 scale step and the normalizer, compares the lane's rounding with the model,
