@@ -20,3 +20,8 @@ proc repair_on_extracted_wires {rules setup_margin hold_margin} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -top_routing_layer Metal5]
 }
+
+# Extract the routed wires and hand them to the timer at once
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
