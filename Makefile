@@ -32,6 +32,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco2/eco2.mk
+include eco3/eco3.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
@@ -67,13 +68,14 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 
 # Whole sign-off from a clean build
 # RECORD=1 writes the run's figures to runs/signoff.csv.
-# The release level chest is built and signed off first, then the ECO levels chest_eco1 and
-# chest_eco2, each on the routed database of the one before and each followed by the own checks
-# on its layout. A level's sign-off and own checks run beside the layout of the next level.
+# The release level chest is built and signed off first, then the ECO levels chest_eco1,
+# chest_eco2 and chest_eco3, each on the routed database of the one before and each followed
+# by the own checks on its layout. A level's sign-off and own checks run beside the layout of
+# the next level.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD)
 	$(MAKE) synth final
 	@rm -f $(BUILD)/signoff.failed; \
 	  { signoff run $(SIGNOFF_FLAGS) $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed; \
@@ -83,12 +85,16 @@ signoff:
 	      || touch $(BUILD)/signoff.failed; \
 	    $(MAKE) eco-own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) eco2; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
-	  signoff run $(SIGNOFF_FLAGS) $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D start=$(ECO_BUILD) --out $(ECO2_BUILD)/signoff \
+	  { signoff run $(SIGNOFF_FLAGS) $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D start=$(ECO_BUILD) --out $(ECO2_BUILD)/signoff \
+	      || touch $(BUILD)/signoff.failed; \
+	    $(MAKE) eco2-own-checks || touch $(BUILD)/signoff.failed; } & \
+	  $(MAKE) eco3; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
+	  signoff run $(SIGNOFF_FLAGS) $(ECO3_CONFIG) -D build=$(ECO3_BUILD) -D start=$(ECO2_BUILD) --out $(ECO3_BUILD)/signoff \
 	    || touch $(BUILD)/signoff.failed; \
-	  $(MAKE) eco2-own-checks || touch $(BUILD)/signoff.failed; \
+	  $(MAKE) eco3-own-checks || touch $(BUILD)/signoff.failed; \
 	  if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a level or its own checks failed"; exit 1; fi
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD)
 
 .PHONY: all synth floorplan place picture early check test ci-flow signoff clean FORCE

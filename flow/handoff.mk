@@ -177,9 +177,9 @@ views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	  echo "handoff: views complete in $(HANDOFF_DIR), figures in $(HANDOFF_FIGURES)"; \
 	fi
 
-# The current release's views come from its last ECO level, release 1.2
+# The current release's views come from its last ECO level, release 1.3
 ifeq ($(BUILD),build/$(TOP))
-handoff: eco2-handoff
+handoff: eco3-handoff
 else
 handoff: views
 endif
