@@ -94,6 +94,28 @@ eco2-equivalence:
 
 .PHONY: eco2-equivalence
 
+# Equivalence of the ECO 3 netlist with ECO 2's patched RTL, which ECO 3 does not change
+ECO3_EQUIV_DIR = $(shell mkdir -p $(ECO3_BUILD) && realpath $(ECO3_BUILD))/equivalence
+
+eco3-equivalence:
+	@test -f $(ECO3_BUILD)/6_final.v && test -d $(ECO2_BUILD)/synthesis/stages || \
+	  { echo "equivalence: make eco2 and eco3 first"; exit 1; }
+	@echo "equivalence: $(ECO3_BUILD)/6_final.v against the patched RTL of ECO 2"
+	@rm -rf $(ECO3_EQUIV_DIR) && mkdir -p $(ECO3_EQUIV_DIR)/in
+	@$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	  --findings $(ECO3_EQUIV_DIR)/in/findings.txt -o $(ECO3_EQUIV_DIR)/in/ref.v $(sort $(wildcard $(ECO2_SRC)/rtl/*.sv)) \
+	  > $(ECO3_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(ECO3_EQUIV_DIR)/ref.log; exit 1; }
+	@python3 tools/without_port.py $(ECO3_BUILD)/6_final.v scan_out $(ECO3_EQUIV_DIR)/in/net.v
+	@cp $(SLOW_LIB) $(ECO3_EQUIV_DIR)/in/stdcell.lib
+	@cp $(SRAM_SLOW_LIB) $(ECO3_EQUIV_DIR)/in/sram.lib
+	@cp -r $(ECO2_BUILD)/synthesis/stages $(ECO3_EQUIV_DIR)/in/stages
+	@cp tools/eqcheck.yaml $(ECO3_EQUIV_DIR)/job.yaml
+	@cd $(ECO3_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(ECO3_EQUIV_DIR)/run.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), see $(ECO3_EQUIV_DIR)/run.log"; exit 1; fi
+	@echo "equivalence: PASS"
+
+.PHONY: eco3-equivalence
+
 # Worked cases of ECO 2's scale step, with the reciprocal unit simulated through the simulator's
 # Verilator interface
 eco2-worked-cases:
