@@ -69,7 +69,27 @@ eco3-picture: $(ECO3_BUILD)/6_final.def flow/picture.tcl
 	BUILD=$(ECO3_BUILD) DEF=$(ECO3_BUILD)/6_final.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
 
-.PHONY: eco3 eco3-frozen eco3-handoff eco3-picture
+# Slack through each repair cell of the start database, on sign-off's extraction of it
+eco3-slack-table: $(ECO2_BUILD)/6_final.odb
+	LAYOUT_DB=$(ECO2_BUILD)/6_final.odb TABLE=runs/eco3_repair_slack.tsv SDC="$(ECO2_SDC)" BUILD=$(ECO3_BUILD) \
+	  SPEF_SLOW=$(ECO2_BUILD)/signoff/parasitics/slow_1p08V_125C.spef \
+	  SPEF_FAST=$(ECO2_BUILD)/signoff/parasitics/fast_1p32V_m40C.spef \
+	  $(PNR) -exit -no_init eco3/repair_slack.tcl > $(ECO3_BUILD)/repair_slack.log 2>&1 || \
+	  { tail -n 20 $(ECO3_BUILD)/repair_slack.log; exit 1; }
+	@grep '^slack:' $(ECO3_BUILD)/repair_slack.log
+
+# Pictures of one region's ties before and after the ECO (x 2,000 to 2,200 um, y 0 to 150 um)
+TIE_REGION := 2000 0 2200 150
+
+eco3-tie-pictures: $(ECO3_BUILD)/6_final.def eco3/tie_region.tcl
+	awk -F'\t' 'NR > 2 && $$6 == 0 {print $$1}' $(ECO3_BUILD)/eco3_tie_groups.tsv > $(ECO3_BUILD)/eco3_kept_ties.txt
+	DEF=$(ECO2_BUILD)/6_final.def IMAGE=runs/eco3_ties_before.png KEPT=$(ECO3_BUILD)/eco3_kept_ties.txt \
+	  REMOVED=$(ECO3_BUILD)/eco3_removed_cells.txt AREA="$(TIE_REGION)" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit eco3/tie_region.tcl
+	DEF=$(ECO3_BUILD)/6_final.def IMAGE=runs/eco3_ties_after.png KEPT=$(ECO3_BUILD)/eco3_kept_ties.txt \
+	  AREA="$(TIE_REGION)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit eco3/tie_region.tcl
+
+.PHONY: eco3 eco3-frozen eco3-handoff eco3-picture eco3-tie-pictures eco3-slack-table
 endif
 
 # Ties of the ECO 3 layout against their fanout and the stated reach
