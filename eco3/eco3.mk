@@ -111,8 +111,10 @@ eco3-own-checks:
 
 .PHONY: eco3-tie-check eco3-own-checks
 
-# Lock and configuration of the ECO 3 level, which CI checks
-eco3-lock:
-	signoff run -j $(THREADS) $(ECO3_CONFIG) --only lock --out $(ECO3_BUILD)/signoff-lock
+# Lock, configuration and design description of the ECO 3 level, which CI checks
+# Without the lock beside the checkout the lock item has nothing to compare, so the design
+# check, on ECO 2's patched sources, gives the run something to judge.
+eco3-lock: $(ECO2_SRC)/done
+	signoff run -j $(THREADS) $(ECO3_CONFIG) --only lock,design --out $(ECO3_BUILD)/signoff-lock
 
 .PHONY: eco3-lock
