@@ -372,3 +372,98 @@ run of its own (``silent_antenna``), which reaches spreads of 4 to 11 and the
 up scales 2 to 5. Up scales of 6 and 7 occur in three bins each of the other
 runs, and the reciprocal unit's simulation in the worked cases covers them
 all.
+
+Shared ties and area recovery (ECO 3)
+=====================================
+
+ECO 3 recovers area on the routed layout of release 1.2 without a change of function. It
+gives each group of up to eight constant pins one tie cell, removes timing-repair and
+design-repair buffers, inverter pairs and delay cells that setup, hold, slew and fanout no
+longer need, and sizes the scan-enable tree to its loads (*ECO 3 of chest*, section Plan).
+The plan was given, with the requirements and the specification, to a reader who had no part
+in it, and broken with worked cases on a trial layout of the change: hold at the fast corner
+after buffers leave a path, a tie group across a fence or an SRAM's pin row, the scan-enable
+tree in shift mode at the fast corner, antennas on the longer tie nets, the frozen table's
+list, and the idle and training ratios once full-load power falls. The findings and what
+became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 25 20 8
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+     - Status
+   * - A1
+     - The cell target is out of reach of the plan's rules. The trial removed 7,739 cells against the 8,500 asked. Ties cannot go below 1,020 (eight pins a tie in each kind, fence and macro) and the scan-enable tree below about 1,092 buffers (7,630 loads at eight each), so at least 660 more repair cells would have to go, and the fanout limit keeps about 2,400 repair units.
+     - high
+     - four further trials with other rules were run (*ECO 3 of chest*, section Attempts); the most any removed was 7,865 cells, and the release removes 7,626 with every other target met. The miss stands in ``tb/pending`` with its best figure.
+     - ``eco3/count_cells.py`` on the final DEF (``build/chest_eco3/cells.csv``)
+     - open
+   * - A2
+     - One tie of release 1.2 drives two pins 5.9 um and 232.1 um away. Both groups kept it, and moving it beside the far pin left the near one 234.1 um from its tie against a reach of 47.1 um.
+     - high
+     - a tie is kept by one group only, and a pin that no tie reaches gets a new tie beside it (two in the release). ``eco3/check_ties.tcl`` checks the fanout and reach of every tie on the final database; on release 1.2's database it fails at 939.9 and 232.1 um.
+     - ``make eco3-tie-check``
+     - closed
+   * - A3
+     - Each SRAM's ``A_BIST_CLK`` is a clock pin. Moving it to a shared tie fails the frozen clock tree on all eight macros, and no except entry can cover a connection.
+     - high
+     - a clock pin keeps its own tie, which its group then shares
+     - sign-off's frozen check, clock_tree item
+     - closed
+   * - A4
+     - Cells in series were judged one at a time. Three hold buffers in a row each passed, and together took ``u_corr_bank0.sram_write_data[4]/SCD`` from 0.204 to 0.090 ns at the fast corner.
+     - medium
+     - hold buffers stay. Each removal's fast-corner delay is charged to the net it joins, and every later removal on that net must leave its loads 0.15 ns after all charges.
+     - sign-off hold at the fast corner, both modes
+     - closed
+   * - A5
+     - The fixed fast-corner delays (0.08 ns a buffer, 0.10 ns an inverter pair) were too low for inverter pairs (up to 0.187 ns) and twice too high for delay cells.
+     - medium
+     - each unit's delay is read from the fast-corner Liberty at the load it drives
+     - ``eco3/select_buffers.py``; sign-off hold
+     - closed
+   * - A6
+     - Removing a hold buffer into an SRAM address pin led the repair to resize a delay cell and add a buffer, and took ``u_corr_bank2.sram_write_data[31]/SCD`` to 0.069 ns, for no cell saved.
+     - medium
+     - hold buffers stay, and a unit whose loads include a macro pin stays
+     - sign-off hold at the fast corner
+     - closed
+   * - A7
+     - The repair aims at a hold of 0.05 ns, which is the target, and sign-off read hold 12 to 46 ps below the flow on the trial.
+     - medium
+     - a repair at 0.10 ns was tried and added 974 hold buffers, most on paths that release 1.2 already had. With hold buffers kept, the routed change reads 0.098 ns in the flow before any repair, the repair stays at 0.05 ns, and sign-off reads +0.085 ns at the fast corner.
+     - sign-off hold at every corner
+     - accepted
+   * - A8
+     - Ten scan-enable nets passed the sizing rule's 0.75 ns at slow (worst 0.903 ns at ``scan_enable_tree_2_1085``), because leaves were sized before the levels above them.
+     - low
+     - the rule aims at 0.7 ns in the flow's extraction, and a last pass sizes up any buffer whose net is over it (worst 0.698 ns). The own check reads 0.796 ns at slow on sign-off's parasitics, which take 1.12 times the capacitance; the design's limit of 1.5 ns holds.
+     - ``make eco3-own-checks`` (scan-enable slew at each corner)
+     - accepted
+   * - A9
+     - Where a removed buffer's loads moved onto a logic gate, the slew reached 1.32 ns, against a comment that promised 0.6 ns.
+     - low
+     - the span rule gave way to the driver's Liberty slew at its new load, at most 1.0 ns
+     - sign-off electrical check
+     - closed
+   * - A10
+     - Full-load power falls by about 26 uW, not by the removed cells' own 0.19 mW, since the wires and pins they drove are still charged. The ratios stay at 11.7% and 37.6%.
+     - low
+     - stated; the own power check on the final layout gives the figures
+     - ``check-power`` in ``make eco3-own-checks``
+     - accepted
+   * - A11
+     - The build rewrote the committed except list, so the verdict depended on which run wrote it last.
+     - low
+     - a rebuild compares its layout with the committed list and fails if they differ; ``make eco3-frozen`` writes the list
+     - ``build/chest_eco3/frozen_check.log`` in ``make eco3``
+     - closed
+
+The review found no tie group across a fence or a macro's pin row, and no antenna fault on the
+trial layout (the router's own antenna check), and read that the 47.1 um reach and the
+expected area of each class were right.

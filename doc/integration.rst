@@ -13,9 +13,11 @@ to place, connect, supply and time the macro.
 Releases 1.1 and 1.2 change only the arithmetic inside the block (L in Q11 and the
 solve's reference shift, *frogmouth-chest release 1.1* and *frogmouth-chest release 1.2*).
 Release 1.2 also adds four multicycle lines for its scale step to the functional constraints,
-which name internal cells only (section Release 1.2 views). You build the views of release 1.2,
-the current release, with ``make handoff``, which runs the hand-off rules on
-``build/chest_eco2`` with the RTL and bench of its patched copy.
+which name internal cells only (section Release 1.2 views). Release 1.3 changes only cells
+inside the block: shared ties, fewer repair buffers and a smaller scan-enable tree
+(*frogmouth-chest release 1.3*). You build the views of release 1.3, the current release, with
+``make handoff``, which runs the hand-off rules on ``build/chest_eco3`` with the RTL and bench
+of ECO 2's patched copy.
 
 Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
 release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
@@ -668,6 +670,60 @@ Sign-off of the same layout gives setup +0.438 ns at slow, hold +0.088 ns and po
 the release 1.1 views with release 1.1. The clock arrivals for top-level balancing (mean,
 shortest and longest tree path of both clocks at the three corners) moved by at most 4 ps.
 
+
+Release 1.3 views
+=================
+
+The release 1.3 views are built with ``make handoff`` from the ECO 3 layout of run
+release-1.3 (commit 81b64a9), and every check of section Checks of the views passed on them:
+the abstract check, the GDS read-back, the scan flush of all nine chains, both written SDC
+files on the netlist (no warning), and the 84 arcs of the Liberty models against the block,
+within 2 ps. The pin list and the shift-mode SDC equal release 1.2's. The abstract equals
+release 1.2's in every pin shape and layer; only the antenna figures of the pins whose nets the
+ECO routed again differ (six lines, a partial metal area of 201.8 against 202.9 um2 on Metal5
+at most). The functional SDC differs only where a pattern of ``constraints/scale_step.sdc``
+matched tie cells of the reciprocal unit's registers, which release 1.3 no longer has.
+
+The Liberty models have the same pins and arcs. Of the 84 port arcs, the setup time of
+``fft_valid`` and ``fft_bin[0]`` falls by up to 60 ps at slow (0.306 against 0.366 ns for
+``fft_valid``), which eases the top's budget, and the hold time of ``fft_valid`` rises by
+13 ps. Every other arc moves by at most 18 ps (``ring_in`` and ``ring_out``), and the detector
+outputs' clock-to-output by 8 ps at most. No cell that the ECO removed lies in the buffer
+chains behind these two inputs; the change comes from the logic and wiring between them and
+their registers, which was not traced further.
+
+.. list-table:: Figures of the release 1.3 views (``chest_figures.tsv``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release-1.3
+     - release-1.2
+   * - Setup / hold slack, slow session
+     - +0.670 / +0.231 ns
+     - +0.684 / +0.236 ns
+   * - Setup / hold slack, typ session
+     - +2.134 / +0.159 ns
+     - +2.167 / +0.162 ns
+   * - Setup / hold slack, fast session
+     - +2.559 / +0.096 ns
+     - +2.580 / +0.096 ns
+   * - ``core_clk`` mean arrival, slow / typ / fast
+     - 1.658 / 1.117 / 0.793 ns
+     - 1.654 / 1.113 / 0.790 ns
+   * - SPEF nets
+     - 58,973
+     - 66,599
+   * - Power, idle / training only / full load (standard cells)
+     - 2.496 / 8.015 / 21.271 mW (11.7%, 37.7%)
+     - 2.495 / 8.019 / 21.310 mW (11.7%, 37.6%)
+   * - Static IR drop, VDD / VSS
+     - 0.048% / 0.052%
+     - 0.047% / 0.053%
+
+Sign-off of the same layout gives setup +0.436 ns at slow and hold +0.085 ns, against
++0.439 ns and +0.088 ns for release-1.2. The clock arrivals move by at most 4 ps, so a top
+balanced for release 1.2 needs no change. Use the release 1.3 views with release 1.3.
 
 Release 1.2 views
 =================

@@ -50,3 +50,14 @@ eco2-a,eco route,7728596+eco1+eco2,-6.621,-371.173,0.100,,0,,,eco2.rst
 eco2-dev,eco route,7728596+eco1+eco2,0.684,0.0,0.100,,0,,,eco2.rst
 release-1.2,eco route,7728596+eco1+eco2,0.684,0.0,0.100,,0,,,eco2.rst
 release-1.2,sign-off,7728596+eco1+eco2,0.439,0.0,0.088,,0,1032749,65961,eco2.rst
+eco3-a,eco route,7728596+eco1+eco2,0.696,0.0,0.080,,0,967218,58222,eco3.rst
+eco3-a,sign-off (timing),7728596+eco1+eco2,0.433,0.0,0.069,,,967218,58222,eco3.rst
+eco3-b,eco route,7728596+eco1+eco2,0.602,0.0,0.081,,0,966761,58111,eco3.rst
+eco3-b,sign-off (timing),7728596+eco1+eco2,0.178,0.0,0.070,,,966761,58111,eco3.rst
+eco3-c,eco route,7728596+eco1+eco2,0.685,0.0,0.065,,0,966235,58096,eco3.rst
+eco3-d,eco route,7728596+eco1+eco2,0.680,0.0,0.098,,0,966961,58189,eco3.rst
+eco3-d,sign-off (timing),7728596+eco1+eco2,0.294,0.0,0.085,,,966961,58189,eco3.rst
+eco3-e,eco route,7728596+eco1+eco2,0.669,0.0,0.098,,0,968008,58335,eco3.rst
+eco3-e,sign-off,7728596+eco1+eco2,0.436,0.0,0.085,,0,968008,58335,eco3.rst
+release-1.3,eco route,7728596+eco1+eco2,0.669,0.0,0.098,,0,,,eco3.rst
+release-1.3,sign-off,7728596+eco1+eco2,0.436,0.0,0.085,,0,968008,58335,eco3.rst
