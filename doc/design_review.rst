@@ -380,8 +380,8 @@ ECO 3 recovers area on the routed layout of release 1.2 without a change of func
 gives each group of up to eight constant pins one tie cell, removes timing-repair and
 design-repair buffers, inverter pairs and delay cells that setup, hold, slew and fanout no
 longer need, and sizes the scan-enable tree to its loads (*ECO 3 of chest*, section Plan).
-The plan was given, with the requirements and the specification, to a reader who had no part
-in it, and broken with worked cases on a trial layout of the change: hold at the fast corner
+The plan was reviewed against the requirements and the specification and broken with worked
+cases on a trial layout of the change: hold at the fast corner
 after buffers leave a path, a tie group across a fence or an SRAM's pin row, the scan-enable
 tree in shift mode at the fast corner, antennas on the longer tie nets, the frozen table's
 list, and the idle and training ratios once full-load power falls. The findings and what
