@@ -39,7 +39,12 @@ inputs of ECO 2's cells outside the SRAMs, and 1,648 SRAM pins (206 a macro: wri
 masks, BIST data and address, BIST controls and ``A_DLY``). One tie drives the two ECO 2
 inputs, 5.9 um and 232.1 um away, and one flop's reset tie stands 939.9 um from its pin. Of the 8,070 ties, 6,928 are tie-high and 1,142
 tie-low. The count fails on a DEF that ends inside its ``COMPONENTS`` section, on a component
-line it can't read and on a master that no LEF defines.
+line it can't read and on a master that no LEF defines. On the first 300,000 bytes of release
+1.2's DEF it stops with exit 1:
+
+::
+
+   count: /tmp/bad.def has no complete COMPONENTS section
 
 ``eco3/repair_slack.tcl`` gives the worst setup slack (slow corner) and hold slack (fast corner)
 through each repair cell on sign-off's extraction of release 1.2. Of the 7,353 timing-repair and
@@ -325,7 +330,8 @@ The stream writes the date of the run into the GDS library and cell headers, so 
 of the same DEF differ in those records alone. ``eco3/gds_digest.py`` gives the SHA-256 of a GDS
 without them; it fails on a GDS that ends inside a record. The GDS of run release-1.3 and that
 of trial eco3-e, on which the kit's extra DRC rules ran, give the same digest over all
-8,332,118 records.
+8,332,118 records. On the first 1,000 bytes of the GDS it stops with exit 1 ("has a record of
+length 44 at byte 988").
 
 Lines from the ECO 3 level's report:
 
