@@ -189,7 +189,8 @@ the release removes 7,626, against 8,500. The miss is listed in ``tb/pending``.
 Layout change
 -------------
 
-Run eco3-e is the release. The ECO script sized 1,091 of the 1,099 scan-enable buffers down
+Trial eco3-e is the release, and run release-1.3 repeats it byte for byte. The ECO script sized
+1,091 of the 1,093 scan-enable tree buffers down
 (leaves mostly to ``buf_1``), grouped the 8,071 constant pins in 1,113 ties, two of them new
 beside pins that no tie reached, removed 6,959 ties and 681 repair cells (568 buffers and delay
 cells by ``remove_buffers``, 113 inverters by hand), and routed 1,757 nets again with 0
