@@ -33,6 +33,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
+include eco4/eco4.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
@@ -74,21 +75,42 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 # the next level.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
+# Compare a released level's final DEF with its released sum
+# A rebuilt level that differs from its release stops the whole sign-off, because every later
+# level starts from it.
+RELEASED_DEFS ?= runs/released_defs.sha256
+
+check-released:
+	@test -n "$(LEVEL)" && test -n "$(DEF)" || { echo "released: give LEVEL and DEF"; exit 1; }
+	@test -f $(RELEASED_DEFS) && test -f $(DEF) || { echo "released: $(RELEASED_DEFS) or $(DEF) missing"; exit 1; }
+	@expected=$$(awk '$$1 == "$(LEVEL)" { print $$3 }' $(RELEASED_DEFS)); \
+	  actual=$$(sha256sum $(DEF) | cut -d ' ' -f 1); \
+	  run=$$(awk '$$1 == "$(LEVEL)" { print $$2 }' $(RELEASED_DEFS)); \
+	  if [ $$(echo "$$expected" | wc -w) -ne 1 ] || [ $${#expected} -ne 64 ]; then \
+	    echo "released: FAIL, $(RELEASED_DEFS) holds no single sum for $(LEVEL)"; exit 1; fi; \
+	  if [ "$$actual" != "$$expected" ]; then \
+	    echo "released: FAIL, $(DEF) is $$actual, run $$run released $$expected"; exit 1; fi; \
+	  echo "released: $(LEVEL) final DEF equals run $$run ($$actual)"
+
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD)
 	$(MAKE) synth final
+	$(MAKE) --no-print-directory check-released LEVEL=$(TOP) DEF=$(BUILD)/6_final.def
 	@rm -f $(BUILD)/signoff.failed; \
 	  { signoff run $(SIGNOFF_FLAGS) $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed; \
 	    $(MAKE) own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) eco; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
+	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco1 DEF=$(ECO_BUILD)/6_final.def || exit 1; \
 	  { signoff run $(SIGNOFF_FLAGS) $(ECO_CONFIG) -D build=$(ECO_BUILD) -D start=$(BUILD) --out $(ECO_BUILD)/signoff \
 	      || touch $(BUILD)/signoff.failed; \
 	    $(MAKE) eco-own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) eco2; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
+	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco2 DEF=$(ECO2_BUILD)/6_final.def || exit 1; \
 	  { signoff run $(SIGNOFF_FLAGS) $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D start=$(ECO_BUILD) --out $(ECO2_BUILD)/signoff \
 	      || touch $(BUILD)/signoff.failed; \
 	    $(MAKE) eco2-own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) eco3; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
+	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco3 DEF=$(ECO3_BUILD)/6_final.def || exit 1; \
 	  signoff run $(SIGNOFF_FLAGS) $(ECO3_CONFIG) -D build=$(ECO3_BUILD) -D start=$(ECO2_BUILD) --out $(ECO3_BUILD)/signoff \
 	    || touch $(BUILD)/signoff.failed; \
 	  $(MAKE) eco3-own-checks || touch $(BUILD)/signoff.failed; \
@@ -97,4 +119,4 @@ signoff:
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD)
 
-.PHONY: all synth floorplan place picture early check test ci-flow signoff clean FORCE
+.PHONY: all synth floorplan place picture early check test ci-flow signoff check-released clean FORCE
