@@ -19,6 +19,14 @@ inside the block: shared ties, fewer repair buffers and a smaller scan-enable tr
 ``make handoff``, which runs the hand-off rules on ``build/chest_eco3`` with the RTL and bench
 of ECO 2's patched copy.
 
+Release 1.4 changes the weights of the bins in which a transmit antenna is weak, because it
+factors such an antenna last (*frogmouth-chest specification*, section Factorization). Bins
+without a weak antenna keep release 1.2's weights exactly. Nothing changes at the ports: the
+pins, the burst format, the meaning of the exponent, the port budgets and the pass latency are
+those of release 1.2, so a top and a detector built for release 1.2 need no change. A
+detector model that checks weights against the reference model must take them from the model
+of release 1.4.
+
 Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
 release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
 latency are those of release 1.0, which sign-off's ``[frozen]`` table checks against the

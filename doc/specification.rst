@@ -471,6 +471,97 @@ L is in Q11, so its magnitude can come up to 16 (8 in release 1.0, which held
 L in Q12). The rounding shift of step 3 runs from 4 to 18. The accumulations that take L (step 1 above and the
 forward and back steps of the solve) run at the same scale, 2^11.
 
+Up to release 1.3 every bin is factored in transmit-antenna order. A weak
+antenna that stands before strong ones then divides their entries by its small
+pivot, L[i][j] = V[i][j] / D[j], so L comes to about 10 for an antenna 20 dB
+down and saturates at 16 for one 40 dB down (finding S8 of *frogmouth-chest
+design review*). Release 1.4 factors each bin in an antenna order of its own,
+with the weak antennas last. Transmit antenna t is weak when its normalized
+diagonal Gn[t][t].re is below 1024, that is when its bits 15 to 10 are all 0.
+The order t_0 to t_3 (transmit antenna t_i at factor position i) lists the
+antennas that are not weak in ascending order, then the weak ones in
+ascending order. The largest diagonal lies in [2^14, 2^15), so an antenna
+is weak when its diagonal is 12 to 15 dB below the largest one. A bin
+without a weak antenna, or whose weak antennas are already last (antenna 3,
+antennas 2 and 3, or antennas 1 to 3), keeps the natural order and gives
+exactly the weights of release 1.2. The 16 sets of weak antennas give 12
+orders, because five of them (these three, none and all four) give the
+natural order.
+
+The test reads the diagonal as it is factored, with the noise term sigma2 x
+256 included, because the pivots are taken from that diagonal. With n the
+normalized noise term, \|Gn[i][j]\| is at most sqrt((Gn[i][i] - n)
+(Gn[j][j] - n)) up to rounding, so an antenna that is not weak and stands
+first keeps \|L[i][0]\| below sqrt(2^15 / 1024), about 5.7. A column that
+lies under a large noise term has a large pivot and small L entries and stays
+in its place, while the same column at sigma2 = 0 has only its own power as
+pivot and is factored last. The flags come from the normalized Gram triangle
+as it is stored, with no subtraction.
+
+The factorization above runs unchanged on the normalized Gram in factor
+order, Gr[i][j] = Gn[t_i][t_j] for i >= j. Where t_i < t_j the entry lies
+above the stored triangle, and Gr[i][j] is the conjugate of Gn[t_j][t_i] with
+its Q part negated and saturated to 16 bits, so that -32768 becomes 32767. In
+the model of release 1.4 (``make eco4-src`` places it in
+``build/chest_eco4/src/model``) ``antenna_order`` chooses the order,
+``reorder_gram`` and ``reorder_channel`` put the Gram and H in factor order,
+and ``restore_rows`` puts the results back in transmit-antenna order.
+
+In the RTL the factor matrix takes all 16 entries from the Gram triangle at
+the slot boundary, the diagonal and the lower triangle as stored and the upper
+triangle as the saturated conjugate of the lower entry. The sequencer steers
+the row and the column of each factor operand address (``address_f0``,
+``address_f1``) and write entry (``write_f``) through the order, so that
+factor position (i, j) uses entry (t_i, t_j). V[i][j] then stands in entry
+(t_i, t_j) and L[i][j] in entry (t_j, t_i), which never meet. The reciprocal
+takes the diagonal of antenna t_j (steered index) and stores its mantissa and
+shift under factor column j (``recip_column`` holds the unsteered index), so
+the stored shifts and the scale step stay in factor order. From the decision
+to its last weight, a bin's values are kept as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Storage
+     - Contents
+     - Index
+   * - Gram triangle
+     - normalized Gram of the next bin
+     - transmit antenna
+   * - Weak flags (``order_weak``)
+     - weak antennas of the bin being factored, from the boundary that
+       starts its factorization to the next boundary
+     - transmit antenna
+   * - Factor matrix
+     - Gr, then V and L
+     - factor position, in the entry of its antennas
+   * - Reciprocal unit
+     - mant_j and lz_j, then the scaled mantissas and lzref
+     - factor column
+   * - Solve registers
+     - H, then y, z and x of each receive antenna
+     - transmit antenna
+   * - Weight buffer
+     - xacc, read by the normalizer in the next slot
+     - transmit antenna
+
+The order is decided at the slot boundary where the bin's factorization
+starts. Row 0 of the slot is fetched in the boundary cycle and takes the
+flags straight from the Gram triangle, which then holds the bin's normalized
+Gram. At the boundary the flags are loaded into ``order_weak``, which holds
+them for the rest of the slot, and outside a pass the order is held at zero
+like the schedule row. While bin p is factored and solved in its order, the
+Gram of bin p+1 builds in the Gram triangle in natural order and the weights
+of bin p-1 are normalized from the weight buffer in transmit-antenna order.
+The factor and solve of bin p take 94 of the 143 rows of the slot at two
+lanes (84 of 95 at three), so every entry of the bin, its last weight buffer
+write included, is steered by its own order. The steering sits in front of
+the control register of the schedule, so no schedule row moves. The pass
+latency, the throughput, the detector port (*frogmouth-chest interface*,
+section Detector port) and the meaning of the exponent are those of release
+1.2.
+
 
 Solve
 -----
@@ -491,6 +582,19 @@ the exponent. For each receive antenna (column) r, with h_i = conj(H[r][i]):
    acc = sat(acc - conj(L[k][i]) x_k, 32). The accumulator value is kept as
    xacc[i][r] (32-bit I and Q, in the weight buffer), and
    x_i = sat(rnd(acc, 11), 16) is the operand for lower i.
+
+In release 1.4 the solve runs in factor order. Step i takes h_i =
+conj(H[r][t_i]) with the L, mant and lz of factor position i, and it leaves
+xacc in row t_i of the weight buffer. The solve registers keep H, and the y,
+z and x that replace it, at their transmit antenna, and the sequencer steers the
+antenna index (the low index) of each solve address (``address_s0`` to
+``address_s2``) and write entry (``write_s``) through the order, while the
+receive antenna stays. The weight buffer's write entry is steered in its high
+index, the transmit antenna, so the buffer holds the results in
+transmit-antenna order, as ``restore_rows`` gives them in the model. The
+channel shift depends on e alone, and the reference shift of release 1.2
+needs no change, because it takes the largest and the smallest lz_j whatever
+columns they belong to.
 
 
 Up to release 1.1 the scale step took lzref = lzmax, so that every z was
@@ -529,6 +633,10 @@ W[t][r] = sat(rnd(xacc[t][r], s), 16), a left shift with saturation for
 s < 0. The true weight is W x 2^(ex - 31), against estimates in E units, and
 it approximates (H^H H + 2048 sigma2 I)^-1 H^H. The detector computes
 x_t = sum over r of W[t][r] y_r.
+
+Release 1.4 leaves this step unchanged, because the solve already writes the
+weight buffer in transmit-antenna order and the offset takes only lzref, e
+and sh, none of which depends on the antenna order.
 
 
 Pass schedule
@@ -1296,6 +1404,24 @@ the gains. Bursts run over all bins during the pass, every bin is read after
 ``det_pass_done``, and every weight and exponent must match the vectors
 exactly.
 
+Release 1.4 factors some bins in another order, so its vectors stand in
+``tests/cases/eco4``, written by the generator with the patches of ``eco4/``
+on top of those of ``eco2/``:
+
+.. code-block:: sh
+
+   make eco4-src
+   python3 build/chest_eco4/src/tests/gen_cases.py --out tests/cases/eco4
+
+It keeps every block of release 1.2 and stops if its blocks, its fault
+stream or the table entries of the older runs differ from those of
+``tests/cases/eco2``, or if a bin changes its weights while it is factored
+in natural order. Of the older sets, each of the first eight changes in 0 to
+2 bins, the weak antenna set in 96, the strong antenna set in 100 and the
+silent antenna set in 97. The folder holds one more file, ``orders.hex``,
+with the weak antennas of every bin of each set as a mask (bit t for antenna
+t).
+
 .. list-table::
    :header-rows: 1
    :widths: 18 10 50 22
@@ -1305,20 +1431,21 @@ exactly.
      - Bins
      - sigma2
    * - ``weak_antenna``
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.4
      - One transmit antenna (the pilot index modulo 4) 20 dB below the
        others, which have a gain of about 4000 in the estimates. 22 of the
-       128 bins have an L entry of 8 or more, and the generator stops if
-       fewer than 16 have one.
+       128 bins have an L entry of 8 or more in release 1.2, and its
+       generator stops if fewer than 16 have one. In release 1.4 none has
+       one.
      - 16
    * - ``strong_antenna``
-     - 1.1, 1.2
+     - 1.1, 1.2, 1.4
      - One transmit antenna (the pilot index modulo 4) at 19,200 on I and Q
        in the estimates, turned by a random multiple of 90 degrees, the
        others at about 3000. The largest estimate is 19,348.
      - 64
    * - ``silent_antenna``
-     - 1.2
+     - 1.2, 1.4
      - Bins 0 to 95 have transmit antenna (pilot index modulo 4) silent, 24
        at each position. Bins 96 to 127 have two silent antennas, the six
        pairs in turn. The others have a gain of about 4000 in the estimates,
@@ -1326,10 +1453,104 @@ exactly.
        the receive noise (about 48). The generator stops if any bin gives
        the weights of release 1.1.
      - 16
+   * - ``antenna_order``
+     - 1.4
+     - Bins 0 to 31 have one weak antenna (the pilot index modulo 4), 20 or
+       40 dB down, and bins 32 to 71 two or three, each of the ten sets four
+       times, every weak antenna 20, 30 or 40 dB down at random. The others
+       have a gain of about 4000 in the estimates. Bins 72 to 87 have one
+       antenna whose normalized diagonal is 1023 or 1024, each value at each
+       position once for each sigma2. Bins 88 to 93 have two weak antennas
+       with equal diagonals (each pair once), bins 94 to 96 four equal
+       diagonals, bins 97 to 104 nearly dependent columns with an L entry of
+       8 or more at both sigma2, bins 105 to 110 one or two silent antennas,
+       and bin 111 is zero. Bins 112 to 127 have column gains of 0 to 40 dB
+       down at random. Bins 72 to 111 carry no receive noise.
+     - 64, then 0
 
 In the weak and silent runs sigma2 is 16 because the estimates are half as
 large as in the accuracy report, and the noise term then takes the same share
 of the channel power.
+
+The ``antenna_order`` run trains its block in the same way and runs two
+passes on it, the first with an automatic pass at sigma2 = 64 and the second
+requested over the ring with sigma2 = 0. Its noise-free bins are made of
+gains of at most 480, so that no sample saturates, their estimates are
+exactly 16 times the gains and the diagonals of the threshold bins are
+exact. Because release 1.4 factors a weak antenna last, the ``weak_antenna``
+run no longer reaches an L entry of 8 or more, and the bins with nearly
+dependent columns take that part, 8 in each pass. The generator stops if
+fewer than 16 have one.
+
+The bench takes the order of each bin from ``orders.hex`` and counts, for
+each order, the bursts that matched the bin's weights exactly. The count is
+made at the port, because the netlist has no sequencer hierarchy to sample.
+Every run prints the counts, and the ``antenna_order`` run fails unless all
+12 orders are hit. The generator stops unless that run reaches every order
+and unless every order but the natural one changes the weights of some bin
+against a factorization in natural order. Over both passes the run's 256
+bins have the following orders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 15 25
+
+   * - Order t_0 to t_3
+     - Weak antennas
+     - Bins
+     - Bins with other weights than in natural order
+   * - 0 1 2 3
+     - none, 3, 2 and 3, 1 to 3, all
+     - 89
+     - 0
+   * - 0 1 3 2
+     - 2
+     - 24
+     - 22
+   * - 0 2 1 3
+     - 1 and 3
+     - 12
+     - 10
+   * - 0 2 3 1
+     - 1
+     - 26
+     - 24
+   * - 0 3 1 2
+     - 1 and 2
+     - 10
+     - 10
+   * - 1 0 2 3
+     - 0, 2 and 3
+     - 12
+     - 12
+   * - 1 2 0 3
+     - 0 and 3
+     - 12
+     - 12
+   * - 1 2 3 0
+     - 0
+     - 28
+     - 26
+   * - 1 3 0 2
+     - 0 and 2
+     - 16
+     - 14
+   * - 2 0 1 3
+     - 0, 1 and 3
+     - 10
+     - 10
+   * - 2 3 0 1
+     - 0 and 1
+     - 11
+     - 11
+   * - 3 0 1 2
+     - 0, 1 and 2
+     - 6
+     - 6
+
+The generator prints the orders that each run reaches. Of the older runs,
+``strong_antenna`` reaches 10 and ``silent_antenna`` 9, and the workload sets
+only the natural order and those with antenna 1 or 2 weak.
 
 The model's weight error against floating point was measured with its
 accuracy report over 1,000 random bins a case (200 bins for each of seeds 1
@@ -1818,6 +2039,493 @@ to 10 the 20 dB rows are:
      - 0.851, 14.8% (0.4% above 2)
      - 0.360, 3.6% (0.9% above 2)
      - 0.353, 3.6% (0.9% above 2)
+
+Release 1.4's report adds one antenna 20 dB down at sigma2 = 0 and one
+antenna 40 dB down (sigma2 = 64) at every position. ``make eco4-accuracy``
+writes the reports of releases 1.2 and 1.4 on seeds 1 to 5 and on seeds 6 to
+10 into ``build/chest_eco4/accuracy``, and ``python3 eco4/accuracy_table.py``
+prints the two tables below from them. With ``--check
+doc/specification.rst`` it fails when a table here differs from its output.
+Release 1.3 has the function of release 1.2, so its figures are those of
+release 1.2. Position 1 of the weak-antenna cases is the report's older case
+of antenna 1 at 20 dB (sigma2 = 0) and at 40 dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 10 10 10 9 9 13
+
+   * - Case
+     - Release
+     - Median
+     - 95th percentile
+     - Largest
+     - Above 0.5
+     - Above 2
+     - Exponents
+   * - Typical, \|H\| about 8000, sigma2 = 64
+     - 1.2
+     - 2.06e-3
+     - 2.26e-2
+     - 1.72e-1
+     - 0%
+     - 0%
+     - 2 to 7
+   * -
+     - 1.4
+     - 2.06e-3
+     - 2.26e-2
+     - 1.72e-1
+     - 0%
+     - 0%
+     - 2 to 7
+   * - Faded 24 dB, sigma2 = 64
+     - 1.2
+     - 1.54e-3
+     - 3.29e-3
+     - 6.92e-3
+     - 0%
+     - 0%
+     - 5 to 7
+   * -
+     - 1.4
+     - 1.54e-3
+     - 3.29e-3
+     - 6.92e-3
+     - 0%
+     - 0%
+     - 5 to 7
+   * - Faded 38 dB, sigma2 = 0
+     - 1.2
+     - 2.64e-3
+     - 2.99e-2
+     - 6.45e-1
+     - 0.1%
+     - 0%
+     - 8 to 13
+   * -
+     - 1.4
+     - 2.64e-3
+     - 2.99e-2
+     - 6.45e-1
+     - 0.1%
+     - 0%
+     - 8 to 13
+   * - Low sigma2 (1), \|H\| about 8000
+     - 1.2
+     - 2.09e-3
+     - 1.88e-2
+     - 3.34e-1
+     - 0%
+     - 0%
+     - 2 to 7
+   * -
+     - 1.4
+     - 2.09e-3
+     - 1.88e-2
+     - 3.34e-1
+     - 0%
+     - 0%
+     - 2 to 7
+   * - One transmit antenna near full scale
+     - 1.2
+     - 1.58e-2
+     - 1.60e-1
+     - 8.84
+     - 0.8%
+     - 0.1%
+     - 3 to 9
+   * -
+     - 1.4
+     - 1.55e-2
+     - 1.64e-1
+     - 8.84
+     - 0.8%
+     - 0.1%
+     - 3 to 9
+   * - One transmit antenna 20 dB down
+     - 1.2
+     - 1.46e-2
+     - 9.25e-2
+     - 1.01
+     - 0.7%
+     - 0%
+     - 2 to 7
+   * -
+     - 1.4
+     - 1.26e-2
+     - 7.27e-2
+     - 3.83e-1
+     - 0%
+     - 0%
+     - 2 to 7
+   * - Transmit antenna 0 silent
+     - 1.2
+     - 1.64e-2
+     - 3.12e-2
+     - 4.55e-2
+     - 0%
+     - 0%
+     - 1 to 5
+   * -
+     - 1.4
+     - 1.64e-2
+     - 3.12e-2
+     - 4.55e-2
+     - 0%
+     - 0%
+     - 1 to 5
+   * - Transmit antenna 1 silent
+     - 1.2
+     - 1.68e-2
+     - 3.22e-2
+     - 1.39e-1
+     - 0%
+     - 0%
+     - 1 to 6
+   * -
+     - 1.4
+     - 1.68e-2
+     - 3.22e-2
+     - 1.39e-1
+     - 0%
+     - 0%
+     - 1 to 6
+   * - Transmit antenna 2 silent
+     - 1.2
+     - 1.68e-2
+     - 3.21e-2
+     - 4.11e-2
+     - 0%
+     - 0%
+     - 1 to 5
+   * -
+     - 1.4
+     - 1.68e-2
+     - 3.21e-2
+     - 4.11e-2
+     - 0%
+     - 0%
+     - 1 to 5
+   * - Transmit antenna 3 silent
+     - 1.2
+     - 1.64e-2
+     - 3.09e-2
+     - 1.57e-1
+     - 0%
+     - 0%
+     - 1 to 6
+   * -
+     - 1.4
+     - 1.64e-2
+     - 3.09e-2
+     - 1.57e-1
+     - 0%
+     - 0%
+     - 1 to 6
+   * - Transmit antennas 1 and 3 silent
+     - 1.2
+     - 1.93e-2
+     - 3.43e-2
+     - 4.69e-2
+     - 0%
+     - 0%
+     - 1 to 4
+   * -
+     - 1.4
+     - 1.93e-2
+     - 3.43e-2
+     - 4.69e-2
+     - 0%
+     - 0%
+     - 1 to 4
+   * - Antenna 0 20 dB down
+     - 1.2
+     - 8.87e-3
+     - 5.06e-2
+     - 9.63e-1
+     - 0.3%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.4
+     - 1.30e-2
+     - 8.29e-2
+     - 2.80e-1
+     - 0%
+     - 0%
+     - 4 to 7
+   * - Antenna 1 20 dB down
+     - 1.2
+     - 1.37e-2
+     - 8.65e-2
+     - 316
+     - 0.6%
+     - 0.1%
+     - 4 to 15
+   * -
+     - 1.4
+     - 1.31e-2
+     - 7.91e-2
+     - 3.33e-1
+     - 0%
+     - 0%
+     - 4 to 7
+   * - Antenna 2 20 dB down
+     - 1.2
+     - 1.44e-2
+     - 1.12e-1
+     - 9.94e-1
+     - 1%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.4
+     - 1.32e-2
+     - 8.51e-2
+     - 3.54e-1
+     - 0%
+     - 0%
+     - 3 to 7
+   * - Antenna 3 20 dB down
+     - 1.2
+     - 1.35e-2
+     - 8.43e-2
+     - 3.57e-1
+     - 0%
+     - 0%
+     - 4 to 7
+   * -
+     - 1.4
+     - 1.35e-2
+     - 8.43e-2
+     - 3.57e-1
+     - 0%
+     - 0%
+     - 4 to 7
+   * - Antenna 0 20 dB down, sigma2 = 0
+     - 1.2
+     - 1.05e-2
+     - 1.39e-1
+     - 198
+     - 1.8%
+     - 0.4%
+     - 4 to 15
+   * -
+     - 1.4
+     - 1.49e-2
+     - 1.98e-1
+     - 9.54e-1
+     - 1.9%
+     - 0%
+     - 4 to 9
+   * - Antenna 1 20 dB down, sigma2 = 0
+     - 1.2
+     - 1.59e-2
+     - 3.58e-1
+     - 99.7
+     - 3.9%
+     - 1%
+     - 4 to 15
+   * -
+     - 1.4
+     - 1.41e-2
+     - 2.17e-1
+     - 9.66e-1
+     - 1.8%
+     - 0%
+     - 4 to 9
+   * - Antenna 2 20 dB down, sigma2 = 0
+     - 1.2
+     - 1.59e-2
+     - 3.67e-1
+     - 45.6
+     - 4.2%
+     - 0.2%
+     - 4 to 13
+   * -
+     - 1.4
+     - 1.46e-2
+     - 1.90e-1
+     - 1.13
+     - 2.3%
+     - 0%
+     - 4 to 9
+   * - Antenna 3 20 dB down, sigma2 = 0
+     - 1.2
+     - 1.34e-2
+     - 1.41e-1
+     - 9.90e-1
+     - 1.1%
+     - 0%
+     - 4 to 9
+   * -
+     - 1.4
+     - 1.34e-2
+     - 1.41e-1
+     - 9.90e-1
+     - 1.1%
+     - 0%
+     - 4 to 9
+   * - Antenna 0 40 dB down
+     - 1.2
+     - 1.22e-1
+     - 1.49
+     - 1.68e3
+     - 19.2%
+     - 2.9%
+     - 2 to 15
+   * -
+     - 1.4
+     - 1.22e-1
+     - 2.72e-1
+     - 6.66e-1
+     - 0.4%
+     - 0%
+     - 2 to 7
+   * - Antenna 1 40 dB down
+     - 1.2
+     - 1.32e-1
+     - 6.93e-1
+     - 3.89
+     - 8.4%
+     - 0.6%
+     - 2 to 7
+   * -
+     - 1.4
+     - 1.19e-1
+     - 2.76e-1
+     - 7.54e-1
+     - 0.7%
+     - 0%
+     - 2 to 7
+   * - Antenna 2 40 dB down
+     - 1.2
+     - 1.31e-1
+     - 4.24e-1
+     - 4.59
+     - 3.2%
+     - 0.2%
+     - 2 to 7
+   * -
+     - 1.4
+     - 1.18e-1
+     - 2.60e-1
+     - 6.07e-1
+     - 0.4%
+     - 0%
+     - 2 to 7
+   * - Antenna 3 40 dB down
+     - 1.2
+     - 1.21e-1
+     - 2.71e-1
+     - 6.63e-1
+     - 0.6%
+     - 0%
+     - 2 to 7
+   * -
+     - 1.4
+     - 1.21e-1
+     - 2.71e-1
+     - 6.63e-1
+     - 0.6%
+     - 0%
+     - 2 to 7
+
+The weak-antenna cases on seeds 6 to 10 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 95th percentile, above 0.5 (seeds 6 to 10)
+     - Release 1.2
+     - Release 1.4
+   * - Antenna 0 20 dB down
+     - 0.051, 0.2%
+     - 0.077, 0%
+   * - Antenna 1 20 dB down
+     - 0.104, 0.4%
+     - 0.082, 0%
+   * - Antenna 2 20 dB down
+     - 0.099, 0.7%
+     - 0.078, 0%
+   * - Antenna 3 20 dB down
+     - 0.083, 0%
+     - 0.083, 0%
+   * - Antenna 0 20 dB down, sigma2 = 0
+     - 0.200, 1.9% (0.4% above 2)
+     - 0.174, 1.6%
+   * - Antenna 1 20 dB down, sigma2 = 0
+     - 0.353, 3.6% (0.9% above 2)
+     - 0.162, 1.8%
+   * - Antenna 2 20 dB down, sigma2 = 0
+     - 0.361, 3% (0.2% above 2)
+     - 0.164, 1.4%
+   * - Antenna 3 20 dB down, sigma2 = 0
+     - 0.193, 2.2%
+     - 0.193, 2.2%
+   * - Antenna 0 40 dB down
+     - 1.46, 18.9% (3.5% above 2)
+     - 0.300, 0.8%
+   * - Antenna 1 40 dB down
+     - 0.811, 9.9% (1.1% above 2)
+     - 0.269, 0.8%
+   * - Antenna 2 40 dB down
+     - 0.409, 3.2% (0.1% above 2)
+     - 0.282, 0.8%
+   * - Antenna 3 40 dB down
+     - 0.266, 0.5%
+     - 0.266, 0.5%
+
+The targets of release 1.4 are checked on both reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Target
+     - Release 1.4, seeds 1 to 5 and 6 to 10
+     - Result
+   * - One antenna 20 dB down at sigma2 = 0, every position, each draw: no
+       bin above 2, 95th percentile at most 0.35
+     - largest 1.13 on both draws, 95th percentile 0.141 to 0.217 and 0.162
+       to 0.193
+     - met
+   * - One antenna 40 dB down at sigma2 = 64, every position, each draw:
+       95th percentile at most 0.35, at most 2% of the bins above 0.5, none
+       above 2
+     - 95th percentile 0.260 to 0.276 and 0.266 to 0.300, 0.4 to 0.7% and
+       0.5 to 0.8% above 0.5, largest 0.754 and 0.999
+     - met
+   * - One antenna 20 dB down at sigma2 = 64, every position, each draw:
+       95th percentile at most 0.1, at most 0.5% of the bins above 0.5
+     - 95th percentile 0.079 to 0.085 and 0.077 to 0.083, no bin above 0.5
+     - met
+   * - Every other case of release 1.2's report: 95th percentile at most
+       1.1 times release 1.2's, share above 2 no higher
+     - the figures of release 1.2 in the typical, faded, low sigma2 and
+       silent cases, 0.164 against 0.160 and 0.131 against 0.144 with 0.1%
+       above 2 in both releases for the strong antenna, and 0.073 against
+       0.092 and 0.078 against 0.101 for one transmit antenna 20 dB down
+     - met
+   * - The negative-pivot channel of the ECO 1 worked cases: error at
+       most 1
+     - measured by the worked cases of *frogmouth-chest design review*
+     - given there
+
+With its weak antenna last, every position now gives about the figures of
+position 3, whose rows do not change because antenna 3 was already factored
+last in release 1.2. At sigma2 = 0 no bin lies above 2 any more
+(release 1.2: 0.2 to 1% at positions 0 to 2), and with one antenna 40 dB
+down the 95th percentile at position 0 falls from 1.49 to 0.272. Position 0
+at 20 dB was the best one in release 1.2, which factored its weak antenna
+first, and it rises from 0.051 to 0.083 at sigma2 = 64 and from 0.139 to
+0.198 at sigma2 = 0 on seeds 1 to 5, within the targets of those cases. The
+silent cases do not change, although the silent antenna is now factored
+last, because a column of zeros leaves the Gram matrix block-diagonal and its
+factors do not depend on the order. The negative-pivot channel of finding E2
+has transmit antenna 1 20 dB down at sigma2 = 0, and its error against the
+target is given with the worked cases in *frogmouth-chest design review*.
 
 The bench and the equivalence checks gave the following results. Release
 1.2 was checked on the patched sources that ``make eco2-src`` builds, by the
