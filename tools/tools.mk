@@ -116,6 +116,30 @@ eco3-equivalence:
 
 .PHONY: eco3-equivalence
 
+# Equivalence of the ECO 4 netlist with its patched RTL
+# ECO4_NETLIST can name a development layout's netlist; the synthesis of the patched RTL gives the hints.
+ECO4_NETLIST ?= $(ECO4_BUILD)/6_final.v
+ECO4_EQUIV_DIR = $(shell mkdir -p $(dir $(ECO4_NETLIST)) && realpath $(dir $(ECO4_NETLIST)))/equivalence
+
+eco4-equivalence:
+	@test -f $(ECO4_NETLIST) && test -d $(ECO4_BUILD)/synthesis/stages || \
+	  { echo "equivalence: make eco4 first"; exit 1; }
+	@echo "equivalence: $(ECO4_NETLIST) against the patched RTL of ECO 4"
+	@rm -rf $(ECO4_EQUIV_DIR) && mkdir -p $(ECO4_EQUIV_DIR)/in
+	@$(SYNTH) ref --top $(TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
+	  --findings $(ECO4_EQUIV_DIR)/in/findings.txt -o $(ECO4_EQUIV_DIR)/in/ref.v $(sort $(wildcard $(ECO4_SRC)/rtl/*.sv)) \
+	  > $(ECO4_EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(ECO4_EQUIV_DIR)/ref.log; exit 1; }
+	@python3 tools/without_port.py $(ECO4_NETLIST) scan_out $(ECO4_EQUIV_DIR)/in/net.v
+	@cp $(SLOW_LIB) $(ECO4_EQUIV_DIR)/in/stdcell.lib
+	@cp $(SRAM_SLOW_LIB) $(ECO4_EQUIV_DIR)/in/sram.lib
+	@cp -r $(ECO4_BUILD)/synthesis/stages $(ECO4_EQUIV_DIR)/in/stages
+	@cp tools/eqcheck.yaml $(ECO4_EQUIV_DIR)/job.yaml
+	@cd $(ECO4_EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -1 $(ECO4_EQUIV_DIR)/run.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), see $(ECO4_EQUIV_DIR)/run.log"; exit 1; fi
+	@echo "equivalence: PASS"
+
+.PHONY: eco4-equivalence
+
 # Worked cases of ECO 2's scale step, with the reciprocal unit simulated through the simulator's
 # Verilator interface
 eco2-worked-cases:
