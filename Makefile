@@ -70,8 +70,9 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 # Whole sign-off from a clean build
 # RECORD=1 writes the run's figures to runs/signoff.csv.
 # The release level chest is built and signed off first, then the ECO levels chest_eco1,
-# chest_eco2 and chest_eco3, each on the routed database of the one before and each followed
-# by the own checks on its layout. A level's sign-off and own checks run beside the layout of
+# chest_eco2, chest_eco3 and chest_eco4, each on the routed database of the one before and
+# each followed by the own checks on its layout. Each released level's final DEF must equal
+# its release's. A level's sign-off and own checks run beside the layout of
 # the next level.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
@@ -111,12 +112,16 @@ signoff:
 	    $(MAKE) eco2-own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) eco3; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
 	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco3 DEF=$(ECO3_BUILD)/6_final.def || exit 1; \
-	  signoff run $(SIGNOFF_FLAGS) $(ECO3_CONFIG) -D build=$(ECO3_BUILD) -D start=$(ECO2_BUILD) --out $(ECO3_BUILD)/signoff \
+	  { signoff run $(SIGNOFF_FLAGS) $(ECO3_CONFIG) -D build=$(ECO3_BUILD) -D start=$(ECO2_BUILD) --out $(ECO3_BUILD)/signoff \
+	      || touch $(BUILD)/signoff.failed; \
+	    $(MAKE) eco3-own-checks || touch $(BUILD)/signoff.failed; } & \
+	  $(MAKE) eco4; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
+	  signoff run $(SIGNOFF_FLAGS) $(ECO4_CONFIG) -D build=$(ECO4_BUILD) -D start=$(ECO3_BUILD) --out $(ECO4_BUILD)/signoff \
 	    || touch $(BUILD)/signoff.failed; \
-	  $(MAKE) eco3-own-checks || touch $(BUILD)/signoff.failed; \
+	  $(MAKE) eco4-own-checks || touch $(BUILD)/signoff.failed; \
 	  if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a level or its own checks failed"; exit 1; fi
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD)
 
 .PHONY: all synth floorplan place picture early check test ci-flow signoff check-released clean FORCE

@@ -214,6 +214,7 @@ set steered_pairs {
 # A control bit that the schedule holds constant has its input on a shared tie, which can't take
 # more loads, so its selects get ties of their own.
 set tie_pool [dict create]
+set tie_pins_removed {}
 
 proc eco4_select {bit} {
   set flop [eco4_register $::sequencer.control\[$bit\]]
@@ -227,6 +228,7 @@ proc eco4_select {bit} {
   if {$master ni {sg13g2_tielo sg13g2_tiehi}} {
     return [list pin $flop D]
   }
+  lappend ::tie_pins_removed "$flop D"
   set count [expr {[dict exists $::tie_pool $master] ? [dict get $::tie_pool $master] : 0}]
   dict set ::tie_pool $master [expr {$count + 1}]
   set name $::sequencer.eco4_$master[expr {$count / 8}]
@@ -423,6 +425,24 @@ foreach name [dict keys $touched] {
     error "eco4: net $name has [eco4_sinks $net] loads after the change"
   }
 }
+
+# Constant pins that the change takes off the shared ties and puts on its own
+set listing [open $build_dir/eco4_tie_changes.txt w]
+foreach pin $tie_pins_removed {
+  puts $listing "removed $pin"
+}
+dict for {master count} $tie_pool {
+  for {set tie 0} {$tie * 8 < $count} {incr tie} {
+    set inst [eco_find_inst $sequencer.eco4_$master$tie]
+    set output [$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        puts $listing "added [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+close $listing
 
 # Cells by group
 dict for {name count} $eco4_group_cells {
