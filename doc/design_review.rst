@@ -222,7 +222,7 @@ below do.
      - medium
      - Proposed: treat a pivot at or below zero as a zero pivot (zero weights for that antenna) rather than as D = 1, or give the specification a smallest sigma2 that survives the Gram normalization. Until then the accuracy table needs a weak-antenna row at sigma2 0. Not part of the change as planned.
      - ``eco/worked_cases.py``, negative pivot case (printed, no bound), and the sigma2 0 rows of ``--weak-positions``
-     - open
+     - open; closed in release 1.4 (R1)
    * - E3
      - One silent transmit antenna at sigma2 64. Its pivot is D = 4, so lzmax = 12 and every other antenna's scale R_j = rnd(mant_j, 12 - lz_j) is 5 to 18. Their z are then 0 or 1 and the weight error is 0.922 in both models. Full-scale columns of rank one give D = 1 (lz = 14) and all-zero weights (error 1), and two equal columns at sigma2 64 give 0.73. An antenna's z loses lzmax - lz_j bits. In the 20 dB cases lzmax is 8 to 10, so the strong antennas lose that many bits there as well. Bin 100 of the bench vectors has a silent antenna and is checked only bit-exactly.
      - high
@@ -341,13 +341,13 @@ simulation.
      - medium
      - not touched by ECO 2
      - worked cases, negative-pivot row; ``--accuracy``
-     - E2 open
+     - E2 open; closed in release 1.4 (R1)
    * - S8
      - One antenna 40 dB down depends on its position: 95th percentile 1.35, 0.68, 0.44 and 0.28 (18.8, 8.1, 3.4 and 0.3% above 0.5) at positions 0 to 3, against 4.99, 4.01, 2.44 and 0.54 in release 1.1. At position 0 L saturated at 16 in 445 of 1,000 bins of one run, which is the limit of ECO 1, not the scale step.
      - low
      - none in ECO 2; the report's 40 dB row (position 1) is in the specification
      - ``--accuracy`` 40 dB rows
-     - accepted
+     - accepted; closed in release 1.4 (R2)
    * - S9
      - Full-scale columns of rank one give 1.73 against 1.0 in release 1.1: release 1.2 gives antenna 0 the whole weight and zeros to the others, where release 1.1 gave all-zero weights. Otherwise the script counts at most 2 bins a row worse than release 1.1 in the 24 rows of 1,000 bins of ``--accuracy``.
      - low
@@ -467,3 +467,140 @@ became of them:
 The review found no tie group across a fence or a macro's pin row, and no antenna fault on the
 trial layout (the router's own antenna check), and read that the 47.1 um reach and the
 expected area of each class were right.
+
+Antenna order of the factorization (ECO 4)
+==========================================
+
+ECO 4 factors each bin in an antenna order of its own, with the transmit
+antennas whose normalized Gram diagonal is below 1024 last (*frogmouth-chest
+specification*, section Factorization). The sequencer steers the factor and
+solve entries through the order, which it takes from the Gram triangle in the
+boundary cycle and holds in ``order_weak`` for the rest of the slot, and the
+register file mirrors the Gram into the upper triangle as its saturated
+conjugate. The plan was checked against the requirements and the
+specification and broken with worked cases. The script ``eco4/worked_cases.py``
+runs them through the release 1.2 and 1.4 models, reads the schedule
+generator, the RTL's hold of the order and the gate change of the ECO, and
+rebuilds the channels of the ``antenna_order`` bench run from its generator.
+You run it with:
+
+.. code-block:: sh
+
+   make eco4-worked-cases
+
+It passes on the patched copy in about 45 s. It checks the decision at 1023
+and 1024 at every position, the burst rows of all 24 orders against floating
+point, the scale step's bounds in every order, the rows that use a steered
+entry at two and three lanes, the order decode and the steered bits of the
+gate change, and the accuracy targets of E2 and S8 on the accuracy report's
+own draws. It does not simulate the RTL, so the reset in mid-pass and the
+scan chain are judged from the RTL, the schedule and the gate script only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Worked case
+     - Release 1.2
+     - Release 1.4
+   * - Negative-pivot channel (E2), sigma2 0, error
+     - 66.7
+     - 0.571
+   * - One antenna 20 dB down at sigma2 0, bins above 2 at positions 0 to 2, both draws
+     - 0.2 to 1%
+     - none (largest 1.13)
+   * - One antenna 40 dB down (S8), 95th percentile at positions 0 to 3, seeds 1 to 5
+     - 1.49, 0.693, 0.424, 0.271
+     - 0.272, 0.276, 0.260, 0.271
+   * - The same, seeds 6 to 10
+     - 1.46, 0.811, 0.409, 0.266
+     - 0.300, 0.269, 0.282, 0.266
+   * - The same, bins above 0.5 and above 2, both draws
+     - 0.5 to 19.2%, up to 3.5%
+     - 0.4 to 0.8%, none (largest 0.999)
+   * - Silent antenna at sigma2 0 (S5), 95th percentile at positions 0 to 3
+     - 0.064 to 0.067
+     - the same weights bit for bit
+   * - Full-scale columns of rank one (S9), error
+     - 1.73
+     - 1.73
+   * - Antennas 0 and 1 40 and 20 dB down at sigma2 0, bins above 2
+     - 5.3%
+     - 5.7% (0% with the weak antennas sorted by diagonal)
+   * - Antenna 0 50 dB down at sigma2 64, 95th percentile, above 0.5
+     - 0.257, 0.1%
+     - 0.480, 4.5%
+   * - Last row that uses a steered entry, against the slot
+     - none
+     - 92 of 143 (two lanes), 82 of 95 (three lanes)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 25 20 8
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+     - Status
+   * - R1 (E2)
+     - The negative-pivot channel now factors transmit antenna 1 (diagonal 100) last, in the order 0 2 3 1. Its pivots are 30,324, 22,728, 5,261 and 0, so the weak antenna ends on a zero pivot like a silent one, and the error falls from 66.7 to 0.571 against the target of 1. With one antenna 20 dB down at sigma2 = 0 no bin lies above 2 at any position on either draw (largest 1.13), where release 1.2 had 0.2 to 1%. E2 meets its target with release 1.4.
+     - none
+     - none
+     - ``make eco4-worked-cases``, lines "E2"
+     - E2 closed
+   * - R2 (S8)
+     - One antenna 40 dB down at sigma2 = 64 meets the target of release 1.4 at every position on both draws: 95th percentile 0.260 to 0.276 (seeds 1 to 5) and 0.266 to 0.300 (seeds 6 to 10), 0.4 to 0.8% of the bins above 0.5, none above 2, largest 0.754 and 0.999. The figures equal the specification's table. S8 meets its target with release 1.4.
+     - none
+     - none
+     - ``make eco4-worked-cases``, lines "S8"; ``make eco4-accuracy``
+     - S8 closed
+   * - R3
+     - Weak antennas keep ascending index among themselves, so an antenna 40 dB down with the lower index is factored before one 20 dB down, and its tiny pivot divides the other. With gains 0.01, 0.1, 1 and 1 at sigma2 = 0, 5.7% of the bins lie above 2 (release 1.2: 5.3%), and antennas 2 and 3 at 40 and 20 dB keep the natural order and 5.3% above 2 in both releases. The E2 fault thus remains for bins with two weak antennas. Sorting the weak antennas by descending normalized diagonal gives no bin above 2 in both rows and changes nothing for a single weak antenna.
+     - medium
+     - Not in release 1.4, whose targets concern one weak antenna. Ordering the weak antennas by descending diagonal takes six compares of the 10-bit diagonals, registered a row ahead so that they stay off the boundary cycle's path, and costs the first slot of a pass one row. The specification states that E2 is closed for one weak antenna, and the README lists two weak antennas of different strength as a weakness.
+     - ``make eco4-worked-cases``, "weak antennas of different strength"
+     - accepted
+   * - R4
+     - A weak antenna at position 0, which release 1.2 already factored first with an exact pivot, does worse when it is moved last: 20 dB down at sigma2 = 64 from 0.055 to 0.079 at the 95th percentile (1.44 times), 14 dB down 1.13 times, 50 dB down from 0.257 to 0.480 with 4.5% of the bins above 0.5 against 0.1%, and 40 dB down at sigma2 = 1,024 to 8,192 about twice (0.023 to 0.051 at 1,024). The other positions improve or stay. All 20 dB rows stay within their target of 0.1.
+     - low
+     - The 50 dB and high-sigma2 cases have no target. The specification states the position 0 figures.
+     - ``make eco4-worked-cases``, lines marked WORSE and case 2
+     - accepted
+   * - R5
+     - The decision is right at its threshold: a diagonal of 1023 is weak and 1024 is not, at every position and at sigma2 64 and 0, and every bin in natural order (1024, position 3, four equal columns, the all-zero bin at sigma2 0, 64 and 65,535) gives release 1.2's weights and exponent. Equal weak antennas are ordered by index. A silent antenna factored last gives release 1.2's weights bit for bit in every bin without a second weak antenna, so S5 is unchanged (0.064 to 0.067). The noise term starts to keep an antenna 40 dB down in place at sigma2 8,192 (40 of 200 bins) and keeps it in every bin at 65,535, and in those bins the largest \|L\| is 1.50.
+     - none
+     - none
+     - ``make eco4-worked-cases``, cases 1 and 2
+     - closed
+   * - R6
+     - The exponent of a bin depends on its order. lzref is the same for any permutation of four shifts, but the pivots themselves change with the order, and lzref differs between orders in 12 to 23 of 25 bins of each kind. With antennas 0 and 2 20 dB down, 6 of the 24 orders give exponent 6 instead of 5. Only block-diagonal bins (silent antennas, orthogonal columns) keep one exponent. In every order the scale step stays within ECO 2's table (up and down scale at most 7, stored shift 2 to 9), burst_words puts row t at beats 2t and 2t+1, the rows of a typical bin stay within 0.02 of floating point, and z does not saturate in the chosen order.
+     - low
+     - The specification now states that a reordered bin can have another exponent than in release 1.2, with the same meaning.
+     - ``make eco4-worked-cases``, cases 3 and 4
+     - closed
+   * - R7
+     - At two lanes row 0, fetched in the boundary cycle, issues the reciprocal of D[0] and starts the forward solve of receive antennas 0 and 1, with the order taken straight from the Gram triangle. ``order_weak`` serves rows 1 on. The last steered use of bin p is the buffer write of x30 in row 92 (82 at three lanes), before the next boundary at 143 (95) and the end of the last slot at 94 (84), so no steered access of bin p follows the next boundary. The next bin's raw diagonal overwrites the Gram triangle from row 11, which is why the flags are held. In the first slot the last normalized diagonal is written in row 51 and the boundary cycle follows row 52, with no row to spare, and nothing checks this.
+     - low
+     - The register file asserts in every bench run that no Gram diagonal is written in the boundary cycle; with the first slot one row shorter in a scratch copy of the RTL every run fails on it. The held flags of the previous pass steer the masked first slot, which has no effect.
+     - ``make eco4-worked-cases``, case 5; the register file's assertion in every bench run
+     - closed
+   * - R8
+     - The gate change matches the RTL where it was read: the order decode equals ``antenna_order`` for all 16 weak masks, and the 30 steered control bits are the fields of the packed schedule row (both indices of ``address_f0``, ``address_f1`` and ``write_f``, the low index of ``address_s0`` to ``address_s2`` and ``write_s``, the high index of ``write_buffer`` and ``recip_index``). Q = -32768 can be stored (two full-scale columns at a right angle, e = 3), and the copy saturates it as the model does, but a conjugate is read only between a weak antenna and a later strong one, where \|Q\| stays below sqrt(2^15 x 1024), at most 4,793 in 3,000 random bins.
+     - none
+     - none
+     - ``make eco4-worked-cases``, gate change and saturated conjugate lines; equivalence job of ECO 4
+     - closed
+   * - R9
+     - ``order_weak`` and ``recip_column`` reset to 0 on ``pass_clk`` like the control register, and the gate change adds them as scan flops with reset on the control register's clock and reset nets. After a reset in mid-pass the first slot of the next pass rewrites all 10 Gram entries before its first boundary, so the order is fresh. This was read, not simulated, and the bench's resets and workload runs reach only the orders 0 1 2 3, 0 1 3 2 and 0 2 3 1. The six flops are stitched in front of ``control[104]``, so that chain grows from 924 or 925 to 930 or 931 flops, and the release's chain list, which the earlier ECO levels copy, no longer holds. The ECO 4 level traces its list from the final netlist instead, so its scan check shifts through the new flops.
+     - low
+     - Add a core reset during the first pass of the ``antenna_order`` run, followed by a new pass, so that a reordered bin is checked after a reset in mid-pass.
+     - bench run ``antenna_order``; scan check of the ECO 4 level on the traced chain list
+     - open
+   * - R10
+     - The bench counts each order from the weak masks of the vectors, not from the design, and a burst counts even where the order does not change the weights (89 natural-order bins, 2 of the 24 bins of 0 1 3 2). The bit-exact compare is still complete: for every weak mask but all four, some bin of the ``antenna_order`` run changes its burst under each of the 23 wrong orders, and all four weak occurs only in the zero bin, whose weights are zero in any order. ``orders.hex`` equals the model's masks.
+     - low
+     - The specification states that the bit-exact compare, not the count, checks the order.
+     - ``make eco4-worked-cases``, bench lines
+     - closed

@@ -486,7 +486,10 @@ without a weak antenna, or whose weak antennas are already last (antenna 3,
 antennas 2 and 3, or antennas 1 to 3), keeps the natural order and gives
 exactly the weights of release 1.2. The 16 sets of weak antennas give 12
 orders, because five of them (these three, none and all four) give the
-natural order.
+natural order. Weak antennas keep their index order among themselves, so a
+bin with two weak antennas of very different strength can still saturate L
+when the weaker one has the lower index (finding R3 of *frogmouth-chest
+design review*).
 
 The test reads the diagonal as it is factored, with the noise term sigma2 x
 256 included, because the pivots are taken from that diagonal. With n the
@@ -594,7 +597,9 @@ index, the transmit antenna, so the buffer holds the results in
 transmit-antenna order, as ``restore_rows`` gives them in the model. The
 channel shift depends on e alone, and the reference shift of release 1.2
 needs no change, because it takes the largest and the smallest lz_j whatever
-columns they belong to.
+columns they belong to. The pivots themselves change with the order, so a
+reordered bin can have another lzref, and then another exponent, than in
+release 1.2. W x 2^(ex - 31) keeps its meaning.
 
 
 Up to release 1.1 the scale step took lzref = lzmax, so that every z was
@@ -1486,7 +1491,11 @@ The bench takes the order of each bin from ``orders.hex`` and counts, for
 each order, the bursts that matched the bin's weights exactly. The count is
 made at the port, because the netlist has no sequencer hierarchy to sample.
 Every run prints the counts, and the ``antenna_order`` run fails unless all
-12 orders are hit. The generator stops unless that run reaches every order
+12 orders are hit. The count says which orders the vectors hold, and the
+bit-exact compare of the bursts checks the order that the RTL chose. In the
+run every wrong order of every weak set changes some burst. The register file
+also asserts in every run that no Gram diagonal is written in the boundary
+cycle, in which the sequencer reads the weak flags. The generator stops unless that run reaches every order
 and unless every order but the natural one changes the weights of some bin
 against a factorization in natural order. Over both passes the run's 256
 bins have the following orders.
@@ -2520,7 +2529,10 @@ last in release 1.2. At sigma2 = 0 no bin lies above 2 any more
 down the 95th percentile at position 0 falls from 1.49 to 0.272. Position 0
 at 20 dB was the best one in release 1.2, which factored its weak antenna
 first, and it rises from 0.051 to 0.083 at sigma2 = 64 and from 0.139 to
-0.198 at sigma2 = 0 on seeds 1 to 5, within the targets of those cases. The
+0.198 at sigma2 = 0 on seeds 1 to 5, within the targets of those cases.
+Further from the targets, an antenna 50 dB down at position 0 rises from
+0.257 to 0.480 (4.5% of the bins above 0.5), and one 40 dB down at sigma2 =
+1,024 from 0.023 to 0.051. The
 silent cases do not change, although the silent antenna is now factored
 last, because a column of zeros leaves the Gram matrix block-diagonal and its
 factors do not depend on the order. The negative-pivot channel of finding E2

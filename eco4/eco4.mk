@@ -147,3 +147,9 @@ eco4-lock: $(ECO4_SRC)/done
 	signoff run -j $(THREADS) $(ECO4_CONFIG) --only lock,design --out $(ECO4_BUILD)/signoff-lock
 
 .PHONY: eco4-own-checks eco4-tie-check eco4-correlation eco4-lock
+
+# Worked cases of the antenna order through the models of releases 1.2 and 1.4
+eco4-worked-cases: $(ECO4_SRC)/done
+	python3 eco4/worked_cases.py $(ECO4_SRC)/model/chest_model.py --release $(ECO2_SRC)/model/chest_model.py
+
+.PHONY: eco4-worked-cases
