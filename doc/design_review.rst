@@ -584,7 +584,7 @@ scan chain are judged from the RTL, the schedule and the gate script only.
      - At two lanes row 0, fetched in the boundary cycle, issues the reciprocal of D[0] and starts the forward solve of receive antennas 0 and 1, with the order taken straight from the Gram triangle. ``order_weak`` serves rows 1 on. The last steered use of bin p is the buffer write of x30 in row 92 (82 at three lanes), before the next boundary at 143 (95) and the end of the last slot at 94 (84), so no steered access of bin p follows the next boundary. The next bin's raw diagonal overwrites the Gram triangle from row 11, which is why the flags are held. In the first slot the last normalized diagonal is written in row 51 and the boundary cycle follows row 52, with no row to spare, and nothing checks this.
      - low
      - The register file asserts in every bench run that no Gram diagonal is written in the boundary cycle; with the first slot one row shorter in a scratch copy of the RTL every run fails on it. The held flags of the previous pass steer the masked first slot, which has no effect.
-     - ``make eco4-worked-cases``, case 5; the register file's assertion in every bench run
+     - ``make eco4-worked-cases``, case 5; the sequencer's assertion in every bench run
      - closed
    * - R8
      - The gate change matches the RTL where it was read: the order decode equals ``antenna_order`` for all 16 weak masks, and the 30 steered control bits are the fields of the packed schedule row (both indices of ``address_f0``, ``address_f1`` and ``write_f``, the low index of ``address_s0`` to ``address_s2`` and ``write_s``, the high index of ``write_buffer`` and ``recip_index``). Q = -32768 can be stored (two full-scale columns at a right angle, e = 3), and the copy saturates it as the model does, but a conjugate is read only between a weak antenna and a later strong one, where \|Q\| stays below sqrt(2^15 x 1024), at most 4,793 in 3,000 random bins.
@@ -595,9 +595,9 @@ scan chain are judged from the RTL, the schedule and the gate script only.
    * - R9
      - ``order_weak`` and ``recip_column`` reset to 0 on ``pass_clk`` like the control register, and the gate change adds them as scan flops with reset on the control register's clock and reset nets. After a reset in mid-pass the first slot of the next pass rewrites all 10 Gram entries before its first boundary, so the order is fresh. This was read, not simulated, and the bench's resets and workload runs reach only the orders 0 1 2 3, 0 1 3 2 and 0 2 3 1. The six flops are stitched in front of ``control[104]``, so that chain grows from 924 or 925 to 930 or 931 flops, and the release's chain list, which the earlier ECO levels copy, no longer holds. The ECO 4 level traces its list from the final netlist instead, so its scan check shifts through the new flops.
      - low
-     - Add a core reset during the first pass of the ``antenna_order`` run, followed by a new pass, so that a reordered bin is checked after a reset in mid-pass.
+     - The ``antenna_order`` run now resets the core 40 rows into the factorization of bin 65, whose order is 0 3 1 2, trains again and checks every bin of the next pass bit for bit. It fails on the ECO 2 RTL. A scratch copy without the reset of ``order_weak`` still passes, because the flags are loaded at every boundary before a factor row reads them, so that reset is not visible at the ports.
      - bench run ``antenna_order``; scan check of the ECO 4 level on the traced chain list
-     - open
+     - closed
    * - R10
      - The bench counts each order from the weak masks of the vectors, not from the design, and a burst counts even where the order does not change the weights (89 natural-order bins, 2 of the 24 bins of 0 1 3 2). The bit-exact compare is still complete: for every weak mask but all four, some bin of the ``antenna_order`` run changes its burst under each of the 23 wrong orders, and all four weak occurs only in the zero bin, whose weights are zero in any order. ``orders.hex`` equals the model's masks.
      - low

@@ -1493,7 +1493,7 @@ made at the port, because the netlist has no sequencer hierarchy to sample.
 Every run prints the counts, and the ``antenna_order`` run fails unless all
 12 orders are hit. The count says which orders the vectors hold, and the
 bit-exact compare of the bursts checks the order that the RTL chose. In the
-run every wrong order of every weak set changes some burst. The register file
+run every wrong order of every weak set changes some burst. The sequencer
 also asserts in every run that no Gram diagonal is written in the boundary
 cycle, in which the sequencer reads the weak flags. The generator stops unless that run reaches every order
 and unless every order but the natural one changes the weights of some bin
