@@ -278,21 +278,29 @@ foreach {high low} $steered_pairs {
 }
 
 # Clock, reset, scan enable and chain of the new flops
-# Each flop takes the net of the control register's clock, reset and scan-enable trees that has
-# the fewest loads, so that no net passes the fanout limit of eight. The reset tree's nets are
-# held against repair, so the hold is lifted for the one connection. The six are stitched into
-# the chain in front of one control flop.
+# Each flop takes the clock and reset net of the control register whose driver is nearest to the
+# control flop in front of which the six are stitched, among the nets with room under the fanout
+# limit of eight. Leaves chosen by load alone lay 600 um off and broke the clock slew limit. The
+# reset tree's nets are held against repair, so the hold is lifted for the one connection.
 
-proc eco4_roomiest {pin} {
+proc eco4_roomiest {pin anchor} {
+  lassign $anchor anchor_x anchor_y
   set best ""
   dict for {name found} $::eco4_registers {
     if {![string match $::sequencer.control\\\[* $name]} continue
     set net [[eco_iterm [lindex $found 0] $pin] getNet]
-    if {$best eq "" || [eco4_sinks $net] < [eco4_sinks $best]} {
-      set best $net
+    if {[eco4_sinks $net] >= 8} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
     }
   }
-  if {[eco4_sinks $best] >= 8} {
+  if {$best eq ""} {
     error "eco4: no $pin net of the control register has room for another load"
   }
   return $best
@@ -328,7 +336,7 @@ set chain_input [eco4_net_of $control_anchor SCD]
 foreach flop $new_flops {
   eco_input $flop SCE $flop_scan_enable
   foreach pin {CLK RESET_B} {
-    set net [eco4_roomiest $pin]
+    set net [eco4_roomiest $pin $anchor_location]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
     eco_input $flop $pin [list net $net]
