@@ -583,7 +583,7 @@ scan chain are judged from the RTL, the schedule and the gate script only.
    * - R7
      - At two lanes row 0, fetched in the boundary cycle, issues the reciprocal of D[0] and starts the forward solve of receive antennas 0 and 1, with the order taken straight from the Gram triangle. ``order_weak`` serves rows 1 on. The last steered use of bin p is the buffer write of x30 in row 92 (82 at three lanes), before the next boundary at 143 (95) and the end of the last slot at 94 (84), so no steered access of bin p follows the next boundary. The next bin's raw diagonal overwrites the Gram triangle from row 11, which is why the flags are held. In the first slot the last normalized diagonal is written in row 51 and the boundary cycle follows row 52, with no row to spare, and nothing checks this.
      - low
-     - The register file asserts in every bench run that no Gram diagonal is written in the boundary cycle; with the first slot one row shorter in a scratch copy of the RTL every run fails on it. The held flags of the previous pass steer the masked first slot, which has no effect.
+     - The sequencer asserts in every bench run that no Gram diagonal is written in the boundary cycle; with the first slot one row shorter in a scratch copy of the RTL every run fails on it. The held flags of the previous pass steer the masked first slot, which has no effect.
      - ``make eco4-worked-cases``, case 5; the sequencer's assertion in every bench run
      - closed
    * - R8
