@@ -177,9 +177,9 @@ views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	  echo "handoff: views complete in $(HANDOFF_DIR), figures in $(HANDOFF_FIGURES)"; \
 	fi
 
-# The current release's views come from its last ECO level, release 1.3
+# The current release's views come from its last ECO level, release 1.4
 ifeq ($(BUILD),build/$(TOP))
-handoff: eco3-handoff
+handoff: eco4-handoff
 else
 handoff: views
 endif
