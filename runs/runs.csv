@@ -61,3 +61,10 @@ eco3-e,eco route,7728596+eco1+eco2,0.669,0.0,0.098,,0,968008,58335,eco3.rst
 eco3-e,sign-off,7728596+eco1+eco2,0.436,0.0,0.085,,0,968008,58335,eco3.rst
 release-1.3,eco route,7728596+eco1+eco2,0.669,0.0,0.098,,0,,,eco3.rst
 release-1.3,sign-off,7728596+eco1+eco2,0.436,0.0,0.085,,0,968008,58335,eco3.rst
+eco4-a,eco route,7728596+eco1+eco2+eco4,-2.835,-219.023,0.085,,0,,,eco4.rst
+eco4-b,eco route,7728596+eco1+eco2+eco4,0.500,0.0,0.085,,0,,,eco4.rst
+eco4-c,eco route,7728596+eco1+eco2+eco4,0.434,0.0,0.085,,0,,,eco4.rst
+eco4-c,sign-off,7728596+eco1+eco2+eco4,0.434,0.0,0.085,,0,978243,59072,eco4.rst
+eco4-d,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978196,59064,eco4.rst
+release-1.4,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978196,59064,eco4.rst
+release-1.4,sign-off,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978196,59064,eco4.rst
