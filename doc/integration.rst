@@ -15,9 +15,9 @@ solve's reference shift, *frogmouth-chest release 1.1* and *frogmouth-chest rele
 Release 1.2 also adds four multicycle lines for its scale step to the functional constraints,
 which name internal cells only (section Release 1.2 views). Release 1.3 changes only cells
 inside the block: shared ties, fewer repair buffers and a smaller scan-enable tree
-(*frogmouth-chest release 1.3*). You build the views of release 1.3, the current release, with
-``make handoff``, which runs the hand-off rules on ``build/chest_eco3`` with the RTL and bench
-of ECO 2's patched copy.
+(*frogmouth-chest release 1.3*). You build the views of release 1.3 with ``make eco3-handoff``,
+which runs the hand-off rules on ``build/chest_eco3`` with the RTL and bench of ECO 2's patched
+copy.
 
 Release 1.4 changes the weights of the bins in which a transmit antenna is weak, because it
 factors such an antenna last (*frogmouth-chest specification*, section Factorization). Bins
@@ -25,7 +25,9 @@ without a weak antenna keep release 1.2's weights exactly. Nothing changes at th
 pins, the burst format, the meaning of the exponent, the port budgets and the pass latency are
 those of release 1.2, so a top and a detector built for release 1.2 need no change. A
 detector model that checks weights against the reference model must take them from the model
-of release 1.4.
+of release 1.4. You build the views of release 1.4, the current release, with ``make handoff``,
+which runs the hand-off rules on ``build/chest_eco4`` with the RTL and bench of ECO 4's patched
+copy.
 
 Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
 release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
@@ -678,6 +680,57 @@ Sign-off of the same layout gives setup +0.438 ns at slow, hold +0.088 ns and po
 the release 1.1 views with release 1.1. The clock arrivals for top-level balancing (mean,
 shortest and longest tree path of both clocks at the three corners) moved by at most 4 ps.
 
+
+Release 1.4 views
+=================
+
+The release 1.4 views are built with ``make handoff`` from the ECO 4 layout of run
+release-1.4 (design files of commit f656eea), and every check of section Checks of the views
+passed on them: the abstract check, the GDS read-back, the scan flush of all nine chains, both
+written SDC files on the netlist, and the 84 arcs of the Liberty models against the block,
+within 2 ps. The pin list and both written SDC files equal release 1.3's. The abstract equals release 1.3's in every pin shape and layer; only the antenna figures
+of three output pins whose nets the ECO routed again differ (``det_rsp_data[13]``,
+``det_rsp_data[15]`` and ``det_rsp_exponent[0]``, 21 lines). The Liberty models have the same
+pins and arcs, and their values differ slightly; they were not compared with release 1.3's
+arc by arc.
+
+.. list-table:: Figures of the release 1.4 views (``chest_figures.tsv``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release-1.4
+     - release-1.3
+   * - Setup / hold slack, slow session
+     - +0.675 / +0.231 ns
+     - +0.670 / +0.231 ns
+   * - Setup / hold slack, typ session
+     - +2.141 / +0.159 ns
+     - +2.134 / +0.159 ns
+   * - Setup / hold slack, fast session
+     - +2.567 / +0.098 ns
+     - +2.559 / +0.096 ns
+   * - ``core_clk`` mean arrival, slow / typ / fast
+     - 1.660 / 1.118 / 0.794 ns
+     - 1.658 / 1.117 / 0.793 ns
+   * - SPEF nets
+     - 59,702
+     - 58,973
+   * - Scan chains of ``core_clk``
+     - 8, 924 to 930 flops
+     - 8, 924 to 925 flops
+   * - Power, idle / training only / full load (standard cells)
+     - 2.497 / 8.016 / 21.419 mW (11.7%, 37.4%)
+     - 2.496 / 8.015 / 21.271 mW (11.7%, 37.7%)
+   * - Static IR drop, VDD / VSS
+     - 0.048% / 0.052%
+     - 0.048% / 0.052%
+
+Sign-off of the same layout gives setup +0.437 ns at slow and hold +0.085 ns. The clock
+arrivals move by at most 2 ps, so a top balanced for release 1.3 needs no change. The session
+figures above come from the hand-off flow's own extraction; the clock root's input slew that
+the own check reads higher with the LEF's via resistance is described in *ECO 4 of chest*,
+section Not run or open. Use the release 1.4 views with release 1.4.
 
 Release 1.3 views
 =================
