@@ -604,3 +604,9 @@ scan chain are judged from the RTL, the schedule and the gate script only.
      - The specification states that the bit-exact compare, not the count, checks the order.
      - ``make eco4-worked-cases``, bench lines
      - closed
+   * - R11
+     - Found on the layout of release 1.4: the ``core_clk`` port's net, which runs unbuffered from the west edge to the root buffer of the tree, reads 244 ps at the slow corner in the own clock-slew check against the constraints' 240 ps, and 254 ps in sign-off's own extraction. The net is the same in every release, and sign-off's extraction of release 1.3 reads the same 254 ps. The released levels' own check read it at most 212 ps, because their stages extract with the platform's via resistance, a tenth of the LEF's, while ECO 4's stages use the LEF's (*ECO 4 of chest*, section Timing correlation). Sign-off's clocks check, which judges the registers' clock pins, passes.
+     - medium
+     - Open. A clock buffer near the port would cut the net, but it changes the clock tree's insertion delay and the port budgets, which a release of the whole level would have to carry; it was not tried in release 1.4. Listed in ``tb/pending``.
+     - own check ``check-clock-slew`` on the ECO 4 layout; sign-off's extraction read in OpenSTA
+     - open
