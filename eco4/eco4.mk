@@ -50,7 +50,7 @@ eco4-test: $(ECO4_SRC)/done
 # Gate changes and stages on ECO 3's routed database
 # Their rules stand only beside the release build, as those of the earlier ECOs do.
 ECO4_GATES := eco4/eco4_gates.tcl
-ECO4_STAGES := eco4/eco4.tcl eco4/eco4_repair.tcl flow/eco4_parasitics.tcl flow/eco4_extract.tcl
+ECO4_STAGES := eco4/eco4.tcl eco4/eco4_clock_root.tcl eco4/eco4_repair.tcl flow/eco4_parasitics.tcl flow/eco4_extract.tcl
 
 ifeq ($(BUILD),build/$(TOP))
 ECO4_ENV = BUILD=$(ECO4_BUILD) START=$(ECO3_BUILD) SDC="$(ECO2_SDC)" ECO_GATES=$(ECO4_GATES) ROUTE_HOOKS=$(ROUTE_HOOKS)
@@ -81,7 +81,8 @@ $(ECO4_BUILD)/3_scan_chains.txt: $(ECO4_BUILD)/6_final.v $(BUILD)/3_scan_chains.
 # Frozen-placement exceptions of the sign-off configuration, from the layouts and the ECO's lists
 # A rebuild compares its layout with the committed list, and eco4-frozen writes the list anew.
 ECO4_FROZEN_EXCEPT = python3 eco4/frozen_except.py --start-def $(ECO3_BUILD)/6_final.def --final-def $(ECO4_BUILD)/6_final.def \
-  --added $(ECO4_BUILD)/eco4_added_cells.txt --changes $(ECO4_BUILD)/6_eco_repair_cells.txt --config $(ECO4_CONFIG)
+  --added $(ECO4_BUILD)/eco4_added_cells.txt --changes $(ECO4_BUILD)/6_eco_repair_cells.txt \
+  --clock $(ECO4_BUILD)/eco4_clock_cells.txt --config $(ECO4_CONFIG)
 
 $(ECO4_BUILD)/frozen_check.log: $(ECO4_BUILD)/6_final.def $(ECO4_CONFIG) eco4/frozen_except.py
 	$(ECO4_FROZEN_EXCEPT) --check > $@.tmp 2>&1; status=$$?; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@

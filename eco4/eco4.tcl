@@ -150,6 +150,7 @@ puts "eco: dropped $dropped empty nets, [dict size $touched] nets touched"
 # reach other new cells take their places in later rounds. Clock, reset and scan-enable nets
 # are left out of the mean, since their loads span the die.
 set position [dict create]
+source [file join [file dirname [info script]] eco4_clock_root.tcl]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue

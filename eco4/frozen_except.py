@@ -33,6 +33,7 @@ def main():
     parser.add_argument("--final-def", required=True, help="DEF of the ECO's final database")
     parser.add_argument("--added", required=True, help="cells that the gate script added")
     parser.add_argument("--changes", required=True, help="cells that the timing repair added, resized or moved")
+    parser.add_argument("--clock", required=True, help="clock-tree cells that the ECO added or rewired")
     parser.add_argument("--config", required=True, help="sign-off configuration whose except list is rewritten")
     parser.add_argument("--check", action="store_true", help="only compare the configuration with the layouts")
     arguments = parser.parse_args()
@@ -50,6 +51,17 @@ def main():
     # Every change must be one that the ECO or its repair wrote down
     added = {line.split()[0] for line in open(arguments.added) if line.strip()}
     repaired = {line.split()[1] for line in open(arguments.changes) if line.startswith("moved ")}
+    clock = [line.split() for line in open(arguments.clock) if line.strip()]
+    clock_added = sorted(words[1] for words in clock if words[0] == "added")
+    clock_rewired = sorted(words[1] for words in clock if words[0] == "rewired")
+    if len(clock_added) + len(clock_rewired) != len(clock) or not clock_added:
+        sys.exit(f"frozen_except: {arguments.clock} lists no added clock cell or a line it cannot read")
+    for name in clock_added:
+        if name in start or name not in final:
+            sys.exit(f"frozen_except: the clock cell {name} is not a new cell of the final layout")
+    for name in clock_rewired:
+        if name not in start or name not in final or start[name] != final[name]:
+            sys.exit(f"frozen_except: the rewired clock cell {name} is not where the start layout has it")
     if gone:
         sys.exit(f"frozen_except: the ECO removes no cell, yet {len(gone)} are gone, such as {gone[:3]}")
     unexplained = [name for name in moved if name not in repaired]
@@ -61,14 +73,17 @@ def main():
 
     # Rewrite the except list and its reason in place
     text = Path(arguments.config).read_text()
-    body = "".join(f'  "{name.replace(chr(92), chr(92) * 2)}",\n' for name in new_flops + moved)
+    listed = new_flops + clock_added + clock_rewired + moved
+    body = "".join(f'  "{name.replace(chr(92), chr(92) * 2)}",\n' for name in listed)
     text, count = re.subn(r"^except = \[.*?^\]\n", lambda _: f"except = [\n{body}]\n", text, flags=re.M | re.S)
     if count != 1:
         sys.exit("frozen_except: no except list in the configuration")
     reason = (f"the except list is written by eco4/frozen_except.py, which compares the start and final DEF: "
               f"the first {len(new_flops)} are the flops that the ECO adds to the pass clock's leaves (the held "
-              f"weak flags and the reciprocal's factor column), the other {len(moved)} cells were moved by the "
-              f"timing repair on extracted wires beside cells that it added or resized")
+              f"weak flags and the reciprocal's factor column), the next {len(clock_added)} the repeater that the "
+              f"ECO adds on the core_clk port's net, then {len(clock_rewired)} the tree's root buffer, unmoved, "
+              f"whose input the repeater now drives, and the other {len(moved)} cells were moved by the timing "
+              f"repair on extracted wires beside cells that it added or resized")
     text, count = re.subn(r"^reason = .*$", lambda _: f'reason = "{reason}"', text, count=1, flags=re.M)
     if count != 1:
         sys.exit("frozen_except: no reason in the configuration")
@@ -76,10 +91,10 @@ def main():
         if text != Path(arguments.config).read_text():
             sys.exit(f"frozen_except: the except list of {arguments.config} is not that of this layout; "
                      f"make eco4-frozen writes it")
-        print(f"frozen_except: {arguments.config} lists the {len(new_flops) + len(moved)} changed cells of this layout")
+        print(f"frozen_except: {arguments.config} lists the {len(listed)} changed cells of this layout")
         return
     Path(arguments.config).write_text(text)
-    print(f"frozen_except: {len(new_flops) + len(moved)} names written to {arguments.config}")
+    print(f"frozen_except: {len(listed)} names written to {arguments.config}")
 
 
 if __name__ == "__main__":

@@ -22,7 +22,7 @@ extra_rules = false
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the except list is written by eco4/frozen_except.py, which compares the start and final DEF: the first 6 are the flops that the ECO adds to the pass clock's leaves (the held weak flags and the reciprocal's factor column), the other 4 cells were moved by the timing repair on extracted wires beside cells that it added or resized"
+reason = "the except list is written by eco4/frozen_except.py, which compares the start and final DEF: the first 6 are the flops that the ECO adds to the pass clock's leaves (the held weak flags and the reciprocal's factor column), the next 1 the repeater that the ECO adds on the core_clk port's net, then 1 the tree's root buffer, unmoved, whose input the repeater now drives, and the other 2 cells were moved by the timing repair on extracted wires beside cells that it added or resized"
 except = [
   "u_sequencer.order_weak\\[0\\]$_DFF_PP0_",
   "u_sequencer.order_weak\\[1\\]$_DFF_PP0_",
@@ -30,10 +30,10 @@ except = [
   "u_sequencer.order_weak\\[3\\]$_DFF_PP0_",
   "u_sequencer.recip_column\\[0\\]$_DFF_PP0_",
   "u_sequencer.recip_column\\[1\\]$_DFF_PP0_",
-  "rebuffer16849",
-  "rebuffer19875",
-  "remap21001",
-  "remap26041",
+  "eco4_clock_root",
+  "clkbuf_0_core_clk",
+  "remap21018",
+  "remap21655",
 ]
 
 [[macro]]
