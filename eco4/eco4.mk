@@ -115,7 +115,13 @@ eco4-region-picture: $(ECO4_BUILD)/6_eco_route.odb flow/eco_region.tcl
 	BUILD=$(ECO4_BUILD) DEF=$(ECO4_BUILD)/6_eco_place.def IMAGE=runs/eco4_region.png CELLS='*eco4_*' \
 	  AREA="$(ECO4_REGION)" QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/eco_region.tcl
 
-.PHONY: eco4 eco4-frozen eco4-handoff eco4-picture eco4-region-picture
+# Picture of the core clock's routes from the port through the repeater to the tree's first branch
+eco4-clock-picture: $(ECO4_BUILD)/6_final.def flow/net_picture.tcl
+	BUILD=$(ECO4_BUILD) DEF=$(ECO4_BUILD)/6_final.def IMAGE=runs/eco4_clock_root.png \
+	  NETS="core_clk eco4_clock_root_net clknet_0_core_clk" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -gui -exit flow/net_picture.tcl
+
+.PHONY: eco4 eco4-frozen eco4-handoff eco4-picture eco4-region-picture eco4-clock-picture
 endif
 
 # Own checks on the ECO 4 layout, with its patched RTL and bench, its traced chains and the
