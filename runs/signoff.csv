@@ -97,7 +97,7 @@ chest_eco4,bench_inversion_cycles,18342
 chest_eco4,bench_lanes,2
 chest_eco4,bench_training_end_ns,70450
 chest_eco4,bench_training_start_ns,11945
-chest_eco4,cell_area_um2,978196
+chest_eco4,cell_area_um2,978207
 chest_eco4,core_area_um2,2.88002e+06
 chest_eco4,die_area_um2,2.94486e+06
 chest_eco4,excepted_endpoints,372
@@ -107,8 +107,8 @@ chest_eco4,inversion_lane_cycles,36684
 chest_eco4,max_delays_ns,7.14
 chest_eco4,multicycles,7
 chest_eco4,period_ns,7.14
-chest_eco4,power_mw,26.7266
-chest_eco4,setup_slack_ns,0.43703
+chest_eco4,power_mw,26.7674
+chest_eco4,setup_slack_ns,0.437029
 chest_eco4,synth_cells,48859
 chest_eco4,timed_endpoints,41480
-chest_eco4,wire_length_um,3.88016e+06
+chest_eco4,wire_length_um,3.88023e+06
