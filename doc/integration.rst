@@ -23,11 +23,13 @@ Release 1.4 changes the weights of the bins in which a transmit antenna is weak,
 factors such an antenna last (*frogmouth-chest specification*, section Factorization). Bins
 without a weak antenna keep release 1.2's weights exactly. Nothing changes at the ports: the
 pins, the burst format, the meaning of the exponent, the port budgets and the pass latency are
-those of release 1.2, so a top and a detector built for release 1.2 need no change. A
-detector model that checks weights against the reference model must take them from the model
-of release 1.4. You build the views of release 1.4, the current release, with ``make handoff``,
-which runs the hand-off rules on ``build/chest_eco4`` with the RTL and bench of ECO 4's patched
-copy.
+those of release 1.2, so a detector built for release 1.2 needs no change. A detector model
+that checks weights against the reference model must take them from the model of release 1.4.
+Its current build, release 1.4.1, adds a clock repeater at the ``core_clk`` port, which makes
+the clock tree's insertion delay longer: a top takes its ``core_clk`` arrival from the release
+1.4.1 views (section Release 1.4 views). You build the views of release 1.4.1, the current
+release, with ``make handoff``, which runs the hand-off rules on ``build/chest_eco4`` with the
+RTL and bench of ECO 4's patched copy.
 
 Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
 release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
@@ -685,52 +687,73 @@ Release 1.4 views
 =================
 
 The release 1.4 views are built with ``make handoff`` from the ECO 4 layout of run
-release-1.4 (design files of commit f656eea), and every check of section Checks of the views
+release-1.4.1 (design files of commit 02b9f59), and every check of section Checks of the views
 passed on them: the abstract check, the GDS read-back, the scan flush of all nine chains, both
 written SDC files on the netlist, and the 84 arcs of the Liberty models against the block,
-within 2 ps. The pin list and both written SDC files equal release 1.3's. The abstract equals release 1.3's in every pin shape and layer; only the antenna figures
-of three output pins whose nets the ECO routed again differ (``det_rsp_data[13]``,
-``det_rsp_data[15]`` and ``det_rsp_exponent[0]``, 21 lines). The Liberty models have the same
-pins and arcs, and their values differ slightly; they were not compared with release 1.3's
-arc by arc.
+within 2 ps. The pin list and both written SDC files equal release 1.3's. The abstract equals
+release 1.3's in every pin shape and layer; only antenna figures differ: those of three output
+pins whose nets the ECO routed again (``det_rsp_data[13]``, ``det_rsp_data[15]`` and
+``det_rsp_exponent[0]``), and those of ``core_clk``, whose net now ends at the clock repeater
+(its largest area ratio falls from 168.7 to 86.5, and its diode area goes to the repeater's
+net). The Liberty models have the same pins and arcs, and their values differ slightly; they
+were not compared with release 1.3's arc by arc.
 
 .. list-table:: Figures of the release 1.4 views (``chest_figures.tsv``)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
+     - release-1.4.1
      - release-1.4
      - release-1.3
    * - Setup / hold slack, slow session
+     - +0.674 / +0.231 ns
      - +0.675 / +0.231 ns
      - +0.670 / +0.231 ns
    * - Setup / hold slack, typ session
      - +2.141 / +0.159 ns
+     - +2.141 / +0.159 ns
      - +2.134 / +0.159 ns
    * - Setup / hold slack, fast session
+     - +2.566 / +0.098 ns
      - +2.567 / +0.098 ns
      - +2.559 / +0.096 ns
    * - ``core_clk`` mean arrival, slow / typ / fast
+     - 1.750 / 1.163 / 0.817 ns
      - 1.660 / 1.118 / 0.794 ns
      - 1.658 / 1.117 / 0.793 ns
+   * - ``core_clk`` shortest / longest tree path, slow
+     - 1.313 / 2.120 ns
+     - 1.222 / 2.029 ns
+     - not in the release 1.3 record
    * - SPEF nets
+     - 59,701
      - 59,702
      - 58,973
    * - Scan chains of ``core_clk``
      - 8, 924 to 930 flops
+     - 8, 924 to 930 flops
      - 8, 924 to 925 flops
    * - Power, idle / training only / full load (standard cells)
+     - 2.537 / 8.057 / 21.460 mW (11.8%, 37.5%)
      - 2.497 / 8.016 / 21.419 mW (11.7%, 37.4%)
      - 2.496 / 8.015 / 21.271 mW (11.7%, 37.7%)
    * - Static IR drop, VDD / VSS
      - 0.048% / 0.052%
      - 0.048% / 0.052%
+     - 0.048% / 0.052%
 
-Sign-off of the same layout gives setup +0.437 ns at slow and hold +0.085 ns. The clock
-arrivals move by at most 2 ps, so a top balanced for release 1.3 needs no change. The session
-figures above come from the hand-off flow's own extraction; the clock root's input slew that
-the own check reads higher with the LEF's via resistance is described in *ECO 4 of chest*,
-section Not run or open. Use the release 1.4 views with release 1.4.
+Sign-off of the release-1.4.1 layout gives setup +0.437 ns at slow and hold +0.085 ns. Release
+1.4.1 adds one ``sg13g2_buf_16`` between the ``core_clk`` port and the tree's root buffer, in
+the middle of the 1.2 mm path, because the port's net broke the constraints' clock-path slew
+limit of 240 ps at the root (*ECO 4 of chest*, section Clock repeater). The tree is therefore
+one buffer deeper: in these views the ``core_clk`` mean arrival is 92, 46 and 24 ps later than
+release 1.3's at the slow, typical and fast corners (sign-off, which drives the port with an
+``sg13g2_buf_8``, reads 64, 39 and 26 ps). A top balanced for release 1.3 or for the first
+release 1.4 build must take its ``core_clk`` arrival from these views. The port budgets are
+given against the mean arrival and so move with it, and sign-off holds the port registers
+within 0.385 ns of it at slow. ``ring_clk`` is unchanged. Use the release 1.4 views of run
+release-1.4.1 with release 1.4.1.
 
 Release 1.3 views
 =================

@@ -9,23 +9,31 @@ transmit-antenna order (*frogmouth-chest specification*, section Factorization).
 antenna 40 dB down the 95th percentile of the weight error was 1.49 at position 0 and is 0.27
 to 0.30 at every position now, and with one antenna 20 dB down at sigma2 = 0 no bin lies above
 2, where release 1.2 had up to 1%. Bins without a weak antenna keep the weights of release 1.3
-bit for bit. The change was made as functional ECO 4 on the routed layout of release 1.3. The
-release is the commit tagged ``release-1.4``. Its design files are those of
-commit f656eea, from which run release-1.4 was built; the later commits add the records, the
-sign-off figures and the make targets and notes that run and describe the checks on a finished
-build.
+bit for bit. The change was made as functional ECO 4 on the routed layout of release 1.3.
+
+The current build is release 1.4.1, the commit tagged ``release-1.4.1``. Its design files are
+those of commit 02b9f59, from which run release-1.4.1 was built; the later commits add the
+records, the sign-off figures, the pictures and the notes. Release 1.4.1 is release 1.4 with
+one clock repeater on the ``core_clk`` port's net: the first build (tag ``release-1.4``, design
+files of commit f656eea, run release-1.4) missed the own clock-network slew check at that net.
+Its function, ports and gate change are those of release 1.4; use the release 1.4.1 views.
 
 What changes for the integrator
 ===============================
 
 The ports, the burst format, the meaning of the exponent, the port budgets, the constraints
-and the latency of a pass are those of release 1.3, so a top and a detector built for release
-1.3 need no change. The weights and, in some bins, the exponent of a bin with a weak antenna
+and the latency of a pass are those of release 1.3, so a detector built for release 1.3 needs
+no change. The clock tree of ``core_clk`` has one buffer more at its root, and its mean
+arrival, against which the port budgets are given, is later by 64, 39 and 26 ps at the slow,
+typical and fast corners in sign-off than in release 1.3: a top that balances its
+tree to the block's views must take the figures of the release 1.4.1 views (*frogmouth-chest
+integration*, section Release 1.4 views). The weights and, in some bins, the exponent of a bin with a weak antenna
 differ from release 1.3's. A detector model that checks weights against the reference model
 must take them from the model of release 1.4 (``make eco4-src`` places it in
 ``build/chest_eco4/src/model``). The ``[frozen]`` table of ``signoff/chest_eco4.toml`` checks
 ports, pins, pin order, outline, clock tree and placement against the final database of
-release 1.3, with the six new flops and the cells that the repair moved listed by name.
+release 1.3, with the six new flops, the clock repeater, the root buffer that it now drives and
+the cells that the repair moved listed by name.
 
 .. list-table::
    :header-rows: 1
@@ -35,18 +43,19 @@ release 1.3, with the six new flops and the cells that the repair moved listed b
      - Release 1.4 against 1.3
    * - LEF abstract, pin list, SDC of both modes
      - the pin list and both SDC files equal release 1.3's; the LEF equals release 1.3's but for the
-       antenna figures of three output pins (21 lines)
+       antenna figures of three output pins and of ``core_clk``, whose net now ends at the clock
+       repeater
    * - GDS, netlist, SPEF
-     - differ: 729 cells added (the order logic, the mirrored upper triangle, six flops and 31
-       hold buffers), 25 resized and 4 moved, all inside the die; scan chain 2 holds the six
-       new flops (930 flops)
+     - differ: 728 cells added (the order logic, the mirrored upper triangle, six flops, the
+       clock repeater and 29 hold buffers), 17 resized and 2 moved, all inside the die; scan
+       chain 2 holds the six new flops (930 flops)
    * - Liberty, three corners
      - the same pins and arcs; see *frogmouth-chest integration*, section Release 1.4 views
    * - Standard-cell area and count
-     - 978,196 um2 in 59,064 cells, against 968,008 um2 in 58,335 (+1.05% and +729)
+     - 978,207 um2 in 59,063 cells, against 968,008 um2 in 58,335 (+1.05% and +728)
    * - Power, typical corner, workload bench
-     - standard cells 21.419 mW at full load (release 1.3: 21.271 mW), 8.016 mW in training and
-       2.497 mW idle, 37.4% and 11.7% of full load
+     - standard cells 21.460 mW at full load (release 1.3: 21.271 mW), 8.057 mW in training and
+       2.537 mW idle, 37.5% and 11.8% of full load
 
 Sign-off
 ========
@@ -54,15 +63,17 @@ Sign-off
 The ECO is the level ``chest_eco4``. ``make signoff`` from a clean checkout rebuilds release
 1.0's layout, applies ECO 1 to ECO 4, compares each released level's final DEF with its
 release's sum, and signs off the five levels, each followed by the own checks on its layout.
-Run release-1.4 is that run, from a clean checkout of commit f656eea: SIGNOFF PASS chest (29
-passed), chest_eco1, chest_eco2, chest_eco3 and chest_eco4 (30 each), the four released DEFs
-equal to their releases, and the own checks pass on the first four layouts. On the ECO 4
-layout the own clock-network slew check fails at the ``core_clk`` port's net (244 ps against
-240 ps at slow), which is unchanged since release 1.0 and was read lower before because the
-released stages extract with a tenth of the LEF's via resistance (``tb/pending``, design
-review R11). ``signoff run signoff/chest_eco4.toml --release`` on the same build ends in SIGNOFF PASS chest_eco4: 31 passed; not applicable: rebuilt, levels, faults, with no check pending. ``make eco4-equivalence`` proves the final netlist equal to the patched
-RTL. The kit's extra DRC rules found no marker in 862 rules on the release 1.4 GDS, in a run of
-their own on one core. ``make handoff`` builds the views of release 1.4 and reads each back
+Run release-1.4.1 is that run, from a clean checkout of commit 02b9f59 (8,660 s): SIGNOFF PASS
+chest (29 passed), chest_eco1, chest_eco2, chest_eco3 and chest_eco4 (30 each), the four
+released DEFs equal to their releases, and every own check passes on all five layouts, the
+clock-network slew of the ECO 4 layout at 213 ps against 240 ps. ``signoff run
+signoff/chest_eco4.toml --release`` on the same build ends in SIGNOFF PASS chest_eco4: 31 passed; not applicable: rebuilt, levels, faults, with no check
+pending. Run release-1.4, the first build, passed the same but for the own clock-network slew
+check at the ``core_clk`` port's net (244 ps against 240 ps at slow), which the repeater of
+release 1.4.1 closes (design review R11). ``make eco4-equivalence`` proves the final netlist equal to the patched
+RTL. The kit's extra DRC rules found no marker in 862 rules on the GDS of release 1.4.1 (and
+before on that of release 1.4), in runs of their own on one core. ``make handoff`` builds the
+views of release 1.4.1 and reads each back
 (*frogmouth-chest integration*, section Release 1.4 views). The record *ECO 4 of chest* gives
 the commands, the report lines and the figures before and after.
 
@@ -83,6 +94,11 @@ Known weaknesses
 * The ECO's stages repair on the router's extraction, which reads setup up to 0.24 ns above
   sign-off, to a margin derived from that gap, and take their last reading from sign-off's
   extraction; the released levels' stages keep their optimistic reading.
+* The clock repeater of release 1.4.1 makes the ``core_clk`` tree one buffer deeper, so its
+  insertion delay is 64 ps longer at the slow corner than release 1.3's. Releases 1.0 to 1.3
+  keep the unbuffered port net, whose slew at the root buffer reads 258 ps at slow on
+  sign-off's own SPEF, over the constraints' 240 ps; their own check read it at 212 ps or less
+  with the platform's via resistance.
 * The weaknesses of release 1.3 remain: the cell target of ECO 3 (``tb/pending``), the
   scan-enable tree's slew over its aim (A8), the floorplan stage's one tie per pin, the scale
   step's exception that names ECO 2's cells (S4), the silent antenna at sigma2 = 0 and

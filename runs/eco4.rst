@@ -4,9 +4,10 @@ ECO 4 of chest
 ECO 4 factors each bin in an antenna order of its own, with the transmit antennas whose
 normalized Gram diagonal is below 1024 last, so that a weak antenna no longer saturates L
 (*frogmouth-chest specification*, section Factorization). It was made on the routed database
-of release 1.3 as the level ``chest_eco4``, and run release-1.4 is its layout. ``make signoff``
-rebuilt release 1.0's layout from a clean checkout, applied ECO 1, ECO 2, ECO 3 and ECO 4 to
-it, and signed off the five levels.
+of release 1.3 as the level ``chest_eco4``. Run release-1.4 was its first layout, and run
+release-1.4.1, which adds a clock repeater on the ``core_clk`` port's net, is its current one.
+In each, ``make signoff`` rebuilt release 1.0's layout from a clean checkout, applied ECO 1,
+ECO 2, ECO 3 and ECO 4 to it, and signed off the five levels.
 
 Timing correlation
 ------------------
@@ -147,6 +148,9 @@ eco4-c      repair to 0.60 / 0.05 ns                            +0.434 / +0.085 
 eco4-d      clock and reset leaves by distance                  +0.437 / +0.085 ns; frozen, clocks,
                                                                 slack, electrical pass; DEF equal
                                                                 to release-1.4's
+eco4-e      clock repeater on the ``core_clk`` port's net        +0.437 / +0.085 ns; own clock slew
+            (section Clock repeater)                            213 ps; DEF equal to
+                                                                release-1.4.1's
 ==========  ==================================================  ====================================
 
 Sign-off
@@ -221,47 +225,167 @@ clock-network slew check failed at the ``core_clk`` port's net (below).
 Figures before and after
 ------------------------
 
-======================================  =============  =============
-Figure                                  release-1.3    release-1.4
-======================================  =============  =============
-Setup slack, slow (sign-off)            +0.436 ns      +0.437 ns
-Hold slack, all corners (sign-off)      +0.085 ns      +0.085 ns
-Setup slack, stage's last reading       +0.669 ns      +0.437 ns
-Cells added / resized / moved           -              729 / 25 / 4
-Standard cells, area without fill       58,335,        59,064,
-                                        968,008 um2    978,196 um2
-Layout utilization                      59.5%          59.8%
-Full-load power, standard cells         21.271 mW      21.419 mW
-Idle / training-only power (of full)    11.7%, 37.7%   11.7%, 37.4%
-Port-register offsets, slow (own)       -0.319 ns      -0.319 ns
-Clock-network slew, slow (own)          212 ps         244 ps (LEF vias)
-Weight error, one antenna 40 dB down,   1.49, 16.5%    0.272, 0.7%
+======================================  =============  =============  =============
+Figure                                  release-1.3    release-1.4    release-1.4.1
+======================================  =============  =============  =============
+Setup slack, slow (sign-off)            +0.436 ns      +0.437 ns      +0.437 ns
+Hold slack, all corners (sign-off)      +0.085 ns      +0.085 ns      +0.085 ns
+Setup slack, stage's last reading       +0.669 ns      +0.437 ns      +0.437 ns
+Cells added / resized / moved           -              729 / 25 / 4   728 / 17 / 2
+Standard cells, area without fill       58,335,        59,064,        59,063,
+                                        968,008 um2    978,196 um2    978,207 um2
+Layout utilization                      59.5%          59.8%          59.8%
+Full-load power, standard cells         21.271 mW      21.419 mW      21.460 mW
+Idle / training-only power (of full)    11.7%, 37.7%   11.7%, 37.4%   11.8%, 37.5%
+Port-register offsets, slow (own)       -0.319 ns      -0.319 ns      -0.319 ns
+Clock-network slew, slow (own)          212 ps         244 ps (LEF    213 ps
+                                                       vias)
+``core_clk`` mean arrival, slow         1.975 ns       1.977 ns       2.039 ns
+(sign-off)
+Weight error, one antenna 40 dB down,   1.49, 16.5%    0.272, 0.7%    0.272, 0.7%
 position 0 (p95, share above 0.5)
-E2 negative-pivot channel               66.7           0.571
-Synthesized cells                       48,454         48,859
-======================================  =============  =============
+E2 negative-pivot channel               66.7           0.571          0.571
+Synthesized cells                       48,454         48,859         48,859
+======================================  =============  =============  =============
 
 The stage's reading of release 1.3 was the released stages' flow extraction; release 1.4's
 is sign-off's extraction. The weight errors come from the accuracy report, 1,000 bins a case,
 seeds 1 to 5.
 
+Clock repeater (release 1.4.1)
+------------------------------
+
+Run release-1.4 missed one own check: the ``core_clk`` port's net, which ran unbuffered about
+1.2 mm from the west edge into ``clkbuf_0_core_clk``, read 244 ps at the slow corner against
+the constraints' clock-path limit of 240 ps (section Not run or open of that run, kept below).
+The route runs on Metal5 between correlation banks 1 and 2 and drops to Metal4 and back a
+dozen times on its way, so that its 32 via cuts (24 of them Via4), at the LEF's 20 ohm a cut,
+carry about 0.64 kohm of the net's 1.21 kohm. The wire's own RC term grows with the square of its
+length, so ``eco4/eco4_clock_root.tcl`` cuts the net in two at the middle of the path rather
+than strengthening its driver, which the constraints fix at an ``sg13g2_buf_8``:
+
+* It finds the port's net and its loads by query: the tree's root buffer and its antenna
+  diode, and fails unless the root is the only load but diodes.
+* It adds ``eco4_clock_root``, an ``sg13g2_buf_16`` like the tree's root and trunk, at the
+  middle of the Manhattan path from the port pin to the root's input (617 um along, at x
+  617.1, y 429.2 um, in the channel between correlation banks 1 and 2), and gives its output
+  net the port net's clock use and non-default rule (``CTS_NDR_0``, double spacing).
+* It moves the root buffer and the diode to the repeater's output, hands the repeater to the
+  legalization of the gate change's cells (it landed at x 611.0, y 427.1 um) and routes both
+  nets again with the changed nets of the gate script. The routes' antenna check found no
+  fault, so the port's half needs no diode.
+* It writes the repeater and the rewired root buffer to ``eco4_clock_cells.txt``, from which
+  ``eco4/frozen_except.py`` lists both in the ``[frozen]`` exceptions: sign-off's frozen clock
+  tree reported exactly these two (the root buffer unmoved, its input on the repeater's net),
+  and the script fails on a list that names an existing cell as added.
+
+.. image:: eco4_clock_root.png
+   :width: 700
+
+The picture (``make eco4-clock-picture``, run release-1.4.1) shows the whole die with the SRAMs'
+outlines: the port's net from the west edge to the repeater, the repeater's net to the root
+buffer at x 1,004 um, and the root's net east to the tree's first branch.
+
+Trial eco4-e ran the two stages on the rebuilt release 1.3 database of run release-1.4, and a
+second run of both stages wrote its final DEF again byte for byte; run release-1.4.1 rebuilt
+the same final DEF (54c36a27…) from a clean clone. On sign-off's own SPEF of the layout at the
+slow corner, read in OpenSTA with ``func.sdc`` (release-1.4's first record gave 254 ps for the
+root's input by another reading):
+
+======================================  ==============  ==============
+Pin                                     release-1.4     eco4-e
+======================================  ==============  ==============
+``eco4_clock_root/A`` slew              -               142 ps
+``clkbuf_0_core_clk/A`` slew            258 ps          99 ps
+``clkbuf_0_core_clk/X`` arrival         404 ps          473 ps
+``core_clk`` mean arrival (sign-off)    1.977 ns        2.039 ns
+======================================  ==============  ==============
+
+The own clock-slew check passed at every corner and mode: worst 213 ps at slow (the root of
+the normalizer's gated tree, as in release 1.3), 165 ps at typical and 155 ps at fast. Against
+release 1.3, the repair on extracted wires now leaves 29 hold buffers, 17 resized cells and 2
+moved cells (release-1.4: 31, 25 and 4), and setup and hold stay +0.437 and +0.085 ns. The
+repeater adds its own delay to the tree: the ``core_clk`` mean arrival that the port budgets
+use rises by 62, 38 and 26 ps at the slow, typical and fast corners against release-1.4, and
+the port budgets, which are given against it, follow.
+Partial sign-off runs of the trial's layout passed frozen (7 of 7), placement, timing
+(slack, clocks, electrical, sdc, constrained, exceptions, corners, parasitics), routing,
+antenna, lvs, power, ir, equiv and rtl. The kit's extra DRC rules ran on the trial's GDS, whose
+digest without the stream's dates equals release-1.4.1's (``eco3/gds_digest.py``: 36c4397b…),
+in a run of their own on one core (``signoff run -j 1 signoff/chest_extra.toml --only drc`` with
+the trial's folder as build): 862 rules, 0 markers, 5,242 s.
+
+``make signoff RECORD=1`` ran from a clean clone of commit 02b9f59 in 8,660 s on four threads
+(run release-1.4.1):
+
+::
+
+   make signoff RECORD=1 (commit 02b9f59)
+   released: chest final DEF equals run release-1 (196e94d2…)
+   SIGNOFF PASS chest: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   own checks: PASS
+   released: chest_eco1 final DEF equals run release-1.1 (dfd37e51…)
+   SIGNOFF PASS chest_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   own checks: PASS
+   released: chest_eco2 final DEF equals run release-1.2 (bed3d5bc…)
+   SIGNOFF PASS chest_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   own checks: PASS
+   released: chest_eco3 final DEF equals run release-1.3 (d688c1e4…)
+   SIGNOFF PASS chest_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+   own checks: PASS
+   SIGNOFF PASS chest_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS clock slew: 6 corner and mode runs, worst 213 ps (slow/func)
+   PASS power: idle 2.537, training 8.057, full 21.460 mW, idle/full 11.8%, training/full 37.5% (extracted parasitics)
+   own checks: PASS
+   PASS ties: 1114 tie cells drive 8075 pins, at most 8 each, farthest pin 47.0 um against a reach of 47.14 um, 0 faults
+   exit 0 after 8660 s
+
+::
+
+   signoff run signoff/chest_eco4.toml --release (same build, same clone pulled to 82027f9)
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 285 s
+   PASS  rtl          7 of 7 items passed, 1337 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS chest_eco4: 31 passed; not applicable: rebuilt, levels, faults
+   exit 0 after about 1,350 s
+
+::
+
+   make eco4-equivalence (same build)
+   Verdict: EQUIVALENT (exit 0)
+   make eco4-correlation (same build)
+         check       corner    endpoints    ref worst   cand worst   max |diff|  mean |diff|    mean diff  cand - ref max
+         setup         slow          100       +0.437       +0.437       +0.002       +0.001       -0.001       +0.000
+          hold         fast          100       +0.085       +0.085       +0.021       +0.000       +0.000       +0.021
+   PASS correlation: every compared endpoint within 0.050 ns
+
+On the ECO 4 layout of that run every own check passed: outline (layout utilization 59.8%),
+port-register offsets (worst -0.319 ns at slow, -0.139 ns at fast), scan enable (worst slew
+0.805 ns at slow), the scan flush of all nine chains (longest 930), the four-state reset check
+on the patched RTL and on the final netlist, clock slew (worst 213 ps at slow), the power
+windows (11.8% and 37.5%) and the tie check. Sign-off's frozen check found no change outside
+the ten listed cells, and its clocks check gave port skew 0.385 ns at slow and a register
+clock-pin slew of 103 ps at typical.
+
 Not run or open
 ---------------
 
-* The own clock-network slew check fails on the ECO 4 layout: the ``core_clk`` port's net,
-  which runs unbuffered from the west edge into ``clkbuf_0_core_clk``, reads 244 ps at the slow
-  corner against the constraints' 240 ps (the antenna diode on the net 243 ps). The net's wiring
-  and capacitance (0.158 pF) are those of release 1.3, but ECO 4's stages write the SPEF with
-  the LEF's via resistance, which gives the net 1.21 kohm against 0.64 kohm. Sign-off's own
-  extraction reads 254 ps on this net in release 1.3 and in release 1.4, so the released levels
-  carry the same slew, which their own check read at 212 ps or less. A clock buffer near the
-  port would cut the net but changes the clock tree and the port budgets, and it was not tried
-  in this release. The miss is listed in ``tb/pending`` (design review R11).
-* The kit's extra DRC rules, which the release bars leave out, ran on the GDS of trial eco4-d
-  in a run of their own (``signoff run -j 1 signoff/chest_extra.toml --only drc``): 862 rules,
-  0 markers, 6,298 s. That trial's DEF equals release-1.4's byte for byte, and its GDS has the
-  same digest without the stream's dates (``eco3/gds_digest.py``). Density and fill were not
-  checked.
+* Run release-1.4's own clock-network slew check failed on the ECO 4 layout: the ``core_clk``
+  port's net, which ran unbuffered from the west edge into ``clkbuf_0_core_clk``, read 244 ps
+  at the slow corner against the constraints' 240 ps (the antenna diode on the net 243 ps). The
+  net's wiring and capacitance (0.158 pF) were those of release 1.3, but ECO 4's stages write
+  the SPEF with the LEF's via resistance, which gives the net 1.21 kohm against 0.64 kohm.
+  Release 1.4.1 closes it with the clock repeater (section Clock repeater). Releases 1.0 to 1.3
+  keep the unbuffered net: sign-off's own SPEF reads 258 ps at their root buffer's input, which
+  their own check read at 212 ps or less with the platform's via resistance. Their layouts are
+  released and are not changed.
+* The kit's extra DRC rules, which the release bars leave out, ran in runs of their own on one
+  core (``signoff run -j 1 signoff/chest_extra.toml --only drc``): on the GDS of trial eco4-d,
+  whose DEF equals release-1.4's, 862 rules, 0 markers, 6,298 s; on the GDS of trial eco4-e,
+  whose DEF equals release-1.4.1's, 862 rules, 0 markers, 5,242 s. Each trial's GDS has its
+  release's digest without the stream's dates (``eco3/gds_digest.py``). Density and fill were
+  not checked.
 * Two weak antennas of very different strength can still saturate L (R3), and a weak antenna at
   position 0 does somewhat worse than in release 1.3 (R4).
 * The cell target of ECO 3 stays missed (``tb/pending``).

@@ -68,3 +68,6 @@ eco4-c,sign-off,7728596+eco1+eco2+eco4,0.434,0.0,0.085,,0,978243,59072,eco4.rst
 eco4-d,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978196,59064,eco4.rst
 release-1.4,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978196,59064,eco4.rst
 release-1.4,sign-off,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978196,59064,eco4.rst
+eco4-e,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978207,59063,eco4.rst
+release-1.4.1,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978207,59063,eco4.rst
+release-1.4.1,sign-off,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978207,59063,eco4.rst
