@@ -34,6 +34,7 @@ include eco/eco.mk
 include eco2/eco2.mk
 include eco3/eco3.mk
 include eco4/eco4.mk
+include chest2/chest2.mk
 
 # Stage outputs that the layout rules make
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
@@ -116,6 +117,7 @@ signoff:
 	      || touch $(BUILD)/signoff.failed; \
 	    $(MAKE) eco3-own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) eco4; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
+	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco4 DEF=$(ECO4_BUILD)/6_final.def || exit 1; \
 	  signoff run $(SIGNOFF_FLAGS) $(ECO4_CONFIG) -D build=$(ECO4_BUILD) -D start=$(ECO3_BUILD) --out $(ECO4_BUILD)/signoff \
 	    || touch $(BUILD)/signoff.failed; \
 	  $(MAKE) eco4-own-checks || touch $(BUILD)/signoff.failed; \

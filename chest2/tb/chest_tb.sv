@@ -24,7 +24,7 @@ module chest_tb;
   localparam int RESET_CYCLE = 53 + RESET_BIN * SLOT_CYCLES + 40;
   localparam realtime STATUS_SETTLE_NS = 10_000.0;
 
-  // Weight sets, in the order of tests/cases/eco4/weights.hex; 0 is the cleared state
+  // Weight sets, in the order of chest2/tests/cases/weights.hex; 0 is the cleared state
   localparam int SET_ZERO = 0;
   localparam int SET_WORKLOAD_1 = 1;
   localparam int SET_WORKLOAD_2 = 2;
@@ -40,13 +40,13 @@ module chest_tb;
   localparam int SET_ANTENNA_ORDER = 12;
   localparam int SET_ANTENNA_ORDER_SIGMA2_0 = 13;
 
-  // Blocks of the antenna runs in tests/cases/eco4/blocks.hex
+  // Blocks of the antenna runs in chest2/tests/cases/blocks.hex
   localparam int BLOCK_WEAK_ANTENNA = 4;
   localparam int BLOCK_STRONG_ANTENNA = 5;
   localparam int BLOCK_SILENT_ANTENNA = 6;
   localparam int BLOCK_ANTENNA_ORDER = 7;
 
-  // Entries of tests/cases/eco4/table.hex
+  // Entries of chest2/tests/cases/table.hex
   localparam int CFG_DEFAULTS = 0;
   localparam int CFG_C = 1;
   localparam int CFG_C2 = 2;
@@ -136,12 +136,12 @@ module chest_tb;
   logic [31:0] table_entry [32];
 
   initial begin
-    $readmemh("tests/cases/eco4/blocks.hex", block_table);
-    $readmemh("tests/cases/eco4/weights.hex", weight_table);
-    $readmemh("tests/cases/eco4/exponents.hex", exponent_table);
-    $readmemh("tests/cases/eco4/orders.hex", weak_table);
-    $readmemh("tests/cases/eco4/stream.hex", stream_table);
-    $readmemh("tests/cases/eco4/table.hex", table_entry);
+    $readmemh("chest2/tests/cases/blocks.hex", block_table);
+    $readmemh("chest2/tests/cases/weights.hex", weight_table);
+    $readmemh("chest2/tests/cases/exponents.hex", exponent_table);
+    $readmemh("chest2/tests/cases/orders.hex", weak_table);
+    $readmemh("chest2/tests/cases/stream.hex", stream_table);
+    $readmemh("chest2/tests/cases/table.hex", table_entry);
   end
 
   // Clocks
