@@ -5,9 +5,12 @@ SDC ?= constraints/func.sdc
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-LAYOUT_ENV = BUILD=$(BUILD) SDC=$(SDC)
+# A level's own settings file, read after flow/settings.tcl, changes the stages for that level
+# alone; without one the stages run as released.
+FLOW_SETTINGS ?=
+LAYOUT_ENV = BUILD=$(BUILD) SDC="$(SDC)" FLOW_SETTINGS=$(FLOW_SETTINGS)
 # Scripts are stamped by content, so a stage reruns after a real edit and not after a touch
-LAYOUT_COMMON = flow/settings.tcl flow/stage.tcl $(SDC)
+LAYOUT_COMMON = flow/settings.tcl flow/stage.tcl $(SDC) $(FLOW_SETTINGS)
 
 # Run one stage script, keep its log and show its own progress lines
 define layout_stage

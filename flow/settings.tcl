@@ -108,3 +108,8 @@ set core_reset_stage {u_core_reset.stage2*}
 # weight channel that 985 nets must enter, so the pin layers keep 0.3. Metal4 and
 # Metal5 hold no cell pins and keep 0.15, which widens the channel mouths on Metal5.
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+
+# Settings of a level that differ from these
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

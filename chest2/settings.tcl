@@ -1,0 +1,1 @@
+# Layout settings of chest2 that differ from the released levels
