@@ -249,10 +249,11 @@ WEAK_DIAGONAL = 1 << 10
 def antenna_order(normalized):
     """Antennas in factor order: those with a normalized Gram diagonal of at least 1024 first, then the weak ones.
 
-    Both groups keep their natural order, so a bin without a weak antenna is factored as before.
+    The strong antennas keep their natural order, so a bin without a weak antenna is factored as before. The weak
+    ones follow in descending order of their diagonal, and equal diagonals in natural order.
     """
-    weak = [normalized[t, t][0] < WEAK_DIAGONAL for t in range(ANTENNAS)]
-    return [t for t in range(ANTENNAS) if not weak[t]] + [t for t in range(ANTENNAS) if weak[t]]
+    keys = [min(normalized[t, t][0], WEAK_DIAGONAL) for t in range(ANTENNAS)]
+    return sorted(range(ANTENNAS), key=lambda t: (-keys[t], t))
 
 
 def reorder_gram(normalized, order):
