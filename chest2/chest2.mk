@@ -23,3 +23,31 @@ chest2-test:
 	  --out $(CHEST2_BUILD)/signoff-test
 
 .PHONY: chest2-vectors chest2-test
+
+# Hand-written mutants of the antenna sort
+# Each mutant is built in its own copy of the RTL under /tmp, and every one must fail a bench run.
+chest2-sort-mutants:
+	python3 chest2/tests/sort_mutants.py --threads $(THREADS)
+
+.PHONY: chest2-sort-mutants
+
+# Layout of chest2
+# The release flow's stages run on the chest2 RTL in a build folder of their own, with the
+# scale step's constraints of chest2 and the settings of chest2/settings.tcl.
+CHEST2_SDC := constraints/func.sdc chest2/constraints/scale_step.sdc
+CHEST2_MAKE = $(MAKE) --no-print-directory BUILD=$(CHEST2_BUILD) RTL="$(CHEST2_RTL)" SDC="$(CHEST2_SDC)" \
+  FLOW_SETTINGS=chest2/settings.tcl
+
+chest2-synth:
+	$(CHEST2_MAKE) synth
+
+chest2-place:
+	$(CHEST2_MAKE) synth place
+
+chest2-global-route:
+	$(CHEST2_MAKE) synth global-route
+
+chest2:
+	$(CHEST2_MAKE) synth final
+
+.PHONY: chest2-synth chest2-place chest2-global-route chest2

@@ -45,6 +45,7 @@ proc report_corners {stage} {
 # The constraints bound the clock network at 0.24 ns at every corner, and the slow one
 # binds. The estimates read lower than the extracted wires, so drivers are sized against
 # 0.19 ns. Each pass takes a driver one size up, and its own driver is judged again next.
+# A fixed driver keeps its size, because a larger one would overlap its neighbours.
 proc size_clock_drivers {basis} {
   set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
   set target 0.19
@@ -54,7 +55,7 @@ proc size_clock_drivers {basis} {
     foreach inst [[ord::get_db_block] getInsts] {
       set size [lsearch -exact $sizes [[$inst getMaster] getName]]
       set output [$inst findITerm X]
-      if {$size < 0 || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+      if {$size < 0 || [$inst isFixed] || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
       set worst 0.0
       foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]]] {
         if {[get_property $pin direction] ne "input"} continue

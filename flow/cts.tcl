@@ -25,10 +25,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 set lifted 0
+set feedthrough_box {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {![$blockage isSoft] && [$box xMin] < $weight_left \
       && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $soft_boxes} {
+    set feedthrough_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbBlockage_destroy $blockage
     incr lifted
   }
@@ -211,6 +213,47 @@ foreach entry $sram_clocks {
     [expr {double($best_distance) / $dbu}]]
 }
 
+# Repeat the clock's port net at its middle
+# The port drives the tree's root buffer in the centre, about 1.2 mm away, over the
+# correlation column's feedthrough row. One buffer at the middle of the Manhattan path,
+# taken along x first, halves each wire's own delay term.
+if {$clock_entry_repeater ne ""} {
+  set port [$block findBTerm $clock_pin]
+  set port_net [$port getNet]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend roots $iterm }
+  }
+  if {[llength $roots] != 1} {
+    error "cts: the $clock_pin port drives [llength $roots] cells, one expected"
+  }
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  lassign [pin_centre [lindex $roots 0]] root_x root_y
+  set half [expr {(abs($root_x - $port_x) + abs($root_y - $port_y)) / 2}]
+  set step_x [expr {min($half, abs($root_x - $port_x))}]
+  set repeater_x [expr {$port_x + ($root_x >= $port_x ? $step_x : -$step_x)}]
+  set repeater_y [expr {$port_y + ($root_y >= $port_y ? 1 : -1) * ($half - $step_x)}]
+  insert_buffer -buffer_cell $clock_entry_repeater -net [$port_net getName] \
+    -location [list [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}]] \
+    -buffer_name clock_entry -net_name clock_entry
+  set repeater "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { set repeater [$iterm getInst] }
+  }
+  set entry_net [[$repeater findITerm X] getNet]
+  $entry_net setSigType CLOCK
+  if {[$port_net getNonDefaultRule] ne "NULL"} {
+    $entry_net setNonDefaultRule [$port_net getNonDefaultRule]
+  }
+  detailed_placement
+  set location [$repeater getLocation]
+  puts [format "cts: %s repeats %s at (%.1f, %.1f), %.0f um from the port" [$repeater getName] $clock_pin \
+    [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}] \
+    [expr {double(abs([lindex $location 0] - $port_x) + abs([lindex $location 1] - $port_y)) / $dbu}]]
+}
+
 # Time the port budgets against the built tree
 set ::clock_tree_built 1
 read_timing
@@ -221,6 +264,48 @@ report_clock_latency -digits 3
 # Size up the tree's drivers whose loads see a slow edge
 estimate_parasitics -placement
 size_clock_drivers placement
+
+# Close the feedthrough row to the repairs
+# Repair buffers in the row crowd the east-west routes that only this row and the
+# channels carry past the column. The cells that the tree put there, now sized, are
+# fixed, and hard blockages cover the rest of each placement row of it again. Each
+# piece stops 1 nm inside its row, or the legalizer counts it against the cells of the
+# rows that it touches.
+if {!$feedthrough_for_repair && [llength $feedthrough_box]} {
+  detailed_placement
+  lassign $feedthrough_box x0 y0 x1 y1
+  set kept 0
+  set pieces 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set bottom [$box yMin]
+    set top [$box yMax]
+    if {$bottom < $y0 || $top > $y1 || [$box xMin] > $x0 || [$box xMax] < $x1} continue
+    set spans {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell yMin] != $bottom || [$cell xMax] <= $x0 || [$cell xMin] >= $x1} continue
+      $inst setPlacementStatus FIRM
+      lappend spans [list [$cell xMin] [$cell xMax]]
+      incr kept
+    }
+    set start $x0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span left right
+      if {$left > $start} {
+        odb::dbBlockage_create $block $start [expr {$bottom + 1}] $left [expr {$top - 1}]
+        incr pieces
+      }
+      set start [expr {max($start, $right)}]
+    }
+    if {$start < $x1} {
+      odb::dbBlockage_create $block $start [expr {$bottom + 1}] $x1 [expr {$top - 1}]
+      incr pieces
+    }
+  }
+  puts "cts: closed the correlation column's feedthrough row again in $pieces pieces, $kept tree cells fixed in it"
+}
+
 
 # Repair slew and load, then setup and hold at both corners
 # The hold margin covers the SRAM inputs, whose hold checks move most between the

@@ -36,7 +36,7 @@ $(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb $(call content_of,flow/global_place.tc
 $(BUILD)/3_scan.odb $(BUILD)/3_scan.def &: $(BUILD)/3_global.odb $(call content_of,flow/scan_stitch.tcl)
 	$(call layout_stage,scan_stitch,3_scan)
 
-$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_scan.odb $(call content_of,flow/place.tcl)
+$(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/3_scan.odb $(call content_of,flow/place.tcl flow/share_ties.tcl eco3/dump.tcl eco3/tie_groups.py)
 	$(call layout_stage,place,3_place)
 
 $(BUILD)/3_place_congestion.rpt: $(BUILD)/3_place.odb $(call content_of,flow/congestion.tcl)

@@ -6,6 +6,7 @@ open_stage 3_scan
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+
 # Build a placed buffer tree for the core reset
 # Left to repair, the net became a Steiner chain 22 buffers deep, which missed
 # recovery by up to 5.8 ns after the clock tree. Sinks are split in halves across the
@@ -242,6 +243,12 @@ adopt_channel_buffers
 prune_channel_groups
 pull_channel_cells
 detailed_placement
+
+# Share the ties among nearby constant pins
+# The ties stand legal and beside their pins here, so each group keeps one of them.
+if {$share_ties} {
+  source [file join [file dirname [info script]] share_ties.tcl]
+}
 
 # Repair setup with ideal clocks
 # Repair runs on legal places, because cells taken out of a fence move far in

@@ -19,6 +19,12 @@ set slow_libs [list \
   $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Wire model of the stages
+# The platform's wire script (platform) or sign-off's cut resistance and corner factors of
+# capacitance (signoff).
+set wire_model platform
+set corner_capacitance {slow 1.12 fast 0.88}
+
 # Data slew that repair aims at
 # Sign-off's slow extraction read 1.57 ns on a net that the flow had kept under the
 # constraints' 1.5 ns (run r7a), so repair aims 0.2 ns lower.
@@ -96,11 +102,20 @@ set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 set sram_strap_offset 5.0
 
+# Clock tree
+# The tree puts its buffers into the correlation column's feedthrough row, and the repairs
+# after it may too (1) or find the row closed again (0). A named repeater is put on the
+# clock port's net.
+set feedthrough_for_repair 1
+set clock_entry_repeater ""
+
 # Placement
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set place_density 0.60
 set timing_driven 1
 set tie_separation 2.0
+# Ties stay one per pin (0), or the placement stage shares them among nearby pins (1)
+set share_ties 0
 set core_reset_stage {u_core_reset.stage2*}
 
 # Global route

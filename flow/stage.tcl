@@ -17,8 +17,75 @@ proc read_timing {} {
     read_sdc $file
   }
   set_max_transition $::repair_slew_limit [current_design]
-  source $::platform_dir/setRC.tcl
+  if {$::wire_model eq "signoff"} {
+    set_signoff_wire_model
+  } else {
+    source $::platform_dir/setRC.tcl
+  }
   set_dont_use $::dont_use_cells
+}
+
+# Estimate wires as sign-off extracts them
+# The platform's wire script gives every cut a tenth of the technology LEF's resistance
+# and one capacitance at every corner. Its metal figures are kept, each cut keeps the
+# LEF's resistance, and each corner's capacitance takes sign-off's factor. A stage without
+# corners takes the slow factor.
+proc lef_cut_resistance {} {
+  set lef [open $::tech_lef]
+  set ohms [dict create]
+  set layer ""
+  set cut 0
+  foreach line [split [read $lef] "\n"] {
+    set words [regexp -inline -all {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set cut 0 }
+      TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+      RESISTANCE { if {$cut && $layer ne ""} { dict set ohms $layer [lindex $words 1] } }
+      END { set layer "" }
+    }
+  }
+  close $lef
+  return $ohms
+}
+
+proc set_signoff_wire_model {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} [lef_cut_resistance] {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set script [open $::platform_dir/setRC.tcl]
+  set lines [split [read $script] "\n"]
+  close $script
+  set multi [expr {[llength [sta::corners]] > 1}]
+  set corners [expr {$multi ? [dict keys $::corner_capacitance] : {slow}}]
+  foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    set command [lindex $words 0]
+    if {$command ni {set_layer_rc set_wire_rc}} continue
+    set flags {}
+    set options [dict create]
+    for {set index 1} {$index < [llength $words]} {incr index} {
+      set key [lindex $words $index]
+      if {$key in {-signal -clock}} {
+        lappend flags $key
+      } else {
+        dict set options $key [lindex $words [incr index]]
+      }
+    }
+    if {[dict exists $options -via]} {
+      set ohms [[$tech findLayer [dict get $options -via]] getResistance]
+      set_layer_rc -via [dict get $options -via] -resistance [expr {$ohms / 1000.0}]
+      continue
+    }
+    foreach corner $corners {
+      set factor [dict get $::corner_capacitance $corner]
+      set scaled [dict replace $options -capacitance [expr {[dict get $options -capacitance] * $factor}]]
+      if {$multi} {
+        dict set scaled -corner $corner
+      }
+      $command {*}$flags {*}$scaled
+    }
+  }
 }
 
 proc open_stage {previous} {
