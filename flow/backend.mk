@@ -5,6 +5,8 @@ ROUTE_TIME_LIMIT ?= 0
 KLAYOUT ?= klayout
 BACKEND_ENV = $(LAYOUT_ENV) ALLOW_CONGESTION=$(ALLOW_CONGESTION) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) ROUTE_HOOKS=$(ROUTE_HOOKS)
 BACKEND_COMMON = flow/corners.tcl $(LAYOUT_COMMON)
+# Sign-off's extraction, which a level with the sign-off wire model reads after routing
+SIGNOFF_EXTRACTION = flow/eco4_parasitics.tcl flow/eco4_extract.tcl
 
 # Run one stage from the database before it, keep its log and show its progress lines
 # Scripts are stamped by content, as in the layout stages
@@ -22,10 +24,10 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/3_place.odb $(call content_of,
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call content_of,flow/global_route.tcl $(BACKEND_COMMON))
 	$(call backend_stage,global_route,5_1_grt)
 
-$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_1_grt.odb $(call content_of,flow/route.tcl $(ROUTE_HOOKS) $(BACKEND_COMMON))
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/5_1_grt.odb $(call content_of,flow/route.tcl $(ROUTE_HOOKS) $(BACKEND_COMMON) $(SIGNOFF_EXTRACTION))
 	$(call backend_stage,route,5_route)
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb $(call content_of,flow/finish.tcl $(LAYOUT_COMMON))
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/5_route.odb $(call content_of,flow/finish.tcl $(LAYOUT_COMMON) $(SIGNOFF_EXTRACTION))
 	$(call backend_stage,finish,6_final)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call content_of,flow/stream.py)

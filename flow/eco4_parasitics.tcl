@@ -11,11 +11,11 @@ proc restore_via_resistance {} {
   }
 }
 
-# Time the layout on sign-off's extraction of it
+# Extract a layout as sign-off does
 # OpenROAD extracts the DEF with sign-off's rules, via resistance and corner factors, and
-# each corner's SPEF is read for its own corner. Without a DEF the layout in memory is
+# writes nominal.spef, slow.spef and fast.spef. Without a DEF the layout in memory is
 # written to one first.
-proc read_signoff_parasitics {spef_dir {def ""}} {
+proc write_signoff_parasitics {spef_dir {def ""}} {
   file mkdir $spef_dir
   if {$def eq ""} {
     set def $spef_dir/layout.def
@@ -28,6 +28,12 @@ proc read_signoff_parasitics {spef_dir {def ""}} {
       > $spef_dir/extract.log 2>@1} message]} {
     error "eco4: extraction failed, see $spef_dir/extract.log"
   }
+}
+
+# Time the layout on sign-off's extraction of it
+# Each corner's SPEF is read for its own corner.
+proc read_signoff_parasitics {spef_dir {def ""}} {
+  write_signoff_parasitics $spef_dir $def
   read_spef -corner slow $spef_dir/slow.spef
   read_spef -corner fast $spef_dir/fast.spef
   puts "eco4: read sign-off's extraction from $spef_dir"

@@ -19,3 +19,15 @@ puts "finish: wrote $build_dir/6_final.odb, .def and .v"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 puts "finish: wrote $build_dir/6_final.spef"
+
+# Write each corner's SPEF as sign-off extracts it
+# The own checks then read the slow, typical and fast wires with sign-off's cut resistance
+# and capacitance factors.
+if {$wire_model eq "signoff"} {
+  source [file join [file dirname [info script]] eco4_parasitics.tcl]
+  write_signoff_parasitics $build_dir/6_final_spef $build_dir/6_final.def
+  foreach {corner file} {slow slow typical nominal fast fast} {
+    file copy -force $build_dir/6_final_spef/$file.spef $build_dir/6_final_$corner.spef
+  }
+  puts "finish: wrote $build_dir/6_final_slow.spef, _typical.spef and _fast.spef"
+}

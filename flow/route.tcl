@@ -75,5 +75,12 @@ if {[catch {extract_parasitics -ext_model_file $rules} message]} {
   puts "route: no extraction ($message), timing on global-route estimates"
   estimate_parasitics -global_routing
 }
+# Read the routed wires as sign-off extracts them
+# The repair above runs on the router's extraction at nominal capacitance. The stage's
+# last reading takes sign-off's own extraction of the saved layout, one SPEF a corner.
+if {$wire_model eq "signoff"} {
+  source [file join [file dirname [info script]] eco4_parasitics.tcl]
+  read_signoff_parasitics $build_dir/5_route_spef $build_dir/5_route.def
+}
 report_corners 5_route
 check_antennas

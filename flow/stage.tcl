@@ -57,7 +57,7 @@ proc set_signoff_wire_model {} {
   set lines [split [read $script] "\n"]
   close $script
   set multi [expr {[llength [sta::corners]] > 1}]
-  set corners [expr {$multi ? [dict keys $::corner_capacitance] : {slow}}]
+  set corners [expr {$multi ? [lmap corner [sta::corners] {$corner name}] : {slow}}]
   foreach line $lines {
     set words [regexp -inline -all {\S+} $line]
     set command [lindex $words 0]
