@@ -116,7 +116,8 @@ POWER_ACTIVITY ?= $(foreach window,$(POWER_WINDOWS),$(window) $(POWER_DIR)/$(win
 power-report:
 	@test -n "$(LATEST_DB)" || { echo "FAIL power: no layout database in $(BUILD)"; exit 1; }
 	@LAYOUT_DB=$(LATEST_DB) SAIF_SCOPE=$(POWER_SCOPE) \
-	  CLOCK_TREE_BUILT=$(if $(filter %/3_place.odb,$(LATEST_DB)),0,1) SPEF=$(wildcard $(LATEST_DB:.odb=.spef)) \
+	  CLOCK_TREE_BUILT=$(if $(filter %/3_place.odb,$(LATEST_DB)),0,1) \
+	  SPEF=$(firstword $(wildcard $(LATEST_DB:.odb=_typical.spef)) $(wildcard $(LATEST_DB:.odb=.spef))) \
 	  WINDOWS="$(POWER_ACTIVITY)" \
 	  $(PNR) -exit -no_init checks/power.tcl > $(POWER_DIR)/power.log 2>&1; status=$$?; \
 	  grep -E '^(power|Annotated|PASS|FAIL)' $(POWER_DIR)/power.log; \
@@ -134,8 +135,9 @@ check-clock-slew:
 	@test -n "$(LATEST_DB)" || { echo "FAIL clock slew: no layout database in $(BUILD)"; exit 1; }
 	@rm -f $(CLOCK_DIR)/*.log
 	@for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  spef=$(LATEST_DB:.odb=)_$$corner.spef; [ -f $$spef ] || spef="$(wildcard $(LATEST_DB:.odb=.spef))"; \
 	  LAYOUT_DB=$(LATEST_DB) CORNER=$$corner MODE=$$mode SDC_FILE=$(CLOCK_SDC_DIR)/$$mode.sdc \
-	    CLOCK_TREE_BUILT=$(if $(filter %/3_place.odb,$(LATEST_DB)),0,1) SPEF=$(wildcard $(LATEST_DB:.odb=.spef)) \
+	    CLOCK_TREE_BUILT=$(if $(filter %/3_place.odb,$(LATEST_DB)),0,1) SPEF=$$spef \
 	    $(PNR) -exit -no_init checks/clock_slew.tcl > $(CLOCK_DIR)/$$corner-$$mode.log 2>&1; \
 	  echo "exit $$?" >> $(CLOCK_DIR)/$$corner-$$mode.log; \
 	  grep -E '^(clock slew|PASS|FAIL|N/A)' $(CLOCK_DIR)/$$corner-$$mode.log | grep -v 'pins,' ; \
