@@ -11,6 +11,24 @@ set repair_slew_limit 1.45
 # Clock tree
 set feedthrough_for_repair 0
 set clock_entry_repeater sg13g2_buf_16
+set roots_beside_gates 1
+set clock_split_slew 0.19
 
 # Placement
 set share_ties 1
+# Scan enable changes only between shift and capture, and the shift mode times it at
+# 40 ns, so the leaves of its tree drive their 8 pins from the smallest buffer.
+set scan_enable_lower {sg13g2_buf_1 sg13g2_buf_4}
+
+# Global route
+# On the trial layout (run chest2-c) the worst setup slack read +0.40 ns on the global
+# routes after repair and +0.57 ns on sign-off's extraction after routing, so the routes
+# gain about 0.17 ns. A margin of 0.20 ns aims at 0.37 ns after routing, above the 0.35 ns
+# that sign-off must read.
+set global_route_setup_margin 0.20
+
+# Detailed route
+# A repair to 0.05 ns on the router's extraction at nominal capacitance left +0.048 ns of
+# hold on sign-off's extraction at the fast corner (run chest2-h), under the 0.05 ns that
+# sign-off must read, so the repair keeps 0.08 ns.
+set route_hold_margin 0.08

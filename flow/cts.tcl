@@ -105,6 +105,33 @@ foreach inst [$block getInsts] {
 }
 puts "cts: put a root buffer behind $rooted clock gates of the fences"
 
+# Move a distant root buffer of a gated tree beside its gate
+# The gate (sg13g2_slgcp_1) drives its tree's root over the wire that the builder left
+# between them, up to 240 ps of slew at the slow corner on sign-off's extraction. Beside
+# the gate the root takes that wire on its own strong output instead. Roots within 40 um
+# stay, so that the legalizer moves few other tree cells.
+if {$roots_beside_gates} {
+  set root_reach 40.0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} continue
+    set root [lindex $loads 0]
+    if {[[$root getMaster] getName] ni $tree_buffers || [region_group $root] ne [region_group $inst]} continue
+    set box [$inst getBBox]
+    set root_box [$root getBBox]
+    if {abs([$root_box xMin] - [$box xMax]) + abs([$root_box yMin] - [$box yMin]) < $root_reach * $dbu} continue
+    $root setLocation [$box xMax] [$box yMin]
+    incr moved
+  }
+  puts "cts: moved $moved gated tree roots beside their gates"
+}
+
 # Hang each ungated SRAM clock pin on the nearest leaf net with room left
 # A leaf net is one whose driver is a tree buffer and whose loads are all register
 # clock pins. Each SRAM takes the nearest one that still has fewer than 8 loads and
@@ -264,6 +291,71 @@ report_clock_latency -digits 3
 # Size up the tree's drivers whose loads see a slow edge
 estimate_parasitics -placement
 size_clock_drivers placement
+
+# Repeat the tree nets that the largest driver cannot serve
+# Around the SRAM columns the builder leaves some nets over 1 mm long, whose far loads see
+# more than the sizing aim from a sg13g2_buf_16 on the estimate. The loads east and west of
+# the driver that lie beyond half the net's reach each get a buffer at the middle of the
+# Manhattan path from the driver to their centre, taken along x first. The feedthrough row
+# is still open to them here.
+if {$clock_split_slew > 0} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne [lindex $tree_buffers end]} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $clock_split_slew} continue
+    lassign [pin_centre $driver] driver_x driver_y
+    set longest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_centre $iterm] x y
+      set longest [expr {max($longest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_centre $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $longest / 2} {
+        dict lappend far [expr {$x >= $driver_x ? "east" : "west"}] [list $iterm $x $y]
+      }
+    }
+    dict for {side loads} $far {
+      set x 0
+      set y 0
+      set pins {}
+      foreach load $loads {
+        lassign $load iterm load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set x [expr {$x / [llength $loads]}]
+      set y [expr {$y / [llength $loads]}]
+      set half [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 2}]
+      set step_x [expr {min($half, abs($x - $driver_x))}]
+      set middle_x [expr {$driver_x + ($x >= $driver_x ? $step_x : -$step_x)}]
+      set middle_y [expr {$driver_y + ($y >= $driver_y ? 1 : -1) * ($half - $step_x)}]
+      insert_buffer -buffer_cell [lindex $tree_buffers end] -load_pins $pins \
+        -location [list [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]] \
+        -buffer_name clock_split -net_name clock_split
+      incr split
+      puts [format "cts: %s, %.3f ns, repeated to %d %s loads" [$net getName] $worst [llength $loads] $side]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: repeated $split groups of far loads"
+}
+
 
 # Close the feedthrough row to the repairs
 # Repair buffers in the row crowd the east-west routes that only this row and the

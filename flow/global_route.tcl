@@ -28,7 +28,8 @@ report_worst_slack -min -digits 3
 # The second round repairs on the routes that the first round's cells changed, because
 # the channels' clock wires detour there and their registers then miss hold again.
 # The fences are down during repair, so that new cells stand beside the pins they serve
-# and are timed where they stay. Setup is repaired to 0.35 ns and hold to 0.13 ns.
+# and are timed where they stay. Setup is repaired to the settings' margin (0.35 ns) and hold
+# to 0.13 ns.
 # Without a setup margin the worst slack lay wherever the unrepaired paths landed (0.31
 # to 0.51 ns), and the SRAM data inputs lose up to 0.04 ns of hold from these estimates
 # to the extracted wires. Clock drivers are sized on the routed detours first.
@@ -38,7 +39,7 @@ proc repair_round {} {
   size_clock_drivers global-route
   set fences [lift_fences]
   repair_design
-  repair_timing -setup -setup_margin 0.35
+  repair_timing -setup -setup_margin $::global_route_setup_margin
   # Lift the functional hold on scan enable, so hold repair also covers the shift paths
   # Its own setup paths are left out meanwhile, because they are timed at 40 ns in shift,
   # and their misses at the functional period made hold repair take back every cell that

@@ -35,11 +35,11 @@ proc split_sinks {sinks size} {
     [split_sinks [lrange $sorted $cut end] $size]
 }
 
-proc grow_tree {net sinks prefix {roots 8} {upper sg13g2_buf_8}} {
+proc grow_tree {net sinks prefix {roots 8} {upper sg13g2_buf_8} {lower {sg13g2_buf_4 sg13g2_buf_8}}} {
   set count 0
   set level 0
   while {[llength $sinks] > $roots} {
-    set master [$::db findMaster [lindex [list sg13g2_buf_4 sg13g2_buf_8 $upper] [expr {min($level, 2)}]]]
+    set master [$::db findMaster [lindex [list {*}$lower $upper] [expr {min($level, 2)}]]]
     set by_group {}
     foreach sink $sinks {
       dict lappend by_group [expr {$level == 0 ? [lindex $sink 3] : "NULL"}] $sink
@@ -79,7 +79,7 @@ proc grow_tree {net sinks prefix {roots 8} {upper sg13g2_buf_8}} {
   puts "place: [$net getName] reaches its sinks through $count buffers on $level levels"
 }
 
-proc build_buffer_tree {net prefix {roots 8} {upper sg13g2_buf_8}} {
+proc build_buffer_tree {net prefix {roots 8} {upper sg13g2_buf_8} {lower {sg13g2_buf_4 sg13g2_buf_8}}} {
   # Take out the buffers and inverters already on the net
   set sinks {0 {} 1 {}}
   set old_cells {}
@@ -119,7 +119,7 @@ proc build_buffer_tree {net prefix {roots 8} {upper sg13g2_buf_8}} {
   puts "place: took [llength $old_cells] buffers and inverters off [$net getName]"
 
   # Grow a tree for each polarity, the inverted one behind an inverter at the root
-  grow_tree $net [dict get $sinks 0] $prefix $roots $upper
+  grow_tree $net [dict get $sinks 0] $prefix $roots $upper $lower
   set inverted [dict get $sinks 1]
   if {[llength $inverted]} {
     set inverter [odb::dbInst_create $::block [$::db findMaster sg13g2_inv_8] ${prefix}_invert]
@@ -130,7 +130,7 @@ proc build_buffer_tree {net prefix {roots 8} {upper sg13g2_buf_8}} {
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $inverted {lindex $sink 2}]] / double([llength $inverted]))}]
     $inverter setLocation $x $y
     $inverter setPlacementStatus PLACED
-    grow_tree $output $inverted ${prefix}_inverted $roots $upper
+    grow_tree $output $inverted ${prefix}_inverted $roots $upper $lower
   }
 }
 
@@ -178,9 +178,10 @@ build_buffer_tree $reset_net reset_tree
 # Build a placed buffer tree for scan enable
 # Timing repair had strung the net into chains up to 38 cells deep, with hold cells
 # in them and a slew of 1.3 ns at the SE pins. The tree has one root, and its upper
-# levels span the die, so they are built of the largest buffer.
+# levels span the die, so they are built of the largest buffer. The two lowest levels
+# take the buffers that the settings name.
 set scan_enable_net [[$block findBTerm scan_en] getNet]
-build_buffer_tree $scan_enable_net scan_enable_tree 1 sg13g2_buf_16
+build_buffer_tree $scan_enable_net scan_enable_tree 1 sg13g2_buf_16 $scan_enable_lower
 
 # Buffer the ports
 estimate_parasitics -placement

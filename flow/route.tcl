@@ -31,8 +31,8 @@ puts "route: $left violations left after the detailed route"
 # it is constant and shift times them at 40 ns. Setup is repaired to 0.65 ns. The
 # read-modify-write paths of the correlation banks lost up to 0.28 ns from the
 # global-route estimate to these wires, and sign-off reads them another 0.15 to 0.25 ns
-# lower. Hold stays at 0.05 ns, since 0.10 put about 800 hold cells in and some at the
-# channel mouths.
+# lower. Hold takes the settings' margin (0.05 ns), since 0.10 put about 800 hold
+# cells in and some at the channel mouths.
 if {$left == 0} {
   # Keep the tied SRAM pins as routed
   # Each repair gives tied SRAM pins new tie cells and puts them in any free row. Here
@@ -55,7 +55,7 @@ if {$left == 0} {
   puts "route: held $held tied SRAM pins as routed"
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  repair_on_extracted_wires $rules 0.65 0.05
+  repair_on_extracted_wires $rules 0.65 $route_hold_margin
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   set left [mend_route]

@@ -108,17 +108,30 @@ set sram_strap_offset 5.0
 # clock port's net.
 set feedthrough_for_repair 1
 set clock_entry_repeater ""
+# Tree nets whose loads still see more than this slew from the largest driver get
+# repeaters (0: none), in ns on the placement estimate
+set clock_split_slew 0
+# A gated tree's root buffer stays where the tree builder put it (0) or moves beside its gate (1)
+set roots_beside_gates 0
 
 # Placement
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set place_density 0.60
 set timing_driven 1
 set tie_separation 2.0
+# Buffers of the two lowest levels of the scan-enable tree
+set scan_enable_lower {sg13g2_buf_4 sg13g2_buf_8}
 # Ties stay one per pin (0), or the placement stage shares them among nearby pins (1)
 set share_ties 0
 set core_reset_stage {u_core_reset.stage2*}
 
 # Global route
+# Setup margin of the repair on the global routes
+set global_route_setup_margin 0.35
+
+# Detailed route
+# Hold margin of the repair on the router's extraction
+set route_hold_margin 0.05
 # Reserves of 0.65 on Metal2 and 0.5 on Metal3 left 364 tracks into the mouth of a
 # weight channel that 985 nets must enter, so the pin layers keep 0.3. Metal4 and
 # Metal5 hold no cell pins and keep 0.15, which widens the channel mouths on Metal5.
