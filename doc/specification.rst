@@ -478,18 +478,32 @@ down and saturates at 16 for one 40 dB down (finding S8 of *frogmouth-chest
 design review*). Release 1.4 factors each bin in an antenna order of its own,
 with the weak antennas last. Transmit antenna t is weak when its normalized
 diagonal Gn[t][t].re is below 1024, that is when its bits 15 to 10 are all 0.
-The order t_0 to t_3 (transmit antenna t_i at factor position i) lists the
-antennas that are not weak in ascending order, then the weak ones in
-ascending order. The largest diagonal lies in [2^14, 2^15), so an antenna
-is weak when its diagonal is 12 to 15 dB below the largest one. A bin
-without a weak antenna, or whose weak antennas are already last (antenna 3,
-antennas 2 and 3, or antennas 1 to 3), keeps the natural order and gives
-exactly the weights of release 1.2. The 16 sets of weak antennas give 12
-orders, because five of them (these three, none and all four) give the
-natural order. Weak antennas keep their index order among themselves, so a
-bin with two weak antennas of very different strength can still saturate L
-when the weaker one has the lower index (finding R3 of *frogmouth-chest
-design review*).
+The largest diagonal lies in [2^14, 2^15), so an antenna is weak when its
+diagonal is 12 to 15 dB below the largest one, and every bin but the zero bin
+has at least one antenna that is not weak. Release 1.4 keeps the weak
+antennas in index order among themselves, so a bin with two weak antennas of
+very different strength can still saturate L when the weaker one has the
+lower index (finding R3 of *frogmouth-chest design review*).
+
+Release 2.0 factors the weak antennas in descending order of their diagonal.
+The order is a stable sort on an 11-bit key per antenna: k_t = 1024 for an
+antenna that is not weak, and k_t = Gn[t][t].re, which is below 1024, for a
+weak one. The factor position of antenna t is
+
+   pos_t = #{u : k_u > k_t} + #{u < t : k_u = k_t}
+
+and the order t_0 to t_3 (transmit antenna t_i at factor position i) is the
+inverse of pos. The antennas that are not weak have equal keys, so they come
+first in ascending order, and the weak ones follow from the largest diagonal
+down, equal diagonals in ascending order. A bin whose weak antennas, in index
+order, have diagonals that do not rise keeps the order of release 1.4 and
+gives exactly its weights and exponent. A bin without a weak antenna, or whose
+weak antennas are already last (antenna 3, antennas 2 and 3, or antennas 1
+to 3) with diagonals that do not rise, keeps the natural order and gives
+exactly the weights of release 1.2. All 24 orders occur: one antenna that is
+not weak and three weak ones with distinct diagonals give each of them, against
+12 orders in release 1.4. With at most two weak antennas only the 12 orders
+with t_0 < t_1 occur.
 
 The test reads the diagonal as it is factored, with the noise term sigma2 x
 256 included, because the pivots are taken from that diagonal. With n the
@@ -498,15 +512,20 @@ normalized noise term, \|Gn[i][j]\| is at most sqrt((Gn[i][i] - n)
 first keeps \|L[i][0]\| below sqrt(2^15 / 1024), about 5.7. A column that
 lies under a large noise term has a large pivot and small L entries and stays
 in its place, while the same column at sigma2 = 0 has only its own power as
-pivot and is factored last. The flags come from the normalized Gram triangle
-as it is stored, with no subtraction.
+pivot and is factored after the strong ones. The keys come from the
+normalized Gram triangle as it is stored, with no subtraction. A silent
+antenna's key is the normalized noise term, the smallest key of the bin. A
+weak antenna whose diagonal rounds to the same value ties with it and keeps
+index order, so a silent antenna is not always factored last (neither was it
+in release 1.4). A column of zeros leaves the Gram matrix block-diagonal, so
+its place does not change the weights.
 
 The factorization above runs unchanged on the normalized Gram in factor
 order, Gr[i][j] = Gn[t_i][t_j] for i >= j. Where t_i < t_j the entry lies
 above the stored triangle, and Gr[i][j] is the conjugate of Gn[t_j][t_i] with
 its Q part negated and saturated to 16 bits, so that -32768 becomes 32767. In
-the model of release 1.4 (``make eco4-src`` places it in
-``build/chest_eco4/src/model``) ``antenna_order`` chooses the order,
+the model (``model/chest_model.py``; ``make eco4-src`` places release 1.4's
+in ``build/chest_eco4/src/model``) ``antenna_order`` chooses the order,
 ``reorder_gram`` and ``reorder_channel`` put the Gram and H in factor order,
 and ``restore_rows`` puts the results back in transmit-antenna order.
 
@@ -532,10 +551,10 @@ to its last weight, a bin's values are kept as follows.
    * - Gram triangle
      - normalized Gram of the next bin
      - transmit antenna
-   * - Weak flags (``order_weak``)
-     - weak antennas of the bin being factored, from the boundary that
-       starts its factorization to the next boundary
-     - transmit antenna
+   * - Antenna order (``order_held``)
+     - order t_0 to t_3 of the bin being factored (4 x 2 bits), from the
+       boundary that starts its factorization to the next boundary
+     - factor position
    * - Factor matrix
      - Gr, then V and L
      - factor position, in the entry of its antennas
@@ -550,21 +569,35 @@ to its last weight, a bin's values are kept as follows.
      - transmit antenna
 
 The order is decided at the slot boundary where the bin's factorization
-starts. Row 0 of the slot is fetched in the boundary cycle and takes the
-flags straight from the Gram triangle, which then holds the bin's normalized
-Gram. At the boundary the flags are loaded into ``order_weak``, which holds
-them for the rest of the slot, and outside a pass the order is held at zero
-like the schedule row. While bin p is factored and solved in its order, the
-Gram of bin p+1 builds in the Gram triangle in natural order and the weights
-of bin p-1 are normalized from the weight buffer in transmit-antenna order.
-The factor and solve of bin p take 94 of the 143 rows of the slot at two
-lanes (84 of 95 at three), so every entry of the bin, its last weight buffer
-write included, is steered by its own order. The steering sits in front of
-the control register of the schedule, so no schedule row moves. The pass
-latency, the throughput, the detector port (*frogmouth-chest interface*,
+starts. In the boundary cycle the Gram triangle holds the bin's normalized
+Gram. The register file forms the four keys from its diagonal, and the sequencer
+sorts them (six 11-bit comparisons give the positions, and the order is their
+inverse) and loads the order into ``order_held`` at the boundary edge. The
+sort thus ends in a register and not in front of the steering and the
+schedule's control register. Rows fetched from the cycle after the boundary
+on (row 1 and later) are steered by ``order_held``. Row 0 is fetched in the
+boundary cycle, before the order is held, so it must not need the order. The
+schedule generator keeps every reciprocal issue, every factor and solve read
+and every factor, solve and buffer write out of the rows below ``ORDER_ROW`` =
+1, and its check fails otherwise. Two assertions in the sequencer run in every
+bench run. One checks that the row fetched in the boundary cycle has no
+factor or solve term, no reciprocal issue and no field that the order steers.
+The other checks that no Gram diagonal is written in that cycle, because the
+first slot of a pass writes its last diagonal at the edge just before it.
+Outside RUN the steering takes an order of zero, so a masked row stays all
+zero. The boundary that ends a pass loads zero into ``order_held``, and a core
+reset clears it, so the register is zero outside a pass. A reset in mid pass
+ends the pass, and the next pass loads the order at its first boundary before
+any row reads it. While bin p is factored and solved in its order, the Gram
+of bin p+1 builds in the Gram triangle in natural order and the weights of
+bin p-1 are normalized from the weight buffer in transmit-antenna order. The
+factor and solve of bin p take 94 of the 143 rows of the slot at two lanes
+(85 of 95 at three), and its last write lands in row 92 (83), so every entry
+of the bin, its last weight buffer write included, is steered by its own
+order. The throughput, the detector port (*frogmouth-chest interface*,
 section Detector port) and the meaning of the exponent are those of release
-1.2.
-
+1.2, and so is the pass latency at two lanes. At three lanes the last slot of
+a pass takes one row more (section Factor-and-solve schedule).
 
 Solve
 -----
@@ -942,12 +975,66 @@ three lanes the scale step now sets the pace of the z terms, which run in
 rows 54 to 67, and the factor-and-solve half of the slot takes 84 rows in
 place of 81, still within the slot of 95 rows.
 
+Release 2.0 registers the antenna order at the slot boundary (section
+Factorization), so row 0 holds no factor or solve work: the generator puts
+no reciprocal issue, no factor or solve read and no factor, solve or buffer
+write in a row below ``ORDER_ROW`` = 1, and its check fails otherwise. Row 0
+then holds only the bank read. The Gram rows do not move. The groups that
+move are these (start and end rows):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Operation group
+     - Releases 1.2 to 1.4 (2 and 3 lanes)
+     - Release 2.0, 2 lanes
+     - Release 2.0, 3 lanes
+   * - Reciprocals of D[0] to D[3]
+     - 0, 15, 30, 45 (4 rows each)
+     - 1, 16, 31, 46
+     - 1, 16, 31, 46
+   * - Factor columns 0 to 3
+     - 5 to 44
+     - 6 to 45
+     - 6 to 45
+   * - Common reciprocal scale
+     - 53
+     - 54
+     - 54
+   * - Forward y[0] to y[3]
+     - 0 to 62 (2), 0 to 52 (3)
+     - 1 to 62
+     - 1 to 53
+   * - Scale z
+     - 58 to 81 (2), 54 to 67 (3)
+     - 59 to 80
+     - 55 to 68
+   * - Back x[3] to x[0]
+     - 65 to 92 (2), 60 to 82 (3)
+     - 65 to 92
+     - 61 to 83
+
+At two lanes single terms move by up to seven rows (back x[0] now ends in
+row 89 and back x[3] in row 92), but the last write stays in row 92, so the
+factor-and-solve half still takes 94 rows, and the generator's pass estimate
+stays 18,354 cycles, 78 under the bound of 18,432. At three lanes the last
+write moves from row 82 to 83, the half takes 85 rows in place of 84 (10 rows
+of the slot of 95 left), and the estimate is 12,249 cycles, 39 under the
+bound of 12,288. At four lanes the chain takes 85 rows against the slot of
+71, so ``LANES`` = 4 stays out. The first buffer write (row 70 at two lanes,
+66 at three) still comes after the normalizer's 19 read rows, and the scale
+step still comes four rows after the last reciprocal result (row 50).
+
 The workload run measured ``inversion_cycles`` = 18,342 at ``LANES`` = 2
 (bench, commit 8efa53b), so ``inversion_cycles`` x ``lanes`` = 36,684 against
 the goal of 36,864. The bench counts from the cycle after the last beat of
-the block that starts the pass, so the count includes the pass start. The
-same run at 3 lanes measured 12,233 (commit 4413924, in the run record
-*Lane count from the trial synthesis*).
+the block that starts the pass, so the count includes the block completion
+and the pass start and bounds the latency from the pass start to
+``det_pass_done`` from above. The same run at 3 lanes measured 12,233
+(commit 4413924, in the run record *Lane count from the trial synthesis*).
+On the RTL of release 2.0 the workload run at 2 lanes measures 18,342 again
+(bench of ``signoff/chest2.toml``); it was not run at 3 lanes.
 
 
 Sizes and margins
@@ -1556,6 +1643,24 @@ bins have the following orders.
      - 0, 1 and 2
      - 6
      - 6
+
+Release 2.0 sorts the weak antennas, so its vectors stand in
+``chest2/tests/cases``, written by ``chest2/tests/gen_cases.py`` (``make
+chest2-vectors`` checks that the committed files equal its output). It keeps
+every block of release 1.4.1 and stops if a block, the fault stream, a table
+entry or a weak mask differs from ``tests/cases/eco4``, or if a bin whose
+order is unchanged changes its weights or exponent. Each line of
+``orders.hex`` holds the weak mask and then the order itself, because the mask
+no longer fixes the order. A new run, ``weak_pairs``, holds two weak antennas
+at each of the 12 ordered pairs of positions, 40 and 20 dB and 30 and 10 dB
+down, one strong antenna with three weak ones in all six orders for each
+strong antenna, equal, adjacent and threshold diagonals, and random columns,
+with a pass at sigma2 = 64 and one at sigma2 = 0. The bench counts the bursts
+of each of the 24 orders, and ``weak_pairs`` fails unless all 24 are hit. The
+generator stops unless some run reaches every order and each order changes
+some burst against every other order. The run, the counts and the sort
+mutants of ``make chest2-sort-mutants`` are described in *frogmouth-chest
+tests* of chest2, section Vectors of release 2.0.
 
 The generator prints the orders that each run reaches. Of the older runs,
 ``strong_antenna`` reaches 10 and ``silent_antenna`` 9, and the workload sets
@@ -2538,6 +2643,228 @@ last, because a column of zeros leaves the Gram matrix block-diagonal and its
 factors do not depend on the order. The negative-pivot channel of finding E2
 has transmit antenna 1 20 dB down at sigma2 = 0, and its error against the
 target is given with the worked cases in *frogmouth-chest design review*.
+
+Release 2.0's report (``model/accuracy.py``) keeps every case and adds two
+weak antennas, one 40 dB and one 20 dB down and one 30 dB and one 10 dB down,
+at sigma2 = 0 and 64, each at every ordered pair of positions (12 pairs, 48
+cases). Its last column gives the share of bins that the measured model
+factors in another order than release 1.4's rule. It was run with 1,000 bins
+a case, on seeds 1 to 5 and on seeds 6 to 10, for release 2.0's model and
+for release 1.4.1's:
+
+.. code-block:: sh
+
+   python3 model/accuracy.py --trials 200 --seeds 1 2 3 4 5
+   python3 model/accuracy.py --trials 200 --seeds 1 2 3 4 5 --model build/chest_eco4/src/model/chest_model.py
+
+and the same with ``--seeds 6 7 8 9 10``. Each cell gives release 2.0,
+then release 1.4.1. Largest and Above 2 take both draws together (2,000 bins).
+When the weaker antenna has the higher index, release 1.4 already factors
+the stronger one first, and the six such pairs of each group keep its order
+in all but at most 0.1% of the bins. Their rows equal release 1.4.1's, but for
+one reordered bin that moves the 95th percentile of pair 1 and 0 at 40 and
+20 dB, sigma2 = 64, seeds 6 to 10, from 0.210 to 0.213.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Case (weaker, then stronger antenna)
+     - Reordered
+     - 95th percentile, seeds 1 to 5
+     - 95th percentile, seeds 6 to 10
+     - Largest
+     - Above 2
+   * - 0 at 40 dB, 1 at 20 dB, sigma2 = 0
+     - 100%
+     - 0.978 / 2.21
+     - 0.976 / 1.68
+     - 1.15 / 95
+     - 0% / 5.2%
+   * - 0 at 40 dB, 2 at 20 dB, sigma2 = 0
+     - 100%
+     - 0.979 / 2.54
+     - 0.977 / 2.38
+     - 1.00 / 108
+     - 0% / 5.5%
+   * - 0 at 40 dB, 3 at 20 dB, sigma2 = 0
+     - 100%
+     - 0.968 / 3.57
+     - 0.977 / 1.19
+     - 1.00 / 111
+     - 0% / 5.0%
+   * - 1 at 40 dB, 2 at 20 dB, sigma2 = 0
+     - 99%
+     - 0.973 / 1.94
+     - 0.978 / 3.35
+     - 1.00 / 126
+     - 0% / 5.5%
+   * - 1 at 40 dB, 3 at 20 dB, sigma2 = 0
+     - 100%
+     - 0.972 / 4.42
+     - 0.977 / 3.01
+     - 0.999 / 104
+     - 0% / 6.8%
+   * - 2 at 40 dB, 3 at 20 dB, sigma2 = 0
+     - 100%
+     - 0.972 / 1.34
+     - 0.979 / 3.33
+     - 1.17 / 89
+     - 0% / 5.4%
+   * - The other six pairs (1 0, 2 0, 2 1, 3 0, 3 1, 3 2), sigma2 = 0
+     - at most 0.1%
+     - 0.974 to 0.981
+     - 0.972 to 0.979
+     - 1.06 / 1.06
+     - 0% / 0%
+   * - 0 at 40 dB, 1 at 20 dB, sigma2 = 64
+     - 100%
+     - 0.209 / 0.225
+     - 0.228 / 0.245
+     - 0.510 / 0.576
+     - 0% / 0%
+   * - 0 at 40 dB, 2 at 20 dB, sigma2 = 64
+     - 100%
+     - 0.216 / 0.237
+     - 0.215 / 0.235
+     - 0.580 / 0.633
+     - 0% / 0%
+   * - 0 at 40 dB, 3 at 20 dB, sigma2 = 64
+     - 100%
+     - 0.220 / 0.238
+     - 0.217 / 0.241
+     - 0.515 / 0.590
+     - 0% / 0%
+   * - 1 at 40 dB, 2 at 20 dB, sigma2 = 64
+     - 100%
+     - 0.216 / 0.238
+     - 0.218 / 0.235
+     - 0.953 / 0.629
+     - 0% / 0%
+   * - 1 at 40 dB, 3 at 20 dB, sigma2 = 64
+     - 100%
+     - 0.208 / 0.226
+     - 0.217 / 0.233
+     - 0.527 / 0.562
+     - 0% / 0%
+   * - 2 at 40 dB, 3 at 20 dB, sigma2 = 64
+     - 100%
+     - 0.212 / 0.226
+     - 0.206 / 0.222
+     - 0.545 / 0.670
+     - 0% / 0%
+   * - The other six pairs (1 0, 2 0, 2 1, 3 0, 3 1, 3 2), sigma2 = 64
+     - at most 0.1%
+     - 0.213 to 0.231
+     - 0.209 to 0.224
+     - 1.04 / 1.04
+     - 0% / 0%
+   * - 0 at 30 dB, 1 at 10 dB, sigma2 = 0
+     - 20%
+     - 0.795 / 0.824
+     - 0.711 / 0.740
+     - 1.00 / 63
+     - 0% / 0.8%
+   * - 0 at 30 dB, 2 at 10 dB, sigma2 = 0
+     - 22%
+     - 0.781 / 0.834
+     - 0.814 / 0.826
+     - 1.12 / 57
+     - 0% / 1.0%
+   * - 0 at 30 dB, 3 at 10 dB, sigma2 = 0
+     - 22%
+     - 0.751 / 0.817
+     - 0.741 / 0.795
+     - 1.03 / 69
+     - 0% / 1.2%
+   * - 1 at 30 dB, 2 at 10 dB, sigma2 = 0
+     - 21%
+     - 0.780 / 0.808
+     - 0.785 / 0.838
+     - 0.999 / 125
+     - 0% / 1.1%
+   * - 1 at 30 dB, 3 at 10 dB, sigma2 = 0
+     - 21%
+     - 0.793 / 0.808
+     - 0.808 / 0.872
+     - 1.01 / 137
+     - 0% / 0.9%
+   * - 2 at 30 dB, 3 at 10 dB, sigma2 = 0
+     - 22%
+     - 0.775 / 0.784
+     - 0.816 / 0.836
+     - 1.20 / 84
+     - 0% / 1.1%
+   * - The other six pairs (1 0, 2 0, 2 1, 3 0, 3 1, 3 2), sigma2 = 0
+     - at most 0.1%
+     - 0.779 to 0.811
+     - 0.762 to 0.818
+     - 1.18 / 1.18
+     - 0% / 0%
+   * - 0 at 30 dB, 1 at 10 dB, sigma2 = 64
+     - 21%
+     - 0.157 / 0.151
+     - 0.156 / 0.157
+     - 0.472 / 1.08
+     - 0% / 0%
+   * - 0 at 30 dB, 2 at 10 dB, sigma2 = 64
+     - 21%
+     - 0.150 / 0.158
+     - 0.151 / 0.153
+     - 0.678 / 0.794
+     - 0% / 0%
+   * - 0 at 30 dB, 3 at 10 dB, sigma2 = 64
+     - 21%
+     - 0.156 / 0.157
+     - 0.156 / 0.158
+     - 0.406 / 0.687
+     - 0% / 0%
+   * - 1 at 30 dB, 2 at 10 dB, sigma2 = 64
+     - 22%
+     - 0.155 / 0.152
+     - 0.164 / 0.162
+     - 0.463 / 0.609
+     - 0% / 0%
+   * - 1 at 30 dB, 3 at 10 dB, sigma2 = 64
+     - 21%
+     - 0.160 / 0.161
+     - 0.146 / 0.155
+     - 0.439 / 0.539
+     - 0% / 0%
+   * - 2 at 30 dB, 3 at 10 dB, sigma2 = 64
+     - 22%
+     - 0.154 / 0.163
+     - 0.155 / 0.154
+     - 0.445 / 0.748
+     - 0% / 0%
+   * - The other six pairs (1 0, 2 0, 2 1, 3 0, 3 1, 3 2), sigma2 = 64
+     - at most 0.1%
+     - 0.144 to 0.168
+     - 0.145 to 0.159
+     - 0.686 / 0.686
+     - 0% / 0%
+
+With the weaker of two weak antennas factored last, no bin of the new cases
+lies above 2 (largest 1.20), against 5.0% to 6.8% of the bins at 40 and 20 dB
+and 0.8% to 1.2% at 30 and 10 dB, sigma2 = 0, in release 1.4.1, whose largest
+errors reach 57 to 137. At sigma2 = 0 the 95th percentile of these cases is
+0.97 to 0.98 (40 and 20 dB) and 0.71 to 0.82 (30 and 10 dB) in release 2.0,
+with 61% to 68% of the bins above 0.5 at 40 and 20 dB. At sigma2 = 64 every
+new case lies at or under 1.05 times release 1.4.1's 95th percentile on both
+draws (at most 1.040, pair 0 and 1 at 30 and 10 dB, seeds 1 to 5), and no bin
+lies above 2. An antenna 10 dB down is weak in about a fifth of the bins only,
+so only about 21% of the bins of a reordered 30 and 10 dB pair change order.
+
+Of the older cases only the strong antenna near full scale changes its
+figures: its other three antennas are mostly weak and are now sorted, and 77%
+of its bins change order. Its 95th percentile is 0.158 against 0.164 on seeds 1 to 5
+and 0.143 against 0.131 on seeds 6 to 10, 1.09 times release 1.4.1's and over
+the target of 1.05 times. Its share above 2 is 0.1% against 0.1% and 0%
+against 0.1%, its largest error 4.01 against 8.84 and 1.89 against 3.01. The
+other older cases have at most 0.2% of their bins in another order and the
+same figures as release 1.4.1. Bin by bin, every bin of the report that keeps
+release 1.4's order has release 1.4.1's weights and exponent exactly, on both
+draws.
 
 The bench and the equivalence checks gave the following results. Release
 1.2 was checked on the patched sources that ``make eco2-src`` builds, by the

@@ -26,7 +26,7 @@ module chest_array
   output logic [3:0]    wr_exponent,
   output logic [511:0]  wr_data,
   output logic          normalizer_busy,
-  output logic [3:0]    antenna_weak
+  output logic [3:0][10:0] antenna_key
 );
 
   logic [31:0]        port_ga;
@@ -120,7 +120,7 @@ module chest_array
     .port_f1              (port_f1),
     .gram_diagonal        (gram_diagonal),
     .factor_diagonal      (factor_diagonal),
-    .antenna_weak         (antenna_weak),
+    .antenna_key          (antenna_key),
     .gram_shift           (gram_shift),
     .factor_exponent      (factor_exponent),
     .factor_channel_shift (channel_shift)

@@ -19,7 +19,7 @@ module chest_regfile
   output logic [31:0]       port_f1,
   output logic [3:0][31:0]  gram_diagonal,
   output logic [3:0][15:0]  factor_diagonal,
-  output logic [3:0]        antenna_weak,
+  output logic [3:0][10:0]  antenna_key,
   output logic signed [5:0] gram_shift,
   output logic [5:0]        factor_exponent,
   output logic [3:0]        factor_channel_shift
@@ -31,6 +31,7 @@ module chest_regfile
   logic [5:0]  gram_exponent;
   logic        capture_clk;
   logic        boundary_clk;
+  logic [3:0]  antenna_weak;
 
   // Gram lower triangle, packed by rows, one clock gate per entry
   for (genvar row = 0; row < 4; row++) begin : g_gram_row
@@ -116,8 +117,10 @@ module chest_regfile
   end
 
   // Flag the weak transmit antennas, normalized diagonal below 1024
+  // The key of the antenna order is 1024 for a strong antenna and the diagonal for a weak one.
   for (genvar index = 0; index < 4; index++) begin : g_weak
     assign antenna_weak[index] = gram_diagonal[index][15:10] == 6'd0;
+    assign antenna_key[index] = antenna_weak[index] ? {1'b0, gram_diagonal[index][9:0]} : 11'd1024;
   end
 
   // Capture the Gram exponent, the leading zeros of the largest diagonal

@@ -28,7 +28,7 @@ package chest_schedule_pkg;
   function automatic int solve_cycles(input int lanes);
     case (lanes)
       2: return 94;
-      3: return 84;
+      3: return 85;
       default: return 0;
     endcase
   endfunction
@@ -42,6 +42,10 @@ package chest_schedule_pkg;
           8'd0: begin
             row.bank_read = 1'b1;
             row.bank_word = 1'b0;
+          end
+          8'd1: begin
+            row.bank_read = 1'b1;
+            row.bank_word = 1'b1;
             row.address_s0 = 4'd0;
             row.address_s1 = 4'd4;
             row.recip_issue = 1'b1;
@@ -57,9 +61,7 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
-          8'd1: begin
-            row.bank_read = 1'b1;
-            row.bank_word = 1'b1;
+          8'd2: begin
             row.address_s0 = 4'd8;
             row.address_s1 = 4'd12;
             row.lane[0].gram = 1'b0;
@@ -72,8 +74,6 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd3;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
-          end
-          8'd2: begin
           end
           8'd3: begin
             row.h_load = 1'b1;
@@ -89,6 +89,15 @@ package chest_schedule_pkg;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+          end
+          8'd5: begin
+            row.address_ga = 5'd4;
+            row.address_gb = 4'd4;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
@@ -98,10 +107,10 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd4;
           end
-          8'd5: begin
+          8'd6: begin
             row.address_f0 = 4'd4;
-            row.address_ga = 5'd4;
-            row.address_gb = 4'd4;
+            row.address_ga = 5'd8;
+            row.address_gb = 4'd8;
             row.address_rp = 3'd0;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -122,24 +131,8 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd12;
           end
-          8'd6: begin
-            row.address_f0 = 4'd8;
-            row.address_ga = 5'd8;
-            row.address_gb = 4'd8;
-            row.address_rp = 3'd0;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd10;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd3;
-            row.lane[1].shift = 3'd4;
-          end
           8'd7: begin
-            row.address_f0 = 4'd12;
+            row.address_f0 = 4'd8;
             row.address_ga = 5'd12;
             row.address_gb = 4'd12;
             row.address_rp = 3'd0;
@@ -155,18 +148,34 @@ package chest_schedule_pkg;
             row.lane[1].shift = 3'd4;
           end
           8'd8: begin
+            row.address_f0 = 4'd12;
             row.address_ga = 5'd1;
             row.address_gb = 4'd1;
+            row.address_rp = 3'd0;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd2;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd10;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd3;
+            row.lane[1].shift = 3'd4;
           end
           8'd9: begin
-            row.address_f0 = 4'd5;
             row.address_ga = 5'd5;
             row.address_gb = 4'd5;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+          end
+          8'd10: begin
+            row.address_f0 = 4'd5;
+            row.address_ga = 5'd9;
+            row.address_gb = 4'd9;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -182,11 +191,11 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd1;
           end
-          8'd10: begin
+          8'd11: begin
             row.address_f0 = 4'd4;
             row.address_f1 = 4'd1;
-            row.address_ga = 5'd9;
-            row.address_gb = 4'd9;
+            row.address_ga = 5'd13;
+            row.address_gb = 4'd13;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -201,13 +210,18 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd2;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd0;
+            row.write_g.raw = 1'b1;
           end
-          8'd11: begin
+          8'd12: begin
             row.address_f0 = 4'd9;
-            row.address_ga = 5'd13;
-            row.address_gb = 4'd13;
+            row.address_ga = 5'd2;
+            row.address_gb = 4'd2;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd2;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -220,19 +234,14 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd3;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd0;
-            row.write_g.raw = 1'b1;
           end
-          8'd12: begin
+          8'd13: begin
             row.address_f0 = 4'd8;
             row.address_f1 = 4'd1;
-            row.address_ga = 5'd2;
-            row.address_gb = 4'd2;
+            row.address_ga = 5'd6;
+            row.address_gb = 4'd6;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd2;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -242,10 +251,10 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd1;
             row.lane[1].shift = 3'd0;
           end
-          8'd13: begin
+          8'd14: begin
             row.address_f0 = 4'd13;
-            row.address_ga = 5'd6;
-            row.address_gb = 4'd6;
+            row.address_ga = 5'd10;
+            row.address_gb = 4'd10;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -257,11 +266,11 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
-          8'd14: begin
+          8'd15: begin
             row.address_f0 = 4'd12;
             row.address_f1 = 4'd1;
-            row.address_ga = 5'd10;
-            row.address_gb = 4'd10;
+            row.address_ga = 5'd14;
+            row.address_gb = 4'd14;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -276,15 +285,20 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd5;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd5;
+            row.write_g.raw = 1'b1;
           end
-          8'd15: begin
-            row.address_ga = 5'd14;
-            row.address_gb = 4'd14;
+          8'd16: begin
+            row.address_ga = 5'd3;
+            row.address_gb = 4'd3;
             row.address_s0 = 4'd1;
             row.recip_issue = 1'b1;
             row.recip_index = 2'd1;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd2;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -293,19 +307,14 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd2;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd5;
-            row.write_g.raw = 1'b1;
           end
-          8'd16: begin
+          8'd17: begin
             row.address_f0 = 4'd1;
-            row.address_ga = 5'd3;
-            row.address_gb = 4'd3;
+            row.address_ga = 5'd7;
+            row.address_gb = 4'd7;
             row.address_s2 = 4'd0;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd2;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -319,9 +328,9 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd9;
           end
-          8'd17: begin
-            row.address_ga = 5'd7;
-            row.address_gb = 4'd7;
+          8'd18: begin
+            row.address_ga = 5'd11;
+            row.address_gb = 4'd11;
             row.address_s0 = 4'd5;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -334,10 +343,10 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
-          8'd18: begin
+          8'd19: begin
             row.address_f0 = 4'd1;
-            row.address_ga = 5'd11;
-            row.address_gb = 4'd11;
+            row.address_ga = 5'd15;
+            row.address_gb = 4'd15;
             row.address_s2 = 4'd4;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -353,15 +362,6 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd13;
-          end
-          8'd19: begin
-            row.address_ga = 5'd15;
-            row.address_gb = 4'd15;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
@@ -369,27 +369,16 @@ package chest_schedule_pkg;
             row.write_g.raw = 1'b1;
           end
           8'd20: begin
-            row.address_f0 = 4'd9;
             row.address_ga = 5'd1;
             row.address_gb = 4'd0;
-            row.address_rp = 3'd1;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd10;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd3;
-            row.lane[1].shift = 3'd5;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd1;
           end
           8'd21: begin
-            row.address_f0 = 4'd13;
+            row.address_f0 = 4'd9;
             row.address_ga = 5'd5;
             row.address_gb = 4'd4;
             row.address_rp = 3'd1;
@@ -403,26 +392,52 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd5;
+            row.write_s[0].valid = 1'b1;
+            row.write_s[0].gram = 1'b0;
+            row.write_s[0].lane = 2'd1;
+            row.write_s[0].entry = 4'd1;
           end
           8'd22: begin
+            row.address_f0 = 4'd13;
             row.address_ga = 5'd9;
             row.address_gb = 4'd8;
+            row.address_rp = 3'd1;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd10;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd3;
+            row.lane[1].shift = 3'd5;
+          end
+          8'd23: begin
+            row.address_ga = 5'd13;
+            row.address_gb = 4'd12;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd15;
+            row.write_g.raw = 1'b1;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
             row.write_s[0].entry = 4'd5;
           end
-          8'd23: begin
+          8'd24: begin
             row.address_f0 = 4'd10;
-            row.address_ga = 5'd13;
-            row.address_gb = 4'd12;
+            row.address_ga = 5'd2;
+            row.address_gb = 4'd0;
+            row.gram_exponent = 1'b1;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -431,20 +446,14 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd15;
-            row.write_g.raw = 1'b1;
           end
-          8'd24: begin
+          8'd25: begin
             row.address_f0 = 4'd8;
             row.address_f1 = 4'd2;
-            row.address_ga = 5'd2;
-            row.address_gb = 4'd0;
-            row.gram_exponent = 1'b1;
+            row.address_ga = 5'd6;
+            row.address_gb = 4'd4;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd1;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -458,11 +467,11 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd6;
           end
-          8'd25: begin
+          8'd26: begin
             row.address_f0 = 4'd9;
             row.address_f1 = 4'd6;
-            row.address_ga = 5'd6;
-            row.address_gb = 4'd4;
+            row.address_ga = 5'd10;
+            row.address_gb = 4'd8;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -478,10 +487,10 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd7;
           end
-          8'd26: begin
+          8'd27: begin
             row.address_f0 = 4'd14;
-            row.address_ga = 5'd10;
-            row.address_gb = 4'd8;
+            row.address_ga = 5'd14;
+            row.address_gb = 4'd12;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -492,30 +501,14 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
-          end
-          8'd27: begin
-            row.address_f0 = 4'd12;
-            row.address_f1 = 4'd2;
-            row.address_ga = 5'd14;
-            row.address_gb = 4'd12;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd8;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd1;
-            row.lane[1].shift = 3'd0;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd4;
           end
           8'd28: begin
-            row.address_f0 = 4'd13;
-            row.address_f1 = 4'd6;
+            row.address_f0 = 4'd12;
+            row.address_f1 = 4'd2;
             row.address_ga = 5'd2;
             row.address_gb = 4'd1;
             row.lane[0].gram = 1'b1;
@@ -530,8 +523,24 @@ package chest_schedule_pkg;
             row.lane[1].shift = 3'd0;
           end
           8'd29: begin
+            row.address_f0 = 4'd13;
+            row.address_f1 = 4'd6;
             row.address_ga = 5'd6;
             row.address_gb = 4'd5;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd8;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd30: begin
+            row.address_ga = 5'd10;
+            row.address_gb = 4'd9;
             row.address_s0 = 4'd9;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -548,10 +557,10 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd10;
           end
-          8'd30: begin
+          8'd31: begin
             row.address_f0 = 4'd1;
-            row.address_ga = 5'd10;
-            row.address_gb = 4'd9;
+            row.address_ga = 5'd14;
+            row.address_gb = 4'd13;
             row.address_s2 = 4'd8;
             row.recip_issue = 1'b1;
             row.recip_index = 2'd2;
@@ -565,13 +574,17 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd2;
             row.lane[1].shift = 3'd0;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd8;
           end
-          8'd31: begin
-            row.address_ga = 5'd14;
-            row.address_gb = 4'd13;
+          8'd32: begin
+            row.address_ga = 5'd3;
+            row.address_gb = 4'd0;
             row.address_s0 = 4'd13;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -580,18 +593,14 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd2;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd8;
           end
-          8'd32: begin
+          8'd33: begin
             row.address_f0 = 4'd1;
-            row.address_ga = 5'd3;
-            row.address_gb = 4'd0;
+            row.address_ga = 5'd7;
+            row.address_gb = 4'd4;
             row.address_s2 = 4'd12;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd1;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -605,15 +614,6 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd14;
           end
-          8'd33: begin
-            row.address_ga = 5'd7;
-            row.address_gb = 4'd4;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-          end
           8'd34: begin
             row.address_ga = 5'd11;
             row.address_gb = 4'd8;
@@ -622,18 +622,31 @@ package chest_schedule_pkg;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+          end
+          8'd35: begin
+            row.address_ga = 5'd15;
+            row.address_gb = 4'd12;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd9;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
             row.write_s[0].entry = 4'd9;
           end
-          8'd35: begin
+          8'd36: begin
             row.address_f0 = 4'd14;
-            row.address_ga = 5'd15;
-            row.address_gb = 4'd12;
+            row.address_ga = 5'd3;
+            row.address_gb = 4'd1;
             row.address_rp = 3'd2;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -642,16 +655,12 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd6;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd9;
           end
-          8'd36: begin
-            row.address_ga = 5'd3;
-            row.address_gb = 4'd1;
+          8'd37: begin
+            row.address_ga = 5'd7;
+            row.address_gb = 4'd5;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd1;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -660,10 +669,10 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd1;
             row.write_s[0].entry = 4'd13;
           end
-          8'd37: begin
+          8'd38: begin
             row.address_f0 = 4'd15;
-            row.address_ga = 5'd7;
-            row.address_gb = 4'd5;
+            row.address_ga = 5'd11;
+            row.address_gb = 4'd9;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -675,25 +684,9 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
-          8'd38: begin
+          8'd39: begin
             row.address_f0 = 4'd12;
             row.address_f1 = 4'd3;
-            row.address_ga = 5'd11;
-            row.address_gb = 4'd9;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd8;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd1;
-            row.lane[1].shift = 3'd0;
-          end
-          8'd39: begin
-            row.address_f0 = 4'd13;
-            row.address_f1 = 4'd7;
             row.address_ga = 5'd15;
             row.address_gb = 4'd13;
             row.lane[0].gram = 1'b1;
@@ -706,18 +699,14 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd1;
             row.lane[1].shift = 3'd0;
-            row.write_f[0].valid = 1'b1;
-            row.write_f[0].gram = 1'b0;
-            row.write_f[0].lane = 2'd1;
-            row.write_f[0].entry = 4'd11;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd12;
           end
           8'd40: begin
-            row.address_f0 = 4'd14;
-            row.address_f1 = 4'd11;
+            row.address_f0 = 4'd13;
+            row.address_f1 = 4'd7;
             row.address_ga = 5'd3;
             row.address_gb = 4'd2;
             row.lane[0].gram = 1'b1;
@@ -730,10 +719,30 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd1;
             row.lane[1].shift = 3'd0;
+            row.write_f[0].valid = 1'b1;
+            row.write_f[0].gram = 1'b0;
+            row.write_f[0].lane = 2'd1;
+            row.write_f[0].entry = 4'd11;
           end
           8'd41: begin
+            row.address_f0 = 4'd14;
+            row.address_f1 = 4'd11;
             row.address_ga = 5'd7;
             row.address_gb = 4'd6;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd8;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd42: begin
+            row.address_ga = 5'd11;
+            row.address_gb = 4'd10;
             row.address_s0 = 4'd2;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -746,27 +755,11 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
-          8'd42: begin
-            row.address_f0 = 4'd2;
-            row.address_ga = 5'd11;
-            row.address_gb = 4'd10;
-            row.address_s2 = 4'd0;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-          end
           8'd43: begin
-            row.address_f0 = 4'd6;
+            row.address_f0 = 4'd2;
             row.address_ga = 5'd15;
             row.address_gb = 4'd14;
-            row.address_s2 = 4'd1;
+            row.address_s2 = 4'd0;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -783,7 +776,22 @@ package chest_schedule_pkg;
             row.write_g.entry = 4'd13;
           end
           8'd44: begin
+            row.address_f0 = 4'd6;
             row.address_ga = 5'd16;
+            row.address_s2 = 4'd1;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd6;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd2;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd45: begin
+            row.address_ga = 5'd17;
             row.address_s0 = 4'd6;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd6;
@@ -800,9 +808,9 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd15;
           end
-          8'd45: begin
+          8'd46: begin
             row.address_f0 = 4'd2;
-            row.address_ga = 5'd17;
+            row.address_ga = 5'd18;
             row.address_s2 = 4'd4;
             row.recip_issue = 1'b1;
             row.recip_index = 2'd3;
@@ -817,9 +825,9 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd2;
             row.lane[1].shift = 3'd0;
           end
-          8'd46: begin
+          8'd47: begin
             row.address_f0 = 4'd6;
-            row.address_ga = 5'd18;
+            row.address_ga = 5'd19;
             row.address_s2 = 4'd5;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd6;
@@ -831,62 +839,47 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd2;
             row.lane[1].shift = 3'd0;
-          end
-          8'd47: begin
-            row.address_ga = 5'd19;
-            row.address_s0 = 4'd10;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd6;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd5;
-            row.lane[1].source_a = 2'd2;
-            row.lane[1].source_b = 2'd0;
-            row.lane[1].shift = 3'd0;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd14;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd2;
           end
           8'd48: begin
-            row.address_f0 = 4'd2;
-            row.address_s0 = 4'd14;
-            row.address_s2 = 4'd8;
+            row.address_s0 = 4'd10;
+            row.address_s1 = 4'd14;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd5;
             row.lane[0].source_a = 2'd2;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
+            row.lane[1].opcode = 4'd5;
+            row.lane[1].source_a = 2'd3;
+            row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd0;
+            row.write_s[0].valid = 1'b1;
+            row.write_s[0].gram = 1'b0;
+            row.write_s[0].lane = 2'd1;
+            row.write_s[0].entry = 4'd2;
           end
           8'd49: begin
-            row.address_f0 = 4'd6;
+            row.address_f0 = 4'd2;
             row.address_f1 = 4'd2;
             row.address_s0 = 4'd12;
-            row.address_s2 = 4'd9;
+            row.address_s2 = 4'd8;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd7;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd1;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
             row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
             row.lane[1].shift = 3'd0;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
@@ -895,177 +888,177 @@ package chest_schedule_pkg;
           end
           8'd50: begin
             row.address_f0 = 4'd6;
-            row.address_s0 = 4'd3;
-            row.address_s2 = 4'd13;
+            row.address_f1 = 4'd6;
+            row.address_s0 = 4'd13;
+            row.address_s2 = 4'd9;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd7;
             row.lane[0].source_a = 2'd1;
             row.lane[0].source_b = 2'd2;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd5;
+            row.lane[1].opcode = 4'd7;
             row.lane[1].source_a = 2'd2;
-            row.lane[1].source_b = 2'd0;
+            row.lane[1].source_b = 2'd1;
             row.lane[1].shift = 3'd0;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd10;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd6;
           end
           8'd51: begin
-            row.address_f0 = 4'd3;
-            row.address_s0 = 4'd7;
-            row.address_s2 = 4'd0;
+            row.address_s0 = 4'd3;
+            row.address_s1 = 4'd7;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd5;
             row.lane[0].source_a = 2'd2;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
+            row.lane[1].opcode = 4'd5;
+            row.lane[1].source_a = 2'd3;
+            row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd15;
-          end
-          8'd52: begin
-            row.address_f0 = 4'd7;
-            row.address_f1 = 4'd3;
-            row.address_s0 = 4'd4;
-            row.address_s2 = 4'd1;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd7;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd1;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-          end
-          8'd53: begin
-            row.address_f0 = 4'd11;
-            row.address_f1 = 4'd7;
-            row.address_s0 = 4'd5;
-            row.address_s2 = 4'd2;
-            row.recip_scale = 1'b1;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd7;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd1;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd10;
+            row.write_s[0].entry = 4'd6;
           end
-          8'd54: begin
-            row.address_f0 = 4'd11;
-            row.address_s0 = 4'd11;
-            row.address_s2 = 4'd6;
+          8'd52: begin
+            row.address_f0 = 4'd3;
+            row.address_f1 = 4'd3;
+            row.address_s0 = 4'd4;
+            row.address_s2 = 4'd0;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd7;
             row.lane[0].source_a = 2'd1;
             row.lane[0].source_b = 2'd2;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd5;
+            row.lane[1].opcode = 4'd7;
             row.lane[1].source_a = 2'd2;
-            row.lane[1].source_b = 2'd0;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd53: begin
+            row.address_f0 = 4'd7;
+            row.address_f1 = 4'd7;
+            row.address_s0 = 4'd5;
+            row.address_s2 = 4'd1;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd7;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
+            row.lane[0].shift = 3'd0;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd54: begin
+            row.address_f0 = 4'd11;
+            row.address_f1 = 4'd11;
+            row.address_s0 = 4'd6;
+            row.address_s2 = 4'd2;
+            row.recip_scale = 1'b1;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd7;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
+            row.lane[0].shift = 3'd0;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
             row.lane[1].shift = 3'd0;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd14;
+            row.write_s[0].entry = 4'd10;
+            row.write_s[1].valid = 1'b1;
+            row.write_s[1].gram = 1'b0;
+            row.write_s[1].lane = 2'd1;
+            row.write_s[1].entry = 4'd14;
           end
           8'd55: begin
-            row.address_f0 = 4'd3;
-            row.address_s0 = 4'd15;
-            row.address_s2 = 4'd8;
+            row.address_s0 = 4'd11;
+            row.address_s1 = 4'd15;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd5;
             row.lane[0].source_a = 2'd2;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
+            row.lane[1].opcode = 4'd5;
+            row.lane[1].source_a = 2'd3;
+            row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
           8'd56: begin
-            row.address_f0 = 4'd7;
+            row.address_f0 = 4'd3;
             row.address_f1 = 4'd3;
             row.address_s0 = 4'd12;
-            row.address_s2 = 4'd9;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd7;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd1;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-          end
-          8'd57: begin
-            row.address_f0 = 4'd11;
-            row.address_f1 = 4'd7;
-            row.address_s0 = 4'd13;
-            row.address_s2 = 4'd10;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd7;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd1;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd3;
-          end
-          8'd58: begin
-            row.address_f0 = 4'd11;
-            row.address_rp = 3'd6;
-            row.address_s0 = 4'd2;
-            row.address_s2 = 4'd14;
+            row.address_s2 = 4'd8;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd7;
             row.lane[0].source_a = 2'd1;
             row.lane[0].source_b = 2'd2;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd10;
+            row.lane[1].opcode = 4'd7;
             row.lane[1].source_a = 2'd2;
-            row.lane[1].source_b = 2'd3;
-            row.lane[1].shift = 3'd6;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd57: begin
+            row.address_f0 = 4'd7;
+            row.address_f1 = 4'd7;
+            row.address_s0 = 4'd13;
+            row.address_s2 = 4'd9;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd7;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
+            row.lane[0].shift = 3'd0;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd58: begin
+            row.address_f0 = 4'd11;
+            row.address_f1 = 4'd11;
+            row.address_s0 = 4'd14;
+            row.address_s2 = 4'd10;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd7;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
+            row.lane[0].shift = 3'd0;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd7;
+            row.write_s[0].entry = 4'd3;
+            row.write_s[1].valid = 1'b1;
+            row.write_s[1].gram = 1'b0;
+            row.write_s[1].lane = 2'd1;
+            row.write_s[1].entry = 4'd7;
           end
           8'd59: begin
             row.address_rp = 3'd6;
-            row.address_s0 = 4'd6;
-            row.address_s1 = 4'd10;
+            row.address_s0 = 4'd2;
+            row.address_s1 = 4'd6;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd10;
             row.lane[0].source_a = 2'd2;
@@ -1079,12 +1072,18 @@ package chest_schedule_pkg;
           end
           8'd60: begin
             row.address_rp = 3'd6;
-            row.address_s0 = 4'd14;
+            row.address_s0 = 4'd10;
+            row.address_s1 = 4'd14;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd10;
             row.lane[0].source_a = 2'd2;
             row.lane[0].source_b = 2'd3;
             row.lane[0].shift = 3'd6;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd10;
+            row.lane[1].source_a = 2'd3;
+            row.lane[1].source_b = 2'd3;
+            row.lane[1].shift = 3'd6;
           end
           8'd61: begin
             row.address_rp = 3'd7;
@@ -1100,46 +1099,8 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd3;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd7;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd11;
           end
           8'd62: begin
-            row.address_rp = 3'd7;
-            row.address_s0 = 4'd11;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd10;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd3;
-            row.lane[0].shift = 3'd7;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd15;
-            row.write_s[1].valid = 1'b1;
-            row.write_s[1].gram = 1'b0;
-            row.write_s[1].lane = 2'd1;
-            row.write_s[1].entry = 4'd2;
-          end
-          8'd63: begin
-            row.address_rp = 3'd7;
-            row.address_s0 = 4'd15;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd10;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd3;
-            row.lane[0].shift = 3'd7;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd6;
-            row.write_s[1].valid = 1'b1;
-            row.write_s[1].gram = 1'b0;
-            row.write_s[1].lane = 2'd1;
-            row.write_s[1].entry = 4'd10;
-          end
-          8'd64: begin
             row.address_rp = 3'd5;
             row.address_s0 = 4'd1;
             row.address_s1 = 4'd5;
@@ -1156,12 +1117,62 @@ package chest_schedule_pkg;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd14;
+            row.write_s[0].entry = 4'd11;
+            row.write_s[1].valid = 1'b1;
+            row.write_s[1].gram = 1'b0;
+            row.write_s[1].lane = 2'd1;
+            row.write_s[1].entry = 4'd15;
+          end
+          8'd63: begin
+            row.address_rp = 3'd7;
+            row.address_s0 = 4'd11;
+            row.address_s1 = 4'd15;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd10;
+            row.lane[0].source_a = 2'd2;
+            row.lane[0].source_b = 2'd3;
+            row.lane[0].shift = 3'd7;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd10;
+            row.lane[1].source_a = 2'd3;
+            row.lane[1].source_b = 2'd3;
+            row.lane[1].shift = 3'd7;
+            row.write_s[0].valid = 1'b1;
+            row.write_s[0].gram = 1'b0;
+            row.write_s[0].lane = 2'd0;
+            row.write_s[0].entry = 4'd2;
+            row.write_s[1].valid = 1'b1;
+            row.write_s[1].gram = 1'b0;
+            row.write_s[1].lane = 2'd1;
+            row.write_s[1].entry = 4'd6;
+          end
+          8'd64: begin
+            row.address_rp = 3'd5;
+            row.address_s0 = 4'd9;
+            row.address_s1 = 4'd13;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd10;
+            row.lane[0].source_a = 2'd2;
+            row.lane[0].source_b = 2'd3;
+            row.lane[0].shift = 3'd5;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd10;
+            row.lane[1].source_a = 2'd3;
+            row.lane[1].source_b = 2'd3;
+            row.lane[1].shift = 3'd5;
+            row.write_s[0].valid = 1'b1;
+            row.write_s[0].gram = 1'b0;
+            row.write_s[0].lane = 2'd0;
+            row.write_s[0].entry = 4'd10;
+            row.write_s[1].valid = 1'b1;
+            row.write_s[1].gram = 1'b0;
+            row.write_s[1].lane = 2'd1;
+            row.write_s[1].entry = 4'd14;
           end
           8'd65: begin
-            row.address_rp = 3'd5;
+            row.address_rp = 3'd4;
             row.address_s0 = 4'd2;
-            row.address_s1 = 4'd9;
+            row.address_s1 = 4'd0;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd4;
             row.lane[0].source_a = 2'd2;
@@ -1171,7 +1182,7 @@ package chest_schedule_pkg;
             row.lane[1].opcode = 4'd10;
             row.lane[1].source_a = 2'd3;
             row.lane[1].source_b = 2'd3;
-            row.lane[1].shift = 3'd5;
+            row.lane[1].shift = 3'd4;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
@@ -1198,7 +1209,11 @@ package chest_schedule_pkg;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd11;
+            row.write_s[0].entry = 4'd1;
+            row.write_s[1].valid = 1'b1;
+            row.write_s[1].gram = 1'b0;
+            row.write_s[1].lane = 2'd1;
+            row.write_s[1].entry = 4'd5;
           end
           8'd67: begin
             row.address_f0 = 4'd11;
@@ -1217,7 +1232,11 @@ package chest_schedule_pkg;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd15;
+            row.write_s[0].entry = 4'd11;
+            row.write_s[1].valid = 1'b1;
+            row.write_s[1].gram = 1'b0;
+            row.write_s[1].lane = 2'd1;
+            row.write_s[1].entry = 4'd15;
           end
           8'd68: begin
             row.address_f0 = 4'd11;
@@ -1236,22 +1255,22 @@ package chest_schedule_pkg;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd1;
+            row.write_s[0].entry = 4'd9;
             row.write_s[1].valid = 1'b1;
             row.write_s[1].gram = 1'b0;
             row.write_s[1].lane = 2'd1;
-            row.write_s[1].entry = 4'd5;
+            row.write_s[1].entry = 4'd13;
           end
           8'd69: begin
             row.address_f0 = 4'd11;
-            row.address_rp = 3'd5;
-            row.address_s0 = 4'd13;
+            row.address_rp = 3'd4;
+            row.address_s0 = 4'd4;
             row.address_s2 = 4'd15;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd10;
             row.lane[0].source_a = 2'd2;
             row.lane[0].source_b = 2'd3;
-            row.lane[0].shift = 3'd5;
+            row.lane[0].shift = 3'd4;
             row.lane[1].gram = 1'b0;
             row.lane[1].opcode = 4'd9;
             row.lane[1].source_a = 2'd1;
@@ -1260,12 +1279,12 @@ package chest_schedule_pkg;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd9;
+            row.write_s[0].entry = 4'd0;
           end
           8'd70: begin
             row.address_rp = 3'd4;
             row.address_s0 = 4'd1;
-            row.address_s1 = 4'd0;
+            row.address_s1 = 4'd8;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd4;
             row.lane[0].source_a = 2'd2;
@@ -1357,7 +1376,7 @@ package chest_schedule_pkg;
             row.write_s[1].valid = 1'b1;
             row.write_s[1].gram = 1'b0;
             row.write_s[1].lane = 2'd0;
-            row.write_s[1].entry = 4'd13;
+            row.write_s[1].entry = 4'd4;
           end
           8'd74: begin
             row.address_f0 = 4'd6;
@@ -1376,7 +1395,7 @@ package chest_schedule_pkg;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd0;
+            row.write_s[0].entry = 4'd8;
           end
           8'd75: begin
             row.address_f0 = 4'd7;
@@ -1397,7 +1416,7 @@ package chest_schedule_pkg;
           8'd76: begin
             row.address_f0 = 4'd7;
             row.address_rp = 3'd4;
-            row.address_s0 = 4'd4;
+            row.address_s0 = 4'd12;
             row.address_s2 = 4'd15;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd10;
@@ -1419,29 +1438,6 @@ package chest_schedule_pkg;
             row.write_s[0].entry = 4'd1;
           end
           8'd77: begin
-            row.address_rp = 3'd4;
-            row.address_s0 = 4'd8;
-            row.address_s1 = 4'd12;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd10;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd3;
-            row.lane[0].shift = 3'd4;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd10;
-            row.lane[1].source_a = 2'd3;
-            row.lane[1].source_b = 2'd3;
-            row.lane[1].shift = 3'd4;
-            row.write_buffer.valid = 1'b1;
-            row.write_buffer.gram = 1'b0;
-            row.write_buffer.lane = 2'd1;
-            row.write_buffer.entry = 4'd5;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd5;
-          end
-          8'd78: begin
             row.address_s0 = 4'd0;
             row.address_s1 = 4'd3;
             row.lane[0].gram = 1'b0;
@@ -1454,10 +1450,18 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd3;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
+            row.write_buffer.valid = 1'b1;
+            row.write_buffer.gram = 1'b0;
+            row.write_buffer.lane = 2'd1;
+            row.write_buffer.entry = 4'd5;
+            row.write_s[0].valid = 1'b1;
+            row.write_s[0].gram = 1'b0;
+            row.write_s[0].lane = 2'd1;
+            row.write_s[0].entry = 4'd5;
           end
-          8'd79: begin
+          8'd78: begin
             row.address_f0 = 4'd1;
-            row.address_s0 = 4'd7;
+            row.address_s0 = 4'd4;
             row.address_s2 = 4'd1;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd9;
@@ -1469,6 +1473,22 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd2;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
+          end
+          8'd79: begin
+            row.address_f0 = 4'd2;
+            row.address_f1 = 4'd1;
+            row.address_s0 = 4'd5;
+            row.address_s2 = 4'd2;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd9;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
+            row.lane[0].shift = 3'd0;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd8;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
             row.write_buffer.lane = 2'd0;
@@ -1479,18 +1499,19 @@ package chest_schedule_pkg;
             row.write_s[0].entry = 4'd9;
           end
           8'd80: begin
-            row.address_f0 = 4'd2;
-            row.address_s0 = 4'd11;
-            row.address_s2 = 4'd2;
+            row.address_f0 = 4'd3;
+            row.address_f1 = 4'd2;
+            row.address_s0 = 4'd6;
+            row.address_s2 = 4'd3;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd9;
             row.lane[0].source_a = 2'd1;
             row.lane[0].source_b = 2'd2;
             row.lane[0].shift = 3'd0;
             row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd4;
+            row.lane[1].opcode = 4'd8;
             row.lane[1].source_a = 2'd2;
-            row.lane[1].source_b = 2'd0;
+            row.lane[1].source_b = 2'd1;
             row.lane[1].shift = 3'd0;
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
@@ -1503,35 +1524,12 @@ package chest_schedule_pkg;
             row.write_s[1].valid = 1'b1;
             row.write_s[1].gram = 1'b0;
             row.write_s[1].lane = 2'd0;
-            row.write_s[1].entry = 4'd4;
+            row.write_s[1].entry = 4'd12;
           end
           8'd81: begin
             row.address_f0 = 4'd3;
-            row.address_s0 = 4'd4;
-            row.address_s2 = 4'd3;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd9;
-            row.lane[0].source_a = 2'd1;
-            row.lane[0].source_b = 2'd2;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd4;
-            row.lane[1].source_a = 2'd2;
-            row.lane[1].source_b = 2'd0;
-            row.lane[1].shift = 3'd0;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd0;
-            row.write_s[0].entry = 4'd8;
-            row.write_s[1].valid = 1'b1;
-            row.write_s[1].gram = 1'b0;
-            row.write_s[1].lane = 2'd1;
-            row.write_s[1].entry = 4'd12;
-          end
-          8'd82: begin
-            row.address_f0 = 4'd1;
             row.address_s0 = 4'd8;
-            row.address_s2 = 4'd5;
+            row.address_s2 = 4'd7;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd4;
             row.lane[0].source_a = 2'd2;
@@ -1547,50 +1545,10 @@ package chest_schedule_pkg;
             row.write_buffer.lane = 2'd1;
             row.write_buffer.entry = 4'd12;
           end
-          8'd83: begin
-            row.address_f0 = 4'd2;
-            row.address_f1 = 4'd1;
-            row.address_s0 = 4'd9;
-            row.address_s2 = 4'd6;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd8;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd1;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd9;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-            row.write_buffer.valid = 1'b1;
-            row.write_buffer.gram = 1'b0;
-            row.write_buffer.lane = 2'd1;
-            row.write_buffer.entry = 4'd13;
-          end
-          8'd84: begin
-            row.address_f0 = 4'd3;
-            row.address_f1 = 4'd2;
-            row.address_s0 = 4'd10;
-            row.address_s2 = 4'd7;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd8;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd1;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd9;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-            row.write_buffer.valid = 1'b1;
-            row.write_buffer.gram = 1'b0;
-            row.write_buffer.lane = 2'd1;
-            row.write_buffer.entry = 4'd14;
-          end
-          8'd85: begin
-            row.address_f0 = 4'd3;
+          8'd82: begin
+            row.address_f0 = 4'd1;
             row.address_s0 = 4'd12;
-            row.address_s2 = 4'd11;
+            row.address_s2 = 4'd9;
             row.lane[0].gram = 1'b0;
             row.lane[0].opcode = 4'd9;
             row.lane[0].source_a = 2'd1;
@@ -1601,36 +1559,44 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd2;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
+          end
+          8'd83: begin
+            row.address_f0 = 4'd2;
+            row.address_f1 = 4'd1;
+            row.address_s0 = 4'd13;
+            row.address_s2 = 4'd10;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd9;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
+            row.lane[0].shift = 3'd0;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd8;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+          end
+          8'd84: begin
+            row.address_f0 = 4'd3;
+            row.address_f1 = 4'd2;
+            row.address_s0 = 4'd14;
+            row.address_s2 = 4'd11;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd9;
+            row.lane[0].source_a = 2'd1;
+            row.lane[0].source_b = 2'd2;
+            row.lane[0].shift = 3'd0;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd8;
+            row.lane[1].source_a = 2'd2;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
             row.write_buffer.lane = 2'd0;
             row.write_buffer.entry = 4'd0;
           end
-          8'd86: begin
-            row.address_f0 = 4'd1;
-            row.address_s0 = 4'd15;
-            row.address_s2 = 4'd13;
-            row.lane[0].gram = 1'b0;
-            row.lane[0].opcode = 4'd4;
-            row.lane[0].source_a = 2'd2;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd0;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd9;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-          end
-          8'd87: begin
-            row.address_f0 = 4'd2;
-            row.address_s2 = 4'd14;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd9;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-          end
-          8'd88: begin
+          8'd85: begin
             row.address_f0 = 4'd3;
             row.address_s2 = 4'd15;
             row.lane[1].gram = 1'b0;
@@ -1643,25 +1609,57 @@ package chest_schedule_pkg;
             row.write_buffer.lane = 2'd1;
             row.write_buffer.entry = 4'd1;
           end
-          8'd89: begin
+          8'd86: begin
+            row.address_s0 = 4'd7;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd4;
+            row.lane[0].source_a = 2'd2;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd0;
+          end
+          8'd87: begin
+            row.address_s0 = 4'd11;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd4;
+            row.lane[0].source_a = 2'd2;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd0;
+          end
+          8'd88: begin
+            row.address_s0 = 4'd15;
+            row.lane[0].gram = 1'b0;
+            row.lane[0].opcode = 4'd4;
+            row.lane[0].source_a = 2'd2;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd0;
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
             row.write_buffer.lane = 2'd0;
             row.write_buffer.entry = 4'd2;
           end
-          8'd90: begin
-            row.write_buffer.valid = 1'b1;
-            row.write_buffer.gram = 1'b0;
-            row.write_buffer.lane = 2'd0;
-            row.write_buffer.entry = 4'd15;
-          end
-          8'd91: begin
-          end
-          8'd92: begin
+          8'd89: begin
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
             row.write_buffer.lane = 2'd1;
             row.write_buffer.entry = 4'd3;
+          end
+          8'd90: begin
+            row.write_buffer.valid = 1'b1;
+            row.write_buffer.gram = 1'b0;
+            row.write_buffer.lane = 2'd0;
+            row.write_buffer.entry = 4'd13;
+          end
+          8'd91: begin
+            row.write_buffer.valid = 1'b1;
+            row.write_buffer.gram = 1'b0;
+            row.write_buffer.lane = 2'd0;
+            row.write_buffer.entry = 4'd14;
+          end
+          8'd92: begin
+            row.write_buffer.valid = 1'b1;
+            row.write_buffer.gram = 1'b0;
+            row.write_buffer.lane = 2'd0;
+            row.write_buffer.entry = 4'd15;
           end
           default: row = '0;
         endcase
@@ -1671,6 +1669,10 @@ package chest_schedule_pkg;
           8'd0: begin
             row.bank_read = 1'b1;
             row.bank_word = 1'b0;
+          end
+          8'd1: begin
+            row.bank_read = 1'b1;
+            row.bank_word = 1'b1;
             row.address_s0 = 4'd0;
             row.address_s1 = 4'd4;
             row.recip_issue = 1'b1;
@@ -1686,9 +1688,7 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
-          8'd1: begin
-            row.bank_read = 1'b1;
-            row.bank_word = 1'b1;
+          8'd2: begin
             row.address_s0 = 4'd8;
             row.address_s1 = 4'd12;
             row.lane[0].gram = 1'b0;
@@ -1701,8 +1701,6 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd3;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
-          end
-          8'd2: begin
           end
           8'd3: begin
             row.h_load = 1'b1;
@@ -1718,6 +1716,15 @@ package chest_schedule_pkg;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+          end
+          8'd5: begin
+            row.address_ga = 5'd4;
+            row.address_gb = 4'd4;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd0;
@@ -1727,10 +1734,10 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd4;
           end
-          8'd5: begin
+          8'd6: begin
             row.address_f0 = 4'd4;
-            row.address_ga = 5'd4;
-            row.address_gb = 4'd4;
+            row.address_ga = 5'd8;
+            row.address_gb = 4'd8;
             row.address_rp = 3'd0;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -1751,24 +1758,8 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd12;
           end
-          8'd6: begin
-            row.address_f0 = 4'd8;
-            row.address_ga = 5'd8;
-            row.address_gb = 4'd8;
-            row.address_rp = 3'd0;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd10;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd3;
-            row.lane[1].shift = 3'd4;
-          end
           8'd7: begin
-            row.address_f0 = 4'd12;
+            row.address_f0 = 4'd8;
             row.address_ga = 5'd12;
             row.address_gb = 4'd12;
             row.address_rp = 3'd0;
@@ -1784,18 +1775,34 @@ package chest_schedule_pkg;
             row.lane[1].shift = 3'd4;
           end
           8'd8: begin
+            row.address_f0 = 4'd12;
             row.address_ga = 5'd1;
             row.address_gb = 4'd1;
+            row.address_rp = 3'd0;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd2;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd10;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd3;
+            row.lane[1].shift = 3'd4;
           end
           8'd9: begin
-            row.address_f0 = 4'd5;
             row.address_ga = 5'd5;
             row.address_gb = 4'd5;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+          end
+          8'd10: begin
+            row.address_f0 = 4'd5;
+            row.address_ga = 5'd9;
+            row.address_gb = 4'd9;
             row.address_s0 = 4'd1;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -1817,11 +1824,11 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd1;
           end
-          8'd10: begin
+          8'd11: begin
             row.address_f0 = 4'd4;
             row.address_f1 = 4'd1;
-            row.address_ga = 5'd9;
-            row.address_gb = 4'd9;
+            row.address_ga = 5'd13;
+            row.address_gb = 4'd13;
             row.address_s0 = 4'd0;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -1842,14 +1849,19 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd2;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd0;
+            row.write_g.raw = 1'b1;
           end
-          8'd11: begin
+          8'd12: begin
             row.address_f0 = 4'd9;
-            row.address_ga = 5'd13;
-            row.address_gb = 4'd13;
+            row.address_ga = 5'd2;
+            row.address_gb = 4'd2;
             row.address_s0 = 4'd5;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd2;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -1867,20 +1879,15 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd3;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd0;
-            row.write_g.raw = 1'b1;
           end
-          8'd12: begin
+          8'd13: begin
             row.address_f0 = 4'd8;
             row.address_f1 = 4'd1;
-            row.address_ga = 5'd2;
-            row.address_gb = 4'd2;
+            row.address_ga = 5'd6;
+            row.address_gb = 4'd6;
             row.address_s0 = 4'd4;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd2;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -1895,10 +1902,10 @@ package chest_schedule_pkg;
             row.lane[2].source_b = 2'd1;
             row.lane[2].shift = 3'd0;
           end
-          8'd13: begin
+          8'd14: begin
             row.address_f0 = 4'd13;
-            row.address_ga = 5'd6;
-            row.address_gb = 4'd6;
+            row.address_ga = 5'd10;
+            row.address_gb = 4'd10;
             row.address_s0 = 4'd9;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -1916,11 +1923,11 @@ package chest_schedule_pkg;
             row.lane[2].source_b = 2'd0;
             row.lane[2].shift = 3'd0;
           end
-          8'd14: begin
+          8'd15: begin
             row.address_f0 = 4'd12;
             row.address_f1 = 4'd1;
-            row.address_ga = 5'd10;
-            row.address_gb = 4'd10;
+            row.address_ga = 5'd14;
+            row.address_gb = 4'd14;
             row.address_s0 = 4'd8;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -1941,19 +1948,24 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd5;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd5;
+            row.write_g.raw = 1'b1;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd2;
             row.write_s[0].entry = 4'd1;
           end
-          8'd15: begin
-            row.address_ga = 5'd14;
-            row.address_gb = 4'd14;
+          8'd16: begin
+            row.address_ga = 5'd3;
+            row.address_gb = 4'd3;
             row.address_s0 = 4'd13;
             row.recip_issue = 1'b1;
             row.recip_index = 2'd1;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd2;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -1962,19 +1974,14 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd2;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd5;
-            row.write_g.raw = 1'b1;
           end
-          8'd16: begin
+          8'd17: begin
             row.address_f0 = 4'd1;
-            row.address_ga = 5'd3;
-            row.address_gb = 4'd3;
+            row.address_ga = 5'd7;
+            row.address_gb = 4'd7;
             row.address_s2 = 4'd12;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd2;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -1992,15 +1999,6 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd2;
             row.write_s[0].entry = 4'd5;
           end
-          8'd17: begin
-            row.address_ga = 5'd7;
-            row.address_gb = 4'd7;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-          end
           8'd18: begin
             row.address_ga = 5'd11;
             row.address_gb = 4'd11;
@@ -2009,14 +2007,6 @@ package chest_schedule_pkg;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
-            row.write_f[0].valid = 1'b1;
-            row.write_f[0].gram = 1'b0;
-            row.write_f[0].lane = 2'd1;
-            row.write_f[0].entry = 4'd13;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd2;
-            row.write_s[0].entry = 4'd9;
           end
           8'd19: begin
             row.address_ga = 5'd15;
@@ -2026,34 +2016,31 @@ package chest_schedule_pkg;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+            row.write_f[0].valid = 1'b1;
+            row.write_f[0].gram = 1'b0;
+            row.write_f[0].lane = 2'd1;
+            row.write_f[0].entry = 4'd13;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd10;
             row.write_g.raw = 1'b1;
+            row.write_s[0].valid = 1'b1;
+            row.write_s[0].gram = 1'b0;
+            row.write_s[0].lane = 2'd2;
+            row.write_s[0].entry = 4'd9;
           end
           8'd20: begin
-            row.address_f0 = 4'd9;
             row.address_ga = 5'd1;
             row.address_gb = 4'd0;
-            row.address_rp = 3'd1;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd10;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd3;
-            row.lane[1].shift = 3'd5;
-            row.write_s[0].valid = 1'b1;
-            row.write_s[0].gram = 1'b0;
-            row.write_s[0].lane = 2'd1;
-            row.write_s[0].entry = 4'd13;
           end
           8'd21: begin
-            row.address_f0 = 4'd13;
+            row.address_f0 = 4'd9;
             row.address_ga = 5'd5;
             row.address_gb = 4'd4;
             row.address_rp = 3'd1;
@@ -2067,23 +2054,49 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd5;
+            row.write_s[0].valid = 1'b1;
+            row.write_s[0].gram = 1'b0;
+            row.write_s[0].lane = 2'd1;
+            row.write_s[0].entry = 4'd13;
           end
           8'd22: begin
+            row.address_f0 = 4'd13;
             row.address_ga = 5'd9;
             row.address_gb = 4'd8;
+            row.address_rp = 3'd1;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd10;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd3;
+            row.lane[1].shift = 3'd5;
           end
           8'd23: begin
-            row.address_f0 = 4'd10;
             row.address_ga = 5'd13;
             row.address_gb = 4'd12;
-            row.address_s0 = 4'd2;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd15;
+            row.write_g.raw = 1'b1;
+          end
+          8'd24: begin
+            row.address_f0 = 4'd10;
+            row.address_ga = 5'd2;
+            row.address_gb = 4'd0;
+            row.address_s0 = 4'd2;
+            row.gram_exponent = 1'b1;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -2097,21 +2110,15 @@ package chest_schedule_pkg;
             row.lane[2].source_a = 2'd2;
             row.lane[2].source_b = 2'd0;
             row.lane[2].shift = 3'd0;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd15;
-            row.write_g.raw = 1'b1;
           end
-          8'd24: begin
+          8'd25: begin
             row.address_f0 = 4'd8;
             row.address_f1 = 4'd2;
-            row.address_ga = 5'd2;
-            row.address_gb = 4'd0;
+            row.address_ga = 5'd6;
+            row.address_gb = 4'd4;
             row.address_s0 = 4'd0;
-            row.gram_exponent = 1'b1;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd1;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -2130,11 +2137,11 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd6;
           end
-          8'd25: begin
+          8'd26: begin
             row.address_f0 = 4'd9;
             row.address_f1 = 4'd6;
-            row.address_ga = 5'd6;
-            row.address_gb = 4'd4;
+            row.address_ga = 5'd10;
+            row.address_gb = 4'd8;
             row.address_s0 = 4'd1;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -2156,10 +2163,10 @@ package chest_schedule_pkg;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd7;
           end
-          8'd26: begin
+          8'd27: begin
             row.address_f0 = 4'd14;
-            row.address_ga = 5'd10;
-            row.address_gb = 4'd8;
+            row.address_ga = 5'd14;
+            row.address_gb = 4'd12;
             row.address_s0 = 4'd6;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -2176,39 +2183,17 @@ package chest_schedule_pkg;
             row.lane[2].source_a = 2'd2;
             row.lane[2].source_b = 2'd0;
             row.lane[2].shift = 3'd0;
-          end
-          8'd27: begin
-            row.address_f0 = 4'd12;
-            row.address_f1 = 4'd2;
-            row.address_ga = 5'd14;
-            row.address_gb = 4'd12;
-            row.address_s0 = 4'd4;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd8;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd1;
-            row.lane[1].shift = 3'd0;
-            row.lane[2].gram = 1'b0;
-            row.lane[2].opcode = 4'd7;
-            row.lane[2].source_a = 2'd2;
-            row.lane[2].source_b = 2'd1;
-            row.lane[2].shift = 3'd0;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
             row.write_g.entry = 4'd4;
           end
           8'd28: begin
-            row.address_f0 = 4'd13;
-            row.address_f1 = 4'd6;
+            row.address_f0 = 4'd12;
+            row.address_f1 = 4'd2;
             row.address_ga = 5'd2;
             row.address_gb = 4'd1;
-            row.address_s0 = 4'd5;
+            row.address_s0 = 4'd4;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
@@ -2226,8 +2211,30 @@ package chest_schedule_pkg;
             row.lane[2].shift = 3'd0;
           end
           8'd29: begin
+            row.address_f0 = 4'd13;
+            row.address_f1 = 4'd6;
             row.address_ga = 5'd6;
             row.address_gb = 4'd5;
+            row.address_s0 = 4'd5;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd8;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd1;
+            row.lane[1].shift = 3'd0;
+            row.lane[2].gram = 1'b0;
+            row.lane[2].opcode = 4'd7;
+            row.lane[2].source_a = 2'd2;
+            row.lane[2].source_b = 2'd1;
+            row.lane[2].shift = 3'd0;
+          end
+          8'd30: begin
+            row.address_ga = 5'd10;
+            row.address_gb = 4'd9;
             row.address_s0 = 4'd10;
             row.address_s1 = 4'd14;
             row.lane[0].gram = 1'b1;
@@ -2254,38 +2261,15 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd2;
             row.write_s[0].entry = 4'd2;
           end
-          8'd30: begin
+          8'd31: begin
             row.address_f0 = 4'd2;
             row.address_f1 = 4'd2;
-            row.address_ga = 5'd10;
-            row.address_gb = 4'd9;
+            row.address_ga = 5'd14;
+            row.address_gb = 4'd13;
             row.address_s0 = 4'd12;
             row.address_s2 = 4'd8;
             row.recip_issue = 1'b1;
             row.recip_index = 2'd2;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-            row.lane[2].gram = 1'b0;
-            row.lane[2].opcode = 4'd7;
-            row.lane[2].source_a = 2'd2;
-            row.lane[2].source_b = 2'd1;
-            row.lane[2].shift = 3'd0;
-          end
-          8'd31: begin
-            row.address_f0 = 4'd6;
-            row.address_f1 = 4'd6;
-            row.address_ga = 5'd14;
-            row.address_gb = 4'd13;
-            row.address_s0 = 4'd13;
-            row.address_s2 = 4'd9;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -2307,10 +2291,33 @@ package chest_schedule_pkg;
             row.write_g.entry = 4'd8;
           end
           8'd32: begin
+            row.address_f0 = 4'd6;
+            row.address_f1 = 4'd6;
             row.address_ga = 5'd3;
             row.address_gb = 4'd0;
+            row.address_s0 = 4'd13;
+            row.address_s2 = 4'd9;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd1;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd2;
+            row.lane[1].shift = 3'd0;
+            row.lane[2].gram = 1'b0;
+            row.lane[2].opcode = 4'd7;
+            row.lane[2].source_a = 2'd2;
+            row.lane[2].source_b = 2'd1;
+            row.lane[2].shift = 3'd0;
+          end
+          8'd33: begin
+            row.address_ga = 5'd7;
+            row.address_gb = 4'd4;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -2323,15 +2330,6 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd2;
             row.write_s[0].entry = 4'd6;
           end
-          8'd33: begin
-            row.address_ga = 5'd7;
-            row.address_gb = 4'd4;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-          end
           8'd34: begin
             row.address_ga = 5'd11;
             row.address_gb = 4'd8;
@@ -2342,12 +2340,25 @@ package chest_schedule_pkg;
             row.lane[0].shift = 3'd2;
           end
           8'd35: begin
-            row.address_f0 = 4'd14;
             row.address_ga = 5'd15;
             row.address_gb = 4'd12;
-            row.address_rp = 3'd2;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd9;
+          end
+          8'd36: begin
+            row.address_f0 = 4'd14;
+            row.address_ga = 5'd3;
+            row.address_gb = 4'd1;
+            row.address_rp = 3'd2;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -2356,10 +2367,6 @@ package chest_schedule_pkg;
             row.lane[1].source_a = 2'd1;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd6;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd9;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
@@ -2369,19 +2376,19 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd2;
             row.write_s[1].entry = 4'd14;
           end
-          8'd36: begin
-            row.address_ga = 5'd3;
-            row.address_gb = 4'd1;
+          8'd37: begin
+            row.address_ga = 5'd7;
+            row.address_gb = 4'd5;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd1;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
           end
-          8'd37: begin
+          8'd38: begin
             row.address_f0 = 4'd15;
-            row.address_ga = 5'd7;
-            row.address_gb = 4'd5;
+            row.address_ga = 5'd11;
+            row.address_gb = 4'd9;
             row.address_s0 = 4'd3;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -2399,11 +2406,11 @@ package chest_schedule_pkg;
             row.lane[2].source_b = 2'd0;
             row.lane[2].shift = 3'd0;
           end
-          8'd38: begin
+          8'd39: begin
             row.address_f0 = 4'd12;
             row.address_f1 = 4'd3;
-            row.address_ga = 5'd11;
-            row.address_gb = 4'd9;
+            row.address_ga = 5'd15;
+            row.address_gb = 4'd13;
             row.address_s0 = 4'd0;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
@@ -2420,15 +2427,19 @@ package chest_schedule_pkg;
             row.lane[2].source_a = 2'd2;
             row.lane[2].source_b = 2'd1;
             row.lane[2].shift = 3'd0;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd12;
           end
-          8'd39: begin
+          8'd40: begin
             row.address_f0 = 4'd13;
             row.address_f1 = 4'd7;
-            row.address_ga = 5'd15;
-            row.address_gb = 4'd13;
+            row.address_ga = 5'd3;
+            row.address_gb = 4'd2;
             row.address_s0 = 4'd1;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
+            row.lane[0].opcode = 4'd1;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -2446,19 +2457,15 @@ package chest_schedule_pkg;
             row.write_f[0].gram = 1'b0;
             row.write_f[0].lane = 2'd1;
             row.write_f[0].entry = 4'd11;
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd12;
           end
-          8'd40: begin
+          8'd41: begin
             row.address_f0 = 4'd14;
             row.address_f1 = 4'd11;
-            row.address_ga = 5'd3;
-            row.address_gb = 4'd2;
+            row.address_ga = 5'd7;
+            row.address_gb = 4'd6;
             row.address_s0 = 4'd2;
             row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd1;
+            row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
             row.lane[0].source_b = 2'd0;
             row.lane[0].shift = 3'd2;
@@ -2473,9 +2480,9 @@ package chest_schedule_pkg;
             row.lane[2].source_b = 2'd1;
             row.lane[2].shift = 3'd0;
           end
-          8'd41: begin
-            row.address_ga = 5'd7;
-            row.address_gb = 4'd6;
+          8'd42: begin
+            row.address_ga = 5'd11;
+            row.address_gb = 4'd10;
             row.address_s0 = 4'd7;
             row.address_s1 = 4'd11;
             row.lane[0].gram = 1'b1;
@@ -2494,36 +2501,13 @@ package chest_schedule_pkg;
             row.lane[2].source_b = 2'd0;
             row.lane[2].shift = 3'd0;
           end
-          8'd42: begin
+          8'd43: begin
             row.address_f0 = 4'd3;
             row.address_f1 = 4'd3;
-            row.address_ga = 5'd11;
-            row.address_gb = 4'd10;
-            row.address_s0 = 4'd8;
-            row.address_s2 = 4'd4;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd3;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-            row.lane[2].gram = 1'b0;
-            row.lane[2].opcode = 4'd7;
-            row.lane[2].source_a = 2'd2;
-            row.lane[2].source_b = 2'd1;
-            row.lane[2].shift = 3'd0;
-          end
-          8'd43: begin
-            row.address_f0 = 4'd7;
-            row.address_f1 = 4'd7;
             row.address_ga = 5'd15;
             row.address_gb = 4'd14;
-            row.address_s0 = 4'd9;
-            row.address_s2 = 4'd5;
+            row.address_s0 = 4'd8;
+            row.address_s2 = 4'd4;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd3;
             row.lane[0].source_a = 2'd0;
@@ -2545,9 +2529,31 @@ package chest_schedule_pkg;
             row.write_g.entry = 4'd13;
           end
           8'd44: begin
+            row.address_f0 = 4'd7;
+            row.address_f1 = 4'd7;
+            row.address_ga = 5'd16;
+            row.address_s0 = 4'd9;
+            row.address_s2 = 4'd5;
+            row.lane[0].gram = 1'b1;
+            row.lane[0].opcode = 4'd6;
+            row.lane[0].source_a = 2'd0;
+            row.lane[0].source_b = 2'd0;
+            row.lane[0].shift = 3'd2;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd2;
+            row.lane[1].shift = 3'd0;
+            row.lane[2].gram = 1'b0;
+            row.lane[2].opcode = 4'd7;
+            row.lane[2].source_a = 2'd2;
+            row.lane[2].source_b = 2'd1;
+            row.lane[2].shift = 3'd0;
+          end
+          8'd45: begin
             row.address_f0 = 4'd11;
             row.address_f1 = 4'd11;
-            row.address_ga = 5'd16;
+            row.address_ga = 5'd17;
             row.address_s0 = 4'd10;
             row.address_s2 = 4'd6;
             row.lane[0].gram = 1'b1;
@@ -2574,8 +2580,8 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd2;
             row.write_s[0].entry = 4'd3;
           end
-          8'd45: begin
-            row.address_ga = 5'd17;
+          8'd46: begin
+            row.address_ga = 5'd18;
             row.address_s0 = 4'd15;
             row.recip_issue = 1'b1;
             row.recip_index = 2'd3;
@@ -2590,25 +2596,10 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd0;
             row.lane[1].shift = 3'd0;
           end
-          8'd46: begin
-            row.address_f0 = 4'd3;
-            row.address_ga = 5'd18;
-            row.address_s2 = 4'd12;
-            row.lane[0].gram = 1'b1;
-            row.lane[0].opcode = 4'd6;
-            row.lane[0].source_a = 2'd0;
-            row.lane[0].source_b = 2'd0;
-            row.lane[0].shift = 3'd2;
-            row.lane[1].gram = 1'b0;
-            row.lane[1].opcode = 4'd7;
-            row.lane[1].source_a = 2'd1;
-            row.lane[1].source_b = 2'd2;
-            row.lane[1].shift = 3'd0;
-          end
           8'd47: begin
-            row.address_f0 = 4'd7;
+            row.address_f0 = 4'd3;
             row.address_ga = 5'd19;
-            row.address_s2 = 4'd13;
+            row.address_s2 = 4'd12;
             row.lane[0].gram = 1'b1;
             row.lane[0].opcode = 4'd6;
             row.lane[0].source_a = 2'd0;
@@ -2625,6 +2616,19 @@ package chest_schedule_pkg;
             row.write_g.entry = 4'd14;
           end
           8'd48: begin
+            row.address_f0 = 4'd7;
+            row.address_s2 = 4'd13;
+            row.lane[1].gram = 1'b0;
+            row.lane[1].opcode = 4'd7;
+            row.lane[1].source_a = 2'd1;
+            row.lane[1].source_b = 2'd2;
+            row.lane[1].shift = 3'd0;
+            row.write_g.valid = 1'b1;
+            row.write_g.gram = 1'b1;
+            row.write_g.lane = 2'd0;
+            row.write_g.entry = 4'd0;
+          end
+          8'd49: begin
             row.address_f0 = 4'd11;
             row.address_s2 = 4'd14;
             row.lane[1].gram = 1'b0;
@@ -2635,7 +2639,7 @@ package chest_schedule_pkg;
             row.write_g.valid = 1'b1;
             row.write_g.gram = 1'b1;
             row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd0;
+            row.write_g.entry = 4'd5;
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
@@ -2644,12 +2648,6 @@ package chest_schedule_pkg;
             row.write_s[1].gram = 1'b0;
             row.write_s[1].lane = 2'd2;
             row.write_s[1].entry = 4'd11;
-          end
-          8'd49: begin
-            row.write_g.valid = 1'b1;
-            row.write_g.gram = 1'b1;
-            row.write_g.lane = 2'd0;
-            row.write_g.entry = 4'd5;
           end
           8'd50: begin
             row.write_g.valid = 1'b1;
@@ -2664,15 +2662,17 @@ package chest_schedule_pkg;
             row.write_g.entry = 4'd15;
           end
           8'd52: begin
+          end
+          8'd53: begin
             row.write_s[0].valid = 1'b1;
             row.write_s[0].gram = 1'b0;
             row.write_s[0].lane = 2'd1;
             row.write_s[0].entry = 4'd15;
           end
-          8'd53: begin
+          8'd54: begin
             row.recip_scale = 1'b1;
           end
-          8'd54: begin
+          8'd55: begin
             row.address_rp = 3'd6;
             row.address_s0 = 4'd2;
             row.address_s1 = 4'd6;
@@ -2687,7 +2687,7 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd6;
           end
-          8'd55: begin
+          8'd56: begin
             row.address_rp = 3'd6;
             row.address_s0 = 4'd10;
             row.address_s1 = 4'd14;
@@ -2702,7 +2702,7 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd6;
           end
-          8'd56: begin
+          8'd57: begin
             row.address_rp = 3'd7;
             row.address_s0 = 4'd3;
             row.address_s1 = 4'd7;
@@ -2717,7 +2717,7 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd7;
           end
-          8'd57: begin
+          8'd58: begin
             row.address_rp = 3'd7;
             row.address_s0 = 4'd11;
             row.address_s1 = 4'd15;
@@ -2732,7 +2732,7 @@ package chest_schedule_pkg;
             row.lane[1].source_b = 2'd3;
             row.lane[1].shift = 3'd7;
           end
-          8'd58: begin
+          8'd59: begin
             row.address_rp = 3'd5;
             row.address_s0 = 4'd1;
             row.address_s1 = 4'd5;
@@ -2755,7 +2755,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd6;
           end
-          8'd59: begin
+          8'd60: begin
             row.address_rp = 3'd5;
             row.address_s0 = 4'd9;
             row.address_s1 = 4'd13;
@@ -2778,7 +2778,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd14;
           end
-          8'd60: begin
+          8'd61: begin
             row.address_rp = 3'd4;
             row.address_s0 = 4'd2;
             row.address_s1 = 4'd0;
@@ -2801,7 +2801,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd7;
           end
-          8'd61: begin
+          8'd62: begin
             row.address_f0 = 4'd11;
             row.address_rp = 3'd4;
             row.address_s0 = 4'd6;
@@ -2831,7 +2831,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd15;
           end
-          8'd62: begin
+          8'd63: begin
             row.address_f0 = 4'd11;
             row.address_rp = 3'd4;
             row.address_s0 = 4'd10;
@@ -2861,7 +2861,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd5;
           end
-          8'd63: begin
+          8'd64: begin
             row.address_f0 = 4'd11;
             row.address_rp = 3'd4;
             row.address_s0 = 4'd14;
@@ -2891,7 +2891,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd1;
             row.write_s[1].entry = 4'd13;
           end
-          8'd64: begin
+          8'd65: begin
             row.address_f0 = 4'd11;
             row.address_s2 = 4'd15;
             row.lane[1].gram = 1'b0;
@@ -2904,7 +2904,7 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd1;
             row.write_s[0].entry = 4'd0;
           end
-          8'd65: begin
+          8'd66: begin
             row.address_s0 = 4'd1;
             row.address_s1 = 4'd3;
             row.lane[0].gram = 1'b0;
@@ -2930,7 +2930,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd2;
             row.write_s[1].entry = 4'd4;
           end
-          8'd66: begin
+          8'd67: begin
             row.address_f0 = 4'd6;
             row.address_s0 = 4'd5;
             row.address_s1 = 4'd7;
@@ -2963,7 +2963,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd2;
             row.write_s[1].entry = 4'd8;
           end
-          8'd67: begin
+          8'd68: begin
             row.address_f0 = 4'd7;
             row.address_f1 = 4'd6;
             row.address_s0 = 4'd6;
@@ -2997,7 +2997,7 @@ package chest_schedule_pkg;
             row.write_s[1].lane = 2'd2;
             row.write_s[1].entry = 4'd12;
           end
-          8'd68: begin
+          8'd69: begin
             row.address_f0 = 4'd7;
             row.address_f1 = 4'd6;
             row.address_s0 = 4'd10;
@@ -3027,7 +3027,7 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd1;
             row.write_s[0].entry = 4'd14;
           end
-          8'd69: begin
+          8'd70: begin
             row.address_f0 = 4'd7;
             row.address_f1 = 4'd6;
             row.address_s0 = 4'd14;
@@ -3047,7 +3047,7 @@ package chest_schedule_pkg;
             row.write_buffer.lane = 2'd1;
             row.write_buffer.entry = 4'd12;
           end
-          8'd70: begin
+          8'd71: begin
             row.address_f0 = 4'd7;
             row.address_s2 = 4'd15;
             row.lane[0].gram = 1'b0;
@@ -3060,7 +3060,7 @@ package chest_schedule_pkg;
             row.write_buffer.lane = 2'd2;
             row.write_buffer.entry = 4'd13;
           end
-          8'd71: begin
+          8'd72: begin
             row.address_s0 = 4'd0;
             row.address_s1 = 4'd11;
             row.lane[0].gram = 1'b0;
@@ -3082,7 +3082,7 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd0;
             row.write_s[0].entry = 4'd1;
           end
-          8'd72: begin
+          8'd73: begin
             row.address_f0 = 4'd1;
             row.address_s0 = 4'd4;
             row.address_s1 = 4'd15;
@@ -3111,7 +3111,7 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd1;
             row.write_s[0].entry = 4'd5;
           end
-          8'd73: begin
+          8'd74: begin
             row.address_f0 = 4'd2;
             row.address_f1 = 4'd1;
             row.address_s0 = 4'd5;
@@ -3135,7 +3135,7 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd2;
             row.write_s[0].entry = 4'd9;
           end
-          8'd74: begin
+          8'd75: begin
             row.address_f0 = 4'd3;
             row.address_f1 = 4'd2;
             row.address_s0 = 4'd6;
@@ -3165,7 +3165,7 @@ package chest_schedule_pkg;
             row.write_s[0].lane = 2'd0;
             row.write_s[0].entry = 4'd13;
           end
-          8'd75: begin
+          8'd76: begin
             row.address_f0 = 4'd3;
             row.address_f1 = 4'd1;
             row.address_s0 = 4'd9;
@@ -3191,7 +3191,7 @@ package chest_schedule_pkg;
             row.write_buffer.lane = 2'd1;
             row.write_buffer.entry = 4'd14;
           end
-          8'd76: begin
+          8'd77: begin
             row.address_f0 = 4'd2;
             row.address_f1 = 4'd1;
             row.address_s0 = 4'd13;
@@ -3211,7 +3211,7 @@ package chest_schedule_pkg;
             row.write_buffer.lane = 2'd2;
             row.write_buffer.entry = 4'd15;
           end
-          8'd77: begin
+          8'd78: begin
             row.address_f0 = 4'd3;
             row.address_f1 = 4'd2;
             row.address_s0 = 4'd14;
@@ -3227,7 +3227,7 @@ package chest_schedule_pkg;
             row.lane[2].source_b = 2'd2;
             row.lane[2].shift = 3'd0;
           end
-          8'd78: begin
+          8'd79: begin
             row.address_f0 = 4'd3;
             row.address_s2 = 4'd15;
             row.lane[0].gram = 1'b0;
@@ -3240,21 +3240,21 @@ package chest_schedule_pkg;
             row.write_buffer.lane = 2'd0;
             row.write_buffer.entry = 4'd0;
           end
-          8'd79: begin
+          8'd80: begin
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
             row.write_buffer.lane = 2'd1;
             row.write_buffer.entry = 4'd1;
           end
-          8'd80: begin
-          end
           8'd81: begin
+          end
+          8'd82: begin
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
             row.write_buffer.lane = 2'd2;
             row.write_buffer.entry = 4'd2;
           end
-          8'd82: begin
+          8'd83: begin
             row.write_buffer.valid = 1'b1;
             row.write_buffer.gram = 1'b0;
             row.write_buffer.lane = 2'd0;
@@ -3575,11 +3575,6 @@ package chest_schedule_pkg;
     case (lanes)
       2: begin
         case (index)
-          8'd0: begin
-            gate.lane[0] = 1'b1;
-            gate.lane[1] = 1'b1;
-            gate.recip = 1'b1;
-          end
           8'd1: begin
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
@@ -3601,7 +3596,9 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd5: begin
+            gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd6: begin
             gate.lane[1] = 1'b1;
@@ -3632,7 +3629,6 @@ package chest_schedule_pkg;
           end
           8'd15: begin
             gate.lane[1] = 1'b1;
-            gate.recip = 1'b1;
           end
           8'd16: begin
             gate.lane[1] = 1'b1;
@@ -3652,6 +3648,7 @@ package chest_schedule_pkg;
           end
           8'd20: begin
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd21: begin
             gate.lane[1] = 1'b1;
@@ -3682,7 +3679,6 @@ package chest_schedule_pkg;
           end
           8'd30: begin
             gate.lane[1] = 1'b1;
-            gate.recip = 1'b1;
           end
           8'd31: begin
             gate.lane[1] = 1'b1;
@@ -3702,6 +3698,7 @@ package chest_schedule_pkg;
           end
           8'd35: begin
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd36: begin
             gate.lane[1] = 1'b1;
@@ -3732,7 +3729,6 @@ package chest_schedule_pkg;
           end
           8'd45: begin
             gate.lane[1] = 1'b1;
-            gate.recip = 1'b1;
           end
           8'd46: begin
             gate.lane[1] = 1'b1;
@@ -3755,6 +3751,7 @@ package chest_schedule_pkg;
           8'd50: begin
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd51: begin
             gate.lane[0] = 1'b1;
@@ -3767,11 +3764,11 @@ package chest_schedule_pkg;
           8'd53: begin
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
-            gate.recip = 1'b1;
           end
           8'd54: begin
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd55: begin
             gate.lane[0] = 1'b1;
@@ -3911,24 +3908,18 @@ package chest_schedule_pkg;
           end
           8'd89: begin
             gate.lane[0] = 1'b1;
-            gate.lane[1] = 1'b1;
           end
           8'd90: begin
-            gate.lane[1] = 1'b1;
+            gate.lane[0] = 1'b1;
           end
           8'd91: begin
-            gate.lane[1] = 1'b1;
+            gate.lane[0] = 1'b1;
           end
           default: gate = '0;
         endcase
       end
       3: begin
         case (index)
-          8'd0: begin
-            gate.lane[0] = 1'b1;
-            gate.lane[1] = 1'b1;
-            gate.recip = 1'b1;
-          end
           8'd1: begin
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
@@ -3950,7 +3941,9 @@ package chest_schedule_pkg;
             gate.recip = 1'b1;
           end
           8'd5: begin
+            gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd6: begin
             gate.lane[1] = 1'b1;
@@ -3963,7 +3956,6 @@ package chest_schedule_pkg;
           end
           8'd9: begin
             gate.lane[1] = 1'b1;
-            gate.lane[2] = 1'b1;
           end
           8'd10: begin
             gate.lane[1] = 1'b1;
@@ -3988,7 +3980,6 @@ package chest_schedule_pkg;
           8'd15: begin
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
-            gate.recip = 1'b1;
           end
           8'd16: begin
             gate.lane[1] = 1'b1;
@@ -4002,6 +3993,7 @@ package chest_schedule_pkg;
           end
           8'd18: begin
             gate.lane[1] = 1'b1;
+            gate.lane[2] = 1'b1;
             gate.recip = 1'b1;
           end
           8'd19: begin
@@ -4010,6 +4002,7 @@ package chest_schedule_pkg;
           end
           8'd20: begin
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd21: begin
             gate.lane[1] = 1'b1;
@@ -4019,7 +4012,6 @@ package chest_schedule_pkg;
           end
           8'd23: begin
             gate.lane[1] = 1'b1;
-            gate.lane[2] = 1'b1;
           end
           8'd24: begin
             gate.lane[1] = 1'b1;
@@ -4048,7 +4040,6 @@ package chest_schedule_pkg;
           8'd30: begin
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
-            gate.recip = 1'b1;
           end
           8'd31: begin
             gate.lane[1] = 1'b1;
@@ -4072,13 +4063,14 @@ package chest_schedule_pkg;
           end
           8'd35: begin
             gate.lane[1] = 1'b1;
+            gate.lane[2] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd36: begin
             gate.lane[1] = 1'b1;
           end
           8'd37: begin
             gate.lane[1] = 1'b1;
-            gate.lane[2] = 1'b1;
           end
           8'd38: begin
             gate.lane[1] = 1'b1;
@@ -4111,7 +4103,6 @@ package chest_schedule_pkg;
           8'd45: begin
             gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
-            gate.recip = 1'b1;
           end
           8'd46: begin
             gate.lane[1] = 1'b1;
@@ -4125,6 +4116,7 @@ package chest_schedule_pkg;
           end
           8'd48: begin
             gate.lane[1] = 1'b1;
+            gate.lane[2] = 1'b1;
             gate.recip = 1'b1;
           end
           8'd49: begin
@@ -4133,16 +4125,16 @@ package chest_schedule_pkg;
           end
           8'd50: begin
             gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd51: begin
             gate.lane[1] = 1'b1;
           end
-          8'd53: begin
-            gate.recip = 1'b1;
+          8'd52: begin
+            gate.lane[1] = 1'b1;
           end
           8'd54: begin
-            gate.lane[0] = 1'b1;
-            gate.lane[1] = 1'b1;
+            gate.recip = 1'b1;
           end
           8'd55: begin
             gate.lane[0] = 1'b1;
@@ -4171,7 +4163,6 @@ package chest_schedule_pkg;
           8'd61: begin
             gate.lane[0] = 1'b1;
             gate.lane[1] = 1'b1;
-            gate.lane[2] = 1'b1;
           end
           8'd62: begin
             gate.lane[0] = 1'b1;
@@ -4260,6 +4251,7 @@ package chest_schedule_pkg;
           end
           8'd79: begin
             gate.lane[0] = 1'b1;
+            gate.lane[1] = 1'b1;
             gate.lane[2] = 1'b1;
           end
           8'd80: begin
@@ -4267,6 +4259,10 @@ package chest_schedule_pkg;
             gate.lane[2] = 1'b1;
           end
           8'd81: begin
+            gate.lane[0] = 1'b1;
+            gate.lane[2] = 1'b1;
+          end
+          8'd82: begin
             gate.lane[0] = 1'b1;
           end
           default: gate = '0;

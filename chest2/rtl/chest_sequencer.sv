@@ -70,12 +70,12 @@ module chest_sequencer
   logic          boundary_solve;
   logic [6:0]    boundary_bin;
   logic          normalizer_busy;
-  logic [3:0]    antenna_weak;
-  logic [3:0]    order_weak;
-  logic [3:0][1:0] order;
+  logic [3:0][10:0] antenna_key;
+  logic [3:0][1:0] order_held;
   logic [3:0][1:0] running_order;
   schedule_row_t steered;
   logic [1:0]    recip_column;
+  logic          fetched_solve;
 
   initial begin
     if (!lanes_supported(LANES)) begin
@@ -223,15 +223,11 @@ module chest_sequencer
     end
   end
 
-  // Order the antennas for the factor, the strong ones first
-  // Row 0 is fetched in the boundary cycle, before the flags are held, so it takes them from the
-  // Gram triangle. The first slot of a pass writes its last diagonal only at the edge before.
-  assign order = factor_order(boundary ? antenna_weak : order_weak);
-
   // Steer the factor and solve entries to the antennas in factor order
-  // The order is all zero outside RUN, so a masked row stays all zero.
+  // Rows from row 1 on take the order held at the boundary; row 0, fetched in the boundary cycle,
+  // has no steered field. The order is all zero outside RUN, so a masked row stays all zero.
   always_comb begin
-    running_order = (state == RUN) ? order : '0;
+    running_order = (state == RUN) ? order_held : '0;
     steered = masked;
     steered.address_f0 = {running_order[masked.address_f0[3:2]], running_order[masked.address_f0[1:0]]};
     steered.address_f1 = {running_order[masked.address_f1[3:2]], running_order[masked.address_f1[1:0]]};
@@ -288,17 +284,44 @@ module chest_sequencer
     end
   end
 
-  // The flags are read in the boundary cycle, and the first slot of a pass writes its last Gram
-  // diagonal at the edge just before it, so no diagonal may be written in that cycle.
+  // The sort reads the diagonals in the boundary cycle, and the first slot of a pass writes its
+  // last Gram diagonal at the edge just before it, so no diagonal may be written in that cycle.
   assert property (@(posedge clk) disable iff (!rst_n)
     boundary |-> !(control.write_g.valid && control.write_g.entry[3:2] == control.write_g.entry[1:0]));
 
-  // Hold the weak antennas of the bin that this slot factors
+  // Find a lane term of the factor or the solve in the fetched row
+  always_comb begin
+    fetched_solve = 1'b0;
+    for (int lane = 0; lane < MAX_LANES; lane++) begin
+      if (!fetched.lane[lane].gram && fetched.lane[lane].opcode != OP_NONE) begin
+        fetched_solve = 1'b1;
+      end
+    end
+  end
+
+  // The row fetched in the boundary cycle is steered before the order is held, so it may hold no
+  // factor or solve term, no reciprocal issue and no field that the order steers.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    boundary |-> fetched.address_f0 == '0
+                 && fetched.address_f1 == '0
+                 && fetched.address_s0 == '0
+                 && fetched.address_s1 == '0
+                 && fetched.address_s2 == '0
+                 && fetched.write_f == '0
+                 && fetched.write_s == '0
+                 && fetched.write_buffer == '0
+                 && !fetched.recip_issue
+                 && fetched.recip_index == '0
+                 && !fetched_solve);
+
+  // Hold the antenna order of the bin that this slot factors
+  // The sort reads the Gram triangle, which holds the bin's normalized Gram in the boundary cycle.
+  // The boundary that ends a pass starts no factor, so it clears the order.
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      order_weak <= '0;
+      order_held <= '0;
     end else if (boundary) begin
-      order_weak <= antenna_weak;
+      order_held <= solve_on ? factor_order(antenna_key) : '0;
     end
   end
 
@@ -333,26 +356,29 @@ module chest_sequencer
     .wr_exponent           (wr_exponent),
     .wr_data               (wr_data),
     .normalizer_busy       (normalizer_busy),
-    .antenna_weak          (antenna_weak)
+    .antenna_key           (antenna_key)
   );
 
-  // Antennas by factor position, those not weak first, each group in ascending order
-  function automatic logic [3:0][1:0] factor_order(input logic [3:0] weak_antennas);
+  // Antennas by factor position, a stable sort on descending keys
+  // Antenna first stands ahead of a higher antenna second when its key is at least as large, so
+  // equal keys keep index order. Six comparisons give each antenna's position, and the order is
+  // the inverse of the positions.
+  function automatic logic [3:0][1:0] factor_order(input logic [3:0][10:0] keys);
+    logic [3:0][1:0] positions;
     logic [3:0][1:0] antennas;
-    logic [1:0]      position;
-    antennas = '0;
-    position = 2'd0;
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      if (!weak_antennas[antenna]) begin
-        antennas[position] = 2'(antenna);
-        position = position + 2'd1;
+    positions = '0;
+    for (int first = 0; first < 4; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        if (keys[first] >= keys[second]) begin
+          positions[second] = positions[second] + 2'd1;
+        end else begin
+          positions[first] = positions[first] + 2'd1;
+        end
       end
     end
+    antennas = '0;
     for (int antenna = 0; antenna < 4; antenna++) begin
-      if (weak_antennas[antenna]) begin
-        antennas[position] = 2'(antenna);
-        position = position + 2'd1;
-      end
+      antennas[positions[antenna]] = 2'(antenna);
     end
     return antennas;
   endfunction

@@ -22,6 +22,12 @@ H_READ_ROWS = (0, 1)
 H_LOAD_ROWS = (3, 4)
 NORMALIZER_READ_ROWS = 19
 
+# First row that may read, write or issue for the factor and the solve. The antenna order of a bin is
+# registered at the slot boundary, so row 0, which is fetched in the boundary cycle, must not need it.
+ORDER_ROW = 1
+ORDERED_PORTS = ("F0", "F1", "S0", "S1", "S2", "RP")
+ORDERED_WRITES = ("F", "S", "BUF")
+
 FORMATS = Path(__file__).resolve().parent.parent / "rtl" / "chest_arith_pkg.sv"
 
 
@@ -255,6 +261,8 @@ class Scheduler:
             start = max(start, self.ecap_row - 2 - (len(op.terms) - 1))
         start = max(start, op.min_last - (len(op.terms) - 1))
         start = max(start, op.min_write - TERM_TO_WRITE - (len(op.terms) - 1))
+        if op.cls == "fs":
+            start = max(start, ORDER_ROW)
         return start
 
     def try_place(self, op, start):
@@ -310,7 +318,7 @@ class Scheduler:
 
     def schedule_recip(self, j):
         value = ("V", j, j)
-        row = self.value_ready(value)
+        row = max(self.value_ready(value), ORDER_ROW)
         while row in self.recip_use:
             row += 1
         self.recip_use[row] = j
@@ -486,6 +494,21 @@ class Scheduler:
                 if key in writes:
                     faults.append(f"{op.name} and {writes[key]} write {group} port {port} in row {op.write_row}")
                 writes[key] = op.name
+        # Rows fetched before the order is registered hold no factor or solve work
+        for index, entry in sorted(self.rows().items()):
+            if index >= ORDER_ROW:
+                continue
+            for port in sorted(entry["ports"]):
+                if port in ORDERED_PORTS:
+                    faults.append(f"port {port} is read in row {index}, before the order row {ORDER_ROW}")
+            for group, port in sorted(entry["writes"]):
+                if group in ORDERED_WRITES:
+                    faults.append(f"{group} port {port} is written in row {index}, before the order row {ORDER_ROW}")
+            for lane, (cls, *_) in sorted(entry["lanes"].items()):
+                if cls == "fs":
+                    faults.append(f"lane {lane} runs a factor or solve term in row {index}, before the order row {ORDER_ROW}")
+            if "recip" in entry["misc"]:
+                faults.append(f"reciprocal issued in row {index}, before the order row {ORDER_ROW}")
         first_buffer_write = min(op.write_row for op in self.ops if any(w[0] == "BUF" for w in op.writes))
         if first_buffer_write < NORMALIZER_READ_ROWS:
             faults.append(f"buffer written in row {first_buffer_write} while the normalizer still reads it")
