@@ -7,8 +7,8 @@ module chest_tb;
   parameter int LANES = 2;
 
   localparam int BINS = 128;
-  localparam int BLOCKS = 8;
-  localparam int SETS = 13;
+  localparam int BLOCKS = 9;
+  localparam int SETS = 15;
   localparam int STREAM_MAX = 1024;
   localparam int PASS_LIMIT = BINS * 288 / LANES;
   localparam int CLEAR_MIN = 256;
@@ -39,12 +39,15 @@ module chest_tb;
   localparam int SET_SILENT_ANTENNA = 11;
   localparam int SET_ANTENNA_ORDER = 12;
   localparam int SET_ANTENNA_ORDER_SIGMA2_0 = 13;
+  localparam int SET_WEAK_PAIRS = 14;
+  localparam int SET_WEAK_PAIRS_SIGMA2_0 = 15;
 
   // Blocks of the antenna runs in chest2/tests/cases/blocks.hex
   localparam int BLOCK_WEAK_ANTENNA = 4;
   localparam int BLOCK_STRONG_ANTENNA = 5;
   localparam int BLOCK_SILENT_ANTENNA = 6;
   localparam int BLOCK_ANTENNA_ORDER = 7;
+  localparam int BLOCK_WEAK_PAIRS = 8;
 
   // Entries of chest2/tests/cases/table.hex
   localparam int CFG_DEFAULTS = 0;
@@ -69,6 +72,8 @@ module chest_tb;
   localparam int CFG_SILENT_ANTENNA = 19;
   localparam int CFG_ANTENNA_ORDER = 20;
   localparam int CFG_ANTENNA_ORDER_SIGMA2_0 = 21;
+  localparam int CFG_WEAK_PAIRS = 22;
+  localparam int CFG_WEAK_PAIRS_SIGMA2_0 = 23;
 
   localparam logic [23:0] PASS_REQUEST = 24'h10;
 
@@ -131,7 +136,7 @@ module chest_tb;
   logic [95:0] block_table [BLOCKS * 512];
   logic [63:0] weight_table [SETS * BINS * 8];
   logic [3:0] exponent_table [SETS * BINS];
-  logic [3:0] weak_table [SETS * BINS];
+  logic [19:0] order_table [SETS * BINS];
   logic [127:0] stream_table [STREAM_MAX];
   logic [31:0] table_entry [32];
 
@@ -139,7 +144,7 @@ module chest_tb;
     $readmemh("chest2/tests/cases/blocks.hex", block_table);
     $readmemh("chest2/tests/cases/weights.hex", weight_table);
     $readmemh("chest2/tests/cases/exponents.hex", exponent_table);
-    $readmemh("chest2/tests/cases/orders.hex", weak_table);
+    $readmemh("chest2/tests/cases/orders.hex", order_table);
     $readmemh("chest2/tests/cases/stream.hex", stream_table);
     $readmemh("chest2/tests/cases/table.hex", table_entry);
   end
@@ -288,54 +293,92 @@ module chest_tb;
   endfunction
 
   // Factor order coverage
-  // The order is taken from the vectors' weak mask of each bin, and a bin counts only when its burst
-  // matched the weights of that order bit-exactly. The netlist has no sequencer hierarchy to sample.
-  int order_hits [256];
+  // Each line of orders.hex holds a bin's weak mask and then t_0 to t_3, one hex digit each. A bin counts
+  // for its order only when its burst matched the weights bit-exactly. The netlist has no sequencer
+  // hierarchy to sample.
+  localparam int ORDER_CODES = 256;
 
-  function automatic logic [7:0] factor_order(logic [3:0] weak_mask);
-    logic [7:0] order;
-    int position;
-    position = 0;
-    order = '0;
-    for (int pass = 0; pass < 2; pass++)
-      for (int antenna = 0; antenna < 4; antenna++)
-        if (weak_mask[antenna] == 1'(pass)) begin
-          order[2 * position +: 2] = 2'(antenna);
-          position++;
-        end
-    return order;
+  int order_hits [ORDER_CODES];
+  bit order_due [ORDER_CODES];
+
+  // Orders as 2 bits an antenna, t_0 in bits 1:0
+  function automatic logic [7:0] factor_order(int set, int bin);
+    logic [19:0] line;
+    line = order_table[(set - 1) * BINS + bin];
+    return {line[1:0], line[5:4], line[9:8], line[13:12]};
   endfunction
 
   function automatic string order_text(logic [7:0] order);
     return $sformatf("%0d%0d%0d%0d", order[1:0], order[3:2], order[5:4], order[7:6]);
   endfunction
 
-  function automatic void sample_order(int set, int bin);
-    if (set != SET_ZERO)
-      order_hits[factor_order(weak_table[(set - 1) * BINS + bin])]++;
+  function automatic bit is_permutation(logic [7:0] order);
+    logic [3:0] seen;
+    seen = '0;
+    for (int position = 0; position < 4; position++)
+      seen[order[2 * position +: 2]] = 1'b1;
+    return seen == 4'hf;
   endfunction
 
-  // Fail if an order that the rule can choose was never hit
-  function automatic void check_orders(bit required);
+  // Check that every order in the vectors is a permutation that puts the strong antennas first in index order
+  function automatic void check_order_table();
+    int bad;
+    bad = 0;
+    for (int set = 1; set <= SETS; set++)
+      for (int bin = 0; bin < BINS; bin++) begin
+        logic [19:0] line;
+        logic [7:0] order;
+        logic [3:0] weak_mask;
+        int position;
+        bit ok;
+        line = order_table[(set - 1) * BINS + bin];
+        order = factor_order(set, bin);
+        weak_mask = line[19:16];
+        ok = line[3:2] == 2'b00 && line[7:6] == 2'b00 && line[11:10] == 2'b00 && line[15:14] == 2'b00;
+        ok &= is_permutation(order);
+        position = 0;
+        for (int antenna = 0; antenna < 4; antenna++)
+          if (!weak_mask[antenna]) begin
+            ok &= int'(order[2 * position +: 2]) == antenna;
+            position++;
+          end
+        if (!ok) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("orders.hex: set %0d bin %0d holds %h", set, bin, line));
+        end
+      end
+  endfunction
+
+  function automatic void sample_order(int set, int bin);
+    if (set != SET_ZERO)
+      order_hits[factor_order(set, bin)]++;
+  endfunction
+
+  // Mark the orders of a set whose bins were all read after its pass
+  function automatic void orders_due(int set);
+    if (set != SET_ZERO)
+      for (int bin = 0; bin < BINS; bin++)
+        order_due[factor_order(set, bin)] = 1;
+  endfunction
+
+  // Fail if an order of a set read in full, or any order where all are required, was never hit
+  function automatic void check_orders(bit all_required);
     string text;
-    bit listed [256];
     int reached;
     int total;
     reached = 0;
     total = 0;
     text = "";
-    for (int weak_mask = 0; weak_mask < 16; weak_mask++) begin
-      logic [7:0] order;
-      order = factor_order(4'(weak_mask));
-      if (listed[order])
+    for (int order = 0; order < ORDER_CODES; order++) begin
+      if (!is_permutation(8'(order)))
         continue;
-      listed[order] = 1;
       total++;
-      text = {text, $sformatf(" %s:%0d", order_text(order), order_hits[order])};
+      text = {text, $sformatf(" %s:%0d", order_text(8'(order)), order_hits[order])};
       if (order_hits[order] != 0)
         reached++;
-      else if (required)
-        fail($sformatf("factor order %s never hit", order_text(order)));
+      else if (all_required || order_due[order])
+        fail($sformatf("factor order %s never hit", order_text(8'(order))));
     end
     note($sformatf("%0d of %0d factor orders hit (order:bursts)%s", reached, total, text));
   endfunction
@@ -829,6 +872,8 @@ module chest_tb;
     end while (!all && waited < 3000);
     if (!all)
       fail("not every bin was read after det_pass_done");
+    else
+      orders_due(bin_new[0]);
   endtask
 
   task automatic wait_follow_done();
@@ -1202,8 +1247,8 @@ module chest_tb;
     ring_check_status(table_entry[CFG_ANTENNA_ORDER_SIGMA2_0][23:0], 0, 2);
 
     // Reset the core while a bin is factored in an order of its own
-    reset_order = factor_order(weak_table[(SET_ANTENNA_ORDER - 1) * BINS + RESET_BIN]);
-    if (reset_order == factor_order(4'h0))
+    reset_order = factor_order(SET_ANTENNA_ORDER, RESET_BIN);
+    if (reset_order == 8'b11_10_01_00)
       fail($sformatf("bin %0d of weight set %0d is factored in natural order", RESET_BIN, SET_ANTENNA_ORDER));
     detector_mode = DETECTOR_CYCLIC;
     request_pass(CFG_ANTENNA_ORDER, SET_ANTENNA_ORDER, "with sigma2 64", start_cycle);
@@ -1225,6 +1270,20 @@ module chest_tb;
     ring_check_status(table_entry[CFG_ANTENNA_ORDER][23:0], 0, 1);
   endtask
 
+  // Two weak antennas at every ordered pair of positions and three at every strength order: a pass on the
+  // default sigma2, then one requested over the ring with sigma2 0 on the same banks
+  task automatic run_weak_pairs();
+    longint start_cycle;
+    run_antenna("weak pairs", BLOCK_WEAK_PAIRS, SET_WEAK_PAIRS, CFG_WEAK_PAIRS);
+    detector_mode = DETECTOR_CYCLIC;
+    request_pass(CFG_WEAK_PAIRS_SIGMA2_0, SET_WEAK_PAIRS_SIGMA2_0, "with sigma2 0", start_cycle);
+    wait_pass_done("the weak pairs pass with sigma2 0");
+    wait_all_bins_read();
+    detector_mode = DETECTOR_IDLE;
+    note("every weak pairs bin read after det_pass_done");
+    ring_check_status(table_entry[CFG_WEAK_PAIRS_SIGMA2_0][23:0], 0, 2);
+  endtask
+
   // Watchdog
   initial begin
     #(4_000_000.0);
@@ -1238,8 +1297,13 @@ module chest_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     set_all_bins(SET_ZERO);
+    for (int order = 0; order < ORDER_CODES; order++) begin
+      order_hits[order] = 0;
+      order_due[order] = 0;
+    end
     #(0.1);
     note($sformatf("test %s", test_name));
+    check_order_table();
     case (test_name)
       "workload": run_workload();
       "ingest": run_ingest();
@@ -1252,6 +1316,7 @@ module chest_tb;
       "strong_antenna": run_antenna("strong antenna", BLOCK_STRONG_ANTENNA, SET_STRONG_ANTENNA, CFG_STRONG_ANTENNA);
       "silent_antenna": run_antenna("silent antenna", BLOCK_SILENT_ANTENNA, SET_SILENT_ANTENNA, CFG_SILENT_ANTENNA);
       "antenna_order": run_antenna_order();
+      "weak_pairs": run_weak_pairs();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_idle(20);
@@ -1259,7 +1324,7 @@ module chest_tb;
       fail($sformatf("%0d expected passes never finished", pass_sets.size()));
     note($sformatf("%0d bursts checked (%0d old and %0d new during passes, %0d waited), %0d passes",
                    bursts_checked, bursts_old, bursts_new, bursts_waited, passes_done));
-    check_orders(test_name == "antenna_order");
+    check_orders(test_name == "weak_pairs");
     if (errors == 0)
       $display("BENCH PASS");
     else begin
