@@ -610,3 +610,85 @@ scan chain are judged from the RTL, the schedule and the gate script only.
      - Release 1.4.1 adds a clock repeater (``sg13g2_buf_16``) at the middle of the port's path by ``eco4/eco4_clock_root.tcl`` in ECO 4's stage; the root buffer's input slew falls to 99 ps on sign-off's own SPEF, and the ``core_clk`` mean arrival rises by 62 ps at slow, which the port budgets follow (*ECO 4 of chest*, section Clock repeater). Releases 1.0 to 1.3 keep the unbuffered net, since their layouts are released.
      - own check ``check-clock-slew`` on the ECO 4 layout; sign-off's extraction read in OpenSTA; sign-off's frozen clock tree with the repeater and the root buffer listed
      - closed: run release-1.4.1, own clock-slew check PASS, worst 213 ps at slow (another net), root buffer input 99 ps on sign-off's SPEF
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the sources in ``chest2/`` with the weak antennas
+factored in descending order of their normalized diagonal (finding R3 above), the
+order registered at the slot boundary and read from row 1, the scale step's
+exception by RTL names, and layout stages that read wires as sign-off extracts them
+(*frogmouth-chest release 2.0 plan*). The plan was given with the requirements and
+the specification to one reader who had no part in it, who worked the cases below
+with the schedule generator and the model but not the RTL or the bench.
+
+Cases worked without a fault: the sort formula against the model's
+``antenna_order`` for every key combination over 0, 1, 5, 1022, 1023 and 1024
+(equal keys in index order, 1023 before 1022, a strong antenna before a weak one at
+1023); with ``ORDER_ROW = 1`` row 0 holds only the bank read, the first factor or
+solve write lands in row 5 and the last in row 92 (two lanes) or 83 (three lanes);
+the last reciprocal result lands in row 50 and the scale step stands in row 54; after
+a core reset in mid pass no row from row 1 on reads a stale order, since the first
+slot's sort reads row 52 after the last Gram write in row 51; the end-of-pass window
+of about 258 cycles against 272; the clock repeater of release 1.4.1 (142 ps at its
+input, 99 ps at the root); the cut resistance and capacitance factors against those
+that ECO 4 measured; and closing the feedthrough row to repair buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 25 20 8
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+     - Status
+   * - V1
+     - The plan's size argument mixed two counts: 65,961 cells is release 1.2's, with 8,070 ties, and 8,079 ties belong to another run. Sharing ties as ECO 3 did gives about 59,004 cells and 982,258 um2 on release 1.2's layout, already 4,051 um2 over 978,207, and the sort and ECO 4's function add about 550 cells. ECO 3 also removed 670 repair cells and sized the scan-enable tree.
+     - high
+     - The stages share the ties at placement, build the scan-enable tree's two lowest levels of sg13g2_buf_1 and sg13g2_buf_4, and set the global-route setup margin from the measured gap to the routed reading. A fresh synthesis of chest2 also has about 1,900 fewer logic cells than release 1.4.1's patched gates. The plan now gives these steps.
+     - ``eco3/count_cells.py`` on the final DEF of each trial (*Respin of chest*, section Trials)
+     - trial chest2-i: 58,781 cells, 971,620 um2; sign-off run open
+   * - V2
+     - A bin with any power has a strong antenna, since the largest normalized diagonal is at least 2^14, so the 24 orders need one strong and three weak antennas with distinct keys, not four weak ones. Two weak antennas give only 12 orders, and release 1.4.1's vectors held weak masks, which no longer fix the order (weak antennas 1 and 2 with k1 < k2 give 0 3 2 1).
+     - medium
+     - ``orders.hex`` holds each bin's order beside its weak mask, the generator fails unless the runs reach all 24 orders and each order changes some burst under every other, and the plan and the specification say one strong and three weak antennas.
+     - bench runs ``weak_pairs`` and ``strong_antenna`` (24 orders each); ``make chest2-sort-mutants`` (10 of 10 caught)
+     - closed
+   * - V3
+     - The clock target bounds the ``core_clk`` mean arrival at slow from above only. A tree at 1.977 ns passes it, and a top balanced to release 1.4.1's 2.039 ns then launches the detector outputs 62 ps early against a minimum output delay of 0 ns and loses that much hold. Typical and fast are not bounded.
+     - medium
+     - The release note and the integration notes give the mean arrival at all three corners against release 1.4.1's, and a top must take the release 2.0 views.
+     - sign-off's ``clock_latency_ns`` at each corner against release 1.4.1's
+     - open
+   * - V4
+     - The plan's tie reach of 50 um is looser than ECO 3's tie check, which fails beyond 47.14 um, and a tie at the centroid of its pins can lie 78.75 um from one of them (seven pins at x = 0, one at x = 90).
+     - medium
+     - The placement stage groups with ECO 3's grouping, whose reach follows from the density of constant pins (47.1 um on chest2), keeps an existing tie within reach of every pin of its group, and holds the shared ties dont_touch, so no repair moves or splits them. ECO 3's tie check judges the final layout.
+     - tie check on the final chest2 layout
+     - open
+   * - V5
+     - A silent antenna is not always last: with antenna 0 silent and antenna 2 about 50 dB down at sigma2 = 0 the keys are 0, 1024, 0, 1024 and the order is 1 3 0 2, as in release 1.4.1. The weights do not change, because a zero column leaves the Gram block-diagonal.
+     - low
+     - The specification says that a silent antenna has the smallest key and keeps index order among equal keys; no assertion or coverage point assumes it last.
+     - bench run ``silent_antenna``, bit-exact
+     - closed
+   * - V6
+     - ``inversion_cycles`` counts from the block's last beat, so it bounds the start-to-``det_pass_done`` latency from above, and the interface has no latency row to update. The plan's 95 rows and 18,343 cycles are not what the generator gives (solve end 94 at two lanes and 85 at three, pass bounds 18,354 and 12,249).
+     - low
+     - The specification names the figure as an upper bound and gives the generator's rows. The bench measures 18,342 cycles at two lanes, as in release 1.4.1, within the goal of 18,432.
+     - bench run ``workload``, ``FIGURE inversion_cycles``
+     - closed
+   * - V7
+     - The correlation target covers only the func mode and setup and hold. Run r6c missed sign-off by 37 ps on a removal check at ``core_rst_n``'s synchronizer in shift mode, which a func-only list of hold endpoints never holds.
+     - low
+     - The correlation record of release 2.0 compares both modes and the recovery and removal checks as well.
+     - correlation of the chest2 layout against sign-off's timing reports
+     - open
+   * - V8
+     - An antenna 10 dB down is weak in only 22.3% of bins, so the 30 and 10 dB rows mostly hold one weak antenna, and the order differs from release 1.4.1's in 11.3% of them (40 and 20 dB: 99.8% and 50.0%).
+     - low
+     - The accuracy report prints for each row the share of bins whose order differs from release 1.4.1's (about 21% in the 30 and 10 dB rows), and the rows stay as the targets name them.
+     - ``model/accuracy.py`` of chest2, seeds 1 to 5 and 6 to 10
+     - closed

@@ -6,8 +6,8 @@ Release 2.0 is a respin of release 1.4.1 from whole sources in ``chest2/`` and a
 release 1.4.1's outline, ports, pins and port budgets, so that a top built for release 1.4.1
 takes it unchanged. It keeps the function of release 1.4.1 and adds one change, the order of
 the weak antennas. The other changes fix weaknesses of the 1.x layouts at their cause. This
-plan was written before the RTL changed and was reviewed as it stands here (*frogmouth-chest
-design review*, section Release 2.0).
+plan was written before the RTL changed, reviewed (*frogmouth-chest design review*, section
+Release 2.0) and then corrected for the findings V1 to V8.
 
 Function
 ========
@@ -30,10 +30,11 @@ k_t = Gn[t][t].re, which is below 1024, for a weak one. The factor position of a
 
 so the strong antennas (equal keys) keep index order and come first. Six comparisons of 11
 bits give the twelve relations, each position is a sum of three bits, and the order
-t_0..t_3 is the inverse of pos. Every one of the 24 permutations can be chosen (all four
-antennas weak with distinct diagonals), against 12 in release 1.4.1. A silent antenna has a
-normalized diagonal equal to the normalized noise term, which is the smallest key, so it is
-factored last, as in release 1.4.1.
+t_0..t_3 is the inverse of pos. A bin with any power has a strong antenna, because its
+largest normalized diagonal is at least 2^14, so all 24 permutations occur only with one
+strong and three weak antennas of distinct diagonals, and two weak antennas give 12 orders
+(finding V2). A silent antenna has the smallest key and keeps index order among equal keys,
+so it is not always last, and its zero column leaves the weights unchanged (finding V5).
 
 Where the order is decided
 --------------------------
@@ -52,13 +53,11 @@ of factor column 0 and the solve terms y00 and y10 in row 0 today (reciprocal ro
 and 45; solve end 94 of 143 rows at two lanes, 84 of 95 at three). The schedule generator gets
 a first row for factor and solve work, ``ORDER_ROW = 1``: no reciprocal issue, no factor or
 solve read and no factor, solve or buffer write entry may fall in a row below it. Every write
-of a bin lands by row 92 (two lanes) or 82 (three lanes), well before the next boundary, so no
-write of bin p is steered by the order of bin p+1. The change moves the factor-and-solve chain
-by at most one row: the solve ends at 95 and 85, inside the slots of 143 and 95 rows, and the
-pass takes at most one cycle more, 18,343 cycles at two lanes against the locked goal of
-36,864 / 2 = 18,432. The pass latency at the ports (start to ``det_pass_done``) is given
-again by the bench's ``inversion_cycles``, and the specification's schedule table and the
-interface's latency row are updated with the measured figure.
+of a bin lands by row 92 (two lanes) or 83 (three lanes), well before the next boundary, so no
+write of bin p is steered by the order of bin p+1. The generator then ends the solve at row 94
+of 143 at two lanes and 85 of 95 at three, with pass bounds of 18,354 and 12,249 cycles
+against the locked goal of 36,864 / LANES (finding V6). The bench's ``inversion_cycles``, an
+upper bound on the start-to-``det_pass_done`` latency, gives the measured figure.
 
 Outside a pass the order register is held at zero like the schedule row, and a core reset
 clears it. Its flops are scan flops on a ``core_clk`` chain like every other. A reset in mid
@@ -108,6 +107,7 @@ sign-off does (1.12 at slow, 0.88 at fast). The route and repair stages time the
 on sign-off's own extraction (the DEF extracted with the kit's rules, one SPEF a corner).
 After routing and at the end of repair, the flow's reading must lie within 50 ps of sign-off's
 on the 100 worst setup endpoints at slow and the 100 worst hold endpoints at fast. The
+comparison covers both modes and the recovery and removal checks as well (finding V7). The
 placement and clock-tree stages record their gap to the routed reading, and the repair aims
 are set from those gaps.
 
@@ -130,21 +130,26 @@ Clock entry
 ``core_clk`` enters at the middle of the west edge and runs unloaded about 1.2 mm to the tree's
 root in the centre. Release 1.4.1 added one sg13g2_buf_16 at the middle of that path by ECO,
 which brought the root's input slew from 258 to 99 ps. Release 2.0 places that repeater in the
-clock-tree stage, before the tree is built, at the midpoint of the port-to-root path, and the
-tree is balanced with it in place. The own clock-slew check reads the layout on extraction
+clock-tree stage, once the tree is built, at the midpoint of the port-to-root path, so that
+it delays every register alike. The own clock-slew check reads the layout on extraction
 that agrees with sign-off's and must find at most 240 ps on every pin of both clocks' networks
 at every corner and mode. The ``core_clk`` mean arrival at slow must be at most release
-1.4.1's 2.039 ns, and the record states the port skew.
+1.4.1's 2.039 ns, and the record states the port skew. A top balanced to release 1.4.1's
+arrival would see an earlier release 2.0 tree as lost hold at the detector outputs, so the
+release note and the integration notes give the mean arrival at all three corners against
+release 1.4.1's (finding V3).
 
 Ties
 ----
 
-The 1.x floorplan stage put one tie cell on every constant pin (8,079 ties), and ECO 3 shared
-them afterwards (1,114 ties, at most 8 pins each, within 47 um). Release 2.0 shares ties from
-placement on: after global placement each constant pin joins a tie of its polarity within a
-reach of 50 um, at most 8 pins a tie, placed at the centroid of its pins, with the SRAM pins of
-a channel tied only inside that channel. The tie check of ECO 3 judges the final layout. At
-most 1,300 ties are allowed.
+The 1.x floorplan stage put one tie cell on every constant pin (8,070 ties in release 1.2),
+and ECO 3 shared them afterwards (1,113 ties, at most 8 pins each, within 47 um). Release 2.0
+shares ties from placement on: after the first legalization each tie is put beside its pin,
+and ECO 3's grouping gives each group of at most 8 pins of one kind and one fence an existing
+tie within the reach that the density of constant pins sets (47.1 um on chest2), with the
+SRAM pins of a channel tied only inside that channel. The shared ties and their nets are held
+dont_touch, so no repair splits them. The tie check of ECO 3 judges the final layout with the
+same reach (finding V4). At most 1,300 ties are allowed.
 
 Scan
 ----
@@ -159,6 +164,9 @@ Size, power and timing
 The standard cells without fill must stay at or below release 1.4.1's 59,063 cells and
 978,207 um2 (counted as ECO 3 counted them), full-load power at or below 21.460 mW, idle and
 training-only power within 15% and 40% of full load. Sign-off must give setup of at least
-+0.35 ns at slow and hold of at least +0.05 ns at every corner. Release 1.0 had 65,961 cells,
-of which 8,079 were ties, so shared ties alone bring the count near 59,000; the repair's
-buffers at the gentler slew aim pay for the new sort logic (estimated at 150 cells).
++0.35 ns at slow and hold of at least +0.05 ns at every corner. The release flow on the
+chest2 RTL gives 65,421 cells and 1,020,353 um2 with 8,065 ties (run chest2-base). Shared ties
+take about 6,950 cells and 50,000 um2 off, the scan-enable tree's two lowest levels of
+sg13g2_buf_1 and sg13g2_buf_4 about 8,000 um2, and a global-route setup margin set from the
+measured gap to the routed reading keeps the repair from buffering paths that routing closes
+anyway (finding V1).
