@@ -70,6 +70,80 @@ proc repair_round {} {
 repair_round
 repair_round
 
+# Centre each shared tie among its pins
+# The repairs after placement move some pins away from the tie that was chosen for them,
+# up to 5 um past the grouping's reach. With the placement now final, each tie moves to
+# the point that is nearest in x plus y to its farthest pin, the middle of the pins'
+# spread along both diagonals.
+if {$share_ties} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set centred 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set sums {}
+    set differences {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} continue
+        lassign [$load getAvgXY] found x y
+        if {!$found} { lassign [[$load getInst] getLocation] x y }
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+      }
+    }
+    if {![llength $sums]} continue
+    set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+    set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+    $inst setLocation [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]
+    incr centred
+  }
+  detailed_placement
+  puts "route: centred $centred shared ties among their pins"
+
+  # Give the pins that a centred tie still cannot reach a tie of their own kind
+  set groups [open $build_dir/3_tie_groups.tsv]
+  regexp {([0-9.]+)} [gets $groups] -> reach
+  close $groups
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set output [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+    lassign [$output getAvgXY] found tie_x tie_y
+    set far {}
+    foreach load [[$output getNet] getITerms] {
+      if {$load eq $output} continue
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $tie_x) + abs($y - $tie_y) > $reach * $dbu} { lappend far $load }
+    }
+    if {![llength $far]} continue
+    set tie [odb::dbInst_create $block [$inst getMaster] shared_tie_far_$added]
+    set net [odb::dbNet_create $block shared_tie_far_${added}_net]
+    [$tie findITerm [[$output getMTerm] getName]] connect $net
+    set held [[$output getNet] isDoNotTouch]
+    [$output getNet] setDoNotTouch 0
+    foreach load $far {
+      $load disconnect
+      $load connect $net
+    }
+    [$output getNet] setDoNotTouch $held
+    if {[region_group [[lindex $far 0] getInst]] ne "NULL"} {
+      [region_group [[lindex $far 0] getInst]] addInst $tie
+    }
+    lassign [[lindex $far 0] getAvgXY] found x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr added
+  }
+  if {$added} {
+    detailed_placement
+  }
+  puts "route: $added ties added for pins beyond the reach of $reach um"
+}
+
 # Repair antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas
