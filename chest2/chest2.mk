@@ -36,7 +36,7 @@ chest2-sort-mutants:
 # scale step's constraints of chest2 and the settings of chest2/settings.tcl.
 CHEST2_SDC := constraints/func.sdc chest2/constraints/scale_step.sdc
 CHEST2_MAKE = $(MAKE) --no-print-directory BUILD=$(CHEST2_BUILD) RTL="$(CHEST2_RTL)" SDC="$(CHEST2_SDC)" \
-  FLOW_SETTINGS=chest2/settings.tcl
+  FLOW_SETTINGS=chest2/settings.tcl FLOW_INPUTS=chest2/pins.tsv
 
 chest2-synth:
 	$(CHEST2_MAKE) synth

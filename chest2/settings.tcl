@@ -1,5 +1,9 @@
 # Layout settings of chest2 that differ from the released levels
 
+# Pins
+# Release 2.0 is a drop-in for release 1.4.1, so its pins stand where release 1.4.1's do.
+set pin_table chest2/pins.tsv
+
 # Wire model of the stages
 set wire_model signoff
 

@@ -375,9 +375,35 @@ fence_port_registers fft_strip $south_pins $fft_box
 fence_port_registers detector_strip $north_pins $detector_box
 adopt_channel_buffers
 
+# Place the pins where a released layout has them
+# A level that must be a drop-in for a release takes each pin's layer and box from the
+# release's table.
+if {$pin_table ne ""} {
+  set table [open $pin_table]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "pin\t*" $line]} continue
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  close $table
+  set unplaced 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} { incr unplaced }
+  }
+  if {$unplaced} {
+    error "floorplan: $pin_table leaves $unplaced pins unplaced"
+  }
+  puts "floorplan: $placed pins placed from $pin_table"
+}
+
 # Place the clock pin at the middle of the west edge
 set middle [expr {$die_height / 2}]
-place_pin -pin_name $clock_pin -layer $horizontal_pin_layer -location [list 0 $middle] -force_to_die_boundary
+if {$pin_table eq ""} {
+  place_pin -pin_name $clock_pin -layer $horizontal_pin_layer -location [list 0 $middle] -force_to_die_boundary
+}
 
 # Put the FFT, detector and west pins on their edges
 set south {}
@@ -403,7 +429,9 @@ set west_end [expr {$middle + $west_pin_span / 2}]
 set_io_pin_constraint -pin_names $south -region bottom:$south_begin-$south_end
 set_io_pin_constraint -pin_names $north -region top:$north_begin-$north_end
 set_io_pin_constraint -pin_names $west -region left:$west_begin-$west_end
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+if {$pin_table eq ""} {
+  place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+}
 puts "floorplan: [llength $south] south, [llength $north] north and [expr {[llength $west] + 1}] west pins"
 
 # Report the utilization with the tie cells that the floorplan added

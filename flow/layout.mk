@@ -8,9 +8,11 @@ PYTHON ?= python3
 # A level's own settings file, read after flow/settings.tcl, changes the stages for that level
 # alone; without one the stages run as released.
 FLOW_SETTINGS ?=
+# Files that a level's settings name, stamped with the settings
+FLOW_INPUTS ?=
 LAYOUT_ENV = BUILD=$(BUILD) SDC="$(SDC)" FLOW_SETTINGS=$(FLOW_SETTINGS)
 # Scripts are stamped by content, so a stage reruns after a real edit and not after a touch
-LAYOUT_COMMON = flow/settings.tcl flow/stage.tcl $(SDC) $(FLOW_SETTINGS)
+LAYOUT_COMMON = flow/settings.tcl flow/stage.tcl $(SDC) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 
 # Run one stage script, keep its log and show its own progress lines
 define layout_stage

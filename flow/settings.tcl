@@ -72,6 +72,8 @@ set south_pins {fft_*}
 set north_pins {det_*}
 set clock_pin core_clk
 set west_pin_span 320.0
+# A table of each pin's layer and box, which then replaces the pin placement (none: "")
+set pin_table ""
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal2
 
