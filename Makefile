@@ -74,7 +74,8 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 # chest_eco2, chest_eco3 and chest_eco4, each on the routed database of the one before and
 # each followed by the own checks on its layout. Each released level's final DEF must equal
 # its release's. A level's sign-off and own checks run beside the layout of
-# the next level.
+# the next level. The respin chest2 is laid out beside the sign-off of chest_eco4 and
+# signed off last, against release 1.4.1's final layout.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
 # Compare a released level's final DEF with its released sum
@@ -95,7 +96,7 @@ check-released:
 	  echo "released: $(LEVEL) final DEF equals run $$run ($$actual)"
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD) $(CHEST2_BUILD)
 	$(MAKE) synth final
 	$(MAKE) --no-print-directory check-released LEVEL=$(TOP) DEF=$(BUILD)/6_final.def
 	@rm -f $(BUILD)/signoff.failed; \
@@ -118,12 +119,15 @@ signoff:
 	    $(MAKE) eco3-own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) eco4; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
 	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco4 DEF=$(ECO4_BUILD)/6_final.def || exit 1; \
-	  signoff run $(SIGNOFF_FLAGS) $(ECO4_CONFIG) -D build=$(ECO4_BUILD) -D start=$(ECO3_BUILD) --out $(ECO4_BUILD)/signoff \
-	    || touch $(BUILD)/signoff.failed; \
-	  $(MAKE) eco4-own-checks || touch $(BUILD)/signoff.failed; \
+	  { signoff run $(SIGNOFF_FLAGS) $(ECO4_CONFIG) -D build=$(ECO4_BUILD) -D start=$(ECO3_BUILD) --out $(ECO4_BUILD)/signoff \
+	      || touch $(BUILD)/signoff.failed; \
+	    $(MAKE) eco4-own-checks || touch $(BUILD)/signoff.failed; } & \
+	  $(MAKE) chest2; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
+	  $(MAKE) chest2-signoff || touch $(BUILD)/signoff.failed; \
+	  $(MAKE) chest2-own-checks || touch $(BUILD)/signoff.failed; \
 	  if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a level or its own checks failed"; exit 1; fi
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD) $(CHEST2_BUILD)
 
 .PHONY: all synth floorplan place picture early check test ci-flow signoff check-released clean FORCE

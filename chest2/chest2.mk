@@ -51,3 +51,56 @@ chest2:
 	$(CHEST2_MAKE) synth final
 
 .PHONY: chest2-synth chest2-place chest2-global-route chest2
+
+# Scan chains traced from the final netlist
+$(CHEST2_BUILD)/6_final_chains.txt: $(CHEST2_BUILD)/6_final.v $(CHEST2_BUILD)/3_scan_chains.txt eco4/scan_chains.py
+	python3 eco4/scan_chains.py $(CHEST2_BUILD)/6_final.v --clocks $(CHEST2_BUILD)/3_scan_chains.txt --out $@
+
+# Own checks on the chest2 layout, with its RTL and bench, the chains traced from its final
+# netlist, and the tie check against the constant pins and groups of its placement stage
+chest2-own-checks: $(CHEST2_BUILD)/6_final_chains.txt
+	@status=0; \
+	$(CHEST2_MAKE) own-checks CHECKS_DIR=$(CHEST2_BUILD)/ownchecks TB_DIR=chest2/tb OFFSET_STAGE=6_final OFFSET_DB= \
+	  CHAIN_LIST=$(CHEST2_BUILD)/6_final_chains.txt || status=1; \
+	$(MAKE) --no-print-directory chest2-tie-check || status=1; \
+	exit $$status
+
+chest2-tie-check:
+	@LAYOUT_DB=$(CHEST2_BUILD)/6_final.odb TIE_GROUPS=$(CHEST2_BUILD)/3_tie_groups.tsv TIE_PINS=$(CHEST2_BUILD)/3_tie_pins.tsv \
+	  $(PNR) -exit -no_init eco3/check_ties.tcl > $(CHEST2_BUILD)/ties.log 2>&1; status=$$?; \
+	  grep -E '^(ties|PASS|FAIL)' $(CHEST2_BUILD)/ties.log | tail -n 20; \
+	  grep -q '^PASS ties' $(CHEST2_BUILD)/ties.log && [ $$status -eq 0 ]
+
+# Sign-off of chest2 against release 1.4.1's final layout
+chest2-signoff:
+	signoff run $(SIGNOFF_FLAGS) $(CHEST2_CONFIG) -D build=$(CHEST2_BUILD) -D released=$(ECO4_BUILD) \
+	  --out $(CHEST2_BUILD)/signoff
+
+.PHONY: chest2-own-checks chest2-tie-check chest2-signoff
+
+# Timing correlation of the chest2 layout against sign-off's own reports
+# The stage's last reading (sign-off's extraction, as the route stage reads it) and the
+# repair's working view (the router's extraction at nominal capacitance) are each compared
+# with sign-off on the 100 worst setup and recovery ends at slow and hold and removal ends at
+# fast, in both modes.
+CHEST2_CORRELATION = $(CHEST2_BUILD)/correlation
+
+chest2-correlation:
+	@mkdir -p $(CHEST2_CORRELATION)
+	@status=0; \
+	for mode in func shift; do \
+	  sdc="$(CHEST2_SDC)"; [ $$mode = shift ] && sdc=constraints/shift.sdc; \
+	  for view in eco4 eco4_repair; do \
+	    BUILD=$(CHEST2_BUILD) SDC="$$sdc" FLOW_SETTINGS=chest2/settings.tcl ROUTE_HOOKS=$(ROUTE_HOOKS) PARASITICS=$$view \
+	      SPEF_DIR=$(CHEST2_CORRELATION)/spef DUMP=$(CHEST2_CORRELATION)/$$mode-$$view.tsv \
+	      $(PNR) -exit -no_init eco4/correlation.tcl > $(CHEST2_CORRELATION)/$$mode-$$view.log 2>&1 || \
+	      { echo "correlation: $$mode $$view dump failed, see $(CHEST2_CORRELATION)/$$mode-$$view.log"; status=1; continue; }; \
+	    echo "correlation: $$mode mode, $$view view"; \
+	    python3 eco4/correlation.py --candidate $(CHEST2_CORRELATION)/$$mode-$$view.tsv \
+	      --reference slow=$(CHEST2_BUILD)/signoff/timing/$$mode/slow_1p08V_125C/sta.tsv \
+	      --reference fast=$(CHEST2_BUILD)/signoff/timing/$$mode/fast_1p32V_m40C/sta.tsv || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+.PHONY: chest2-correlation

@@ -13,10 +13,13 @@ set wire_model signoff
 set repair_slew_limit 1.45
 
 # Clock tree
-set feedthrough_for_repair 0
+# A tree net is repeated only where the estimate already reads more than the constraints'
+# clock-path limit of 0.24 ns from a sg13g2_buf_16: at 0.19 ns a trunk net of two loads was
+# repeated whole (run chest2-m), one level more for every register, and it read 177 ps
+# extracted without the repeaters (run chest2-n).
 set clock_entry_repeater sg13g2_buf_16
 set roots_beside_gates 1
-set clock_split_slew 0.19
+set clock_split_slew 0.24
 
 # Placement
 set share_ties 1

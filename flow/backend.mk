@@ -45,7 +45,7 @@ OFFSET_STAGE ?= 4_cts
 OFFSET_DB ?= $(BUILD)/$(OFFSET_STAGE).odb
 clock-offsets: $(OFFSET_DB) flow/clock_offsets.tcl
 	@for corner in slow fast; do \
-	  BUILD=$(BUILD) SDC=$(SDC) STAGE=$(OFFSET_STAGE) CORNER=$$corner $(PNR) -exit -no_init flow/clock_offsets.tcl \
+	  BUILD=$(BUILD) SDC="$(SDC)" FLOW_SETTINGS=$(FLOW_SETTINGS) STAGE=$(OFFSET_STAGE) CORNER=$$corner $(PNR) -exit -no_init flow/clock_offsets.tcl \
 	    > $(BUILD)/$(OFFSET_STAGE)_offsets_$$corner.log 2>&1; status=$$?; \
 	  grep '^offsets:' $(BUILD)/$(OFFSET_STAGE)_offsets_$$corner.log; \
 	  [ $$status -eq 0 ] || { echo "offsets: $$corner corner failed, see $(BUILD)/$(OFFSET_STAGE)_offsets_$$corner.log"; exit 1; }; \

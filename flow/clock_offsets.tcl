@@ -7,6 +7,7 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set clock_name core_clk
 
 # Read one corner only
+# A layout with a SPEF of the corner, as sign-off extracts it, is timed on that.
 # With both corners loaded the timer gives the extremes of the two, not one corner's arrivals.
 if {$corner eq "fast"} {
   set slow_libs [list \
@@ -15,7 +16,9 @@ if {$corner eq "fast"} {
 }
 set ::clock_tree_built 1
 open_stage $stage
-if {[string match 5_route* $stage] || [string match 6_* $stage]} {
+if {[file exists $build_dir/${stage}_$corner.spef]} {
+  read_spef $build_dir/${stage}_$corner.spef
+} elseif {[string match 5_route* $stage] || [string match 6_* $stage]} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

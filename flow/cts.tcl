@@ -294,7 +294,7 @@ size_clock_drivers placement
 
 # Repeat the tree nets that the largest driver cannot serve
 # Around the SRAM columns the builder leaves some nets over 1 mm long, whose far loads see
-# more than the sizing aim from a sg13g2_buf_16 on the estimate. The loads east and west of
+# more than the settings' slew from a sg13g2_buf_16 on the estimate. The loads east and west of
 # the driver that lie beyond half the net's reach each get a buffer at the middle of the
 # Manhattan path from the driver to their centre, taken along x first. The feedthrough row
 # is still open to them here.

@@ -19,6 +19,15 @@ if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
   lappend route_options -allow_congestion
 }
 global_route {*}$route_options
+# Keep the first route's report, which the repairs' routes write again; the router writes
+# none when no gcell edge is over capacity.
+if {[file exists $congestion_report]} {
+  file copy -force $congestion_report $build_dir/5_1_congestion_first.rpt
+} else {
+  set report [open $build_dir/5_1_congestion_first.rpt w]
+  puts $report "no gcell edge over capacity"
+  close $report
+}
 estimate_parasitics -global_routing
 puts "route: global route done, timing before repair"
 report_worst_slack -max -digits 3
