@@ -25,6 +25,15 @@ detailed_route {*}$route_options
 set left [mend_route]
 puts "route: $left violations left after the detailed route"
 
+# Read the routed wires as sign-off extracts them, before the repair
+if {$left == 0 && $wire_model eq "signoff"} {
+  source [file join [file dirname [info script]] eco4_parasitics.tcl]
+  read_signoff_parasitics $build_dir/5_route_before_repair_spef
+  puts "route: timing after the detailed route, on sign-off's extraction"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # Repair timing on extracted wires
 # Only a clean route can be extracted. Scan enable is freed so that hold repair also
 # covers the shift paths, and its own setup paths are left out, because in mission mode
