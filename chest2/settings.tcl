@@ -33,6 +33,10 @@ set scan_enable_lower {sg13g2_buf_1 sg13g2_buf_4}
 # gain about 0.17 ns. A margin of 0.20 ns aims at 0.37 ns after routing, above the 0.35 ns
 # that sign-off must read.
 set global_route_setup_margin 0.20
+# The second round repairs the hold that the first round's clock detours break. Its setup
+# repair put 1,046 buffers on the lanes' broadcast nets for 55 endpoints under the margin
+# (run chest2-o), so it only sizes cells.
+set global_route_second_buffering 0
 
 # Detailed route
 # A repair to 0.05 ns on the router's extraction at nominal capacitance left +0.048 ns of

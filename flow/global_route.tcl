@@ -42,13 +42,13 @@ report_worst_slack -min -digits 3
 # Without a setup margin the worst slack lay wherever the unrepaired paths landed (0.31
 # to 0.51 ns), and the SRAM data inputs lose up to 0.04 ns of hold from these estimates
 # to the extracted wires. Clock drivers are sized on the routed detours first.
-proc repair_round {} {
+proc repair_round {{setup_options {}}} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   size_clock_drivers global-route
   set fences [lift_fences]
   repair_design
-  repair_timing -setup -setup_margin $::global_route_setup_margin
+  repair_timing -setup -setup_margin $::global_route_setup_margin {*}$setup_options
   # Lift the functional hold on scan enable, so hold repair also covers the shift paths
   # Its own setup paths are left out meanwhile, because they are timed at 40 ns in shift,
   # and their misses at the functional period made hold repair take back every cell that
@@ -76,8 +76,9 @@ proc repair_round {} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
+# The second round sizes cells for setup but adds no buffers, where the settings say so
 repair_round
-repair_round
+repair_round [expr {$global_route_second_buffering ? {} : {-skip_buffering}}]
 
 # Centre each shared tie among its pins
 # The repairs after placement move some pins away from the tie that was chosen for them,

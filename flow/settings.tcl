@@ -130,6 +130,8 @@ set core_reset_stage {u_core_reset.stage2*}
 # Global route
 # Setup margin of the repair on the global routes
 set global_route_setup_margin 0.35
+# The second repair round may buffer for setup (1) or only size cells (0)
+set global_route_second_buffering 1
 
 # Detailed route
 # Hold margin of the repair on the router's extraction
