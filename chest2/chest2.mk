@@ -104,3 +104,9 @@ chest2-correlation:
 	exit $$status
 
 .PHONY: chest2-correlation
+
+# Flow through placement of chest2 with its early sign-off, placed checks and equivalence
+chest2-ci-flow:
+	$(CHEST2_MAKE) ci-flow CONFIG=$(CHEST2_CONFIG)
+
+.PHONY: chest2-ci-flow
