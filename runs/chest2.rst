@@ -31,3 +31,272 @@ chest2-vectors``, which fails when a committed vector differs; shown by changing
    SIGNOFF PARTIAL chest2 (not signed off): 3 passed; not run: ...
 
 The inversion cycles equal release 1.4.1's 18,342.
+
+Plan and review
+===============
+
+The plan (*frogmouth-chest release 2.0 plan*) was reviewed before the RTL changed by one
+reader who had no part in it, with the requirements and the specification. The eight
+findings, V1 to V8, and their dispositions are in *frogmouth-chest design review*, section
+Release 2.0. The worst, V1, showed that the plan's size argument rested on the wrong
+counts. The plan was corrected for all eight.
+
+Function
+========
+
+The sequencer sorts the antennas on an 11-bit key, 1024 for a strong antenna and the
+normalized diagonal for a weak one, with equal keys in index order, and loads the order
+into ``order_held`` at the slot boundary. The schedule generator keeps row 0 free of every
+field that the order steers (``ORDER_ROW = 1``), and an assertion checks that in every bench
+run. The solve ends at row 94 of 143 at two lanes and 85 of 95 at three, and the bench
+measures 18,342 inversion cycles at two lanes, as in release 1.4.1. The scale step's
+four-cycle exception names the mantissa and shift registers by their RTL names (finding S4),
+backed by the reciprocal unit's assertion on the three cycles before each step.
+
+Sign-off's function checks on the chest2 RTL (``make chest2-test``):
+
+======================================  ================  ================
+Figure                                  release 1.4.1     chest2
+======================================  ================  ================
+Bench runs                              11                12 (``weak_pairs``)
+Factor orders reached                   12                24
+Line and branch coverage                98.8%, 96.1%      98.8%, 96.2%
+Mutants, all modules                    28 of 30          28 of 30
+Mutants, control logic                  17 of 20          16 of 20
+Sort mutants (``make chest2-sort-mutants``)  -            10 of 10
+======================================  ================  ================
+
+The control-logic draw loses one: the exponent store's clearing mutant, which sign-off set
+aside by proof on release 1.4.1 in 8 s, reached the proof's time limit on chest2 and counts
+as a survivor; its files are byte-identical to release 1.4.1's, and no port shows it. It is
+listed among the weaknesses of the README.
+
+The accuracy report of the chest2 model (1,000 bins a case, seeds 1 to 5 and 6 to 10) puts no
+bin above 2 in any of the new rows with two weak antennas at sigma2 = 0, where release 1.4.1's
+model put up to 6.8% above 2 (largest 137). At sigma2 = 64 the largest ratio of 95th
+percentiles to release 1.4.1's is 1.040. Every older row is equal where the order is
+unchanged, but one misses: the strong antenna near full scale reorders 77% of its bins and
+reads 0.143 against 0.131 on seeds 6 to 10 (1.09 times, target 1.05), with its share above 2
+no higher; it stands in ``tb/pending``. The tables are in *frogmouth-chest specification*,
+section Verification.
+
+Layout
+======
+
+The layout runs the release flow's stages on the chest2 RTL with the settings of
+``chest2/settings.tcl``, whose defaults in ``flow/settings.tcl`` leave the released levels as
+they were (run rel-check rebuilt release-1's final DEF equal to its sum after the stage
+changes). Each weakness of the 1.x layouts is fixed in the stage where it arose:
+
+Extraction
+  The platform's wire script gives each cut a tenth of the LEF's resistance and one
+  capacitance at every corner. The chest2 stages keep its metal figures, give each cut the
+  LEF's resistance and scale capacitance by 1.12 at slow and 0.88 at fast, as sign-off does.
+  The placed design read -0.19 ns on this model against +0.12 ns on the platform's. The route
+  stage reads the routed layout on sign-off's own extraction (one SPEF a corner) after the
+  route and after its repair, and the finish stage writes the three corners' SPEFs for the
+  own checks.
+
+Clock root
+  The clock-tree stage puts a sg13g2_buf_16 at the middle of the path from the ``core_clk``
+  port to the tree's root, moves the root buffer of a gated tree that stands over 40 um from
+  its gate beside the gate, and repeats a tree net whose loads the largest buffer cannot drive
+  under the clock-path limit on the estimate. The own clock-slew check reads the final layout
+  on sign-off's extraction of each corner.
+
+Ties
+  The placement stage puts each tie beside its pin after the first legalization and shares
+  them with ECO 3's grouping (at most 8 pins, the reach from the density of constant pins),
+  holding the shared ties dont_touch. The global-route stage centres each tie among its pins
+  once the placement is final and gives a tie of its own to any pin still out of reach.
+
+Global route
+  The release flow repaired data slew to 1.3 ns, and the buffers stood in the correlation
+  column's feedthrough row. The chest2 stages aim at 1.45 ns, because the estimates now agree
+  with sign-off's extraction, and after the clock tree the row's own cells are fixed and hard
+  blockages close the rest of it, so no repair buffer goes there.
+
+Pins
+  The floorplan places every pin from ``chest2/pins.tsv``, a table that
+  ``chest2/scripts/pin_table.tcl`` writes from the final layout of run release-1.4.1. The first
+  sign-off of a chest2 layout (run chest2-i) failed ``[frozen]`` pins and pin order, because
+  the flow's pin placer had placed them for the new netlist.
+
+Size
+  The scan-enable tree's two lowest levels take sg13g2_buf_1 and sg13g2_buf_4. The first
+  global-route repair round aims at 0.20 ns of setup, from the gap measured to the routed
+  reading, and the second round, which repairs hold after the first round's clock detours,
+  only sizes cells for setup.
+
+Congestion
+----------
+
+The first global route of the final placement, with the release flow on release 1.4.1's
+function (run chest2-before) and with the chest2 stages (run chest2-q):
+
+=====================================  ==================  ==================
+Figure                                 chest2-before       chest2-q
+=====================================  ==================  ==================
+Overflow, last iteration printed       435 tracks on 316   1 track on 1 gcell
+                                       gcell edges         edge, then one more
+                                                           iteration
+Total congestion, final report         613                 0
+Congestion report (markers)            226 gcell boxes     none written
+Tightest area                          (201.6, 417.6):     0.1% of the die
+                                       121%, feedthrough   above 100%
+                                       row
+=====================================  ==================  ==================
+
+.. image:: chest2_congestion_before.png
+   :width: 600
+
+.. image:: chest2_congestion_after.png
+   :width: 600
+
+The pictures (``flow/congestion_map.py`` on the first route's report over the SRAMs) show
+the gcell edges over capacity in red: before, the correlation column's feedthrough row;
+after, none. The router prints each iteration's overflow before the next starts, so the
+last line of run chest2-q names the iteration before the final one, whose report holds no
+congestion on any layer and no marker. The release flow on the chest2 RTL of release 2.0 (run chest2-base2) ended its
+first route 29 tracks over on 27 edges, so the figure of the release flow moves with the
+placement; the chest2 stages ended with no congestion in the final report on every trial
+from chest2-l on, and with 1 track on one edge at the east end of the correlation column's
+lower channel on trials chest2-h and chest2-i.
+
+Trials
+======
+
+Each trial ran the stages from synthesis or from the first stage whose inputs changed, on
+four threads (eight in detailed routing), in about 80 to 160 s to GDS. The figures come from
+the stage logs, ``eco3/count_cells.py`` on the final DEF and the own checks; a trial whose
+column is empty was not carried that far. Setup and hold after the route are read on
+sign-off's extraction from trial chest2-a on.
+
+=========  ======================================================  ==========  ===============  ================  =========
+Trial      Change                                                  First GR    Route setup,     Cells, area       Clock
+                                                                   overflow    hold (ns)        (um2)             slew
+=========  ======================================================  ==========  ===============  ================  =========
+base       release flow on release 1.4.1's function                435 tracks  +0.670, +0.092   65,421,           -
+                                                                               (platform)       1,020,353
+a          sign-off wire model, slew aim 1.45 ns, feedthrough row   4 tracks   +0.574, +0.059   59,407, 981,607   227 ps
+           closed to repairs, clock entry repeater, shared ties
+c          scan-enable tree of sg13g2_buf_1 and sg13g2_buf_4       3 tracks    +0.570, +0.051   59,502, 976,572   -
+d          global-route setup margin 0.20 ns                       3 tracks    +0.507, +0.064   58,589, 967,168   240 ps
+e          every gated root beside its gate                        1 track     +0.498, +0.066   59,455, 975,204   301 ps
+f          only roots over 40 um from their gate                   1 track     +0.500, +0.062   58,442, 967,511   272 ps
+g          repeaters on tree nets over 600 um                      1 track     +0.440, +0.059   59,976, 978,876   204 ps
+h          repeaters where the estimate is over 0.19 ns            1 track     +0.461, +0.048   58,591, 970,125   202 ps
+i          route hold margin 0.08 ns                               1 track     +0.460, +0.076   58,781, 971,620   202 ps
+k          ties centred, far pins with ties of their own           1 track     +0.531, +0.072   -                 -
+l          pins from release 1.4.1's table                         0           +0.530, +0.076   -                 186 ps
+n          repeaters only over 0.24 ns (none), from l              0           +0.496, +0.073   -                 177 ps
+o          the committed stages of n (``make chest2``)             0           +0.454, +0.074   59,287, 975,574   177 ps
+q          second global-route round without setup buffers        0           +0.493, +0.077   58,877, 969,015   176 ps
+=========  ======================================================  ==========  ===============  ================  =========
+
+The first global route's overflow is the router's final report from trial d on; for trials
+a, c, e, f and g, whose folders were not kept, it is the last iteration that the router
+printed. Trials h and i ended with 1 track over on one gcell edge at the east end of the
+correlation column's lower channel.
+Trial e put every gated tree's root beside its gate, and legalizing 123 buffers moved the
+``core_clk`` tree's cells so far that one net of it read 301 ps. Trial g repeated every tree
+net over 600 um (19 groups), which fixed the slew but added latency to those branches, and
+the repairs added 1,400 cells for the skew. Trial o (committed stages, ``make chest2``) passed
+sign-off but ended 224 cells over release 1.4.1's count: the second global-route repair
+round put 1,046 buffers on the lanes' broadcast nets for 55 endpoints under the margin.
+
+Trial i was signed off whole before the pins came from the table (run chest2-i, 24 min on
+four threads): every check passed but ``[frozen]`` pins and pin order (185 pins moved) and
+the record. Trial o then gave SIGNOFF PASS chest2: 30 passed (22 min).
+
+Timing correlation
+==================
+
+The stages' readings of trial chest2-q, worst setup and hold slack in ns (hold at fast):
+
+=============================================  =========  ==========  ===============================
+Stage and reading                              Setup      Hold        Model
+=============================================  =========  ==========  ===============================
+Placement, after repair, ideal clocks          +0.394     -           sign-off wire model, estimate
+Clock tree, after repair                       +0.206     +0.015      the same
+Global route, before repair                    -0.113     -0.038      the same, on the routes
+Global route, after the first round            +0.284     +0.130      the same
+Global route, after the second round           -0.072     +0.129      the same
+Route, after the detailed route                +0.088     +0.060      sign-off's extraction
+Route, after its repair                        +0.493     +0.077      sign-off's extraction
+=============================================  =========  ==========  ===============================
+
+The global-route reading lies above the routed one for hold (+0.129 against +0.060 before the
+route's repair) and, on trial chest2-o, below it for setup (+0.394 against +0.454), so the
+global route keeps 0.13 ns of hold and aims setup at 0.20 ns, and the route stage repairs hold
+to 0.08 ns and setup to 0.65 ns on the router's own extraction, which reads setup 0.26 ns high
+(below). The second global-route round only sizes cells, and the route stage's repair then
+lifts setup from +0.088 to +0.493 ns.
+
+``make chest2-correlation`` on trial chest2-i compares the 100 worst setup and recovery ends at
+slow and hold and removal ends at fast with sign-off's own reports of the same layout, in both
+modes:
+
+========================================  ======  ==========  ==========  ==============
+Reading                                   Mode    Setup max   Hold max    Result
+                                                  difference  difference
+========================================  ======  ==========  ==========  ==============
+Route stage (sign-off's extraction)       func    0.002 ns    0.000 ns    PASS
+Route stage (sign-off's extraction)       shift   0.002 ns    0.000 ns    PASS
+Repair's working view (router's           func    0.258 ns    0.029 ns    FAIL, 95 of 100
+extraction, nominal capacitance)                                          setup ends over
+Repair's working view                     shift   0.091 ns    0.029 ns    FAIL, 53 of 100
+========================================  ======  ==========  ==========  ==============
+
+The stage's readings after routing and at the end of its repair agree with sign-off's within
+2 ps. The repair itself runs on the router's extraction, which has the LEF's cut resistance
+but nominal capacitance at both corners, and reads setup up to 0.258 ns high at slow; its
+setup margin of 0.65 ns covers that gap, and the stage's own reading after it is the one that
+agrees with sign-off. A repair on corner-scaled capacitance was not tried.
+
+Sign-off of trial chest2-q
+==========================
+
+``signoff run signoff/chest2.toml --record -D build=build/chest2-q -D
+released=<run release-1.4.1>/chest_eco4`` on four threads, 25 minutes, on the layout of
+commit 5eff44b:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 302 s
+   PASS  slack        42 of 42 items passed, 746 s
+   PASS  clocks       16 of 16 items passed, 839 s
+   PASS  drc          3 of 3 items passed, 687 s
+   PASS  lvs          10 of 10 items passed, 862 s
+   PASS  rtl          7 of 7 items passed, 1501 s
+   SIGNOFF PASS chest2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   setup/func/slow_1p08V_125C   0.49367 ns
+   hold (worst of both modes and three corners)  0.076993 ns
+   port_skew/func/slow_1p08V_125C/core_clk 0.46042 ns (at most 0.5),
+     u_corr_bank0.read_data[0]$_DFF_P_/CLK at 2.738, mean 2.277
+   ir   0.12042 % (at most 3)
+   power   26.45 mW on the run test=workload, mode func, corner typ_1p20V_25C
+
+``make chest2-own-checks`` on the same layout: outline 4.000 and 52.3%, port-register
+offsets within 0.191 ns at slow, clock slew 176 ps at slow (126 at typical, 99 at fast), scan
+flush 9 of 9 chains on chains traced from the final netlist (eight of 925 or 926 flops, the
+ring chain of 107), reset-x, power 20.913 mW at full load with idle 13.6% and training-only
+39.5%, and the tie check (1,107 ties, at most 8 pins each, farthest 49.9 um against 50.0 um):
+own checks PASS.
+
+What is open
+============
+
+* The ``core_clk`` mean arrival at slow is 2.277 ns on sign-off (run chest2-q), over release
+  1.4.1's 2.039 ns, and the port skew of 0.460 ns is near its 0.5 ns limit. Trial chest2-i,
+  whose pins the flow had placed, read 1.847 ns. With release 1.4.1's pins the tree builder
+  puts the tree's first branch about 2 mm from the port and the correlation column's
+  channels, whose read registers are the latest sinks (2.738 ns), hang on the far side of it.
+* The repair of the route stage runs on the router's extraction at nominal capacitance,
+  0.26 ns high on setup at slow; only the stage's readings agree with sign-off's.
+* The accuracy row of the strong antenna near full scale (``tb/pending``), and the control
+  mutant of the exponent store's clearing loop, whose proof reaches sign-off's time limit.
+* Not run yet: ``make signoff`` with six levels from a clean checkout, ``--release`` on
+  ``chest2``, the kit's extra DRC rules on the GDS of release 2.0, and ``make handoff`` for the
+  2.0 views (the views' SPEF and Liberty still use the flow's own extraction).

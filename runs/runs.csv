@@ -71,3 +71,8 @@ release-1.4,sign-off,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978196,59064,eco4
 eco4-e,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978207,59063,eco4.rst
 release-1.4.1,eco route,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978207,59063,eco4.rst
 release-1.4.1,sign-off,7728596+eco1+eco2+eco4,0.437,0.0,0.085,,0,978207,59063,eco4.rst
+chest2-before,global route,76c3958,-0.561,,,435 tracks,,,,chest2.rst
+chest2-i,sign-off,13f3ac0,0.459,0.0,0.076,1 track,0,971620,58781,chest2.rst
+chest2-o,sign-off,13f3ac0,0.455,0.0,0.074,0,0,975574,59287,chest2.rst
+chest2-q,detailed route,13f3ac0,0.493,0.0,0.077,0,0,969015,58877,chest2.rst
+chest2-q,sign-off,13f3ac0,0.494,0.0,0.077,0,0,969015,58877,chest2.rst
