@@ -110,3 +110,11 @@ chest2-ci-flow:
 	$(CHEST2_MAKE) ci-flow CONFIG=$(CHEST2_CONFIG)
 
 .PHONY: chest2-ci-flow
+
+# Hand-off views of the chest2 layout, release 2.0
+CHEST2_RUN ?= $(notdir $(CHEST2_BUILD))
+
+chest2-handoff:
+	$(CHEST2_MAKE) views HANDOFF_RUN=$(CHEST2_RUN) TB_DIR=chest2/tb HANDOFF_EXTRA_SDC=chest2/constraints/scale_step.sdc
+
+.PHONY: chest2-handoff

@@ -81,6 +81,13 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# A level's own functional constraints go beside the others under their file name
+HANDOFF_EXTRA_COPIES = $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(HANDOFF_EXTRA_SDC)))
+
+$(HANDOFF_EXTRA_COPIES): $(HANDOFF_EXTRA_SDC)
+	@mkdir -p $(@D)
+	cp $(filter %/$(@F),$(HANDOFF_EXTRA_SDC)) $@
+
 # Measure the power windows on the final layout
 # The own power check runs here on the final database and its SPEF, into a folder of the
 # hand-off, so the figures always belong to the layout of the views.
@@ -154,7 +161,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _pins.tsv _scan_
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(TOP)_$(corner),.lib .spef .status)) \
   $(HANDOFF_DIR)/constraints/func.sdc $(HANDOFF_DIR)/constraints/shift.sdc $(HANDOFF_DIR)/constraints/crossings.sdc \
-  $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(HANDOFF_EXTRA_SDC))
+  $(HANDOFF_EXTRA_COPIES)
 HANDOFF_CHECKS := $(HANDOFF_DIR)/abstract_check.log $(READBACK_DIR)/gds.log $(READBACK_DIR)/scan.log \
   $(foreach mode,$(HANDOFF_MODES),$(READBACK_DIR)/sdc_$(mode).log) $(HANDOFF_FIGURES)
 
