@@ -293,6 +293,13 @@ What is open
   whose pins the flow had placed, read 1.847 ns. With release 1.4.1's pins the tree builder
   puts the tree's first branch about 2 mm from the port and the correlation column's
   channels, whose read registers are the latest sinks (2.738 ns), hang on the far side of it.
+  Every part of the die is about 0.45 ns later than on trial chest2-i, and the ungated part
+  of the tree reaches its first clock gate at 1.245 ns against 0.786 ns, through seven
+  buffers against five; the gated trees below are as deep as before. Two attempts changed
+  nothing and were not kept: no clock-entry repeater where the port's net to the root is
+  under 800 um (trial chest2-r, 633 um; the mean stayed within 0.01 ns in every part of the
+  die), and a skew limit of 0.25 ns instead of 0.15 ns for the tree builder (trial chest2-s,
+  the same tree). The next attempt has to shape the tree's top itself.
 * The repair of the route stage runs on the router's extraction at nominal capacitance,
   0.26 ns high on setup at slow; only the stage's readings agree with sign-off's.
 * The accuracy row of the strong antenna near full scale (``tb/pending``), and the control
