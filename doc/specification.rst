@@ -1323,6 +1323,20 @@ because the column stands flush with the east edge and a cell there reaches
 anything only around the column's west end. The routing record "Routing
 around the SRAM columns" gives the effect of each of these.
 
+Release 2.0 keeps this floorplan, outline and pins, and places every pin from
+the table of release 1.4.1's final layout (``chest2/pins.tsv``). Its stages
+differ where the 1.x layouts showed a weakness (*Respin of chest*, section
+Layout). After the clock tree the cells that the tree put into the correlation
+column's feedthrough row are fixed and hard blockages close the rest of the row
+again, so no repair buffer stands there, and repair aims at 1.45 ns of data
+slew. The ties are shared from placement on: each constant pin joins a tie of
+its kind and fence, at most 8 pins a tie, within a reach that the density of
+constant pins sets (50 um on the release 2.0 trials). The stages estimate and
+read wires with the LEF's cut resistance and sign-off's capacitance factor of
+each corner, and the route stage reads the routed layout on sign-off's own
+extraction. The scan-enable tree's two lowest levels are built of sg13g2_buf_1
+and sg13g2_buf_4.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
