@@ -290,6 +290,34 @@ The kit's extra DRC rules ran on the GDS of trial chest2-q in a run of their own
 0 markers, 4,631 s. The GDS's date-blind digest (``eco3/gds_digest.py``) is 91f2aa3e..., so a
 rebuild with the same digest carries the result.
 
+Run release-2.0-candidate
+=========================
+
+``make signoff RECORD=1`` from a clean clone of commit fac5913 (the design files of commit
+5eff44b), 9,793 s on four threads, exit 0. The five released levels were built and signed
+off as before, and ``chest2`` was laid out beside the sign-off of ``chest_eco4`` (about
+3 minutes) and signed off last:
+
+.. code-block:: text
+
+   released: chest final DEF equals run release-1 (196e94d2...)
+   SIGNOFF PASS chest: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   released: chest_eco1 final DEF equals run release-1.1 (dfd37e51...)
+   SIGNOFF PASS chest_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   released: chest_eco2 final DEF equals run release-1.2 (bed3d5bc...)
+   SIGNOFF PASS chest_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   released: chest_eco3 final DEF equals run release-1.3 (d688c1e4...)
+   SIGNOFF PASS chest_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+   released: chest_eco4 final DEF equals run release-1.4.1 (54c36a27...)
+   SIGNOFF PASS chest_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS chest2: 30 passed; not applicable: rebuilt, levels, faults, record
+   own checks: PASS (each of the six layouts)
+   PASS ties: 1107 tie cells drive 8065 pins, at most 8 each, farthest pin 49.9 um ...
+
+chest2's final DEF (8a220624...) and the GDS's date-blind digest (91f2aa3e...) equal trial
+chest2-q's, so the figures, the extra DRC rules and the hand-off views of chest2-q stand for
+it. ``runs/signoff.csv`` holds the run's figures. ``--release`` was not run.
+
 What is open
 ============
 
@@ -309,8 +337,8 @@ What is open
   0.26 ns high on setup at slow; only the stage's readings agree with sign-off's.
 * The accuracy row of the strong antenna near full scale (``tb/pending``), and the control
   mutant of the exponent store's clearing loop, whose proof reaches sign-off's time limit.
-* Not run yet on the released design: ``make signoff`` with six levels from a clean checkout,
-  ``--release`` on ``chest2``, and ``make handoff`` for the 2.0 views. ``make
-  chest2-handoff`` built and read back the views of trial chest2-q, with the SPEF of each
-  corner as sign-off extracts it: the LEF equals release 1.4.1's but for antenna figures, and
-  the pin list is equal.
+* Not run yet: ``--release`` on ``chest2``, and ``make handoff`` still builds release 1.4.1's
+  views; ``make chest2-handoff`` built and read back the views of trial chest2-q, with the
+  SPEF of each corner as sign-off extracts it: the LEF equals release 1.4.1's but for antenna
+  figures, and the pin list is equal. The release note and the integration notes of 2.0 are
+  not written.

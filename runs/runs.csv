@@ -76,3 +76,4 @@ chest2-i,sign-off,13f3ac0,0.459,0.0,0.076,1 track,0,971620,58781,chest2.rst
 chest2-o,sign-off,13f3ac0,0.455,0.0,0.074,0,0,975574,59287,chest2.rst
 chest2-q,detailed route,13f3ac0,0.493,0.0,0.077,0,0,969015,58877,chest2.rst
 chest2-q,sign-off,13f3ac0,0.494,0.0,0.077,0,0,969015,58877,chest2.rst
+release-2.0-candidate,sign-off,13f3ac0,0.494,0.0,0.077,0,0,969015,58877,chest2.rst

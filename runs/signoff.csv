@@ -21,6 +21,29 @@ chest,setup_slack_ns,0.456653
 chest,synth_cells,47976
 chest,timed_endpoints,41428
 chest,wire_length_um,3.64098e+06
+chest2,bench_full_end_ns,400747
+chest2,bench_full_start_ns,73042
+chest2,bench_idle_end_ns,11945
+chest2,bench_idle_start_ns,4805
+chest2,bench_inversion_cycles,18342
+chest2,bench_lanes,2
+chest2,bench_training_end_ns,70450
+chest2,bench_training_start_ns,11945
+chest2,cell_area_um2,969015
+chest2,core_area_um2,2.88002e+06
+chest2,die_area_um2,2.94486e+06
+chest2,excepted_endpoints,390
+chest2,exceptions,11
+chest2,hold_slack_ns,0.076993
+chest2,inversion_lane_cycles,36684
+chest2,max_delays_ns,7.14
+chest2,multicycles,7
+chest2,period_ns,7.14
+chest2,power_mw,26.4502
+chest2,setup_slack_ns,0.49367
+chest2,synth_cells,49086
+chest2,timed_endpoints,41508
+chest2,wire_length_um,3.70979e+06
 chest_eco1,bench_full_end_ns,400747
 chest_eco1,bench_full_start_ns,73042
 chest_eco1,bench_idle_end_ns,11945
