@@ -58,15 +58,16 @@ Sign-off's function checks on the chest2 RTL (``make chest2-test``):
 ======================================  ================  ================
 Figure                                  release 1.4.1     chest2
 ======================================  ================  ================
-Bench runs                              11                12 (``weak_pairs``)
+Bench runs                              11                12
 Factor orders reached                   12                24
 Line and branch coverage                98.8%, 96.1%      98.8%, 96.2%
 Mutants, all modules                    28 of 30          28 of 30
 Mutants, control logic                  17 of 20          16 of 20
-Sort mutants (``make chest2-sort-mutants``)  -            10 of 10
+Sort mutants (own script)               -                 10 of 10
 ======================================  ================  ================
 
-The control-logic draw loses one: the exponent store's clearing mutant, which sign-off set
+The new run is ``weak_pairs``, and the sort mutants are those of ``make
+chest2-sort-mutants``. The control-logic draw loses one: the exponent store's clearing mutant, which sign-off set
 aside by proof on release 1.4.1 in 8 s, reached the proof's time limit on chest2 and counts
 as a survivor; its files are byte-identical to release 1.4.1's, and no port shows it. It is
 listed among the weaknesses of the README.
