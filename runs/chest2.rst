@@ -179,8 +179,8 @@ Trial      Change                                                  First GR    R
 =========  ======================================================  ==========  ===============  ================  =========
 base       release flow on release 1.4.1's function                435 tracks  +0.670, +0.092   65,421,           -
                                                                                (platform)       1,020,353
-a          sign-off wire model, slew aim 1.45 ns, feedthrough row   4 tracks   +0.574, +0.059   59,407, 981,607   227 ps
-           closed to repairs, clock entry repeater, shared ties
+a          sign-off wire model, slew aim 1.45 ns, feedthrough      4 tracks    +0.574, +0.059   59,407, 981,607   227 ps
+           row closed to repairs, clock entry repeater, ties
 c          scan-enable tree of sg13g2_buf_1 and sg13g2_buf_4       3 tracks    +0.570, +0.051   59,502, 976,572   -
 d          global-route setup margin 0.20 ns                       3 tracks    +0.507, +0.064   58,589, 967,168   240 ps
 e          every gated root beside its gate                        1 track     +0.498, +0.066   59,455, 975,204   301 ps
