@@ -192,7 +192,7 @@ k          ties centred, far pins with ties of their own           1 track     +
 l          pins from release 1.4.1's table                         0           +0.530, +0.076   -                 186 ps
 n          repeaters only over 0.24 ns (none), from l              0           +0.496, +0.073   -                 177 ps
 o          the committed stages of n (``make chest2``)             0           +0.454, +0.074   59,287, 975,574   177 ps
-q          second global-route round without setup buffers        0           +0.493, +0.077   58,877, 969,015   176 ps
+q          second global-route round sizes only for setup          0           +0.493, +0.077   58,877, 969,015   176 ps
 =========  ======================================================  ==========  ===============  ================  =========
 
 The first global route's overflow is the router's final report from trial d on; for trials
