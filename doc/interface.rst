@@ -275,7 +275,8 @@ Accepted and dropped beats
 
 A pilot beat is accepted when all of the following hold:
 
-1. No clearing is under way after a core reset.
+1. It is taken no earlier than one edge before ``det_req_ready`` first rises
+   after a core reset.
 2. It comes at least 8 cycles after the last accepted pilot beat (8 or more
    ``core_clk`` edges between the edges that take them).
 3. It is either a block start (``fft_block_start`` = 1, symbol 0, bin 0)
@@ -358,7 +359,9 @@ accepting edge up to and including the cycle of the burst's first beat, so a
 request can be accepted again at edge F + 2 at the earliest. With requests
 every 8 cycles the bursts form a continuous stream. Bursts do not overlap.
 ``det_req_ready`` is also 0 while the block is in reset or clearing and while
-a weight write is pending.
+a weight write is pending or under way, at most 24 cycles for each write. In
+every other cycle it is 1. ``det_req_valid`` may fall, and ``det_req_bin``
+change, while ``det_req_ready`` is 0.
 
 ``det_rsp_exponent`` is constant over a burst, and ``det_rsp_last`` is 1 on
 beat 7 only. ``det_rsp_data`` and ``det_rsp_exponent`` have no meaning while
@@ -409,8 +412,8 @@ Weight sets and passes
 A pass writes the weights of all 128 bins, one bin at a time, and then pulses
 ``det_pass_done`` for one cycle. While a pass runs, a burst returns either the
 old or the new set of its bin, and always one whole set with its
-exponent. A burst accepted after ``det_pass_done`` returns the set of that
-pass, until the next pass writes the bin again.
+exponent. A burst accepted at the edge that raises ``det_pass_done``, or
+later, returns the set of that pass, until the next pass writes the bin again.
 
 The exponent is read when the burst issues, after any wait, and is held for
 all eight beats. The weights of a bin and its exponent change together in one
@@ -500,16 +503,16 @@ brings out the next bit. The frame is zero after a ring reset.
      - completed passes, wrapping at 256
 
 After a ring reset the configuration is ``alpha`` = 2, ``auto_pass`` = 1 and
-``sigma2`` = 0x0040. ``drop_count`` and ``pass_count`` are 0 after a core
-reset.
+``sigma2`` = 0x0040. ``drop_count`` and ``pass_count`` restart from 0 at a
+core reset.
 
 Two updates must be at least 8 ``ring_clk`` cycles apart, so that the core has
 taken one configuration before the next arrives. A configuration is in force
 in the core no later than 200 ns after the ``ring_clk`` edge that takes
-``ring_update``. In the block as built, the held word and its toggle change at
-the next ``ring_clk`` edge, and the core takes the word at the third
-``core_clk`` edge after the toggle reaches its synchronizer, which makes at
-most about 70 ns. The bound leaves margin for the asynchronous phase. The forgetting
+``ring_update``. A pass request is pending in the core within the same 200 ns.
+In the block as built, the held word and its toggle change at the next
+``ring_clk`` edge, and the core takes the word at the third ``core_clk`` edge
+after the toggle reaches its synchronizer, which makes at most about 70 ns. The bound leaves margin for the asynchronous phase. The forgetting
 factor is latched at each block's first accepted beat and sigma2 at each pass
 start, so a ring write does not change a block or a pass already under way.
 
@@ -518,7 +521,8 @@ they can lag the core by a few microseconds. A readback never shows a count
 that the core has not reached, and a readback loaded at least 10 us after a
 count last changed shows it exactly. One status transfer with its
 acknowledge takes well under 1 us, so the 10 us bound holds even when a
-transfer has just started as the count changes.
+transfer has just started as the count changes. ``ring_clk`` may stop between
+ring operations, and the readback is then exact 10 us after it runs again.
 
 
 Requests that meet
@@ -541,17 +545,17 @@ testbench must accept either, but only one of them happens.
    * - Pass request from the ring near a block start, no block open
      - Order free. Either the pass starts and the block is dropped whole, or the block is accepted and the pass starts when it completes. No pass reads the banks while a block is open.
    * - Block start near the end of a pass
-     - A block start after ``det_pass_done`` is accepted. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped. At ``LANES`` = 2 the last bank read of a pass comes about 258 cycles before ``det_pass_done`` (the rest of the slot in which bin 127's Gram matrix builds, its factor and solve, the normalization and the weight write), inside the 272 cycles of that window. The figure was seen in a simulation of the workload and is not part of any recorded run.
+     - A block start after ``det_pass_done`` is accepted, unless another pass is pending and no block is open: that pass starts at the edge that raises ``det_pass_done``, and the block is dropped whole. One that comes less than one slot plus 129 cycles before ``det_pass_done`` may be accepted or dropped (order free). One earlier in the pass is dropped. At ``LANES`` = 2 the last bank read of a pass comes about 258 cycles before ``det_pass_done`` (the rest of the slot in which bin 127's Gram matrix builds, its factor and solve, the normalization and the weight write), inside the 272 cycles of that window. The figure was seen in a simulation of the workload and is not part of any recorded run.
    * - Pass request while a block is open
      - The pass is pending and starts after the block completes.
    * - Pass request while a restarted block runs
      - The pass starts after the restarted block completes.
    * - Pass request while a pass runs
-     - One more pass follows the running one. Further requests during the same pass add no pass.
+     - One more pass follows the running one. It starts at the edge that raises ``det_pass_done``, or, if a block was accepted in the tail of the running pass, when that block completes. Further requests during the same pass add no pass.
    * - Block completes with ``auto_pass`` = 1 while a requested pass is pending
      - One pass runs.
    * - Pass request before clearing ends
-     - Ignored. Clearing has ended when ``det_req_ready`` first rises after the reset.
+     - Ignored. Clearing ends at the edge before ``det_req_ready`` first rises after the reset.
    * - Ring write of ``alpha`` during a block
      - The block keeps its latched a. A block whose first accepted beat comes more than 200 ns after the update uses the new a, and one within 200 ns uses either (order free).
    * - Ring write of ``sigma2`` during a pass
@@ -628,14 +632,16 @@ after ``core_rst_n`` rises. In the block as built, ``det_req_ready`` is 1
 after the 259th edge: two edges for the release, 256 for clearing and one
 for the ready register. The configuration held in the ring is loaded at the
 third edge after the release, inside clearing. Then each bin reads zero with
-exponent 0, no block is open, ``drop_count`` and ``pass_count`` are 0 and the
-block waits for a block start.
+exponent 0, no block is open, ``drop_count`` holds only the pilot beats dropped
+since the release, ``pass_count`` is 0 and the block waits for a block start.
 
 A pilot beat taken at the first edge after ``core_rst_n`` rises is dropped
 and not counted. One taken at the second or third edge may or may not be
-counted. Pilot beats from the fourth edge until clearing ends are dropped and
-counted. A detector request in any cycle before clearing ends is not accepted,
-because ``det_req_ready`` is 0.
+counted. Pilot beats from the fourth edge up to two edges before
+``det_req_ready`` rises (the 257th edge in the block as built) are dropped and
+counted. From the edge before it rises (the 258th) they are judged by the
+accept rules. A detector request in any cycle before clearing ends is not
+accepted, because ``det_req_ready`` is 0.
 
 A core reset alone leaves the ring as it is. The ring keeps its
 configuration, and the core runs on that configuration after the reset
@@ -678,13 +684,13 @@ Resets and traffic
      - Not affected.
    * - Pass request sent by an update
      - Lost if its toggle reaches the core before clearing ends.
-     - A request whose update was taken before the reset still starts a pass.
+     - A request whose update acted before the reset, at the ``ring_clk`` edge after the one that takes it, still starts a pass. An update taken at the last edge before the reset is lost, as a frame being shifted is.
    * - Configuration transfer
      - The core takes the ring's configuration during clearing.
      - The transfer completes with its data, then the defaults follow. The core does not take a mixed word.
    * - Status transfer
      - The counts restart from 0.
-     - The readback is exact again 10 us after the release.
+     - Until the first status transfer after the release the readback shows zero counts. It is exact again 10 us after the release.
    * - Frame being shifted
      - Not affected.
      - Lost. Shift it again after the release.

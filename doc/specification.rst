@@ -266,8 +266,9 @@ the next block start. The accept and drop rules are given in full in
 
 After a core reset, power-up included, the clearing counter writes zero to
 each word of all eight banks and clears the exponents, which takes 256
-cycles. While clearing is under way, FFT beats are dropped, the detector port
-accepts no request and no pass may start. In the last cycle of clearing the
+cycles. While clearing is under way, the detector port accepts no request and
+no pass may start, and FFT beats are dropped as *frogmouth-chest interface*,
+section Core reset, gives. In the last cycle of clearing the
 core copies the synchronized pass toggle into its reference without starting
 a pass, and a pass request that arrives before clearing ends is ignored.
 Until then the reference keeps its reset value. The ring's default transfer
@@ -1078,7 +1079,7 @@ Sizes and margins
      - beats k and k+4 read bank k mod 4
      - 2 of 8 cycles, 6 free for writes
    * - Write wait
-     - ``det_req_ready`` low while a write is pending
+     - ``det_req_ready`` low while a write is pending or under way
      - at most one burst, 8 cycles
    * - Block length
      - 4 symbols x 256 bins x 4 cycles
