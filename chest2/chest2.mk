@@ -89,7 +89,7 @@ chest2-correlation:
 	@mkdir -p $(CHEST2_CORRELATION)
 	@status=0; \
 	for mode in func shift; do \
-	  sdc="$(CHEST2_SDC)"; [ $$mode = shift ] && sdc=constraints/shift.sdc; \
+	  sdc="$(CHEST2_SDC)"; [ $$mode = shift ] && sdc=chest2/constraints/shift.sdc; \
 	  for view in eco4 eco4_repair; do \
 	    BUILD=$(CHEST2_BUILD) SDC="$$sdc" FLOW_SETTINGS=chest2/settings.tcl ROUTE_HOOKS=$(ROUTE_HOOKS) PARASITICS=$$view \
 	      SPEF_DIR=$(CHEST2_CORRELATION)/spef DUMP=$(CHEST2_CORRELATION)/$$mode-$$view.tsv \
@@ -115,6 +115,7 @@ chest2-ci-flow:
 CHEST2_RUN ?= $(notdir $(CHEST2_BUILD))
 
 chest2-handoff:
-	$(CHEST2_MAKE) views HANDOFF_RUN=$(CHEST2_RUN) TB_DIR=chest2/tb HANDOFF_EXTRA_SDC=chest2/constraints/scale_step.sdc
+	$(CHEST2_MAKE) views HANDOFF_RUN=$(CHEST2_RUN) TB_DIR=chest2/tb HANDOFF_EXTRA_SDC=chest2/constraints/scale_step.sdc \
+	  HANDOFF_SHIFT_SDC=chest2/constraints/shift.sdc
 
 .PHONY: chest2-handoff

@@ -21,6 +21,11 @@ set clock_entry_repeater sg13g2_buf_16
 set roots_beside_gates 1
 set clock_split_slew 0.24
 
+# Crossings
+# The shift mode times hold on the crossings between the clocks, so the repairs after the
+# tree cover them.
+set crossing_hold_repair 1
+
 # Placement
 set share_ties 1
 # Scan enable changes only between shift and capture, and the shift mode times it at

@@ -410,7 +410,9 @@ repair_timing -setup
 # cost setup.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+lift_crossing_hold
 repair_timing -hold -hold_margin 0.10
+restore_crossing_hold
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -61,7 +61,9 @@ proc repair_round {{setup_options {}}} {
   set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports core_rst_n]
   set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports ring_rst_n]
   unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
+  lift_crossing_hold
   repair_timing -hold -hold_margin 0.13
+  restore_crossing_hold
   set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]

@@ -11,6 +11,8 @@ READBACK_DIR := $(HANDOFF_DIR)/readback
 # A level with constraints of its own for the functional mode names them in HANDOFF_EXTRA_SDC
 HANDOFF_EXTRA_SDC ?=
 HANDOFF_FUNC_SDC = $(FUNC_SDC) $(HANDOFF_EXTRA_SDC)
+# A level with shift constraints of its own names them in HANDOFF_SHIFT_SDC
+HANDOFF_SHIFT_SDC ?= $(SHIFT_SDC)
 HANDOFF_ENV = BUILD=$(BUILD) SDC="$(strip $(HANDOFF_FUNC_SDC))" HANDOFF_DIR=$(HANDOFF_DIR) ALLOW_CONGESTION=$(ALLOW_CONGESTION)
 READBACK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) VIEW_SDC=$(VIEW_SDC)
 
@@ -56,8 +58,8 @@ $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_pins.tsv &: $(HANDOFF_LAYOUT) fl
 
 # Written constraints of each mode, one session a mode
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc): $(HANDOFF_DIR)/$(TOP)_%.sdc: \
-    $(HANDOFF_LAYOUT) constraints/%.sdc $(HANDOFF_EXTRA_SDC) $(CROSSING_SDC) flow/handoff_sdc.tcl flow/settings.tcl flow/stage.tcl
-	$(call handoff_run,handoff_sdc,MODE=$* SDC="$(strip constraints/$*.sdc $(if $(filter func,$*),$(HANDOFF_EXTRA_SDC)))",sdc_$*)
+    $(HANDOFF_LAYOUT) $(HANDOFF_FUNC_SDC) $(HANDOFF_SHIFT_SDC) $(CROSSING_SDC) flow/handoff_sdc.tcl flow/settings.tcl flow/stage.tcl
+	$(call handoff_run,handoff_sdc,MODE=$* SDC="$(strip $(if $(filter func,$*),$(HANDOFF_FUNC_SDC),$(HANDOFF_SHIFT_SDC)))",sdc_$*)
 
 # Liberty and SPEF of each corner, one session a corner
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_%.status: \
@@ -81,12 +83,13 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# A level's own functional constraints go beside the others under their file name
-HANDOFF_EXTRA_COPIES = $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(HANDOFF_EXTRA_SDC)))
+# A level's own constraints go beside the others under their file name
+HANDOFF_OWN_SDC = $(HANDOFF_EXTRA_SDC) $(filter-out $(SHIFT_SDC),$(HANDOFF_SHIFT_SDC))
+HANDOFF_EXTRA_COPIES = $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(HANDOFF_OWN_SDC)))
 
-$(HANDOFF_EXTRA_COPIES): $(HANDOFF_EXTRA_SDC)
+$(HANDOFF_EXTRA_COPIES): $(HANDOFF_OWN_SDC)
 	@mkdir -p $(@D)
-	cp $(filter %/$(@F),$(HANDOFF_EXTRA_SDC)) $@
+	cp $(filter %/$(@F),$(HANDOFF_OWN_SDC)) $@
 
 # Measure the power windows on the final layout
 # The own power check runs here on the final database and its SPEF, into a folder of the

@@ -64,7 +64,9 @@ if {$left == 0} {
   puts "route: held $held tied SRAM pins as routed"
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  lift_crossing_hold
   repair_on_extracted_wires $rules 0.65 $route_hold_margin
+  restore_crossing_hold
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   set left [mend_route]

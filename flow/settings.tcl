@@ -116,6 +116,11 @@ set clock_split_slew 0
 # A gated tree's root buffer stays where the tree builder put it (0) or moves beside its gate (1)
 set roots_beside_gates 0
 
+# Hold on the crossings between the clocks
+# The repairs after the tree may leave them to their functional exceptions (0), or also
+# repair their hold (1), which the shift mode times.
+set crossing_hold_repair 0
+
 # Placement
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
 set place_density 0.60

@@ -105,6 +105,49 @@ proc save_stage {name {with_def 0}} {
   puts "stage: wrote $::build_dir/$name.odb"
 }
 
+# Register data pins of one clock that the other clock's registers reach
+proc crossing_ends {from_clock to_clock} {
+  set captures {}
+  foreach pin [all_registers -clock $to_clock -data_pins] {
+    lappend captures [get_full_name $pin]
+  }
+  set ends {}
+  foreach pin [get_fanout -from [all_registers -clock $from_clock -output_pins] -endpoints_only] {
+    if {[get_full_name $pin] in $captures} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+
+# Lift the functional hold exceptions on the crossings, or put them back
+# In shift both clocks come from one tester edge, so these paths have a hold check there.
+# Both clocks also start at 0 in the functional constraints, so a lifted check sees the
+# same edges as in shift, and hold repair covers the crossings with the rest.
+proc lift_crossing_hold {} {
+  if {!$::crossing_hold_repair} {
+    return
+  }
+  foreach {from_clock to_clock} {ring_clk core_clk core_clk ring_clk} {
+    set ends [crossing_ends $from_clock $to_clock]
+    if {[llength $ends]} {
+      unset_path_exceptions -hold -from [get_clocks $from_clock] -to $ends
+    }
+  }
+}
+
+proc restore_crossing_hold {} {
+  if {!$::crossing_hold_repair} {
+    return
+  }
+  foreach {from_clock to_clock} {ring_clk core_clk core_clk ring_clk} {
+    set ends [crossing_ends $from_clock $to_clock]
+    if {[llength $ends]} {
+      set_false_path -hold -from [get_clocks $from_clock] -to $ends
+    }
+  }
+}
+
 # Keep the channel fences to pin registers, clock gates, ties and the buffers beside them
 # Repair and timing-driven placement put new buffers into the group of the cell they
 # serve. A buffer stays in the fence if a chain of buffers joins it to an SRAM pin, if

@@ -33,7 +33,7 @@ sdc = ["constraints/func.sdc", "chest2/constraints/scale_step.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["chest2/constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
