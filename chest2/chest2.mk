@@ -109,7 +109,11 @@ chest2-correlation:
 chest2-ci-flow:
 	$(CHEST2_MAKE) ci-flow CONFIG=$(CHEST2_CONFIG)
 
-.PHONY: chest2-ci-flow
+# Floorplan and scan check of the chest2 placement, with its settings and pin table
+chest2-check:
+	$(CHEST2_MAKE) check-floorplan
+
+.PHONY: chest2-ci-flow chest2-check
 
 # Hand-off views of the chest2 layout, release 2.0
 CHEST2_RUN ?= $(notdir $(CHEST2_BUILD))

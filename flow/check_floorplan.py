@@ -141,6 +141,8 @@ def parse_statement(design, section, words):
                 pin["use"] = words[position + 1]
             elif word == "LAYER":
                 pin["layers"].append(words[position + 1])
+                if words[position + 2] == "(" and words[position + 6] == "(":
+                    pin["shape"] = tuple(float(words[position + offset]) for offset in (3, 4, 7, 8))
             elif word in ("PLACED", "FIXED", "COVER"):
                 pin["location"] = (float(words[position + 2]), float(words[position + 3]))
         design["pins"][name] = pin
@@ -531,6 +533,33 @@ def main():
             wrong_layer.append(f"{name} on {' '.join(pin['layers'])}")
     report.check(not misplaced, "pin sides", f"{len(misplaced)} misplaced" + (f", such as {misplaced[0]}" if misplaced else ""))
     report.check(not wrong_layer, "pin layers", f"{len(wrong_layer)} wrong" + (f", such as {wrong_layer[0]}" if wrong_layer else ""))
+    pin_table = value("pin_table")
+    if pin_table:
+        moved = []
+        listed = set()
+        with open(pin_table) as table:
+            for line in table:
+                fields = line.rstrip("\n").split("\t")
+                if line.startswith("#") or fields[0] == "pin":
+                    continue
+                name, layer, box = fields[0], fields[1], tuple(float(field) for field in fields[2:6])
+                listed.add(name)
+                pin = placed["pins"].get(name, {})
+                if "location" not in pin or "shape" not in pin:
+                    moved.append(f"{name} unplaced")
+                    continue
+                x, y = pin["location"]
+                shape = pin["shape"]
+                placed_box = tuple(number / units for number in (x + shape[0], y + shape[1], x + shape[2], y + shape[3]))
+                if pin["layers"] != [layer] or any(abs(first - second) > 0.001 for first, second in zip(placed_box, box)):
+                    moved.append(f"{name} on {' '.join(pin['layers'])} at ({placed_box[0]:.2f}, {placed_box[1]:.2f}) "
+                                 f"against {layer} at ({box[0]:.2f}, {box[1]:.2f})")
+        signal_pins = {name for name, pin in placed["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+        unlisted = sorted(signal_pins - listed)
+        report.check(not moved and not unlisted, f"pins as {pin_table} places them",
+                     f"{len(listed)} listed, {len(moved)} elsewhere, {len(unlisted)} not listed"
+                     + (f", such as {(moved + unlisted)[0]}" if moved or unlisted else ""))
+
     clock = placed["pins"].get(clock_pin, {})
     if "location" in clock:
         clock_y = clock["location"][1] / units

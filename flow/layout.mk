@@ -53,7 +53,7 @@ place: $(BUILD)/3_place.odb
 place-congestion: $(BUILD)/3_place_congestion.rpt
 
 check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def flow/check_floorplan.py
-	$(PYTHON) flow/check_floorplan.py $(BUILD)/3_place.def
+	FLOW_SETTINGS=$(FLOW_SETTINGS) $(PYTHON) flow/check_floorplan.py $(BUILD)/3_place.def
 
 check-global-place: $(BUILD)/2_floorplan.def $(BUILD)/3_scan.def flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/3_scan.def
