@@ -36,7 +36,7 @@ module chest_ring_capture (
   logic       first_load;
   logic       config_arrived;
   logic       pass_arrived;
-  logic       clear_last;
+  logic       clear_tail;
   logic       status_free;
   logic [2:0] alpha_limited;
   logic       status_clk;
@@ -86,12 +86,15 @@ module chest_ring_capture (
   end
 
   // Turn a pass toggle edge into a request
-  // During clearing the reference keeps its reset value and takes the toggle
-  // only in the last cycle, without a request. The ring's default transfer
-  // after power-up reloads the toggle from this reference, which must not yet
-  // hold the toggle's own unknown power-up value.
+  // During clearing the reference keeps its reset value, then follows the toggle
+  // without a request over the last 64 cycles. The ring's default transfer reloads
+  // the toggle from its copy of this reference, which can lag by three ring_clk
+  // edges. Any reload that this lag makes stale lands early enough in those 64 cycles
+  // to be followed before clearing ends, so the two agree whatever the order of the
+  // resets. Until the tail the reference also keeps the toggle's unknown power-up
+  // value away from the ring's first reload.
   assign pass_arrived = ring_sync[1] != pass_seen;
-  assign clear_last   = clear_busy & (clear_address == 8'd255);
+  assign clear_tail   = clear_busy & (clear_address[7:6] == 2'b11);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +103,7 @@ module chest_ring_capture (
     end else begin
       pass_request <= 1'b0;
       if (clear_busy) begin
-        if (clear_last) begin
+        if (clear_tail) begin
           pass_seen <= ring_sync[1];
         end
       end else if (pass_arrived) begin
@@ -111,7 +114,11 @@ module chest_ring_capture (
   end
 
   // Send the status whenever the ring has taken the last one
-  assign status_free = ring_sync[2] == status_toggle;
+  // The held word has no reset, so the ring may copy it at any time. A core reset
+  // clears the toggle, which the ring then takes as a transfer of the unchanged word.
+  // No new word is sent during clearing, which outlasts any transfer that the ring
+  // had under way at the reset.
+  assign status_free = (ring_sync[2] == status_toggle) & ~clear_busy;
 
   chest_clock_gate u_status_gate (
     .clk         (clk),
@@ -122,14 +129,22 @@ module chest_ring_capture (
 
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_toggle     <= 1'b0;
-      status_drop_count <= '0;
-      status_pass_count <= '0;
+      status_toggle <= 1'b0;
     end else begin
-      status_toggle     <= ~status_toggle;
-      status_drop_count <= drop_count;
-      status_pass_count <= pass_count;
+      status_toggle <= ~status_toggle;
     end
   end
+
+  always_ff @(posedge status_clk) begin
+    status_drop_count <= drop_count;
+    status_pass_count <= pass_count;
+  end
+
+  // The ring copies the word at any of its edges while the toggle differs from its
+  // acknowledge, so the word may change only after the ring has taken the last one.
+  // Resets do not disable the check, since a core reset is when it matters.
+  assert property (@(posedge clk) disable iff (scan_en)
+    (status_drop_count != $past(status_drop_count) || status_pass_count != $past(status_pass_count))
+      |-> $past(status_toggle == status_ack));
 
 endmodule

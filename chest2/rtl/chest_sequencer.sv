@@ -84,13 +84,16 @@ module chest_sequencer
   end
 
   // Hold one pending pass request
+  // A block completes in the cycle in which its banks become whole, so a pass already
+  // pending starts in that cycle. The completion's own request is folded in before the
+  // start clears it, so that the two make one pass.
   assign start = (state == IDLE) && pending && banks_whole && !block_open && !clear_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else begin
-      pending <= (pending && !start) || pass_request || (block_done && cfg_auto_pass);
+      pending <= ((pending || (block_done && cfg_auto_pass)) && !start) || pass_request;
     end
   end
 

@@ -816,11 +816,11 @@ module chest_tb;
       ring_resets_cutting_one++;
   endtask
 
-  task automatic ring_reset();
+  task automatic ring_reset(realtime extra = 0.0);
     realtime asserted;
     asserted = $realtime;
     ring_reset_assert();
-    #(4.0 * ring_period - ($realtime - asserted));
+    #(4.0 * ring_period + extra - ($realtime - asserted));
     if (ring_out !== 1'b0)
       fail($sformatf("ring_out is %b during ring reset", ring_out));
     ring_rst_n = 1'b1;
@@ -837,6 +837,7 @@ module chest_tb;
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     core_reset_begin();
+    $asserton;
     reset_check_cycle = cycle + 5;
     repeat (8) @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -1097,6 +1098,14 @@ module chest_tb;
     ring_check_status(table_entry[CFG_DEFAULTS][23:0],
                           int'(table_entry[DROPS_RESETS_BOTH]), int'(table_entry[PASSES_RESETS_BOTH]));
     expect_resets_cut_one(1, 1);
+
+    // Release a ring reset late after a core reset in a requested pass
+    detector_mode = DETECTOR_IDLE;
+    core_idle(20);
+    late_ring_reset_sweep();
+
+    // Reset the core near readbacks while status transfers run
+    status_reset_sweep();
   endtask
 
   // Fail a run whose resets never met a 1 on the outputs that they must clear at once
@@ -1108,6 +1117,136 @@ module chest_tb;
     if (ring && ring_resets_cutting_one == 0)
       fail("no ring reset was asserted while ring_out was 1");
   endfunction
+
+  // Ring reset releases after a core reset, from LATE_RING_FIRST_NS to LATE_RING_LAST_NS
+  localparam realtime LATE_RING_FIRST_NS = 1400.0;
+  localparam realtime LATE_RING_LAST_NS = 2000.0;
+  localparam realtime LATE_RING_STEP_NS = 10.0;
+  localparam realtime LATE_RING_EXTRA_NS = 3.0;
+  localparam int LATE_RING_WATCH = 600;
+
+  // Sweep the release of a ring reset over the end of the clearing that follows a core reset
+  task automatic late_ring_reset_sweep();
+    int trials;
+    int passes;
+    string started;
+    trials = 0;
+    passes = 0;
+    started = "";
+    for (realtime delay = LATE_RING_FIRST_NS; delay <= LATE_RING_LAST_NS + 0.001; delay += LATE_RING_STEP_NS) begin
+      longint start_cycle;
+      int waited;
+      bit ready_fell;
+      trials++;
+
+      // Clear the pass toggle and the core's reference, then set both with one requested pass
+      power_up();
+      request_pass(CFG_DEFAULTS, SET_ZERO, "to set the pass toggle", start_cycle);
+      waited = 0;
+      while (det_req_ready !== 1'b0 && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (det_req_ready !== 1'b0)
+        fail("the requested pass wrote no weights within 2000 cycles");
+
+      // Reset the core in that pass, then release a ring reset the delay after it
+      @(negedge core_clk);
+      core_reset_begin();
+      core_idle(4);
+      core_reset_end();
+      fork
+        begin
+          #(delay - 4.0 * ring_period - LATE_RING_EXTRA_NS);
+          ring_reset(LATE_RING_EXTRA_NS);
+        end
+        wait_clearing();
+      join
+
+      // Watch det_req_ready, which the first weight write of any pass takes low
+      ready_fell = 0;
+      repeat (LATE_RING_WATCH) begin
+        @(negedge core_clk);
+        if (det_req_ready !== 1'b1)
+          ready_fell = 1;
+      end
+      if (ready_fell) begin
+        passes++;
+        started = {started, $sformatf(" %0.0f", delay)};
+        note($sformatf("ring reset released %0.0f ns after the core reset: a pass started", delay));
+      end else begin
+        note($sformatf("ring reset released %0.0f ns after the core reset: no pass", delay));
+      end
+    end
+
+    if (started != "") begin
+      note($sformatf("passes started with no request after ring reset releases at (ns)%s", started));
+      fail($sformatf("%0d of %0d ring reset releases started a pass with no request", passes, trials));
+    end
+    note($sformatf("%0d ring reset releases from %0.0f to %0.0f ns after the core reset", trials,
+                   LATE_RING_FIRST_NS, LATE_RING_LAST_NS));
+    ring_check_status(table_entry[CFG_DEFAULTS][23:0], 0, 0);
+  endtask
+
+  // Core resets near the load of a readback, from STATUS_FIRST_NS before it in steps of STATUS_STEP_NS
+  localparam int STATUS_TRIALS = 16;
+  localparam realtime STATUS_FIRST_NS = -130.0;
+  localparam realtime STATUS_STEP_NS = 11.0;
+
+  // Assert the core reset while status transfers carry a count of dropped beats
+  task automatic status_reset_sweep();
+    logic [47:0] readback;
+    logic [23:0] config_word;
+    config_word = table_entry[CFG_C][23:0];
+    power_up();
+    ring_write(config_word);
+    core_idle(40);
+
+    for (int trial = 0; trial < STATUS_TRIALS; trial++) begin
+      int drops;
+      realtime offset;
+      drops = 37 * trial + 21;
+      offset = STATUS_FIRST_NS + trial * STATUS_STEP_NS;
+
+      // Drop pilot beats with no block open
+      fft_align();
+      for (int beat = 0; beat < drops; beat++)
+        fft_beat(8'd2, 2'd0, 1'b0, noise_word());
+
+      // Shift a frame in while the count crosses, then load the readback near the reset
+      ring_transfer(config_word, readback, 0);
+      fork
+        begin
+          repeat (4) @(negedge ring_clk);
+          ring_update = 1'b1;
+          @(negedge ring_clk);
+          ring_update = 1'b0;
+        end
+        begin
+          // The readback is loaded 5.5 ring_clk periods after this falling edge
+          #(5.5 * ring_period + offset);
+          core_reset_begin();
+          core_idle(4);
+          core_reset_end();
+        end
+      join
+
+      // Shift the readback out
+      repeat (8) @(negedge ring_clk);
+      ring_transfer(config_word, readback);
+      note($sformatf("core reset %0.0f ns from the readback load, %0d beats dropped: drop_count %0d, pass_count %0d",
+                     offset, drops, readback[39:24], readback[47:40]));
+      if (readback[23:0] !== {16'(config_word[23:8]), 3'b000, 1'b0, config_word[3:0]})
+        fail($sformatf("ring readback configuration %h, expected %h", readback[23:0], config_word));
+      if (readback[39:24] !== 16'(drops) && readback[39:24] !== 16'd0)
+        fail($sformatf("drop_count %0d read near a core reset, expected %0d or 0", readback[39:24], drops));
+      if (readback[47:40] !== 8'd0)
+        fail($sformatf("pass_count %0d read near a core reset, expected 0", readback[47:40]));
+      wait_clearing();
+    end
+
+    ring_check_status(config_word, 0, 0);
+  endtask
 
   // Time from driving ring_update to the edge that loads the configuration
   function automatic realtime update_edge_delay();
@@ -1173,6 +1312,39 @@ module chest_tb;
     core_reset(0);
     wait_clearing();
     expect_resets_cut_one(0, 1);
+
+    // Complete a block with a requested pass pending, on the cleared banks
+    pending_at_completion();
+  endtask
+
+  // Request a pass while a block with auto_pass 1 is open, so that the completion meets the pending pass
+  task automatic pending_at_completion();
+    ring_write(table_entry[CFG_C][23:0]);
+    core_idle(40);
+
+    // Send the request in mid-block
+    detector_mode = DETECTOR_CYCLIC;
+    fork
+      send_pass_block(0, SET_CONFIG_C);
+      begin
+        core_idle(1200);
+        note("pass request sent while the block is open, auto_pass 1");
+        ring_write(table_entry[CFG_C][23:0] | PASS_REQUEST);
+      end
+    join
+    wait_pass_done("the pass of the completed block");
+
+    // Start a block at once, which must be accepted
+    note("block start after det_pass_done");
+    fork
+      send_block(1, 1, 20);
+      wait_all_bins_read();
+    join
+    detector_mode = DETECTOR_IDLE;
+
+    // Wait out a whole pass, so that a second pass ends with a det_pass_done here
+    core_idle(PASS_LIMIT + 400);
+    ring_check_status(table_entry[CFG_C][23:0], 0, 1);
   endtask
 
   // Power up after odd and even numbers of ring updates
@@ -1294,6 +1466,9 @@ module chest_tb;
 
   // Sequence
   initial begin
+    // Hold the design's assertions off until the first reset is asserted
+    // From a random start state they would judge the state before any reset.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     set_all_bins(SET_ZERO);

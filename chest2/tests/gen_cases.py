@@ -40,7 +40,7 @@ TABLE = ["cfg_defaults", "cfg_c", "cfg_c2", "cfg_train_0", "cfg_train_1", "cfg_f
 # Weight sets that each bench run reads
 RUNS = {"workload": ["workload_1", "workload_2"], "ingest": ["config_c", "restart"], "detector": ["config_c"],
         "resets": ["config_c", "ring_reset_1", "ring_reset_2", "defaults"],
-        "transfer_core": ["config_c", "config_c2"], "transfer_ring": ["defaults"],
+        "transfer_core": ["config_c", "config_c2"], "transfer_ring": ["defaults", "config_c"],
         "powerup": ["config_c", "config_c2"], "weak_antenna": ["weak_antenna"],
         "strong_antenna": ["strong_antenna"], "silent_antenna": ["silent_antenna"], "antenna_order": ORDER_SETS,
         "weak_pairs": WEAK_PAIR_SETS}
