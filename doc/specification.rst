@@ -268,14 +268,22 @@ After a core reset, power-up included, the clearing counter writes zero to
 each word of all eight banks and clears the exponents, which takes 256
 cycles. While clearing is under way, the detector port accepts no request and
 no pass may start, and FFT beats are dropped as *frogmouth-chest interface*,
-section Core reset, gives. In the last cycle of clearing the
-core copies the synchronized pass toggle into its reference without starting
-a pass, and a pass request that arrives before clearing ends is ignored.
-Until then the reference keeps its reset value. The ring's default transfer
-reloads the pass toggle, which has no reset, from this reference, so after
-both resets the toggle takes a known value rather than a copy of its own
-unknown power-up value. This holds when ``ring_rst_n`` rises no later than
-1.5 us after ``core_rst_n``.
+section Core reset, gives. The core's pass reference keeps its reset value
+until the last 64 cycles of clearing, and over those cycles it follows the
+synchronized pass toggle without starting a pass, so a pass request that
+arrives before clearing ends is ignored.
+
+The ring's default transfer after a ring reset reloads the pass toggle, which
+has no reset, from the ring's synchronized copy of this reference. That copy
+lags the reference by up to three ``ring_clk`` edges (120 ns). A reload that
+the lag makes stale can only come while the reference is at its reset value or
+has just started to follow, so it lands early in the 64 cycles (457 ns), and
+the reference follows it before clearing ends. The toggle and the reference
+therefore agree after a core reset, a ring reset or both, in any order and at
+any spacing, and no pass starts without a request. After power-up the toggle
+also takes a known value in a four-state simulation when ``ring_rst_n`` rises
+no later than 1.2 us after ``core_rst_n``, because the reload then reads the
+reference's reset value rather than the toggle's own unknown power-up value.
 
 
 Inversion array
@@ -351,7 +359,10 @@ toggle. A pass request has a separate toggle. The status (``drop_count`` and
 ``pass_count``) crosses back as held data with a toggle and an acknowledge
 toggle. The ring-side held-data and toggle registers are not on the
 asynchronous ring reset, so a ring reset cannot change data while the core
-captures it.
+captures it. The core's held status word is not on the core reset either.
+A core reset clears only the status toggle, which the ring takes as one more
+transfer of the unchanged word, and the core sends no new word until clearing
+ends, long after any transfer under way at the reset has finished.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +385,12 @@ captures it.
      - reset synchronizer, asynchronous assert, release on the second edge, bypassed in ``scan_mode``
 
 A path that crosses between the clocks is bounded to 7.14 ns (one core
-period) with the clock latency ignored, and its hold check is removed. This
-keeps the held data settled before the synchronized toggle that qualifies it.
+period) with the clock latency ignored. This keeps the held data settled
+before the synchronized toggle that qualifies it. In the functional mode the
+hold check of a crossing is removed, because the clocks are asynchronous. In
+``shift`` both clocks come from one tester edge, so a capture can launch on one
+clock and be taken by the other, and every crossing keeps its hold check at
+each corner.
 
 
 Arithmetic
