@@ -32,7 +32,9 @@ def next_stage(net, chain, cells, sinks):
     frontier = [net]
     flops = []
     at_port = False
-    for _ in range(8):
+    # A flop's output can reach the next scan input through a functional buffer tree ten
+    # levels deep (chest2, run chest2-t), so the search goes twice that far.
+    for _ in range(20):
         reached = []
         for current in frontier:
             if current == f"scan_out[{chain}]":
