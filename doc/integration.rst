@@ -31,6 +31,11 @@ the clock tree's insertion delay longer: a top takes its ``core_clk`` arrival fr
 release, with ``make handoff``, which runs the hand-off rules on ``build/chest_eco4`` with the
 RTL and bench of ECO 4's patched copy.
 
+Release 2.0, the level ``chest2``, is not released yet. It is a new layout in release 1.4.1's
+outline, pins and port budgets, with the weak antennas sorted, three faults at the ports
+mended and the crossings timed for hold in the shift mode. *frogmouth-chest release 2.0*
+lists what changes for you, and ``make chest2-handoff`` builds its views.
+
 Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
 release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
 latency are those of release 1.0, which sign-off's ``[frozen]`` table checks against the
@@ -521,12 +526,16 @@ requirement on a reset wire is the bound of 7.14 ns from the pin to the
 synchronizer, and it has no hold relation to either clock. Each reset must
 stay low for at least four cycles of its domain's clock (28.6 ns and 160 ns)
 with both clocks running. After power-up, ``ring_rst_n`` must rise no later
-than 1.5 us after ``core_rst_n``. The ring's pass toggle has no reset, and the
-ring's default transfer then reloads it from the core's pass reference while
-the core is still clearing, so the toggle takes a known value. With a later
-ring reset the block still starts no pass, but a four-state simulation of the
-top keeps the toggle unknown (*frogmouth-chest specification*, section Block
-hold-off and pass start).
+than 1.5 us after ``core_rst_n`` (1.2 us for release 2.0). The ring's pass
+toggle has no reset, and the ring's default transfer then reloads it from the
+core's pass reference while the core is still clearing, so the toggle takes a
+known value. With a later ring reset a four-state simulation of the top keeps
+the toggle unknown (*frogmouth-chest specification*, section Block hold-off and
+pass start). Releases 1.0 to 1.4.1 also start a pass that nobody requested when
+a ring reset is released about 1.67 to 1.78 us after a core reset, so with them
+never release a ring reset 1.6 to 1.8 us after a core reset. Release 2.0 starts
+no pass without a request in any order and spacing of the resets
+(*frogmouth-chest release 2.0*).
 
 In ``shift`` the reset pins act directly on the registers through the bypass.
 The flow repairs their removal checks at the synchronizers against the
@@ -590,7 +599,11 @@ hold only ``scan_mode`` at 1 and time ``scan_en`` into every SE pin against
 shift and capture paths. ``scan_en`` reaches 7,630 pins through its own tree,
 with an insertion delay of 1.590 to 2.725 ns at slow and 0.718 to 1.323 ns at
 fast (``make scan-enable``). The shift mode has its written SDC
-(``chest_shift.sdc``) for flat timing but no timing model. Tie ``scan_mode``
+(``chest_shift.sdc``) for flat timing but no timing model. The shift
+constraints of releases 1.0 to 1.4.1 remove the hold check of the crossings
+between the two clocks, as the functional ones do. Those of release 2.0 keep
+it, so in test mode drive both clock ports from one tester edge within the
+margin that *frogmouth-chest release 2.0* gives. Tie ``scan_mode``
 and ``scan_en`` low at the top when the block is not under test.
 
 
@@ -881,7 +894,9 @@ The block relies on the top for the following.
      - Fill the die, the block's area included. The block's GDS has no metal
        or active fill, and the density rules have not been run on it.
    * - Resets
-     - Release ``ring_rst_n`` no later than 1.5 us after ``core_rst_n``.
+     - Release ``ring_rst_n`` no later than 1.5 us after ``core_rst_n`` (1.2 us
+       for release 2.0), and with releases 1.0 to 1.4.1 never 1.6 to 1.8 us after
+       a core reset.
    * - Clock balancing
      - Reach ``core_clk`` and ``ring_clk`` at the macro by the mean arrival
        of each corner ahead of the top's registers, as section Clocks gives.
