@@ -319,27 +319,216 @@ chest2's final DEF (8a220624...) and the GDS's date-blind digest (91f2aa3e...) e
 chest2-q's, so the figures, the extra DRC rules and the hand-off views of chest2-q stand for
 it. ``runs/signoff.csv`` holds the run's figures. ``--release`` was not run.
 
+Faults after run release-2.0-candidate
+======================================
+
+Four faults were found in the chest2 of run release-2.0-candidate against *frogmouth-chest
+interface* and *frogmouth-chest integration*, and one gap in CI. Releases 1.0 to 1.4.1 have
+the same three RTL faults; their RTL and layouts stay as released.
+
+A block that completes with ``auto_pass`` = 1 while a requested pass is pending ran two
+passes. The pending register took the completion's term after the start had cleared it, and
+ingest raises ``block_done`` in the cycle in which the pending pass starts. The completion is
+now folded into the pending request before the start clears it (commit 210aedb).
+
+A ring reset released about 1.67 to 1.78 us after a core reset started a pass that nobody
+requested. The ring's default transfer reloads the pass toggle from its synchronized copy of
+the core's reference, which lags by up to three ``ring_clk`` edges, while the core took the
+toggle into its reference only in the last cycle of clearing. The reference now follows the
+toggle over the last 64 cycles of clearing, so that a reload made stale by the lag is followed
+before clearing ends, in any order and spacing of the resets. A scratch copy of the four-state
+reset check with the ring reset's release delayed kept the toggle known at 1.3 us after the
+core's release and unknown from 1.35 us, so the power-up bound of the four-state simulation is
+now 1.2 us (release 1.4.1: 1.5 us).
+
+A core reset cleared the held status word while the ring could be copying it. The word now
+has no reset. A core reset clears only the toggle, which the ring takes as one more transfer
+of the unchanged word, and the core sends no new word during clearing, which outlasts any
+transfer under way at the reset. A two-state simulation cannot show a copy that goes
+metastable, so an assertion in the RTL checks that the word changes only at an edge before
+which the toggle equalled the ring's acknowledge.
+
+The shift constraints removed the hold check on every crossing, as the functional ones do,
+although both clocks come from one tester edge in test mode. chest2 has shift constraints of
+its own that keep the crossings' hold check, and the flow lifts the functional hold
+exceptions on the crossings around its hold repairs (``crossing_hold_repair``), since both
+clocks start at 0 in the functional constraints too (commit f3421de). On release 1.0's tree
+the lifted checks read -0.73 ns on the placement estimate.
+
+CI ran the floorplan and scan check on release 1.0's placement only. ``make chest2-check``
+runs it on chest2's placement with chest2's settings, and it now also holds every pin to the
+pin table (commit 5ff9157). On a copy of trial chest2-t's placement with ``core_rst_n`` moved
+down by 0.42 um it failed as it should:
+
+.. code-block:: text
+
+   FAIL pins as chest2/pins.tsv places them: 216 listed, 1 elsewhere, 0 not listed, such as
+        core_rst_n on Metal3 at (0.00, 401.42) against Metal3 at (0.00, 401.84)
+   42 passed, 1 failed
+
+The bench checks sit in the twelve runs that sign-off allows. ``resets`` ends with 61 ring
+resets released 1.4 to 2.0 us after a core reset in a requested pass and 16 core resets near
+a readback while status transfers run, and ``transfer_ring`` ends with a block that completes
+with a pass pending. On the RTL of run release-2.0-candidate with the new assertion added,
+each fault fails its run, also when it is the only fault left in a scratch copy:
+
+==============================  ==============  ==============================================
+Fault                           Run             First failure on the earlier RTL
+==============================  ==============  ==============================================
+Second pass at a completion     transfer_ring   ``ERROR 733242.3 ns cycle 102695: det_req_ready
+                                                low with no pass, reset or waiting request``,
+                                                readback ``pass_count`` 2
+Unrequested pass after resets   resets          ``ERROR 1403209.9 ns cycle 196528``, the same
+                                                message, a pass at 7 of 61 releases (1,710 to
+                                                1,770 ns)
+Status word at a core reset     resets          the held-word assertion at the core reset in
+                                                mid-pass (42.5 us); 11 of the 16 status trials
+                                                trip it when the run goes on
+==============================  ==============  ==============================================
+
+With all three faults ``antenna_order`` also stops at the held-word assertion. On the mended
+RTL the twelve runs pass in Verilator with assertions and in the four-state simulator, and the
+four-state reset check passes.
+
+The own chain trace from the final netlist (``eco4/scan_chains.py``) followed buffers and
+inverters eight levels deep. On trial chest2-t the output of
+``u_ingest.g_slice[2].u_slice.shift_select[0]`` reaches the next scan input through a
+functional inverter and buffer tree ten levels deep, so the trace stopped there and the own
+checks failed. It now searches twenty levels, and the chains of release 1.4.1's layout trace
+as before (9 chains, +0 against the list).
+
+Trial chest2-t
+==============
+
+``make chest2 CHEST2_BUILD=build/chest2-t`` took the mended RTL through the committed stages
+with ``crossing_hold_repair`` set, on four threads, in 2.5 minutes to GDS. Its whole sign-off
+(``signoff run signoff/chest2.toml -D build=build/chest2-t -D released=<release-1.4.1 build>``,
+25 minutes) passed every check but three. ``design`` read the bench while it still listed
+the three new checks as runs of their own (15 runs against at most 12), ``gatesim`` ran
+those three names on a bench from which they had meanwhile been folded into the twelve
+runs, and ``record`` found the shift mode's new exceptions (12 exceptions on 353 endpoints,
+recorded 11 on 390), which a recording run takes in. The own checks passed once the chain
+trace searched deeper (above).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   setup_slack_ns=0.572003 hold_slack_ns=0.08138 port_skew_ns=0.39603
+   clock_arrival_core_clk_func_slow_1p08V_125C_ns=1.96029
+
+Hold on the crossings in shift, read from sign-off's SPEF and the shift constraints in a
+session of its own:
+
+=======================  ===========  ===========
+Crossing                 Slow         Fast
+=======================  ===========  ===========
+``ring_clk`` to core     +0.76 ns     +0.27 ns
+``core_clk`` to ring     +1.75 ns     +0.72 ns
+=======================  ===========  ===========
+
+================================  ===================  ===================
+Figure                            chest2-q             chest2-t
+================================  ===================  ===================
+Setup at slow, hold               +0.494, +0.077 ns    +0.572, +0.081 ns
+``core_clk`` mean arrival, slow   2.277 ns             1.960 ns
+Port skew                         0.460 ns             0.396 ns
+Buffers to the first clock gate   7                    5
+Standard cells, area              58,877, 969,015 um2  58,713, 971,393 um2
+Hold buffers                      -                    1,192
+Ties                              1,107                1,102 (8,089 pins)
+Clock slew, own check             176 ps               176 ps
+Power at full load, idle,         20.913 mW, 13.6%,    20.677 mW, 12.1%,
+training only                     39.5%                38.0%
+================================  ===================  ===================
+
+No setting of the clock tree changed between the two trials. On the new netlist the tree
+builder put the first clock gate behind five buffers, against seven on trial chest2-q, and
+the mean ``core_clk`` arrival at slow fell under release 1.4.1's 2.039 ns.
+
+``make chest2-correlation`` on trial chest2-t:
+
+========================================  ======  ==========  ==========  ==============
+Reading                                   Mode    Setup max   Hold max    Result
+                                                  difference  difference
+========================================  ======  ==========  ==========  ==============
+Route stage (sign-off's extraction)       func    (within)    (within)    PASS
+Route stage (sign-off's extraction)       shift   0.082 ns    0.000 ns    FAIL, 11 of 100
+Repair's working view                     func    0.146 ns    -           FAIL, 95 of 100
+Repair's working view                     shift   0.096 ns    -           FAIL, 32 of 100
+========================================  ======  ==========  ==========  ==============
+
+In the shift mode the 100 worst setup and recovery ends now include the reset pins' recovery
+checks at the flops (+14 ns of slack), and the stage's reading puts 11 of them 0.082 ns under
+sign-off's. The stage reads its constraints before sign-off's extraction, so the port budgets
+count from the mean clock arrival of the estimate; sign-off reads the extraction first. A
+scratch copy of the dump that reads the constraints again after the extraction agreed with
+sign-off within 0.002 ns on all 100 ends. Internal paths agree within 2 ps either way; every
+path that starts or ends at a port reads its budget against that earlier arrival in the
+stage.
+
+
+Run release-2.0-candidate-2
+===========================
+
+``make signoff RECORD=1`` from a clean clone of commit ed83207, 10,545 s on four threads,
+exit 0. It rebuilt and signed off the five released levels and then ``chest2``:
+
+.. code-block:: text
+
+   released: chest final DEF equals run release-1 (196e94d2...)
+   SIGNOFF PASS chest: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   released: chest_eco1 final DEF equals run release-1.1 (dfd37e51...)
+   SIGNOFF PASS chest_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   released: chest_eco2 final DEF equals run release-1.2 (bed3d5bc...)
+   SIGNOFF PASS chest_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+   released: chest_eco3 final DEF equals run release-1.3 (d688c1e4...)
+   SIGNOFF PASS chest_eco3: 30 passed; not applicable: rebuilt, levels, faults, record
+   released: chest_eco4 final DEF equals run release-1.4.1 (54c36a27...)
+   SIGNOFF PASS chest_eco4: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS chest2: 30 passed; not applicable: rebuilt, levels, faults, record
+   own checks: PASS (each of the six layouts)
+
+   setup/func/slow_1p08V_125C      0.572 ns, u_corr_bank0.read_data[36] to sram_write_data[36]
+   hold/shift/fast_1p32V_m40C      0.08138 ns, u_weight_bank3.sram_write_data[58] to the SRAM
+   port_skew/func/slow/core_clk    0.38572 ns (at most 0.5), mean 1.96
+   PASS ties: 1102 tie cells drive 8089 pins, at most 8 each, farthest pin 49.9 um
+   PASS power: idle 2.503, training 7.856, full 20.677 mW, idle/full 12.1%, training/full 38.0%
+
+chest2's final DEF (0ac07aa9...) and the GDS's date-blind digest (4dcfa7dc...) equal trial
+chest2-t's, so the hold figures of the crossings, the correlation, the hand-off views and
+the extra DRC rules of chest2-t stand for it. The kit's extra DRC rules ran on that GDS in a
+run of their own on one core (``signoff run -j 1 signoff/chest_extra.toml -D
+build=build/chest2-t --only drc``): 862 rules, 0 markers, 5,040 s. ``make chest2-handoff`` on
+chest2-t built and read back every view: the pin list equals release 1.4.1's, the LEF equals
+it but for antenna figures, the shift SDC keeps no false path, and the 84 arcs of the Liberty
+models lie within 3 ps of the block's own timing. The run's figures are in
+``runs/signoff.csv``.
+
 What is open
 ============
 
-* The ``core_clk`` mean arrival at slow is 2.277 ns on sign-off (run chest2-q), over release
-  1.4.1's 2.039 ns, and the port skew of 0.460 ns is near its 0.5 ns limit. Trial chest2-i,
-  whose pins the flow had placed, read 1.847 ns. With release 1.4.1's pins the tree builder
-  puts the tree's first branch about 2 mm from the port and the correlation column's
-  channels, whose read registers are the latest sinks (2.738 ns), hang on the far side of it.
-  Every part of the die is about 0.45 ns later than on trial chest2-i, and the ungated part
-  of the tree reaches its first clock gate at 1.245 ns against 0.786 ns, through seven
-  buffers against five; the gated trees below are as deep as before. Two attempts changed
-  nothing and were not kept: no clock-entry repeater where the port's net to the root is
-  under 800 um (trial chest2-r, 633 um; the mean stayed within 0.01 ns in every part of the
-  die), and a skew limit of 0.25 ns instead of 0.15 ns for the tree builder (trial chest2-s,
-  the same tree). The next attempt has to shape the tree's top itself.
+* The ``core_clk`` mean arrival at slow is 1.960 ns on trial chest2-t, under release 1.4.1's
+  2.039 ns, with a port skew of 0.396 ns. No setting of the tree changed since trial
+  chest2-q (2.277 ns, port skew 0.460 ns): on the mended netlist the tree builder put the
+  first clock gate behind five buffers, against seven there, as on trial chest2-i (1.847 ns,
+  pins placed by the flow). The figure therefore follows the tree builder's choice on each
+  netlist rather than a structure that the flow sets. On chest2-q, with release 1.4.1's pins
+  the tree's first branch stood about 2 mm from the port, the correlation column's channels
+  hung on its far side, and the ungated part of the tree reached its first clock gate at
+  1.245 ns against 0.786 ns. Two attempts on chest2-q changed nothing and were not kept: no
+  clock-entry repeater where the port's net to the root is under 800 um (trial chest2-r), and
+  a skew limit of 0.25 ns instead of 0.15 ns (trial chest2-s). A tree whose top the flow
+  shapes itself was not tried.
 * The repair of the route stage runs on the router's extraction at nominal capacitance,
-  0.26 ns high on setup at slow; only the stage's readings agree with sign-off's.
+  0.15 to 0.26 ns high on setup at slow, and the stage reads its constraints before sign-off's
+  extraction, so its readings of paths from and to ports are up to 0.082 ns off (trial
+  chest2-t, shift mode); its readings of internal paths agree with sign-off's within 2 ps.
 * The accuracy row of the strong antenna near full scale (``tb/pending``), and the control
   mutant of the exponent store's clearing loop, whose proof reaches sign-off's time limit.
 * Not run yet: ``--release`` on ``chest2``, and ``make handoff`` still builds release 1.4.1's
-  views; ``make chest2-handoff`` built and read back the views of trial chest2-q, with the
-  SPEF of each corner as sign-off extracts it: the LEF equals release 1.4.1's but for antenna
-  figures, and the pin list is equal. The release note and the integration notes of 2.0 are
-  not written.
+  views.

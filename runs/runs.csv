@@ -77,3 +77,6 @@ chest2-o,sign-off,13f3ac0,0.455,0.0,0.074,0,0,975574,59287,chest2.rst
 chest2-q,detailed route,13f3ac0,0.493,0.0,0.077,0,0,969015,58877,chest2.rst
 chest2-q,sign-off,13f3ac0,0.494,0.0,0.077,0,0,969015,58877,chest2.rst
 release-2.0-candidate,sign-off,13f3ac0,0.494,0.0,0.077,0,0,969015,58877,chest2.rst
+chest2-t,detailed route,210aedb,0.571,0.0,0.081,0,0,971393,58713,chest2.rst
+chest2-t,sign-off,210aedb,0.572,0.0,0.081,0,0,971393,58713,chest2.rst
+release-2.0-candidate-2,sign-off,210aedb,0.572,0.0,0.081,0,0,971393,58713,chest2.rst
