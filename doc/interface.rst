@@ -605,11 +605,14 @@ Every register with a reset is cleared at once by the assertion. This
 includes every control register, the port registers and the bank pin
 registers. The registers without a reset hold data only: the FFT data
 register, the ingest slices, the bank read-data registers, the inversion
-array, the exponent store and the detector's output data and burst exponent.
-Each is loaded before its contents are used after a reset, and the clearing
-walk writes the exponent store. The ring's held configuration and its toggles
-are kept off the asynchronous ring reset, so that a ring reset cannot change
-the word while the core takes it. For the ring, four ``ring_clk`` cycles let a configuration or pass toggle that changed
+array, the exponent store, the detector's output data and burst exponent, and
+the status word that the core holds for the ring. Each is loaded before its
+contents are used after a reset, and the clearing walk writes the exponent
+store. The ring's held configuration and its toggles are kept off the
+asynchronous ring reset, so that a ring reset cannot change the word while the
+core takes it. In the same way a core reset leaves the held status word as it
+is while the ring may copy it, and the core sends the new counts once clearing
+has ended. For the ring, four ``ring_clk`` cycles let a configuration or pass toggle that changed
 just before the reset pass the core's synchronizer (3 ``core_clk`` cycles)
 before the default transfer toggles it again, so the core cannot miss a
 toggle edge.
