@@ -110,7 +110,8 @@ Known weaknesses
   release 1.4.1's (1.09, ``tb/pending``).
 * The control-logic mutant of the exponent store's clearing loop survives, because its proof
   reaches sign-off's time limit.
-* ``--release`` has not been run on ``chest2``, and ``make handoff`` still builds release
-  1.4.1's views.
+* ``make handoff`` still builds release 1.4.1's views; ``make chest2-handoff`` builds those of
+  release 2.0. ``signoff run signoff/chest2.toml --release`` on the layout of run
+  release-2.0-candidate-2 ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt, levels, faults.
 * R4 stays as stated in *frogmouth-chest design review*: a weak antenna at position 0 does
   somewhat worse when it is moved last.

@@ -509,6 +509,15 @@ it but for antenna figures, the shift SDC keeps no false path, and the 84 arcs o
 models lie within 3 ps of the block's own timing. The run's figures are in
 ``runs/signoff.csv``.
 
+``signoff run signoff/chest2.toml --release`` on the run's chest2 layout, from commit 11a961e
+(the same design files, with the run's figures recorded), 23 minutes on four threads:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt, levels, faults
+
 What is open
 ============
 
@@ -530,5 +539,4 @@ What is open
   chest2-t, shift mode); its readings of internal paths agree with sign-off's within 2 ps.
 * The accuracy row of the strong antenna near full scale (``tb/pending``), and the control
   mutant of the exponent store's clearing loop, whose proof reaches sign-off's time limit.
-* Not run yet: ``--release`` on ``chest2``, and ``make handoff`` still builds release 1.4.1's
-  views.
+* ``make handoff`` still builds release 1.4.1's views.
