@@ -19,6 +19,25 @@ check-reset-x:
 
 .PHONY: check-reset-x
 
+# Four-state check of resets asserted at the edges where a word crosses the clock domains
+# CROSSING_X_INJECT picks the forced groups: all, none, or a comma-separated list of
+# core_load, ring_copy, ring_hold and core_take.
+CROSSING_X_DIR = $(CHECKS_DIR)/crossing_x
+CROSSING_X_INJECT ?= all
+
+check-crossing-x:
+	@mkdir -p $(CROSSING_X_DIR)
+	@printf '%s\n' $(strip $(RTL)) $(GATE_MODEL) $(SRAM_MODELS) $(TB_DIR)/crossing_x_tb.sv > $(CROSSING_X_DIR)/files.f
+	@echo "crossing x: $(SIM) sim, four states, $(words $(RTL)) RTL files, injections $(CROSSING_X_INJECT)"
+	@$(SIM) sim -f $(CROSSING_X_DIR)/files.f -DFUNCTIONAL --top crossing_x_tb --seed 1 +inject=$(CROSSING_X_INJECT) \
+	  > $(CROSSING_X_DIR)/run.log 2>&1; \
+	  status=$$?; grep -E '^(crossing x|PASS|FAIL)' $(CROSSING_X_DIR)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS crossing x' $(CROSSING_X_DIR)/run.log; then \
+	    grep -q "^FAIL" $(CROSSING_X_DIR)/run.log || tail -5 $(CROSSING_X_DIR)/run.log; \
+	    echo "FAIL crossing x: simulator exit $$status, see $(CROSSING_X_DIR)/run.log"; exit 1; fi
+
+.PHONY: check-crossing-x
+
 # Latest layout database, its netlist and the cell models it needs
 LAYOUT_STAGES := 6_final 5_route 4_cts 3_place
 LATEST_DB = $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(stage).odb)))
