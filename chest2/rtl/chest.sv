@@ -104,6 +104,7 @@ module chest #(
   chest_ring u_ring (
     .clk               (ring_clk),
     .rst_n             (ring_reset_n),
+    .scan_en           (scan_en),
     .ring_in           (ring_in),
     .ring_shift        (ring_shift),
     .ring_update       (ring_update),

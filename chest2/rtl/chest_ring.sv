@@ -3,6 +3,7 @@
 module chest_ring (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_in,
   input  logic        ring_shift,
   input  logic        ring_update,
@@ -32,7 +33,6 @@ module chest_ring (
   logic        update_q;
   logic [47:0] frame;
   logic [47:0] readback;
-  logic        running;
   logic        defaults_pending;
   logic        defaults_send;
   logic        update_now;
@@ -40,6 +40,8 @@ module chest_ring (
   logic        status_arrived;
   logic [15:0] drop_count_copy;
   logic [7:0]  pass_count_copy;
+  logic [23:0] status_sample;
+  logic        status_agreed;
 
   // Register the ring ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,11 +77,9 @@ module chest_ring (
   // Send the defaults on the second edge after release
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running          <= 1'b0;
       defaults_pending <= 1'b1;
       defaults_send    <= 1'b0;
     end else begin
-      running          <= 1'b1;
       defaults_pending <= 1'b0;
       defaults_send    <= defaults_pending;
     end
@@ -97,10 +97,15 @@ module chest_ring (
     .sync_out (core_sync)
   );
 
-  // Hold the configuration off the ring reset
-  // A ring reset must never change the word while the core may be taking it.
-  always_ff @(posedge clk) begin
-    if (update_now) begin
+  // Hold the configuration
+  // The ring reset restores the defaults at once. The core takes the word only when
+  // two of its samples agree, so it never takes a word that the reset is changing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_alpha     <= DEFAULT_ALPHA;
+      held_auto_pass <= DEFAULT_AUTO_PASS;
+      held_sigma2    <= DEFAULT_SIGMA2;
+    end else if (update_now) begin
       held_alpha     <= frame[2:0];
       held_auto_pass <= frame[3];
       held_sigma2    <= frame[23:8];
@@ -112,10 +117,10 @@ module chest_ring (
   end
 
   // Toggle the configuration on every transfer
-  // It is cleared while the ring is in reset, which the core takes as a
-  // transfer of the unchanged word, so that the defaults always flip it.
-  always_ff @(posedge clk) begin
-    if (!running) begin
+  // The reset clears it, which the core takes as a transfer of the defaults,
+  // and the default transfer after the release flips it again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       config_toggle <= 1'b0;
     end else if (update_now | defaults_send) begin
       config_toggle <= ~config_toggle;
@@ -125,6 +130,9 @@ module chest_ring (
   // Toggle the pass request
   // The default transfer reloads it from the core's acknowledge, which
   // starts no pass and gives the toggle a known value after power-up.
+  // It stays off the reset, which would start a pass. An update at the edge
+  // where the reset asserts flips this one bit or leaves it, so its request
+  // is either sent or lost.
   always_ff @(posedge clk) begin
     if (update_now & frame[4]) begin
       pass_toggle <= defaults_send ? ~core_sync[0] : ~pass_toggle;
@@ -134,19 +142,31 @@ module chest_ring (
   end
 
   // Take the status and acknowledge it
+  // A core reset clears the word at any time, so it is copied only when two
+  // samples agree, and acknowledged with the copy.
   assign status_arrived = core_sync[1] != status_ack;
 
-  always_ff @(posedge clk) begin
-    status_ack <= core_sync[1];
-  end
+  chest_word_sample #(
+    .WIDTH (24)
+  ) u_status_sample (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (status_arrived),
+    .word    ({status_pass_count, status_drop_count}),
+    .sample  (status_sample),
+    .agreed  (status_agreed)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_ack      <= 1'b0;
       drop_count_copy <= '0;
       pass_count_copy <= '0;
-    end else if (status_arrived) begin
-      drop_count_copy <= status_drop_count;
-      pass_count_copy <= status_pass_count;
+    end else if (status_agreed) begin
+      status_ack      <= core_sync[1];
+      drop_count_copy <= status_sample[15:0];
+      pass_count_copy <= status_sample[23:16];
     end
   end
 

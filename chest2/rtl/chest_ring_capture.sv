@@ -30,16 +30,21 @@ module chest_ring_capture (
   output logic        pass_request
 );
 
-  logic [2:0] ring_sync;
-  logic       config_seen;
-  logic [1:0] settle_count;
-  logic       first_load;
-  logic       config_arrived;
-  logic       pass_arrived;
-  logic       clear_tail;
-  logic       status_free;
-  logic [2:0] alpha_limited;
-  logic       status_clk;
+  logic [2:0]  ring_sync;
+  logic        config_seen;
+  logic [1:0]  settle_count;
+  logic        sync_ready;
+  logic        reload_pending;
+  logic        config_arrived;
+  logic        config_wanted;
+  logic [19:0] config_sample;
+  logic        config_agreed;
+  logic        pass_arrived;
+  logic        pass_waiting;
+  logic        clear_tail;
+  logic        status_free;
+  logic [2:0]  alpha_limited;
+  logic        status_clk;
 
   // Synchronize the ring's toggles
   chest_sync #(
@@ -55,33 +60,49 @@ module chest_ring_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 2'd0;
-    end else if (settle_count != 2'd3) begin
+    end else if (!settle_count[1]) begin
       settle_count <= settle_count + 2'd1;
     end
   end
 
-  assign first_load     = settle_count == 2'd2;
+  assign sync_ready     = settle_count[1];
   assign config_arrived = ring_sync[0] != config_seen;
-  assign alpha_limited  = (held_alpha > 3'd4) ? 3'd4 : held_alpha;
+  assign config_wanted  = sync_ready & (config_arrived | reload_pending);
+  assign alpha_limited  = (config_sample[2:0] > 3'd4) ? 3'd4 : config_sample[2:0];
+
+  // Sample the held word once the toggle has passed the synchronizer
+  // A ring reset sets the word to the defaults at any time, so it is taken only
+  // when two samples agree. The samples lie two edges apart, further than the
+  // word's bits can spread after the reset.
+  chest_word_sample #(
+    .WIDTH   (20),
+    .SPACING (2)
+  ) u_config_sample (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (config_wanted),
+    .word    ({held_sigma2, held_auto_pass, held_alpha}),
+    .sample  (config_sample),
+    .agreed  (config_agreed)
+  );
 
   // Take the configuration
-  // The word is loaded once after reset whatever the toggle parity, and
-  // again on every toggle edge. Both happen only while the word is settled.
+  // The word is taken once after reset whatever the toggle parity, and again
+  // after every toggle edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      config_seen   <= 1'b0;
-      cfg_alpha     <= 3'd2;
-      cfg_auto_pass <= 1'b1;
-      cfg_sigma2    <= 16'h0040;
-    end else begin
-      if (config_arrived) begin
-        config_seen <= ring_sync[0];
-      end
-      if (config_arrived | first_load) begin
-        cfg_alpha     <= alpha_limited;
-        cfg_auto_pass <= held_auto_pass;
-        cfg_sigma2    <= held_sigma2;
-      end
+      reload_pending <= 1'b1;
+      config_seen    <= 1'b0;
+      cfg_alpha      <= 3'd2;
+      cfg_auto_pass  <= 1'b1;
+      cfg_sigma2     <= 16'h0040;
+    end else if (config_agreed) begin
+      reload_pending <= 1'b0;
+      config_seen    <= ring_sync[0];
+      cfg_alpha      <= alpha_limited;
+      cfg_auto_pass  <= config_sample[3];
+      cfg_sigma2     <= config_sample[19:4];
     end
   end
 
@@ -96,17 +117,24 @@ module chest_ring_capture (
   assign pass_arrived = ring_sync[1] != pass_seen;
   assign clear_tail   = clear_busy & (clear_address[7:6] == 2'b11);
 
+  // Wait for the configuration sent with the request
+  // Every pass toggle edge comes with a configuration toggle edge, which can pass its
+  // synchronizer one edge later. The request waits one edge, and then until the word
+  // is taken, so that the pass starts on the configuration of its own update.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_seen    <= 1'b0;
+      pass_waiting <= 1'b0;
       pass_request <= 1'b0;
     end else begin
       pass_request <= 1'b0;
+      pass_waiting <= pass_arrived & ~clear_busy;
       if (clear_busy) begin
         if (clear_tail) begin
           pass_seen <= ring_sync[1];
         end
-      end else if (pass_arrived) begin
+      end else if (pass_arrived & pass_waiting & ~config_wanted) begin
         pass_seen    <= ring_sync[1];
         pass_request <= 1'b1;
       end
@@ -114,10 +142,8 @@ module chest_ring_capture (
   end
 
   // Send the status whenever the ring has taken the last one
-  // The held word has no reset, so the ring may copy it at any time. A core reset
-  // clears the toggle, which the ring then takes as a transfer of the unchanged word.
-  // No new word is sent during clearing, which outlasts any transfer that the ring
-  // had under way at the reset.
+  // The core reset clears the word and the toggle, and the ring takes the word
+  // only when two of its samples agree. No new word is sent during clearing.
   assign status_free = (ring_sync[2] == status_toggle) & ~clear_busy;
 
   chest_clock_gate u_status_gate (
@@ -129,21 +155,18 @@ module chest_ring_capture (
 
   always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_toggle <= 1'b0;
+      status_toggle     <= 1'b0;
+      status_drop_count <= '0;
+      status_pass_count <= '0;
     end else begin
-      status_toggle <= ~status_toggle;
+      status_toggle     <= ~status_toggle;
+      status_drop_count <= drop_count;
+      status_pass_count <= pass_count;
     end
   end
 
-  always_ff @(posedge status_clk) begin
-    status_drop_count <= drop_count;
-    status_pass_count <= pass_count;
-  end
-
-  // The ring copies the word at any of its edges while the toggle differs from its
-  // acknowledge, so the word may change only after the ring has taken the last one.
-  // Resets do not disable the check, since a core reset is when it matters.
-  assert property (@(posedge clk) disable iff (scan_en)
+  // Outside reset the word may change only after the ring has taken the last one
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (status_drop_count != $past(status_drop_count) || status_pass_count != $past(status_pass_count))
       |-> $past(status_toggle == status_ack));
 
