@@ -62,8 +62,13 @@ chest2-own-checks: $(CHEST2_BUILD)/6_final_chains.txt
 	@status=0; \
 	$(CHEST2_MAKE) own-checks CHECKS_DIR=$(CHEST2_BUILD)/ownchecks TB_DIR=chest2/tb OFFSET_STAGE=6_final OFFSET_DB= \
 	  CHAIN_LIST=$(CHEST2_BUILD)/6_final_chains.txt || status=1; \
+	$(MAKE) --no-print-directory chest2-crossing-x || status=1; \
 	$(MAKE) --no-print-directory chest2-tie-check || status=1; \
 	exit $$status
+
+# Resets asserted at the edges where a word crosses between the clocks, in four states
+chest2-crossing-x:
+	$(CHEST2_MAKE) check-crossing-x CHECKS_DIR=$(CHEST2_BUILD)/ownchecks TB_DIR=chest2/tb
 
 chest2-tie-check:
 	@LAYOUT_DB=$(CHEST2_BUILD)/6_final.odb TIE_GROUPS=$(CHEST2_BUILD)/3_tie_groups.tsv TIE_PINS=$(CHEST2_BUILD)/3_tie_pins.tsv \
@@ -76,7 +81,7 @@ chest2-signoff:
 	signoff run $(SIGNOFF_FLAGS) $(CHEST2_CONFIG) -D build=$(CHEST2_BUILD) -D released=$(ECO4_BUILD) \
 	  --out $(CHEST2_BUILD)/signoff
 
-.PHONY: chest2-own-checks chest2-tie-check chest2-signoff
+.PHONY: chest2-own-checks chest2-crossing-x chest2-tie-check chest2-signoff
 
 # Timing correlation of the chest2 layout against sign-off's own reports
 # The stage's last reading (sign-off's extraction, as the route stage reads it) and the

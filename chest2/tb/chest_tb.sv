@@ -1354,6 +1354,7 @@ module chest_tb;
       @(negedge ring_clk);
       ring_rst_n = 1'b0;
       core_reset_begin();
+      $asserton;
       reset_check_cycle = cycle + 5;
       repeat (8) @(negedge ring_clk);
       ring_rst_n = 1'b1;
