@@ -535,7 +535,11 @@ pass start). Releases 1.0 to 1.4.1 also start a pass that nobody requested when
 a ring reset is released about 1.67 to 1.78 us after a core reset, so with them
 never release a ring reset 1.6 to 1.8 us after a core reset. Release 2.0 starts
 no pass without a request in any order and spacing of the resets
-(*frogmouth-chest release 2.0*).
+(*frogmouth-chest release 2.0*). Its ring reset also sets the held
+configuration to the defaults at once, so after both resets the core runs on
+the defaults whichever is released first. With releases 1.0 to 1.4.1 and a
+later ring release, the core runs on the undefined held word of power-up
+until the defaults arrive.
 
 In ``shift`` the reset pins act directly on the registers through the bypass.
 The flow repairs their removal checks at the synchronizers against the

@@ -511,13 +511,19 @@ taken one configuration before the next arrives. A configuration is in force
 in the core no later than 200 ns after the ``ring_clk`` edge that takes
 ``ring_update``. A pass request is pending in the core within the same 200 ns.
 In the block as built, the held word and its toggle change at the next
-``ring_clk`` edge, and the core takes the word at the third ``core_clk`` edge
-after the toggle reaches its synchronizer, which makes at most about 70 ns. The bound leaves margin for the asynchronous phase. The forgetting
+``ring_clk`` edge. The core samples the word at the third and fourth
+``core_clk`` edges after the toggle reaches its synchronizer and takes it at
+the fifth if the two samples agree. A pass request sent with the word is
+pending two edges after the word is taken, so the pass starts on the
+configuration of its own update. This makes at most about 100 ns, and the
+bound leaves margin for the asynchronous phase. The forgetting
 factor is latched at each block's first accepted beat and sigma2 at each pass
 start, so a ring write does not change a block or a pass already under way.
 
 The counts in the readback come from the core's last status transfer, so
-they can lag the core by a few microseconds. A readback never shows a count
+they can lag the core by a few microseconds. The core sends its counts again at
+each acknowledge of the ring, whether or not they have changed, so transfers
+follow one another while both clocks run. A readback never shows a count
 that the core has not reached, and a readback loaded at least 10 us after a
 count last changed shows it exactly. One status transfer with its
 acknowledge takes well under 1 us, so the 10 us bound holds even when a
@@ -605,17 +611,25 @@ Every register with a reset is cleared at once by the assertion. This
 includes every control register, the port registers and the bank pin
 registers. The registers without a reset hold data only: the FFT data
 register, the ingest slices, the bank read-data registers, the inversion
-array, the exponent store, the detector's output data and burst exponent, and
-the status word that the core holds for the ring. Each is loaded before its
-contents are used after a reset, and the clearing walk writes the exponent
-store. The ring's held configuration and its toggles are kept off the
-asynchronous ring reset, so that a ring reset cannot change the word while the
-core takes it. In the same way a core reset leaves the held status word as it
-is while the ring may copy it, and the core sends the new counts once clearing
-has ended. For the ring, four ``ring_clk`` cycles let a configuration or pass toggle that changed
-just before the reset pass the core's synchronizer (3 ``core_clk`` cycles)
-before the default transfer toggles it again, so the core cannot miss a
-toggle edge.
+array, the exponent store, the detector's output data and burst exponent, the
+two samples that each side takes of a word from the other clock, the ring's
+pass toggle and the ring's synchronizer of the core's toggles. Each data
+register is loaded before its contents are used after a reset, and the
+clearing walk writes the exponent store.
+
+The configuration that the ring holds for the core and the status word that
+the core holds for the ring are cleared by their own domain's reset, to the
+defaults and to zero counts. Because a reset can change such a word at any
+time, the other side samples a word until two successive samples agree and
+takes it then. It therefore takes the word from before the assertion or the
+one after it, never a mix of the two. The ring's pass toggle has no reset,
+because clearing it would request a pass. An update taken at the edge where
+the ring reset asserts either sends its pass request or loses it. Four
+``ring_clk`` cycles of reset let a pass toggle that changed just before the
+reset reach the core's reference before the default transfer reloads the
+toggle from it, so a request that was sent is not undone. The ring's
+synchronizer of the core's toggles keeps running through a ring reset for the
+same reason.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``core_rst_n`` is low, ``det_req_ready``, ``det_rsp_valid``,
@@ -633,8 +647,8 @@ toggle into its reference without starting a pass. Clearing ends, and
 ``det_req_ready`` rises, at least 256 and at most 300 ``core_clk`` cycles
 after ``core_rst_n`` rises. In the block as built, ``det_req_ready`` is 1
 after the 259th edge: two edges for the release, 256 for clearing and one
-for the ready register. The configuration held in the ring is loaded at the
-third edge after the release, inside clearing. Then each bin reads zero with
+for the ready register. The configuration held in the ring is taken at the
+fifth edge after the release, inside clearing. Then each bin reads zero with
 exponent 0, no block is open, ``drop_count`` holds only the pilot beats dropped
 since the release, ``pass_count`` is 0 and the block waits for a block start.
 
@@ -654,10 +668,11 @@ whatever the number of ring updates before it.
 Ring reset
 ----------
 
-A ring reset alone restores the configuration defaults in the ring. The
-defaults reach the core as an ordinary transfer after the release, no later
-than 1 us after ``ring_rst_n`` rises (three ``ring_clk`` cycles of release and
-the 200 ns of a transfer). The core keeps running. A block under way keeps its
+A ring reset alone restores the configuration defaults in the ring at the
+assertion, and the core can take them while the ring is in reset. They reach
+the core as an ordinary transfer after the release in any case, no later than
+1 us after ``ring_rst_n`` rises (three ``ring_clk`` cycles of release and the
+200 ns of a transfer). The core keeps running. A block under way keeps its
 a and a pass under way keeps its sigma2.
 
 A shift or update taken at the first ``ring_clk`` edge after ``ring_rst_n``
@@ -687,22 +702,20 @@ Resets and traffic
      - Not affected.
    * - Pass request sent by an update
      - Lost if its toggle reaches the core before clearing ends.
-     - A request whose update acted before the reset, at the ``ring_clk`` edge after the one that takes it, still starts a pass. An update taken at the last edge before the reset is lost, as a frame being shifted is.
+     - A request whose update acted before the reset, at the ``ring_clk`` edge after the one that takes it, still starts a pass. Its pass runs on the update's configuration, on the defaults or on the configuration in force before the update (order free). An update taken at the last edge before the reset is lost, as a frame being shifted is.
    * - Configuration transfer
      - The core takes the ring's configuration during clearing.
-     - The transfer completes with its data, then the defaults follow. The core does not take a mixed word.
+     - The core takes the transfer's word or the defaults, or keeps its configuration, and the defaults follow after the release. It never takes a mixed word.
    * - Status transfer
-     - The counts restart from 0.
+     - The counts restart from 0. Until the first transfer after clearing, a readback shows the counts from before the reset or zero counts.
      - Until the first status transfer after the release the readback shows zero counts. It is exact again 10 us after the release.
    * - Frame being shifted
      - Not affected.
      - Lost. Shift it again after the release.
 
 With both resets together, for example at power-up, the configuration in
-force in the core when clearing ends is the default one if ``ring_rst_n``
-rises no later than ``core_rst_n``. If the ring reset is released later, the
-core runs on the held word, which is undefined at power-up, until the
-defaults arrive. The testbench applies the resets alone and together, at
+force in the core when clearing ends is the default one, in either order of
+the releases. The testbench applies the resets alone and together, at
 their minimum length, from a random start state and in each cycle of a
 configuration transfer, and it makes an access in the first cycle after each
 reset ends.

@@ -355,14 +355,33 @@ The ring is a 48-bit shift register on ``ring_clk``. An update moves the
 shifted frame into the configuration registers and loads the readback for the
 next shift. The configuration (forgetting factor, sigma2 and the automatic
 pass enable) crosses to ``core_clk`` as held data qualified by a synchronized
-toggle. A pass request has a separate toggle. The status (``drop_count`` and
-``pass_count``) crosses back as held data with a toggle and an acknowledge
-toggle. The ring-side held-data and toggle registers are not on the
-asynchronous ring reset, so a ring reset cannot change data while the core
-captures it. The core's held status word is not on the core reset either.
-A core reset clears only the status toggle, which the ring takes as one more
-transfer of the unchanged word, and the core sends no new word until clearing
-ends, long after any transfer under way at the reset has finished.
+toggle. A pass request has a separate toggle. The core passes it on one edge
+after the toggle arrives and not while it is taking a configuration, so a
+request waits for the configuration sent with it. The status (``drop_count``
+and ``pass_count``) crosses back as held data with a toggle and an
+acknowledge toggle. The core sends a new word at each acknowledge, changed or
+not, and none while it clears.
+
+Each held word and its toggle are cleared by the sender's reset, so the word
+can change at any time, also while the other side captures it. While its
+synchronized toggle differs from the last one it took, the receiver samples
+the word and takes it as soon as two successive samples agree. A sample
+taken as the reset asserts may be mixed, and the next sample, taken after
+the word has settled, then differs from it, so the receiver takes the word
+from before the assertion or the one after it. This holds as long as the bits
+of a word settle within one sampling period of the receiver after a reset
+asserts, that is over the skew of the sender's reset tree plus the spread of
+the crossing paths. The ring samples every 40 ns. The core samples every
+7.14 ns, and on the layout of release 2.0 the held configuration settles
+within 4.0 ns at slow: its reset pins are reached within 1.64 ns of each
+other, and its longest path to the core's samples takes 2.36 ns. The
+crossing bound of 7.14 ns alone does not guarantee this, so a new layout must
+be measured again.
+
+The ring's pass toggle has no reset, because clearing it would request a pass,
+and as a single bit it cannot be mixed. The ring's synchronizer of the core's
+pass reference has no reset either, so that the default transfer after a ring
+reset reloads the toggle from a settled copy.
 
 .. list-table::
    :header-rows: 1
@@ -373,13 +392,16 @@ ends, long after any transfer under way at the reset has finished.
      - Scheme
    * - Configuration (a, ``auto_pass``, sigma2)
      - ring to core
-     - 20 bits held, toggle through a two-flop synchronizer
+     - 20 bits held, toggle through a two-flop synchronizer, taken when two samples agree
    * - Pass request
      - ring to core
      - toggle through a two-flop synchronizer
+   * - Pass reference (for the ring's default transfer)
+     - core to ring
+     - toggle through a two-flop synchronizer without reset
    * - Status (``drop_count``, ``pass_count``)
      - core to ring
-     - 24 bits held, toggle through a two-flop synchronizer, acknowledge toggle back
+     - 24 bits held, toggle through a two-flop synchronizer, taken when two samples agree, acknowledge toggle back
    * - ``core_rst_n``, ``ring_rst_n``
      - pin to domain
      - reset synchronizer, asynchronous assert, release on the second edge, bypassed in ``scan_mode``
@@ -1258,6 +1280,7 @@ Clock gates (sg13g2_slgcp_1 behind the clock gate wrapper, test enable on
   the normalizer with each weight buffer entry, and the sequencer's pass
   logic,
 - the exponent store and the detector output path,
+- the samples of the words that cross between the clocks,
 - registers that load only on an event: the ring status word, the latched
   sigma2, the pass and drop counts, the detector's held bin, burst bin,
   burst exponent and word mask, the normalizer's write bin and exponent,

@@ -72,11 +72,9 @@ module chest_ring_capture (
 
   // Sample the held word once the toggle has passed the synchronizer
   // A ring reset sets the word to the defaults at any time, so it is taken only
-  // when two samples agree. The samples lie two edges apart, further than the
-  // word's bits can spread after the reset.
+  // when two samples agree.
   chest_word_sample #(
-    .WIDTH   (20),
-    .SPACING (2)
+    .WIDTH (20)
   ) u_config_sample (
     .clk     (clk),
     .rst_n   (rst_n),

@@ -1,8 +1,7 @@
 // Word taken across a crossing
 
 module chest_word_sample #(
-  parameter int WIDTH   = 8,
-  parameter int SPACING = 1
+  parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,61 +13,28 @@ module chest_word_sample #(
 );
 
   logic [1:0]       sample_count;
-  logic             sample_now;
-  logic             sampled;
   logic [WIDTH-1:0] latest;
   logic [WIDTH-1:0] earlier;
   logic             sample_clk;
 
-  // Space the samples SPACING edges apart
-  // After a reset of the sender the word's bits settle over the spread of its reset
-  // tree and of the crossing paths, up to the 7.14 ns bound of a crossing. Two samples
-  // that agree must lie further apart than that spread, or both could hold the same mix.
-  if (SPACING > 1) begin : g_spaced
-    logic [1:0] gap_count;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        gap_count <= 2'd0;
-      end else if (!enable || gap_count == 2'(SPACING - 1)) begin
-        gap_count <= 2'd0;
-      end else begin
-        gap_count <= gap_count + 2'd1;
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        sampled <= 1'b0;
-      end else begin
-        sampled <= sample_now;
-      end
-    end
-
-    assign sample_now = enable & (gap_count == 2'd0);
-  end else begin : g_every_edge
-    assign sample_now = enable;
-    assign sampled    = 1'b1;
-  end
-
-  // Count the samples taken since the enable rose
+  // Count the edges sampled since the enable rose
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= 2'd0;
     end else if (!enable) begin
       sample_count <= 2'd0;
-    end else if (sample_now && sample_count != 2'd2) begin
+    end else if (sample_count != 2'd2) begin
       sample_count <= sample_count + 2'd1;
     end
   end
 
-  // Sample the word
+  // Sample the word at successive edges
   // The sender's reset can change the word at any time, so one sample may be mixed.
   // The samples have no reset because the count restarts with this domain's reset,
   // and two new samples are then taken before they are used.
   chest_clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (sample_now),
+    .enable      (enable),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
@@ -80,11 +46,10 @@ module chest_word_sample #(
 
   // Pass the word on only when both samples agree
   assign sample = earlier;
-  assign agreed = enable & sampled & (sample_count == 2'd2) & (latest == earlier);
+  assign agreed = enable & (sample_count == 2'd2) & (latest == earlier);
 
-  // A word passed on was on the input at the last two sample edges
+  // A word passed on was on the input at the last two edges
   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
-    agreed |-> $past(sample_now) && $past(sample_now, 1 + SPACING) && latest == $past(word)
-      && earlier == $past(word, 1 + SPACING));
+    agreed |-> $past(enable) && $past(enable, 2) && latest == $past(word) && earlier == $past(word, 2));
 
 endmodule
