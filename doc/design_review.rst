@@ -692,3 +692,73 @@ that ECO 4 measured; and closing the feedthrough row to repair buffers.
      - The accuracy report prints for each row the share of bins whose order differs from release 1.4.1's (about 21% in the 30 and 10 dB rows), and the rows stay as the targets name them.
      - ``model/accuracy.py`` of chest2, seeds 1 to 5 and 6 to 10
      - closed
+
+
+Release 2.0 crossings
+---------------------
+
+The held configuration and the held status word of release 2.0 are cleared by
+their own domain's reset, and the receiver takes a word only when two
+successive samples agree (*frogmouth-chest specification*, section Sequencer
+and ring). That plan was given with the requirements, the specification and
+the interface to one reader who had no part in it and did not read the RTL,
+the bench or the layout. Cases worked without a fault: the 200 ns bound with
+one metastable edge (about 111 ns), two updates 8 ``ring_clk`` cycles apart,
+a ring reset alone during a configuration transfer, a mixed configuration
+after a reset whose change has settled, a status word mixed by a core reset,
+a ring reset during a status transfer, both resets in either order at
+power-up and later, the power-up bound of 1.2 us, and a stale reload of the
+pass toggle after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 25 20 8
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Test or run
+     - Status
+   * - W1
+     - A ring reset a few nanoseconds after an update with ``pass_request`` = 1 has acted clears the configuration toggle before the core sees it. If the request waited for a take of that update's configuration, it would be lost, and with the toggle at 1 the core can take the defaults, so the pass does not run on its own update's configuration.
+     - medium
+     - The core passes a request on whenever no configuration is being taken, so it is not lost. The interface now gives the pass of such a request the update's, the default or the previous configuration (order free).
+     - ``crossing_x_tb`` pass trials, ring reset at each edge and core cycle around the update
+     - passed, f009dc3
+   * - W2
+     - A core reset between the ring's two samples of a status transfer makes them differ. If the ring tried only once, the transfer would be neither taken nor acknowledged, and the readback would never be exact again.
+     - high
+     - The receiver keeps sampling while its synchronized toggle differs from the last one taken, and takes the first two successive samples that agree. The specification now says so.
+     - ``crossing_x_tb`` arrival trials and status trials with a core reset
+     - passed, f009dc3
+   * - W3
+     - Nothing stated sends the counts again. After a ring reset with both status toggles at 0 and no count change, the readback would show zero counts for good.
+     - medium
+     - The core sends its counts at each acknowledge, changed or not, as built. The specification and the interface now say so.
+     - ``crossing_x_tb`` status trials with a ring reset (readback exact 10 us after the release)
+     - passed, f009dc3
+   * - W4
+     - The ring's copy of the core's pass reference has no row among the crossings, and the interface's list of registers without a reset leaves it out. Cleared by the ring reset, it would reload the pass toggle with 0 and start a pass that nobody requested.
+     - high if built so
+     - The copy has no reset, as built. The crossings table and the reset list now name it and the pass toggle.
+     - bench run ``resets`` (61 late ring resets); ``crossing_x_tb`` pass trials
+     - passed, f009dc3
+   * - W5
+     - The reset tests cover each cycle of a configuration transfer only, not of a status transfer or a pass request.
+     - medium
+     - ``crossing_x_tb`` asserts each reset in each ``ring_clk`` cycle of a status transfer and in each ``core_clk`` cycle of a pass request.
+     - ``make chest2-crossing-x``
+     - passed, f009dc3
+   * - W6
+     - The core's samples are 7.14 ns apart, and a ring reset can reach the held flops with some skew while the crossing paths may take up to 7.14 ns, so two samples could hold the same mix.
+     - low
+     - Samples two edges apart moved the clock tree off its target (trial chest2-v), so the layout is measured instead: the word settles within 4.0 ns at slow. The specification states the bound and that a new layout must be measured again.
+     - timing of the held flops' reset pins and crossing paths on trial chest2-u
+     - open: no constraint holds it
+   * - W7
+     - A pass request is lost if its toggle reaches the core before clearing ends, an internal event that a bench can place only to within a few cycles from the ring edge.
+     - low
+     - Not changed.
+     - none near the end of clearing
+     - open
