@@ -32,7 +32,7 @@ release, with ``make handoff``, which runs the hand-off rules on ``build/chest_e
 RTL and bench of ECO 4's patched copy.
 
 Release 2.0, the level ``chest2``, is not released yet. It is a new layout in release 1.4.1's
-outline, pins and port budgets, with the weak antennas sorted, three faults at the ports
+outline, pins and port budgets, with the weak antennas sorted, four faults at the ports
 mended and the crossings timed for hold in the shift mode. *frogmouth-chest release 2.0*
 lists what changes for you, and ``make chest2-handoff`` builds its views.
 
