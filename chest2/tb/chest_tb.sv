@@ -1106,6 +1106,9 @@ module chest_tb;
 
     // Reset the core near readbacks while status transfers run
     status_reset_sweep();
+
+    // Reset the ring alone at many phases of the status transfers
+    status_ring_reset_sweep();
   endtask
 
   // Fail a run whose resets never met a 1 on the outputs that they must clear at once
@@ -1246,6 +1249,57 @@ module chest_tb;
     end
 
     ring_check_status(config_word, 0, 0);
+  endtask
+
+  // Ring resets alone at STATUS_RING_TRIALS phases of the status transfers
+  // Status transfers follow one another while both clocks run. Each reset is asserted
+  // STATUS_RING_GAP ring_clk falling edges after the last release plus a pseudo-random
+  // 0 to 400 ns in 0.1 ns steps, which places resets at every phase of a transfer, between
+  // an acknowledge of the ring and the core's next word among them.
+  localparam int STATUS_RING_TRIALS = 400;
+  localparam int STATUS_RING_GAP = 2;
+  localparam int STATUS_RING_SPAN_TENTHS = 4000;
+
+  logic [31:0] phase_state = 32'h2545_f491;
+
+  function automatic int phase_tenths();
+    phase_state = phase_state * 32'd1664525 + 32'd1013904223;
+    return int'(phase_state[31:8] % STATUS_RING_SPAN_TENTHS);
+  endfunction
+
+  // Drop pilot beats outside a block throughout, so that each status word differs from the last
+  task automatic status_ring_reset_sweep();
+    logic [47:0] readback;
+    int drops;
+    bit sweeping;
+    power_up();
+    core_idle(40);
+    drops = 0;
+    sweeping = 1;
+    fork
+      begin
+        fft_align();
+        while (sweeping) begin
+          fft_beat(8'd2, 2'd0, 1'b0, noise_word());
+          drops++;
+          core_idle(3);
+        end
+      end
+      begin
+        for (int trial = 0; trial < STATUS_RING_TRIALS; trial++) begin
+          repeat (STATUS_RING_GAP) @(negedge ring_clk);
+          #(0.1 * phase_tenths());
+          ring_reset();
+        end
+        sweeping = 0;
+      end
+    join
+
+    // The first readback after the last release shows zero counts, and the counts are exact
+    // once they have settled
+    ring_transfer(table_entry[CFG_DEFAULTS][23:0], readback, 0);
+    note($sformatf("%0d ring resets alone while status transfers ran, %0d beats dropped", STATUS_RING_TRIALS, drops));
+    ring_check_status(table_entry[CFG_DEFAULTS][23:0], drops, 0);
   endtask
 
   // Time from driving ring_update to the edge that loads the configuration
