@@ -163,9 +163,13 @@ module chest_ring_capture (
     end
   end
 
-  // Outside reset the word may change only after the ring has taken the last one
+  // Outside reset the word changes only after the acknowledge of the last word has passed
+  // the synchronizer, and that acknowledge is the one that the ring gave before the
+  // synchronizer's first stage took it, three edges before the change shows here.
+  // A ring reset can clear the ring's acknowledge after that edge, so the ring's
+  // present value is not checked.
   assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (status_drop_count != $past(status_drop_count) || status_pass_count != $past(status_pass_count))
-      |-> $past(status_toggle == status_ack));
+      |-> $past(ring_sync[2] == status_toggle) && $past(status_ack, 3) == $past(status_toggle));
 
 endmodule
