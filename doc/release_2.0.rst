@@ -126,8 +126,8 @@ Known weaknesses
 * Two mutants of the ring's status sample survive sign-off's draw (bit 0 of ``sample_count``
   inverted in its increment, and ``sample_count == 2`` stuck at 1). They weaken only the guard
   against a mixed sample, which needs a reset at the sampling edge. The assertion in
-  ``chest_word_sample`` fails on each in the RTL, but sign-off mutates the synthesized netlist,
-  which holds no assertion (*frogmouth-chest tests*, section Surviving mutants).
+  ``chest_word_sample`` fails on each in the RTL, but sign-off mutates the design as Yosys reads
+  it, without its assertions (*frogmouth-chest tests*, section Surviving mutants).
 * The accuracy row of the strong antenna near full scale misses its bound of 1.05 times
   release 1.4.1's (1.09, ``tb/pending``).
 * The route stage's repair works on the router's extraction at nominal capacitance, which reads

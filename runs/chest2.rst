@@ -606,8 +606,8 @@ view reads setup up to 0.232 ns high in func and 0.070 ns in shift.
 Sign-off's mutant draw on the new RTL leaves two survivors in the ring's status sample (bit 0 of
 ``sample_count`` inverted in its increment, and ``sample_count == 2`` stuck at 1), which weaken
 only the guard against a mixed sample. The assertion in ``chest_word_sample`` fails on either in
-the RTL (``resets`` run, at 525 ns), but sign-off mutates the synthesized netlist, which holds no
-assertion (*frogmouth-chest tests*, section Surviving mutants).
+the RTL (``resets`` run, at 525 ns), but sign-off mutates the design as Yosys reads it, without
+its assertions (*frogmouth-chest tests*, section Surviving mutants).
 
 Run release-2.0-candidate-3
 ===========================
