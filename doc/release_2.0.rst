@@ -11,7 +11,7 @@ between the two clocks in the shift mode. The plan is *frogmouth-chest release 2
 the record of the layout is *Respin of chest*.
 
 Release 2.0 is not released yet. Its candidate is the layout of run
-release-2.0-candidate-3, ``make signoff RECORD=1`` from a clean clone of commit a6bc140. The
+release-2.0-candidate-4, ``make signoff RECORD=1`` from a clean clone of commit 20e7449. The
 items still open are listed at the end.
 
 What changes for the integrator
@@ -99,14 +99,15 @@ Sign-off
 
 ``make signoff`` from a clean checkout rebuilds the five released levels, compares their final
 DEFs with their releases' sums, and then lays out and signs off ``chest2`` against release
-1.4.1's final layout. Run release-2.0-candidate-3 is that run, from a clean clone of commit
-a6bc140 (12,748 s): SIGNOFF PASS for all six levels (``chest2``: 30 passed), the five released
+1.4.1's final layout. Run release-2.0-candidate-4 is that run, from a clean clone of commit
+20e7449 (15,562 s): SIGNOFF PASS for all six levels (``chest2``: 30 passed), the five released
 DEFs equal to their releases, and every own check passing on all six layouts, among them the
 four-state check of resets at the crossings. On ``chest2`` setup is +0.448 ns at slow and hold
 +0.075 ns at fast, the own clock-slew check reads 168 ps at slow, and the ties are 1,113 for
 8,130 pins, farthest 49.7 um. The kit's extra DRC rules found no marker in 862 rules, in a run
-of their own on one core, on a rebuilt GDS whose date-blind digest equals the run's. *Respin of
-chest* gives the report lines.
+of their own on one core, on a rebuilt GDS whose date-blind digest equals that of run
+release-2.0-candidate-3, whose final DEF the run's equals; they did not run on the run's own
+GDS. *Respin of chest* gives the report lines.
 
 Known weaknesses
 ================
@@ -135,6 +136,6 @@ Known weaknesses
   (``tb/pending``).
 * ``make handoff`` still builds release 1.4.1's views; ``make chest2-handoff`` builds those of
   release 2.0. ``signoff run signoff/chest2.toml --release`` on the layout of run
-  release-2.0-candidate-3 ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt, levels, faults.
+  release-2.0-candidate-4 ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt, levels, faults.
 * R4 stays as stated in *frogmouth-chest design review*: a weak antenna at position 0 does
   somewhat worse when it is moved last.

@@ -83,3 +83,4 @@ release-2.0-candidate-2,sign-off,210aedb,0.572,0.0,0.081,0,0,971393,58713,chest2
 chest2-u,sign-off,7f60d16,0.448,0.0,0.075,0,0,972379,58610,chest2.rst
 chest2-v,sign-off,7240d4f,0.530,0.0,0.074,0,0,985317,59980,chest2.rst
 release-2.0-candidate-3,sign-off,7f60d16,0.448,0.0,0.075,0,0,972379,58610,chest2.rst
+release-2.0-candidate-4,sign-off,9bf837d,0.448,0.0,0.075,0,0,972379,58610,chest2.rst
