@@ -190,3 +190,31 @@ scan-enable:
 	done
 
 .PHONY: scan-enable
+
+# One run of the top-level bench on the RTL of a folder, built through the simulator's Verilator interface
+# The packages are listed first, because the files that import them must follow them. The run's
+# lines are shown as they come, and the run fails on an ERROR line, a missing BENCH PASS or a
+# non-zero exit, which a failed assertion of the RTL gives.
+BENCH_RTL_DIR ?= rtl
+BENCH_TEST ?= workload
+BENCH_RUN_DIR ?= $(CHECKS_DIR)/bench_$(BENCH_TEST)
+BENCH_RTL = $(sort $(wildcard $(BENCH_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
+
+bench-run:
+	@test -n "$(wildcard $(BENCH_RTL_DIR)/*.sv)" || { echo "FAIL bench $(BENCH_TEST): no RTL in $(BENCH_RTL_DIR)"; exit 1; }
+	@rm -rf $(BENCH_RUN_DIR) && mkdir -p $(BENCH_RUN_DIR)
+	@printf '%s\n' $(BENCH_RTL) $(GATE_MODEL) $(SRAM_MODELS) $(TB_DIR)/chest_tb.sv > $(BENCH_RUN_DIR)/files.f
+	@echo "bench $(BENCH_TEST): $(SIM) verilate, $(words $(BENCH_RTL)) RTL files of $(BENCH_RTL_DIR), bench $(TB_DIR)/chest_tb.sv"
+	@$(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal -DFUNCTIONAL --top-module chest_tb \
+	  -f $(BENCH_RUN_DIR)/files.f -Mdir $(BENCH_RUN_DIR)/obj -o chest_tb > $(BENCH_RUN_DIR)/build.log 2>&1 \
+	  || { tail -5 $(BENCH_RUN_DIR)/build.log; echo "FAIL bench $(BENCH_TEST): the bench did not build"; exit 1; }
+	@echo "bench $(BENCH_TEST): running +test=$(BENCH_TEST)"
+	@{ stdbuf -oL $(BENCH_RUN_DIR)/obj/chest_tb +test=$(BENCH_TEST); echo "exit $$?"; } 2>&1 | tee $(BENCH_RUN_DIR)/run.log | \
+	  grep --line-buffered -E '^(bench|ERROR|BENCH|[0-9]+ errors)' || true
+	@status=$$(sed -n 's/^exit //p' $(BENCH_RUN_DIR)/run.log); \
+	  if [ "$$status" != 0 ] || grep -q '^ERROR' $(BENCH_RUN_DIR)/run.log || ! grep -q '^BENCH PASS' $(BENCH_RUN_DIR)/run.log; then \
+	    grep -q '^ERROR' $(BENCH_RUN_DIR)/run.log || tail -5 $(BENCH_RUN_DIR)/run.log; \
+	    echo "FAIL bench $(BENCH_TEST): simulator exit $$status, see $(BENCH_RUN_DIR)/run.log"; exit 1; fi
+	@echo "PASS bench $(BENCH_TEST) on $(BENCH_RTL_DIR)"
+
+.PHONY: bench-run
