@@ -24,6 +24,36 @@ chest2-test:
 
 .PHONY: chest2-vectors chest2-test
 
+# Block completion with auto_pass = 1 while a requested pass is pending, run alone
+# COMPLETION_RTL can name another RTL folder, such as release 1.4.1's, which gives a second pass.
+COMPLETION_RTL ?= chest2/rtl
+
+chest2-completion:
+	@$(MAKE) --no-print-directory bench-run BENCH_RTL_DIR=$(COMPLETION_RTL) BENCH_TEST=completion TB_DIR=chest2/tb \
+	  BENCH_RUN_DIR=$(CHEST2_BUILD)/completion
+
+# The completion run on release 1.4.1's RTL, which must fail with a second pass
+# Release 1.4.1's RTL is rtl/ with the patches of ECOs 1, 2 and 4, which the make rules of
+# its own commit apply in a copy of that commit's tree.
+RELEASE_141_COMMIT := 02b9f59
+RELEASE_141_TREE := $(CHEST2_BUILD)/release-1.4.1
+
+chest2-completion-check:
+	@rm -rf $(RELEASE_141_TREE) && mkdir -p $(RELEASE_141_TREE)
+	@git archive $(RELEASE_141_COMMIT) | tar -x -C $(RELEASE_141_TREE)
+	@$(MAKE) --no-print-directory -C $(RELEASE_141_TREE) eco4-src > $(RELEASE_141_TREE)/src.log 2>&1 || \
+	  { tail -n 5 $(RELEASE_141_TREE)/src.log; echo "FAIL completion: no RTL of release 1.4.1"; exit 1; }
+	@echo "completion: release 1.4.1's RTL in $(RELEASE_141_TREE)/build/chest_eco4/src/rtl (commit $(RELEASE_141_COMMIT))"
+	@$(MAKE) --no-print-directory chest2-completion
+	@$(MAKE) --no-print-directory chest2-completion COMPLETION_RTL=$(RELEASE_141_TREE)/build/chest_eco4/src/rtl \
+	  > $(RELEASE_141_TREE)/completion.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR .*(det_pass_done|_count)|FAIL|PASS)' $(RELEASE_141_TREE)/completion.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'pass_count 2, expected 1' $(RELEASE_141_TREE)/completion.log; then \
+	    echo "FAIL completion: release 1.4.1's RTL does not show the second pass"; exit 1; fi
+	@echo "PASS completion: one pass on chest2/rtl, a second pass on release 1.4.1's RTL"
+
+.PHONY: chest2-completion chest2-completion-check
+
 # Hand-written mutants of the antenna sort
 # Each mutant is built in its own copy of the RTL under /tmp, and every one must fail a bench run.
 chest2-sort-mutants:

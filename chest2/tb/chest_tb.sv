@@ -183,9 +183,10 @@ module chest_tb;
   int errors = 0;
   string test_name = "workload";
 
-  function automatic void fail(string message);
+  // Print the first 40 errors, and every verdict on counts, which a flood of port errors would hide
+  function automatic void fail(string message, bit verdict = 0);
     errors++;
-    if (errors <= 40)
+    if (errors <= 40 || verdict)
       $display("ERROR %0.1f ns cycle %0d: %s", $realtime, cycle, message);
   endfunction
 
@@ -225,6 +226,7 @@ module chest_tb;
   int pass_sets[$];
   longint pass_starts[$];
   int passes_done = 0;
+  int pass_done_pulses = 0;
   int max_inversion_cycles = 0;
   int last_inversion_cycles = 0;
   bit pass_done_seen = 0;
@@ -579,10 +581,12 @@ module chest_tb;
 
       // Track passes
       if (det_pass_done === 1'b1) begin
+        if (!pass_done_last)
+          pass_done_pulses++;
         if (pass_done_last)
           fail("det_pass_done high for more than one cycle");
         else if (pass_sets.size() == 0)
-          fail("det_pass_done with no pass requested");
+          fail("det_pass_done with no pass requested", 1);
         else begin
           int set;
           longint start;
@@ -741,9 +745,9 @@ module chest_tb;
     if (readback[23:0] !== {16'(config_word[23:8]), 3'b000, 1'b0, config_word[3:0]})
       fail($sformatf("ring readback configuration %h, expected %h", readback[23:0], config_word & ~PASS_REQUEST));
     if (readback[39:24] !== 16'(drops))
-      fail($sformatf("drop_count %0d, expected %0d", readback[39:24], drops));
+      fail($sformatf("drop_count %0d, expected %0d", readback[39:24], drops), 1);
     if (readback[47:40] !== 8'(passes))
-      fail($sformatf("pass_count %0d, expected %0d", readback[47:40], passes));
+      fail($sformatf("pass_count %0d, expected %0d", readback[47:40], passes), 1);
   endtask
 
   // Resets, each at its minimum length; the core reset ends with a beat in the first cycle after it
@@ -1373,17 +1377,31 @@ module chest_tb;
 
   // Request a pass while a block with auto_pass 1 is open, so that the completion meets the pending pass
   task automatic pending_at_completion();
-    ring_write(table_entry[CFG_C][23:0]);
+    logic [23:0] config_word;
+    longint block_start;
+    int pulses_before;
+    int pulses;
+    config_word = table_entry[CFG_DEFAULTS][23:0];
+    ring_write(config_word);
     core_idle(40);
 
     // Send the request in mid-block
     detector_mode = DETECTOR_CYCLIC;
+    block_start = cycle + 1;
     fork
-      send_pass_block(0, SET_CONFIG_C);
+      send_pass_block(0, SET_DEFAULTS);
       begin
-        core_idle(1200);
-        note("pass request sent while the block is open, auto_pass 1");
-        ring_write(table_entry[CFG_C][23:0] | PASS_REQUEST);
+        core_idle(1000);
+        pulses_before = pass_done_pulses;
+        fork
+          ring_write(config_word | PASS_REQUEST);
+          begin
+            @(ring_update_driven);
+            #(update_edge_delay());
+            note($sformatf("pass request taken by the ring %0d cycles after the block start, auto_pass 1",
+                           cycle - block_start));
+          end
+        join
       end
     join
     wait_pass_done("the pass of the completed block");
@@ -1398,7 +1416,18 @@ module chest_tb;
 
     // Wait out a whole pass, so that a second pass ends with a det_pass_done here
     core_idle(PASS_LIMIT + 400);
-    ring_check_status(table_entry[CFG_C][23:0], 0, 1);
+    pulses = pass_done_pulses - pulses_before;
+    note($sformatf("%0d det_pass_done since the pass request", pulses));
+    if (pulses != 1)
+      fail($sformatf("%0d det_pass_done after a pass request met a completion with auto_pass 1, expected exactly 1",
+                     pulses), 1);
+    ring_check_status(config_word, 0, 1);
+  endtask
+
+  // Power up, then complete a block with a requested pass pending
+  task automatic run_completion();
+    power_up();
+    pending_at_completion();
   endtask
 
   // Power up after odd and even numbers of ring updates
@@ -1542,6 +1571,7 @@ module chest_tb;
       "transfer_core": run_transfer_core();
       "transfer_ring": run_transfer_ring();
       "powerup": run_powerup();
+      "completion": run_completion();
       "weak_antenna": run_antenna("weak antenna", BLOCK_WEAK_ANTENNA, SET_WEAK_ANTENNA, CFG_WEAK_ANTENNA);
       "strong_antenna": run_antenna("strong antenna", BLOCK_STRONG_ANTENNA, SET_STRONG_ANTENNA, CFG_STRONG_ANTENNA);
       "silent_antenna": run_antenna("silent antenna", BLOCK_SILENT_ANTENNA, SET_SILENT_ANTENNA, CFG_SILENT_ANTENNA);
