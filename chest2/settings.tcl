@@ -44,7 +44,13 @@ set global_route_setup_margin 0.20
 set global_route_second_buffering 0
 
 # Detailed route
-# A repair to 0.05 ns on the router's extraction at nominal capacitance left +0.048 ns of
-# hold on sign-off's extraction at the fast corner (run chest2-h), under the 0.05 ns that
-# sign-off must read, so the repair keeps 0.08 ns.
-set route_hold_margin 0.08
+# The repair's extraction serves both corners. With the kit's rules at nominal capacitance it
+# read setup at slow up to 0.232 ns above sign-off on the 100 worst ends, and with sign-off's
+# slow factor of 1.12 up to 0.089 ns below, because the router reads about 3.5% more wire
+# capacitance than sign-off's extraction does. A factor of 1.08 put those ends within 45 ps
+# and the 100 worst hold ends at fast within 36 ps, 13 ps more than at nominal (run
+# release-2.0-candidate-4). Setup is repaired to 0.45 ns, 0.10 ns over the 0.35 ns that
+# sign-off must read. Hold is repaired to 0.09 ns, because 0.08 ns at nominal left +0.075 ns.
+set route_repair_capacitance 1.08
+set route_setup_margin 0.45
+set route_hold_margin 0.09

@@ -14,9 +14,11 @@ open_corners $layout
 
 # Annotate the wires
 # flow: the extraction that the released ECO stages time with. eco4: sign-off's extraction,
-# as ECO 4's stages read it, written under SPEF_DIR. eco4_repair: the stages' own extraction
-# with sign-off's vias, which their repair rounds see. spef: SPEF_SLOW and SPEF_FAST, such
-# as sign-off's own, read after the constraints as sign-off reads them.
+# as ECO 4's stages and the route stage's last reading take it, written under SPEF_DIR, with
+# the constraints read again after it. eco4_repair: the stages' own extraction with sign-off's
+# vias and the route stage's capacitance factor, which their repair rounds see. spef:
+# SPEF_SLOW and SPEF_FAST, such as sign-off's own, read after the constraints as sign-off
+# reads them.
 switch $parasitics {
   flow {
     extract_for_timing $rules
@@ -24,10 +26,16 @@ switch $parasitics {
   eco4 {
     source [file join [file dirname [info script]] .. flow eco4_parasitics.tcl]
     read_signoff_parasitics $::env(SPEF_DIR)
+    foreach file $sdc_file {
+      read_sdc $file
+    }
   }
   eco4_repair {
     source [file join [file dirname [info script]] .. flow eco4_parasitics.tcl]
     restore_via_resistance
+    if {$route_repair_capacitance != 1} {
+      set rules [scaled_rules $rules $route_repair_capacitance $::env(SPEF_DIR)/repair.rules]
+    }
     extract_for_timing $rules
   }
   spef {

@@ -37,11 +37,11 @@ if {$left == 0 && $wire_model eq "signoff"} {
 # Repair timing on extracted wires
 # Only a clean route can be extracted. Scan enable is freed so that hold repair also
 # covers the shift paths, and its own setup paths are left out, because in mission mode
-# it is constant and shift times them at 40 ns. Setup is repaired to 0.65 ns. The
-# read-modify-write paths of the correlation banks lost up to 0.28 ns from the
-# global-route estimate to these wires, and sign-off reads them another 0.15 to 0.25 ns
-# lower. Hold takes the settings' margin (0.05 ns), since 0.10 put about 800 hold
-# cells in and some at the channel mouths.
+# it is constant and shift times them at 40 ns. The released levels repair setup to
+# 0.65 ns on the kit's rules at nominal capacitance: the read-modify-write paths of the
+# correlation banks lost up to 0.28 ns from the global-route estimate to these wires, and
+# sign-off reads them another 0.15 to 0.25 ns lower. Their hold margin is 0.05 ns, since
+# 0.10 put about 800 hold cells in and some at the channel mouths.
 if {$left == 0} {
   # Keep the tied SRAM pins as routed
   # Each repair gives tied SRAM pins new tie cells and puts them in any free row. Here
@@ -65,7 +65,11 @@ if {$left == 0} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   lift_crossing_hold
-  repair_on_extracted_wires $rules 0.65 $route_hold_margin
+  set repair_rules $rules
+  if {$route_repair_capacitance != 1} {
+    set repair_rules [scaled_rules $rules $route_repair_capacitance $build_dir/5_route_repair.rules]
+  }
+  repair_on_extracted_wires $repair_rules $route_setup_margin $route_hold_margin
   restore_crossing_hold
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
@@ -89,9 +93,14 @@ if {[catch {extract_parasitics -ext_model_file $rules} message]} {
 # Read the routed wires as sign-off extracts them
 # The repair above runs on the router's extraction at nominal capacitance. The stage's
 # last reading takes sign-off's own extraction of the saved layout, one SPEF a corner.
+# Then read the constraints again, so that the port budgets count from the clock arrivals
+# on these wires, as in sign-off, which reads the extraction first.
 if {$wire_model eq "signoff"} {
   source [file join [file dirname [info script]] eco4_parasitics.tcl]
   read_signoff_parasitics $build_dir/5_route_spef $build_dir/5_route.def
+  foreach file $sdc_file {
+    read_sdc $file
+  }
 }
 report_corners 5_route
 check_antennas

@@ -139,8 +139,11 @@ set global_route_setup_margin 0.35
 set global_route_second_buffering 1
 
 # Detailed route
-# Hold margin of the repair on the router's extraction
+# Margins of the repair on the router's extraction
+set route_setup_margin 0.65
 set route_hold_margin 0.05
+# Capacitance factor of the repair's extraction, which serves both corners (1: the kit's rules)
+set route_repair_capacitance 1
 # Reserves of 0.65 on Metal2 and 0.5 on Metal3 left 364 tracks into the mouth of a
 # weight channel that 985 nets must enter, so the pin layers keep 0.3. Metal4 and
 # Metal5 hold no cell pins and keep 0.15, which widens the channel mouths on Metal5.

@@ -88,6 +88,35 @@ proc set_signoff_wire_model {} {
   }
 }
 
+# Write a copy of extraction rules with every capacitance scaled
+# A row of a capacitance table holds the distance, the coupling and the ground capacitance
+# and the resistance. The resistance tables (RESOVER) are copied as they stand.
+proc scaled_rules {rules factor path} {
+  set in [open $rules]
+  set out [open $path w]
+  set table ""
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    if {[lindex $words 0] eq "Metal"} {
+      set table [lindex $words 2]
+    }
+    if {$table ne "RESOVER" && [llength $words] == 4 && [string is double -strict [lindex $words 0]]} {
+      lassign $words distance coupling ground resistance
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$ground * $factor}] $resistance]
+      incr scaled
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$scaled == 0} {
+    error "stage: $rules has no capacitance table to scale"
+  }
+  puts "stage: wrote $path, $scaled rows of capacitance x $factor"
+  return $path
+}
+
 proc open_stage {previous} {
   set_thread_count $::thread_count
   read_libraries
