@@ -30,10 +30,6 @@ include flow/layout.mk
 include checks/checks.mk
 include flow/backend.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco2/eco2.mk
-include eco3/eco3.mk
-include eco4/eco4.mk
 include chest2/chest2.mk
 
 # Stage outputs that the layout rules make
@@ -41,7 +37,7 @@ FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
 PLACED_DB ?= $(BUILD)/3_place.odb
 PLACED_DEF ?= $(BUILD)/3_place.def
 PLACED_NETLIST ?= $(BUILD)/3_place.v
-PICTURE ?= doc/layout.png
+PICTURE ?= $(BUILD)/layout.png
 
 # Synthesis keeps the old netlist file when a run gives the same text
 $(BUILD)/synth.v: $(BUILD)/synth.done ;
@@ -70,17 +66,15 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 
 # Whole sign-off from a clean build
 # RECORD=1 writes the run's figures to runs/signoff.csv.
-# The release level chest is built and signed off first, then the ECO levels chest_eco1,
-# chest_eco2, chest_eco3 and chest_eco4, each on the routed database of the one before and
-# each followed by the own checks on its layout. Each released level's final DEF must equal
-# its release's. A level's sign-off and own checks run beside the layout of
-# the next level. The respin chest2 is laid out beside the sign-off of chest_eco4 and
-# signed off last, against release 1.4.1's final layout.
+# Release 1.0's level chest is built first, and its final DEF must equal its release's. It is
+# signed off beside the layout of chest2, release 2.0, whose sign-off follows and holds its
+# ports, pins, pin order and outline to release 1.0's final layout. Each level's own checks
+# follow its sign-off.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
 # Compare a released level's final DEF with its released sum
-# A rebuilt level that differs from its release stops the whole sign-off, because every later
-# level starts from it.
+# A rebuilt release 1.0 that differs from its release stops the whole sign-off, because
+# chest2's frozen items are compared with it.
 RELEASED_DEFS ?= runs/released_defs.sha256
 
 check-released:
@@ -96,38 +90,18 @@ check-released:
 	  echo "released: $(LEVEL) final DEF equals run $$run ($$actual)"
 
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD) $(CHEST2_BUILD)
+	rm -rf $(BUILD) $(CHEST2_BUILD)
 	$(MAKE) synth final
 	$(MAKE) --no-print-directory check-released LEVEL=$(TOP) DEF=$(BUILD)/6_final.def
 	@rm -f $(BUILD)/signoff.failed; \
 	  { signoff run $(SIGNOFF_FLAGS) $(CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff || touch $(BUILD)/signoff.failed; \
 	    $(MAKE) own-checks || touch $(BUILD)/signoff.failed; } & \
-	  $(MAKE) eco; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
-	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco1 DEF=$(ECO_BUILD)/6_final.def || exit 1; \
-	  { signoff run $(SIGNOFF_FLAGS) $(ECO_CONFIG) -D build=$(ECO_BUILD) -D start=$(BUILD) --out $(ECO_BUILD)/signoff \
-	      || touch $(BUILD)/signoff.failed; \
-	    $(MAKE) eco-own-checks || touch $(BUILD)/signoff.failed; } & \
-	  $(MAKE) eco2; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
-	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco2 DEF=$(ECO2_BUILD)/6_final.def || exit 1; \
-	  { signoff run $(SIGNOFF_FLAGS) $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D start=$(ECO_BUILD) --out $(ECO2_BUILD)/signoff \
-	      || touch $(BUILD)/signoff.failed; \
-	    $(MAKE) eco2-own-checks || touch $(BUILD)/signoff.failed; } & \
-	  $(MAKE) eco3; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
-	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco3 DEF=$(ECO3_BUILD)/6_final.def || exit 1; \
-	  { signoff run $(SIGNOFF_FLAGS) $(ECO3_CONFIG) -D build=$(ECO3_BUILD) -D start=$(ECO2_BUILD) --out $(ECO3_BUILD)/signoff \
-	      || touch $(BUILD)/signoff.failed; \
-	    $(MAKE) eco3-own-checks || touch $(BUILD)/signoff.failed; } & \
-	  $(MAKE) eco4; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
-	  $(MAKE) --no-print-directory check-released LEVEL=chest_eco4 DEF=$(ECO4_BUILD)/6_final.def || exit 1; \
-	  { signoff run $(SIGNOFF_FLAGS) $(ECO4_CONFIG) -D build=$(ECO4_BUILD) -D start=$(ECO3_BUILD) --out $(ECO4_BUILD)/signoff \
-	      || touch $(BUILD)/signoff.failed; \
-	    $(MAKE) eco4-own-checks || touch $(BUILD)/signoff.failed; } & \
 	  $(MAKE) chest2; built=$$?; wait; [ $$built -eq 0 ] || exit 1; \
 	  $(MAKE) chest2-signoff || touch $(BUILD)/signoff.failed; \
 	  $(MAKE) chest2-own-checks || touch $(BUILD)/signoff.failed; \
 	  if [ -e $(BUILD)/signoff.failed ]; then echo "signoff: a level or its own checks failed"; exit 1; fi
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(ECO2_BUILD) $(ECO3_BUILD) $(ECO4_BUILD) $(CHEST2_BUILD)
+	rm -rf $(BUILD) $(CHEST2_BUILD)
 
 .PHONY: all synth floorplan place picture early check test ci-flow signoff check-released clean FORCE

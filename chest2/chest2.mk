@@ -106,9 +106,10 @@ chest2-tie-check:
 	  grep -E '^(ties|PASS|FAIL)' $(CHEST2_BUILD)/ties.log | tail -n 20; \
 	  grep -q '^PASS ties' $(CHEST2_BUILD)/ties.log && [ $$status -eq 0 ]
 
-# Sign-off of chest2 against release 1.4.1's final layout
+# Sign-off of chest2 against release 1.0's final layout, whose ports, pins, pin order and
+# outline releases 1.1 to 1.4.1 keep
 chest2-signoff:
-	signoff run $(SIGNOFF_FLAGS) $(CHEST2_CONFIG) -D build=$(CHEST2_BUILD) -D released=$(ECO4_BUILD) \
+	signoff run $(SIGNOFF_FLAGS) $(CHEST2_CONFIG) -D build=$(CHEST2_BUILD) -D released=$(BUILD) \
 	  --out $(CHEST2_BUILD)/signoff
 
 .PHONY: chest2-own-checks chest2-crossing-x chest2-tie-check chest2-signoff
@@ -158,3 +159,11 @@ chest2-handoff:
 	  HANDOFF_SHIFT_SDC=chest2/constraints/shift.sdc
 
 .PHONY: chest2-handoff
+
+# Picture of the chest2 layout in the README
+chest2-picture:
+	@test -f $(CHEST2_BUILD)/6_final.def || { echo "picture: no $(CHEST2_BUILD)/6_final.def, make chest2 writes it"; exit 1; }
+	BUILD=$(CHEST2_BUILD) FLOW_SETTINGS=chest2/settings.tcl DEF=$(CHEST2_BUILD)/6_final.def IMAGE=doc/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/picture.tcl
+
+.PHONY: chest2-picture

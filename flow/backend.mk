@@ -53,7 +53,7 @@ clock-offsets: $(OFFSET_DB) flow/clock_offsets.tcl
 
 # Picture of the routed layout
 route-picture: $(BUILD)/6_final.def flow/picture.tcl
-	BUILD=$(BUILD) DEF=$(BUILD)/6_final.def IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	BUILD=$(BUILD) DEF=$(BUILD)/6_final.def IMAGE=$(BUILD)/layout_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
 
 .PHONY: cts global-route route final clock-offsets route-picture

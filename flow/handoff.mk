@@ -187,9 +187,9 @@ views: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	  echo "handoff: views complete in $(HANDOFF_DIR), figures in $(HANDOFF_FIGURES)"; \
 	fi
 
-# The current release's views come from its last ECO level, release 1.4
+# The current release's views come from chest2, release 2.0
 ifeq ($(BUILD),build/$(TOP))
-handoff: eco4-handoff
+handoff: chest2-handoff
 else
 handoff: views
 endif

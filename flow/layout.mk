@@ -58,8 +58,8 @@ check-floorplan: $(BUILD)/2_floorplan.def $(BUILD)/3_place.def flow/check_floorp
 check-global-place: $(BUILD)/2_floorplan.def $(BUILD)/3_scan.def flow/check_floorplan.py
 	$(PYTHON) flow/check_floorplan.py $(BUILD)/3_scan.def
 
-doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
+$(BUILD)/layout.png: $(BUILD)/3_place.def flow/picture.tcl
 	BUILD=$(BUILD) DEF=$(BUILD)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl
 
-layout-picture: doc/layout.png
+layout-picture: $(BUILD)/layout.png

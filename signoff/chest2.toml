@@ -6,7 +6,7 @@ design = "chest2/chest2.json"
 # The build folder can be given on the command line (-D build=FOLDER)
 [vars]
 build = "build/chest2"
-released = "build/chest_eco4"
+released = "build/chest"
 
 [files]
 synth = "$build/synth.v"
@@ -18,11 +18,11 @@ gds = "$build/6_final.gds"
 [decks]
 extra_rules = false
 
-# The respin is a new layout in the outline and pins of release 1.4.1
+# The respin is a new layout in the outline and pins of release 1.4.1, which are release 1.0's
 [frozen]
 start = "$released/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a drop-in for release 1.4.1, so its ports, pins, pin order and outline must equal those of release 1.4.1's final layout"
+reason = "release 2.0 is a drop-in for release 1.4.1, so its ports, pins, pin order and outline must equal those of release 1.0's final layout, which the frozen tables of releases 1.1 to 1.4.1 kept"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
