@@ -84,3 +84,5 @@ chest2-u,sign-off,7f60d16,0.448,0.0,0.075,0,0,972379,58610,chest2.rst
 chest2-v,sign-off,7240d4f,0.530,0.0,0.074,0,0,985317,59980,chest2.rst
 release-2.0-candidate-3,sign-off,7f60d16,0.448,0.0,0.075,0,0,972379,58610,chest2.rst
 release-2.0-candidate-4,sign-off,9bf837d,0.448,0.0,0.075,0,0,972379,58610,chest2.rst
+chest2-x,sign-off slack,9bf837d,0.433,0.0,0.075,0,0,973877,58814,chest2.rst
+release-2.0,sign-off,9bf837d,0.433,0.0,0.075,0,0,973877,58814,chest2.rst

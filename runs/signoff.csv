@@ -29,7 +29,7 @@ chest2,bench_inversion_cycles,18342
 chest2,bench_lanes,2
 chest2,bench_training_end_ns,70450
 chest2,bench_training_start_ns,11945
-chest2,cell_area_um2,972379
+chest2,cell_area_um2,973877
 chest2,core_area_um2,2.88002e+06
 chest2,die_area_um2,2.94486e+06
 chest2,excepted_endpoints,341
@@ -39,11 +39,11 @@ chest2,inversion_lane_cycles,36684
 chest2,max_delays_ns,7.14
 chest2,multicycles,7
 chest2,period_ns,7.14
-chest2,power_mw,25.8495
-chest2,setup_slack_ns,0.448244
+chest2,power_mw,25.8523
+chest2,setup_slack_ns,0.433044
 chest2,synth_cells,49300
 chest2,timed_endpoints,42035
-chest2,wire_length_um,3.628e+06
+chest2,wire_length_um,3.62947e+06
 chest_eco1,bench_full_end_ns,400747
 chest_eco1,bench_full_start_ns,73042
 chest_eco1,bench_idle_end_ns,11945
