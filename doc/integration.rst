@@ -10,40 +10,29 @@ straps, and TopMetal2 is left to the top level. The ports and their behaviour
 are described in *frogmouth-chest interface*. This note covers what you need
 to place, connect, supply and time the macro.
 
-Releases 1.1 and 1.2 change only the arithmetic inside the block (L in Q11 and the
-solve's reference shift, *frogmouth-chest release 1.1* and *frogmouth-chest release 1.2*).
-Release 1.2 also adds four multicycle lines for its scale step to the functional constraints,
-which name internal cells only (section Release 1.2 views). Release 1.3 changes only cells
-inside the block: shared ties, fewer repair buffers and a smaller scan-enable tree
-(*frogmouth-chest release 1.3*). You build the views of release 1.3 with ``make eco3-handoff``,
-which runs the hand-off rules on ``build/chest_eco3`` with the RTL and bench of ECO 2's patched
-copy.
+The block handed off is release 2.0, the level ``chest2``: a new layout in release 1.4.1's
+outline, pins and port budgets, with the weak antennas sorted, five faults at the ports mended
+and the crossings timed for hold in the shift mode. *frogmouth-chest release 2.0* lists what
+changes for you against release 1.4.1. You build its views with ``make handoff``, which runs
+the hand-off rules on ``build/chest2`` with chest2's RTL, bench and constraints, and section
+Release 2.0 views gives their figures.
 
-Release 1.4 changes the weights of the bins in which a transmit antenna is weak, because it
-factors such an antenna last (*frogmouth-chest specification*, section Factorization). Bins
-without a weak antenna keep release 1.2's weights exactly. Nothing changes at the ports: the
-pins, the burst format, the meaning of the exponent, the port budgets and the pass latency are
-those of release 1.2, so a detector built for release 1.2 needs no change. A detector model
-that checks weights against the reference model must take them from the model of release 1.4.
-Its current build, release 1.4.1, adds a clock repeater at the ``core_clk`` port, which makes
-the clock tree's insertion delay longer: a top takes its ``core_clk`` arrival from the release
-1.4.1 views (section Release 1.4 views). You build the views of release 1.4.1, the current
-release, with ``make handoff``, which runs the hand-off rules on ``build/chest_eco4`` with the
-RTL and bench of ECO 4's patched copy.
+Releases 1.1 to 1.4.1 were ECOs on the routed database of the release before. Releases 1.1
+and 1.2 change only the arithmetic inside the block (L in Q11 and the solve's reference shift,
+*frogmouth-chest release 1.1* and *frogmouth-chest release 1.2*), and release 1.2 adds four
+multicycle lines for its scale step to the functional constraints, which name internal cells
+only. Release 1.3 changes only cells inside the block: shared ties, fewer repair buffers and a
+smaller scan-enable tree (*frogmouth-chest release 1.3*). Release 1.4 factors a weak transmit
+antenna last (*frogmouth-chest specification*, section Factorization), and its build 1.4.1 adds
+a clock repeater at the ``core_clk`` port. Their views are built at commit 167169f, where the
+ECO levels' rules still run: ``make eco-handoff ECO_RUN=release-1.1``, ``make eco2-handoff``,
+``make eco3-handoff`` and ``make handoff`` (release 1.4.1, on ``build/chest_eco4``). Sections
+Release 1.1 views to Release 1.4 views give their figures.
 
-Release 2.0, the level ``chest2``, is not released yet. It is a new layout in release 1.4.1's
-outline, pins and port budgets, with the weak antennas sorted, four faults at the ports
-mended and the crossings timed for hold in the shift mode. *frogmouth-chest release 2.0*
-lists what changes for you, and ``make chest2-handoff`` builds its views.
-
-Release 1.1 changes only the arithmetic inside the block (L in Q11, *frogmouth-chest
-release 1.1*). Its pins, outline, supplies, clock trees, scan chains, port budgets and
-latency are those of release 1.0, which sign-off's ``[frozen]`` table checks against the
-release database, so every section below holds for both releases. The figures in the tables
-are release-1's unless a table says otherwise. You build the views of release 1.1 from the ECO
-layout with ``make eco-handoff ECO_RUN=release-1.1``, which runs the hand-off rules on
-``build/chest_eco1`` with the patched RTL and bench. Its figures that differ from release-1's
-are given in section Release 1.1 views below.
+The pins, outline, supplies and port budgets are those of release 1.0 in every release, which
+the ``[frozen]`` tables of releases 1.1 to 2.0 check. The figures in the tables of the sections
+below are release-1's unless a table says otherwise, and sections Release 2.0 views to Release
+1.2 views give the figures of each later release that differ.
 
 The views of release 1.0 were built from the final layout of run release-1,
 which takes the RTL of commit 7728596 (the freeze at b600c07 with one change)
@@ -653,6 +642,65 @@ of the frozen RTL*, and the ratio's spread between layouts in *Release 1.0 of
 chest*.
 
 
+Release 2.0 views
+=================
+
+The release 2.0 views are built with ``make handoff`` from the ``chest2`` layout of run
+release-2.0 (commit 985eebb), and every check of section Checks of the views passed on them:
+the abstract check, the GDS read-back, the scan flush of all nine chains, both written SDC
+files on the netlist, and the 84 arcs of the Liberty models against the block, within 3 ps at
+each corner. Each corner's Liberty and SPEF are written in a session with that corner's
+libraries alone, so the fast model carries the fast clock-to-output. The pin list equals
+release 1.4.1's, and the abstract equals it in every pin shape and layer; only antenna figures
+differ. The shift SDC keeps the hold check of the crossings between the clocks, and the
+functional SDC carries chest2's scale-step exception by register names.
+
+.. list-table:: Figures of the release 2.0 views (``chest_figures.tsv``)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - release-2.0
+     - release-1.4.1
+   * - Setup / hold slack, slow session
+     - +0.433 / +0.225 ns
+     - +0.674 / +0.231 ns
+   * - Setup / hold slack, typ session
+     - +2.117 / +0.135 ns
+     - +2.141 / +0.159 ns
+   * - Setup / hold slack, fast session
+     - +2.578 / +0.075 ns
+     - +2.566 / +0.098 ns
+   * - ``core_clk`` mean arrival, slow / typ / fast
+     - 1.894 / 1.237 / 0.855 ns
+     - 1.750 / 1.163 / 0.817 ns
+   * - ``core_clk`` shortest / longest tree path, slow
+     - 1.370 / 2.337 ns
+     - 1.313 / 2.120 ns
+   * - ``ring_clk`` mean arrival, slow / typ / fast
+     - 1.044 / 0.701 / 0.496 ns
+     - 0.511 / 0.357 / 0.264 ns
+   * - SPEF nets
+     - 59,459
+     - 59,701
+   * - Scan chains
+     - 8 of ``core_clk``, 931 to 932 flops; 1 of ``ring_clk``, 156 flops
+     - 8 of ``core_clk``, 924 to 930 flops; 1 of ``ring_clk``
+   * - Power, idle / training only / full load (standard cells)
+     - 2.459 / 7.787 / 20.251 mW (12.1%, 38.5%)
+     - 2.537 / 8.057 / 21.460 mW (11.8%, 37.5%)
+   * - Static IR drop, VDD / VSS
+     - 0.071% / 0.059%
+     - 0.048% / 0.052%
+
+A top balanced to release 1.4.1's views must take both clock arrivals from these views: the
+``ring_clk`` tree is deeper because the ring gates the clock of its status samples, and the
+``core_clk`` tree follows the new netlist. The port budgets are given against the mean arrival
+and move with it, and sign-off holds the ``core_clk`` port registers within 0.415 ns of it at
+slow. In test mode, drive both clock ports from one tester edge, with either reaching its port
+no more than 0.39 ns after the other (*frogmouth-chest release 2.0*).
+
+
 Release 1.1 views
 =================
 
@@ -917,11 +965,11 @@ The block relies on the top for the following.
 Open items
 ==========
 
-The whole sign-off run of release-1 ends in SIGNOFF PASS, and so does the run
-with the release bars, with nothing pending. The kit's extra DRC rules ran
-once on the release GDS in a run of their own and found no marker (4,817 s,
-``signoff/chest_extra.toml``), and so they did on the release 1.1 GDS (862
-rules, 6,141 s) and on the release 1.2 GDS (862 rules, 6,573 s). The following concerns the views and their use
+The whole sign-off run of release-2.0 ends in SIGNOFF PASS at both levels, and
+so does the run of ``chest2`` with the release bars. The kit's extra DRC rules
+found no marker in 862 rules on the release 2.0 GDS (5,105 s), on the release
+GDS of release 1.0 (4,817 s, ``signoff/chest_extra.toml``), of release 1.1
+(6,141 s) and of release 1.2 (6,573 s), each in a run of its own. The following concerns the views and their use
 at the top.
 
 .. list-table::

@@ -13,6 +13,10 @@ The release is the commit tagged ``release-1.1``. Its design files are those of 
 sign-off figures and two make targets that build nothing in the layout (``eco-picture`` and
 ``eco-equivalence``).
 
+The commands in this note ran at the release's commit. From commit 985eebb on, the Makefile
+no longer includes the ECO levels' rules, and they run at commit 167169f (*Released levels of
+chest*), where ``make signoff`` rebuilds and signs off releases 1.0 to 1.4.1.
+
 What changes for the integrator
 ===============================
 

@@ -13,6 +13,10 @@ as a second functional ECO on the routed layout of release 1.1. The release is t
 tagged ``release-1.2``. Its design files are those of commit facc407, from which run
 release-1.2 was built; the later commits add the records and the sign-off figures.
 
+The commands in this note ran at the release's commit. From commit 985eebb on, the Makefile
+no longer includes the ECO levels' rules, and they run at commit 167169f (*Released levels of
+chest*), where ``make signoff`` rebuilds and signs off releases 1.0 to 1.4.1.
+
 What changes for the integrator
 ===============================
 

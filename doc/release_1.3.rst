@@ -11,6 +11,10 @@ its loads. The release is the commit tagged ``release-1.3``. Its design files ar
 commit 81b64a9, from which run release-1.3 was built; the later commits add the records, the
 sign-off figures and the make targets that run the checks on a finished build.
 
+The commands in this note ran at the release's commit. From commit 985eebb on, the Makefile
+no longer includes the ECO levels' rules, and they run at commit 167169f (*Released levels of
+chest*), where ``make signoff`` rebuilds and signs off releases 1.0 to 1.4.1.
+
 What changes for the integrator
 ===============================
 

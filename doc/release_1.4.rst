@@ -11,6 +11,10 @@ to 0.30 at every position now, and with one antenna 20 dB down at sigma2 = 0 no 
 2, where release 1.2 had up to 1%. Bins without a weak antenna keep the weights of release 1.3
 bit for bit. The change was made as functional ECO 4 on the routed layout of release 1.3.
 
+The commands in this note ran at the release's commit. From commit 985eebb on, the Makefile
+no longer includes the ECO levels' rules, and they run at commit 167169f (*Released levels of
+chest*), where ``make signoff`` rebuilds and signs off releases 1.0 to 1.4.1.
+
 The current build is release 1.4.1, the commit tagged ``release-1.4.1``. Its design files are
 those of commit 02b9f59, from which run release-1.4.1 was built; the later commits add the
 records, the sign-off figures, the pictures and the notes. Release 1.4.1 is release 1.4 with

@@ -10,17 +10,19 @@ that releases 1.0 to 1.4.1 have at their ports, and keeps the hold check of the 
 between the two clocks in the shift mode. The plan is *frogmouth-chest release 2.0 plan*, and
 the record of the layout is *Respin of chest*.
 
-Release 2.0 is not released yet. Its candidate is the layout of run
-release-2.0-candidate-4, ``make signoff RECORD=1`` from a clean clone of commit 20e7449. The
-items still open are listed at the end.
+Release 2.0 is the block handed to chip integration. Its layout is run release-2.0, ``make
+signoff RECORD=1`` from a clean clone of commit 985eebb, and ``make handoff`` builds its views
+(*frogmouth-chest integration*, section Release 2.0 views). Two of its targets stay open, and
+they are listed at the end with the other weaknesses.
 
 What changes for the integrator
 ===============================
 
 The pins, the outline, the supplies, the burst format, the meaning of the exponent, the port
-budgets and the pass latency are those of release 1.4.1, and ``[frozen]`` in
-``signoff/chest2.toml`` checks ports, pins, pin order and outline against release 1.4.1's final
-layout.
+budgets and the pass latency are those of release 1.4.1. ``[frozen]`` in ``signoff/chest2.toml``
+checks ports, pins, pin order and outline against release 1.0's final layout, whose ports, pins,
+pin order and outline the ``[frozen]`` tables of releases 1.1 to 1.4.1 kept, and the pin list of
+the views equals release 1.4.1's.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,8 @@ layout.
    * - A block that completes with ``auto_pass`` = 1 while a requested pass is pending
      - One pass runs, as *frogmouth-chest interface*, section Requests that meet, gives.
        Release 1.4.1 ran a second pass at once, counted 2 in ``pass_count``, and dropped a
-       block that started after the first ``det_pass_done``.
+       block that started after the first ``det_pass_done``. ``make
+       chest2-completion-check`` runs the chest2 bench's ``completion`` run on both RTLs.
    * - A ring reset released after a core reset
      - No pass starts without a request, whatever the order and spacing of the two resets.
        Release 1.4.1 started a pass that nobody requested when the ring reset was released
@@ -87,31 +90,39 @@ layout.
        shift SDC keeps the crossings' hold check (above), and the functional SDC carries the
        scale step's new exception.
    * - GDS, netlist, SPEF
-     - A new layout: 58,610 standard cells in 972,379 um2 (release 1.4.1: 59,063 in
+     - A new layout: 58,814 standard cells in 973,877 um2 (release 1.4.1: 59,063 in
        978,207 um2), eight ``core_clk`` chains of 931 or 932 flops and the ``ring_clk`` chain
        of 156.
    * - Power, typical corner, workload bench
-     - Standard cells 20.248 mW at full load (release 1.4.1: 21.460 mW), 7.787 mW in
+     - Standard cells 20.251 mW at full load (release 1.4.1: 21.460 mW), 7.787 mW in
        training and 2.459 mW idle, 38.5% and 12.1% of full load.
 
 Sign-off
 ========
 
-``make signoff`` from a clean checkout rebuilds the five released levels, compares their final
-DEFs with their releases' sums, and then lays out and signs off ``chest2`` against release
-1.4.1's final layout. Run release-2.0-candidate-4 is that run, from a clean clone of commit
-20e7449 (15,562 s): SIGNOFF PASS for all six levels (``chest2``: 30 passed), the five released
-DEFs equal to their releases, and every own check passing on all six layouts, among them the
-four-state check of resets at the crossings. On ``chest2`` setup is +0.448 ns at slow and hold
+``make signoff`` from a clean checkout rebuilds release 1.0, compares its final DEF with the
+released sum and signs it off, and then lays out and signs off ``chest2`` against it. Run
+release-2.0 is that run, from a clean clone of commit 985eebb (4,016 s): SIGNOFF PASS chest: 29
+passed and SIGNOFF PASS chest2: 30 passed, and every own check passing on both layouts, among
+them the four-state check of resets at the crossings. ``signoff run signoff/chest2.toml
+--release`` on that build ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt, levels, faults. On ``chest2`` setup is +0.433 ns at slow and hold
 +0.075 ns at fast, the own clock-slew check reads 168 ps at slow, and the ties are 1,113 for
-8,130 pins, farthest 49.7 um. The kit's extra DRC rules found no marker in 862 rules, in a run
-of their own on one core, on a rebuilt GDS whose date-blind digest equals that of run
-release-2.0-candidate-3, whose final DEF the run's equals; they did not run on the run's own
-GDS. *Respin of chest* gives the report lines.
+8,130 pins, farthest 49.7 um. The kit's extra DRC rules found no marker in 862 rules on the run's own GDS, in a run of their own on one core (5,105 s). *Respin of chest* gives the report lines.
+
+The route stage's repair works on the router's extraction with every capacitance scaled by
+1.08, which reads the 100 worst setup ends at slow within 45 ps of sign-off and the 100 worst
+hold ends at fast within 36 ps, in both modes. The stage's reading on sign-off's extraction
+agrees with sign-off within 1 ps.
 
 Known weaknesses
 ================
 
+* The accuracy row of the strong antenna near full scale misses its bound of 1.05 times
+  release 1.4.1's on seeds 6 to 10 (1.09, ``tb/pending``). Three other sort keys missed too
+  (1.046 to 1.076), and at 5,000 bins a case the row reads 1.007 and 0.993, so the miss is
+  the noise of the 1,000-bin sample (*Respin of chest*, section Accuracy attempts). At 5,000
+  bins a case two bins of the rows with two weak antennas at sigma2 0 read above 2 (2.44 and
+  2.22); the target's 1,000 bins have none.
 * The ``core_clk`` mean arrival of 1.978 ns at slow on sign-off meets its target of release
   1.4.1's 2.039 ns on this layout, but it moves with the netlist while the tree's settings stay
   the same: 2.277 ns on run release-2.0-candidate, 1.960 ns on run release-2.0-candidate-2, and
@@ -129,13 +140,5 @@ Known weaknesses
   against a mixed sample, which needs a reset at the sampling edge. The assertion in
   ``chest_word_sample`` fails on each in the RTL, but sign-off mutates the design as Yosys reads
   it, without its assertions (*frogmouth-chest tests*, section Surviving mutants).
-* The accuracy row of the strong antenna near full scale misses its bound of 1.05 times
-  release 1.4.1's (1.09, ``tb/pending``).
-* The route stage's repair works on the router's extraction at nominal capacitance, which reads
-  setup up to 0.232 ns high at slow in func mode, so the timing correlation target stays open
-  (``tb/pending``).
-* ``make handoff`` still builds release 1.4.1's views; ``make chest2-handoff`` builds those of
-  release 2.0. ``signoff run signoff/chest2.toml --release`` on the layout of run
-  release-2.0-candidate-4 ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt, levels, faults.
 * R4 stays as stated in *frogmouth-chest design review*: a weak antenna at position 0 does
   somewhat worse when it is moved last.

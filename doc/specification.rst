@@ -2913,7 +2913,10 @@ figures: its other three antennas are mostly weak and are now sorted, and 77%
 of its bins change order. Its 95th percentile is 0.158 against 0.164 on seeds 1 to 5
 and 0.143 against 0.131 on seeds 6 to 10, 1.09 times release 1.4.1's and over
 the target of 1.05 times. Its share above 2 is 0.1% against 0.1% and 0%
-against 0.1%, its largest error 4.01 against 8.84 and 1.89 against 3.01. The
+against 0.1%, its largest error 4.01 against 8.84 and 1.89 against 3.01.
+At 5,000 bins a case its 95th percentile is 1.007 and 0.993 times release
+1.4.1's, and three other sort keys missed at 1,000 bins as well (*Respin of
+chest*, section Accuracy attempts). The
 other older cases have at most 0.2% of their bins in another order and the
 same figures as release 1.4.1. Bin by bin, every bin of the report that keeps
 release 1.4's order has release 1.4.1's weights and exponent exactly, on both
