@@ -10,7 +10,10 @@ now a rule of the specification.
 
 The status column says whether the covering test or run has passed on the
 current design, and names the commit it ran on. It reads "open" until that run
-is recorded.
+is recorded. The ECO levels' make targets that cover the findings of releases
+1.1 to 1.4.1 (``make eco-src``, ``make eco2-worked-cases``, ``make
+eco4-worked-cases`` and the like) run at commit 167169f, since the Makefile no
+longer includes the ECO levels' rules.
 
 .. list-table::
    :header-rows: 1
