@@ -12,8 +12,8 @@ the record of the layout is *Respin of chest*.
 
 Release 2.0 is the block handed to chip integration. Its layout is run release-2.0, ``make
 signoff RECORD=1`` from a clean clone of commit 985eebb, and ``make handoff`` builds its views
-(*frogmouth-chest integration*, section Release 2.0 views). Two of its targets stay open, and
-they are listed at the end with the other weaknesses.
+(*frogmouth-chest integration*, section Release 2.0 views). One of its targets, an accuracy
+row, stays open after three attempts, and it is listed at the end with the other weaknesses.
 
 What changes for the integrator
 ===============================
@@ -105,9 +105,11 @@ released sum and signs it off, and then lays out and signs off ``chest2`` agains
 release-2.0 is that run, from a clean clone of commit 985eebb (4,016 s): SIGNOFF PASS chest: 29
 passed and SIGNOFF PASS chest2: 30 passed, and every own check passing on both layouts, among
 them the four-state check of resets at the crossings. ``signoff run signoff/chest2.toml
---release`` on that build ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt, levels, faults. On ``chest2`` setup is +0.433 ns at slow and hold
-+0.075 ns at fast, the own clock-slew check reads 168 ps at slow, and the ties are 1,113 for
-8,130 pins, farthest 49.7 um. The kit's extra DRC rules found no marker in 862 rules on the run's own GDS, in a run of their own on one core (5,105 s). *Respin of chest* gives the report lines.
+--release`` on that build ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt,
+levels, faults. On ``chest2`` setup is +0.433 ns at slow and hold +0.075 ns at fast, the own
+clock-slew check reads 168 ps at slow, and the ties are 1,113 for 8,130 pins, farthest 49.7 um.
+The kit's extra DRC rules found no marker in 862 rules on the run's own GDS, in a run of their
+own on one core (5,105 s). *Respin of chest* gives the report lines.
 
 The route stage's repair works on the router's extraction with every capacitance scaled by
 1.08, which reads the 100 worst setup ends at slow within 45 ps of sign-off and the 100 worst
