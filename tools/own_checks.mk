@@ -144,6 +144,9 @@ power-report:
 	    grep -q "^FAIL" $(POWER_DIR)/power.log || tail -5 $(POWER_DIR)/power.log; echo "FAIL power: see $(POWER_DIR)/power.log"; exit 1; fi
 
 # Clock-tree slew at each corner and mode
+# The final layout is read with each corner's SPEF as sign-off extracts it, which the finish
+# stage writes; without it the check fails. An earlier stage is read with its own SPEF, or
+# with wires estimated from the placement.
 CLOCK_DIR = $(CHECKS_DIR)/clock_slew
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES := func shift
@@ -154,7 +157,10 @@ check-clock-slew:
 	@test -n "$(LATEST_DB)" || { echo "FAIL clock slew: no layout database in $(BUILD)"; exit 1; }
 	@rm -f $(CLOCK_DIR)/*.log
 	@for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	  spef=$(LATEST_DB:.odb=)_$$corner.spef; [ -f $$spef ] || spef="$(wildcard $(LATEST_DB:.odb=.spef))"; \
+	  spef=$(LATEST_DB:.odb=)_$$corner.spef; \
+	  if [ ! -f $$spef ] && [ "$(notdir $(LATEST_DB))" = 6_final.odb ]; then \
+	    echo "FAIL clock slew $$corner/$$mode: $$spef missing" | tee $(CLOCK_DIR)/$$corner-$$mode.log; echo "exit 1" >> $(CLOCK_DIR)/$$corner-$$mode.log; continue; fi; \
+	  [ -f $$spef ] || spef="$(wildcard $(LATEST_DB:.odb=.spef))"; \
 	  LAYOUT_DB=$(LATEST_DB) CORNER=$$corner MODE=$$mode SDC_FILE=$(CLOCK_SDC_DIR)/$$mode.sdc \
 	    CLOCK_TREE_BUILT=$(if $(filter %/3_place.odb,$(LATEST_DB)),0,1) SPEF=$$spef \
 	    $(PNR) -exit -no_init checks/clock_slew.tcl > $(CLOCK_DIR)/$$corner-$$mode.log 2>&1; \
