@@ -69,7 +69,8 @@ ci-flow: $(PLACED_DB) $(PLACED_DEF)
 # Release 1.0's level chest is built first, and its final DEF must equal its release's. It is
 # signed off beside the layout of chest2, release 2.0, whose sign-off follows and holds its
 # ports, pins, pin order and outline to release 1.0's final layout. Each level's own checks
-# follow its sign-off.
+# follow its sign-off. Release 1.0's own clock-slew check fails at the slow corner on the
+# unbuffered core_clk port net of its released layout, so this target ends in failure.
 SIGNOFF_FLAGS = -j $(THREADS) $(if $(RECORD),--record)
 
 # Compare a released level's final DEF with its released sum

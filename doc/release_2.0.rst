@@ -103,8 +103,11 @@ Sign-off
 ``make signoff`` from a clean checkout rebuilds release 1.0, compares its final DEF with the
 released sum and signs it off, and then lays out and signs off ``chest2`` against it. Run
 release-2.0 is that run, from a clean clone of commit 985eebb (4,016 s): SIGNOFF PASS chest: 29
-passed and SIGNOFF PASS chest2: 30 passed, and every own check passing on both layouts, among
-them the four-state check of resets at the crossings. ``signoff run signoff/chest2.toml
+passed and SIGNOFF PASS chest2: 30 passed, and every own check of ``chest2`` passing, among
+them the four-state check of resets at the crossings. On release 1.0's layout the own
+clock-slew check fails at slow, with 246 ps at the ``core_clk`` root buffer's input against
+240 ps (run slew-1, commit e8b63bf), a known issue of release 1.0 (*frogmouth-chest release
+1.0*, section Limitations), so ``make signoff`` ends in failure. ``signoff run signoff/chest2.toml
 --release`` on that build ends in SIGNOFF PASS chest2: 31 passed; not applicable: rebuilt,
 levels, faults. On ``chest2`` setup is +0.433 ns at slow and hold +0.075 ns at fast, the own
 clock-slew check reads 168 ps at slow, and the ties are 1,113 for 8,130 pins, farthest 49.7 um.

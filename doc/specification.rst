@@ -1262,10 +1262,14 @@ at typical and 0.907 ns at fast, and ``ring_clk`` at 0.695, 0.458 and 0.323 ns.
 Sign-off finds the port registers within 0.397 ns of their mean arrival at
 the slow corner, a clock skew of 0.635 ns and a clock-pin slew of at most
 96 ps at typical. The own clock-slew check reads every pin of the network
-at each corner and mode and finds at most 212 ps at slow, 146 ps at typical
-and 124 ps at fast, against 240 ps. The worst pin is a buffer input behind a
-normalizer clock gate, which drives it from its own output. The figures and
-the record are in *Release 1.0 of chest*.
+at each corner and mode on sign-off's extraction and finds 246 ps at slow,
+197 ps at typical and 162 ps at fast, against 240 ps, so the layout misses
+the limit at slow (run slew-1). The worst pin is the input of the
+``core_clk`` root buffer, which the port drives across the west channel
+without a repeater. Sign-off's electrical check holds every pin to the
+1.5 ns data limit, not to the clock-path limit, and passes; the miss is
+listed as a known issue of release 1.0. The other figures and the
+record are in *Release 1.0 of chest*.
 
 Clock gates (sg13g2_slgcp_1 behind the clock gate wrapper, test enable on
 ``scan_en``) are placed on:

@@ -196,6 +196,56 @@ there, with no gcell edge short of tracks. Run v2 removes that but misses the tr
 power limit and the setup margin, so it was not kept. The release keeps r8a's scripts, and
 the residual overflow is listed among the known weaknesses.
 
+Own checks on sign-off's extraction
+-----------------------------------
+
+Run slew-1 is ``make signoff RECORD=1`` from a clean clone of commit e8b63bf, where the
+finish stage writes each corner's SPEF as sign-off extracts it (the LEF's cut resistance,
+capacitance times 1.12 at slow and 0.88 at fast) at every level, and the own power and
+clock-slew checks read those files. Release 1.0's final DEF equals run release-1's, and the
+whole sign-off of ``chest`` ends in SIGNOFF PASS chest: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record. Its own checks:
+
+========================  ===============================================================
+Check                     Result
+========================  ===============================================================
+utilization               aspect 4.000, starting 52.0%, layout 61.0%
+clock offsets             189 port registers, worst -0.230 ns at slow, 0 outside 0.5 ns
+clock slew                FAIL: 2 of 6 corner and mode runs, slow ``func`` and ``shift``,
+                          246 ps at ``clkbuf_0_core_clk/A`` and 245 ps at ``ANTENNA_1/A``
+                          against 240 ps; 197 ps at typical and 162 ps at fast, at the
+                          same pin
+scan enable               measured at slow, typical and fast, as above
+scan                      9 of 9 chains shift 256 bits
+reset x                   0 unknown in 3,571 samples, RTL (14 bits) and final netlist (5 bits)
+power                     idle 2.475, training 7.962, full 20.423 mW; 12.1% and 39.0%
+========================  ===============================================================
+
+The lines of ``make own-checks`` in the run's log:
+
+.. code-block:: text
+
+   clock slew:    246 ps  clkbuf_0_core_clk/A (sg13g2_buf_16)
+   FAIL clock slew slow/func: worst 246 ps against 240 ps, 2 pins over
+   FAIL clock slew slow/shift: worst 246 ps against 240 ps, 2 pins over
+   FAIL clock slew: 2 of 6 corner and mode runs fail, worst 246 ps (slow/func)
+   own checks: FAIL check-clock-slew
+
+The two pins sit on the ``core_clk`` port's net, which runs unbuffered from the west edge to
+the tree's root buffer (design review R11). These are the known issues
+``chest:electrical:slew/func/slow_1p08V_125C`` and
+``chest:electrical:slew/shift/slow_1p08V_125C`` (1 pin over, ``clkbuf_0_core_clk/A`` at
+0.2412 ns against 0.24 ns). Sign-off's electrical check holds every pin to the 1.5 ns data
+limit and passes. On sign-off's own slow SPEF of the run, with ``func.sdc``, the own check's
+script reads the same 246 ps, and OpenSTA 244 ps at the same pin. The layout is released and
+is not changed; ``make signoff`` ends in failure on this check.
+
+In the same run ``chest2`` is laid out again with a final DEF equal to run release-2.0's
+(15ffeb65...), signed off with SIGNOFF PASS chest2: 30 passed; not applicable: rebuilt,
+levels, faults, record, and passes every own check (clock slew worst 168 ps at slow, on a
+leaf buffer). ``runs/signoff.csv`` as the run wrote it equals the committed file. The run took
+4,139 s and ``make`` exited 2, on release 1.0's clock-slew check alone.
+
 What was not run
 ----------------
 

@@ -86,3 +86,4 @@ release-2.0-candidate-3,sign-off,7f60d16,0.448,0.0,0.075,0,0,972379,58610,chest2
 release-2.0-candidate-4,sign-off,9bf837d,0.448,0.0,0.075,0,0,972379,58610,chest2.rst
 chest2-x,sign-off slack,9bf837d,0.433,0.0,0.075,0,0,973877,58814,chest2.rst
 release-2.0,sign-off,9bf837d,0.433,0.0,0.075,0,0,973877,58814,chest2.rst
+slew-1,sign-off,7728596,0.457,0.0,0.088,,0,1011833,63980,release.rst
