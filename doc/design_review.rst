@@ -608,7 +608,7 @@ scan chain are judged from the RTL, the schedule and the gate script only.
      - ``make eco4-worked-cases``, bench lines
      - closed
    * - R11
-     - Found on the layout of release 1.4: the ``core_clk`` port's net, which runs unbuffered from the west edge to the root buffer of the tree, reads 244 ps at the slow corner in the own clock-slew check against the constraints' 240 ps, and 258 ps in OpenSTA on sign-off's own slow SPEF with ``func.sdc`` (254 ps in the first reading of release 1.4). The net is the same in every release, and sign-off's SPEF of release 1.3 reads the same 258 ps. The stages of releases 1.0 to 1.3 extract with the platform's via resistance, a tenth of the LEF's, and read it lower; the own check reads every level on sign-off's extraction and finds 246 ps on release 1.0's layout (run slew-1). Sign-off's clocks check, which judges the registers' clock pins, passes.
+     - Found on the layout of release 1.4: the ``core_clk`` port's net, which runs unbuffered from the west edge to the root buffer of the tree, reads 244 ps at the slow corner in the own clock-slew check against the constraints' 240 ps, and 258 ps in OpenSTA on sign-off's own slow SPEF with ``func.sdc`` (254 ps in the first reading of release 1.4). The net is the same in every release, and sign-off's SPEF of release 1.3 reads the same 258 ps. The stages of releases 1.0 to 1.3 extract with the platform's via resistance, a tenth of the LEF's, and read it lower; the own check reads every level on sign-off's extraction and finds 246 ps on release 1.0's layout (run slew-1, commit e8b63bf). Sign-off's clocks check, which judges the registers' clock pins, passes.
      - medium
      - Release 1.4.1 adds a clock repeater (``sg13g2_buf_16``) at the middle of the port's path by ``eco4/eco4_clock_root.tcl`` in ECO 4's stage; the root buffer's input slew falls to 99 ps on sign-off's own SPEF, and the ``core_clk`` mean arrival rises by 62 ps at slow, which the port budgets follow (*ECO 4 of chest*, section Clock repeater). Releases 1.0 to 1.3 keep the unbuffered net, since their layouts are released; release 1.0's misses are the known issues ``chest:electrical:slew/func/slow_1p08V_125C`` and ``chest:electrical:slew/shift/slow_1p08V_125C`` (``clkbuf_0_core_clk/A`` at 0.2412 ns against 0.24 ns), and its own clock-slew check fails.
      - own check ``check-clock-slew`` on the ECO 4 layout; sign-off's extraction read in OpenSTA; sign-off's frozen clock tree with the repeater and the root buffer listed

@@ -45,7 +45,7 @@ Sign-off
 Run release-1 was built from a clean checkout of commit 67d4df9 with ``make signoff
 RECORD=1``. Its whole sign-off ends in SIGNOFF PASS. The project's own checks, none of them
 N/A, pass on the same layout but for the clock slew at the slow corner (known issue, below;
-run slew-1). ``signoff run signoff/chest.toml --release`` on the same build ends in
+run slew-1, commit e8b63bf). ``signoff run signoff/chest.toml --release`` on the same build ends in
 SIGNOFF PASS chest: 30 passed (frozen, rebuilt, levels and faults not applicable), with
 nothing pending. The kit's extra DRC rules, which the release bars leave out for a block of
 over 10,000 cells, ran once on the release GDS and found no marker.
@@ -63,7 +63,7 @@ over 10,000 cells, ran once on the release GDS and found no marker.
    * - Port skew, slow / typical / fast
      - 0.390 / 0.258 / 0.181 ns (at most 0.5)
    * - Clock slew
-     - 96 ps at the registers at typical; 246 ps on the clock network at slow, at the ``core_clk`` root buffer's input, over the constraints' 240 ps (own check, run slew-1; known issue, below)
+     - 96 ps at the registers at typical; 246 ps on the clock network at slow, at the ``core_clk`` root buffer's input, over the constraints' 240 ps (own check, run slew-1, commit e8b63bf; known issue, below)
    * - Static IR drop, VDD / VSS
      - 0.047% / 0.053% (at most 3%)
    * - Power, idle / training only / full load (standard cells, typical)
@@ -82,7 +82,7 @@ Limitations
 * Known issues ``chest:electrical:slew/func/slow_1p08V_125C`` and
   ``chest:electrical:slew/shift/slow_1p08V_125C``: 1 pin over the constraints' clock-path slew
   limit of 0.24 ns, ``clkbuf_0_core_clk/A`` at 0.2412 ns. The ``core_clk`` port drives the
-  tree's root buffer across the west channel without a repeater. The own clock-slew check reads
+  tree's root buffer from the west edge without a repeater. The own clock-slew check reads
   that pin at 246 ps at slow on sign-off's extraction (197 ps at typical, 162 ps at fast) and
   fails. Sign-off's electrical check holds every pin to the 1.5 ns data limit, not to the
   clock-path limit, and passes. Release 1.4.1 adds a repeater on the net.

@@ -102,7 +102,7 @@ Known weaknesses
   insertion delay is 64 ps longer at the slow corner than release 1.3's. Releases 1.0 to 1.3
   keep the unbuffered port net, whose slew at the root buffer is over the constraints' 240 ps
   at slow: on release 1.0's layout the own check reads 246 ps on sign-off's extraction and
-  fails (run slew-1).
+  fails (run slew-1, commit e8b63bf).
 * The weaknesses of release 1.3 remain: the cell target of ECO 3 (``tb/pending``), the
   scan-enable tree's slew over its aim (A8), the floorplan stage's one tie per pin, the scale
   step's exception that names ECO 2's cells (S4), the silent antenna at sigma2 = 0 and

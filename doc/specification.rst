@@ -1264,8 +1264,8 @@ the slow corner, a clock skew of 0.635 ns and a clock-pin slew of at most
 96 ps at typical. The own clock-slew check reads every pin of the network
 at each corner and mode on sign-off's extraction and finds 246 ps at slow,
 197 ps at typical and 162 ps at fast, against 240 ps, so the layout misses
-the limit at slow (run slew-1). The worst pin is the input of the
-``core_clk`` root buffer, which the port drives across the west channel
+the limit at slow (run slew-1, commit e8b63bf). The worst pin is the input of the
+``core_clk`` root buffer, which the port drives from the west edge
 without a repeater. Sign-off's electrical check holds every pin to the
 1.5 ns data limit, not to the clock-path limit, and passes; the miss is
 listed as a known issue of release 1.0. The other figures and the
